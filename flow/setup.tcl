@@ -1,0 +1,59 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+
+# corners and libraries
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+
+# design
+if {[info exists input_db]} {
+  read_db $input_db
+} else {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(SYNTH_NETLIST_FILES)
+  link_design $::env(DESIGN_NAME)
+}
+
+# constraints
+if {[info exists clock_tree_built]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+if {[info exists clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
+
+# layer parasitics for estimates (kohm and pF per um), from the kit's correlation; TopMetal1 from the LEF
+set layer_rc {
+  Metal1    8.54576e-03 1.0e-10
+  Metal2    2.53519e-03 1.69121e-04
+  Metal3    1.54329e-03 1.82832e-04
+  Metal4    6.31424e-04 1.66454e-04
+  Metal5    6.84051e-04 8.57431e-05
+}
+foreach {layer resistance capacitance} $layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+foreach via {Via1 Via2 Via3 Via4} {
+  set_layer_rc -via $via -resistance 2.0e-3
+}
+set_layer_rc -via TopVia1 -resistance 0.4e-3
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+
+set_dont_use $DONT_USE_CELLS
+if {[info exists input_db]} {
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+}

@@ -1,0 +1,397 @@
+#!/usr/bin/env python3
+
+import argparse
+import fnmatch
+import re
+import sys
+
+# DEF orientations of the unrotated placements R0, MY, MX and R180
+UNROTATED = {"N", "FN", "FS", "S"}
+PINS_AT_BOTTOM = {"N", "FN"}
+PINS_AT_TOP = {"FS", "S"}
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "Z", "GCLK", "L_HI", "L_LO", "A_DOUT"}
+BUFFER_PREFIXES = ("sg13g2_buf_", "sg13g2_dlygate")
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+def read_settings(paths):
+    settings = {}
+    for line in (line for path in paths for line in open(path)):
+        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+        if match:
+            value = match.group(2)
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1]
+            settings[match.group(1)] = value
+    return settings
+
+
+def read_lefs(paths):
+    macros = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"CLASS\s+(\w+)", body)
+            macros[match.group(1)] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": kind.group(1) if kind else "CORE",
+            }
+    return macros
+
+
+def sections(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.S | re.M)
+    if not match:
+        return []
+    return [entry.strip() for entry in re.split(r";\s*\n", match.group(1)) if entry.strip().startswith("-")]
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(r"DIEAREA\s+\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\S+)\s+(\S+)", text, re.M):
+        x, y = float(match.group(2)) / units, float(match.group(3)) / units
+        count = int(match.group(4))
+        rows.append((x, y, x + count * float(match.group(6)) / units))
+    components = {}
+    for entry in sections(text, "COMPONENTS"):
+        words = entry.split()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\w+)", entry)
+        components[unescape(words[1])] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    pins = {}
+    for entry in sections(text, "PINS"):
+        name = unescape(entry.split()[1])
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        use = re.search(r"\+\s+USE\s+(\S+)", entry)
+        pins[name] = {
+            "x": float(place.group(2)) / units if place else None,
+            "y": float(place.group(3)) / units if place else None,
+            "layer": layer.group(1) if layer else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+    nets = {}
+    routed_layers = set()
+    for entry in sections(text, "NETS"):
+        name = unescape(entry.split()[1])
+        head = entry.split("+")[0]
+        nets[name] = [(unescape(a), unescape(b)) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                      if not re.match(r"^-?[\d*]+$", a)]
+        routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", entry))
+    special = []
+    for entry in sections(text, "SPECIALNETS"):
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)(?:\s+\+\s+SHAPE\s+\w+)?\s+\(\s*(\S+)\s+(\S+)[^)]*\)\s*\(\s*(\S+)\s+(\S+)[^)]*\)", entry):
+            layer, width = match.group(1), float(match.group(2)) / units
+            x0, y0, x1, y1 = match.group(3, 4, 5, 6)
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            special.append((layer, width, float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units))
+        special.extend((layer, 0, 0, 0, 0, 0) for layer in re.findall(r"(?:ROUTED|NEW)\s+(\w+)\s+\d+\s+\+\s+SHAPE\s+\w+\s+\(\s*\S+\s+\S+\s*\)\s+\w", entry))
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+            "routed_layers": routed_layers, "special": special}
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, what):
+        print(("PASS " if ok else "FAIL ") + what)
+        if not ok:
+            self.failures += 1
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def box(component, macros):
+    master = macros[component["master"]]
+    width, height = master["width"], master["height"]
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def check_outline(layout, settings, macros, report):
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check(1.8 <= width / height <= 2.2, f"outline {width:.1f} x {height:.1f} um, ratio {width / height:.2f}, long axis west to east")
+    rows = layout["rows"]
+    report.check(bool(rows), f"{len(rows)} placement rows")
+    if not rows:
+        return None
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 3.78)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for component in layout["components"].values():
+        master = macros.get(component["master"])
+        if master is None:
+            report.check(False, f"no LEF for {component['master']}")
+            return core
+        if not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            area += master["width"] * master["height"]
+    utilization = 100.0 * area / core_area
+    low = float(settings["CORE_UTILIZATION"])
+    high = float(settings["UTILIZATION_MAX"])
+    report.check(low - 1.0 <= utilization <= high,
+                 f"utilization {utilization:.1f}% (cells and macros over the core), from {low:.0f}% at synthesis up to {high:.0f}%")
+    return core
+
+
+def check_macros(layout, settings, macros, core, report):
+    components = layout["components"]
+    halo_x, halo_y = (float(v) for v in settings["MACRO_PLACE_HALO"].split())
+    found = {name: c for name, c in components.items() if macros[c["master"]]["class"] == "BLOCK"}
+    expected = {settings["KEY_BANK_MASTER"]: 4, settings["CT_BUF_MASTER"]: 1, settings["ERR_BUF_MASTER"]: 2}
+    for master, count in expected.items():
+        names = [n for n, c in found.items() if c["master"] == master]
+        report.check(len(names) == count, f"{count} x {master} ({len(names)} found)")
+    boxes = {}
+    for name, component in sorted(found.items()):
+        report.check(component["status"] in ("FIXED", "FIRM"), f"{name} fixed")
+        report.check(component["orient"] in UNROTATED, f"{name} unrotated ({component['orient']})")
+        boxes[name] = box(component, macros)
+        limits, slack = boxes[name], 1e-3
+        inside = (limits[0] >= core[0] - slack and limits[1] >= core[1] - slack
+                  and limits[2] <= core[2] + slack and limits[3] <= core[3] + slack)
+        report.check(inside, f"{name} inside the core")
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            grown = (boxes[first][0] - halo_x, boxes[first][1] - halo_y, boxes[first][2] + halo_x, boxes[first][3] + halo_y)
+            report.check(not overlap(grown, boxes[second]), f"{first} and {second} keep the halo")
+
+    # standard cells stay out of every halo
+    intruders = []
+    for name, component in components.items():
+        if name in boxes or component["x"] is None:
+            continue
+        master = macros[component["master"]]
+        cell = (component["x"], component["y"], component["x"] + master["width"], component["y"] + master["height"])
+        for macro, limits in boxes.items():
+            keep_out = (limits[0] - halo_x, limits[1] - halo_y, limits[2] + halo_x, limits[3] + halo_y)
+            if overlap(cell, keep_out):
+                intruders.append(f"{name} at {macro}")
+    report.check(not intruders, f"no cells inside macro keep-outs ({len(intruders)} found{': ' + ', '.join(intruders[:5]) if intruders else ''})")
+
+    # the plan: key banks in rows on the north and south edges, pins facing the band
+    banks = sorted((n for n, c in found.items() if c["master"] == settings["KEY_BANK_MASTER"]), key=bank_index)
+    west = layout["die"][0] + float(settings["MACRO_WEST_OFFSET"])
+    row_height = 3.78
+    for index, name in enumerate(banks):
+        component, limits = found[name], boxes[name]
+        if index < 2:
+            report.check(core[3] - limits[3] < row_height, f"{name} on the north edge")
+            report.check(component["orient"] in PINS_AT_BOTTOM, f"{name} pins face south")
+        else:
+            report.check(limits[1] - core[1] < row_height, f"{name} on the south edge")
+            report.check(component["orient"] in PINS_AT_TOP, f"{name} pins face north")
+    if len(banks) == 4:
+        for row in (banks[0:2], banks[2:4]):
+            start = min(boxes[n][0] for n in row)
+            report.check(abs(start - west) < 1.0, f"row {row[0]} starts {start - layout['die'][0]:.1f} um inside the west edge")
+        band = (boxes[banks[2]][3], boxes[banks[0]][1])
+        for name in (n for n, c in found.items() if c["master"] == settings["CT_BUF_MASTER"]):
+            limits = boxes[name]
+            channel = min(limits[1] - band[0], band[1] - limits[3])
+            report.check(channel >= float(settings["CT_BUF_MIN_CHANNEL"]), f"{name} has {channel:.1f} um of channel on each side")
+            middle = (limits[1] + limits[3]) / 2
+            report.check(abs(middle - (band[0] + band[1]) / 2) < 5.0, f"{name} midway between the bank rows")
+            report.check(limits[2] < (core[0] + core[2]) / 2, f"{name} in the west part of the band")
+        errors = sorted((n for n, c in found.items() if c["master"] == settings["ERR_BUF_MASTER"]), key=lambda n: -boxes[n][1])
+        for name in errors:
+            report.check(boxes[name][0] > boxes[banks[1]][2], f"{name} at the east end of the band")
+        if len(errors) == 2:
+            report.check(found[errors[0]]["orient"] in PINS_AT_BOTTOM and found[errors[1]]["orient"] in PINS_AT_TOP,
+                         "error buffers face each other across the output stage")
+
+
+def bank_index(name):
+    match = re.search(r"u_key_bank(\d)", name)
+    return int(match.group(1)) if match else 9
+
+
+def check_pins(layout, settings, report):
+    die = layout["die"]
+    sides = {"west": settings["WEST_PINS"].split(), "east": settings["EAST_PINS"].split(),
+             "north": settings["NORTH_PINS"].split(), "south": settings["SOUTH_PINS"].split()}
+    wrong = []
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        base = name.split("[")[0]
+        matched = [side for side, patterns in sides.items() if any(fnmatch.fnmatchcase(base, p) for p in patterns)]
+        if len(matched) != 1:
+            wrong.append(f"{name} matches {matched or 'no side'}")
+            continue
+        if pin["x"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        edge = {"west": abs(pin["x"] - die[0]), "east": abs(pin["x"] - die[2]),
+                "south": abs(pin["y"] - die[1]), "north": abs(pin["y"] - die[3])}
+        if min(edge, key=edge.get) != matched[0] or edge[matched[0]] > 1.0:
+            wrong.append(f"{name} not on the {matched[0]} edge")
+        if pin["layer"] not in LAYERS[:LAYERS.index(settings["MAX_ROUTING_LAYER"]) + 1]:
+            wrong.append(f"{name} on {pin['layer']}")
+    count = sum(1 for p in layout["pins"].values() if p["use"] not in ("POWER", "GROUND"))
+    report.check(not wrong, f"{count} signal pins on their edges{': ' + ', '.join(wrong[:8]) if wrong else ''}")
+
+
+def check_layers(layout, settings, report):
+    low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
+    report.check((low, high) == ("Metal1", "TopMetal1"), f"routing layers {low} to {high}")
+    allowed = set(LAYERS[LAYERS.index(low):LAYERS.index(high) + 1])
+    used = {shape[0] for shape in layout["special"]}
+    report.check(bool(used) and used <= allowed | {v for v in used if v.startswith("Via") or v.startswith("TopVia1") or "_" in v},
+                 f"power grid layers {sorted(v for v in used if v in LAYERS)}")
+    report.check("TopMetal2" not in used and "TopMetal2" not in layout["routed_layers"], "nothing on TopMetal2")
+    directions = {}
+    for layer, width, x0, y0, x1, y1 in layout["special"]:
+        if layer in ("Metal5", "TopMetal1") and width > 1.0 and (x0, y0) != (x1, y1):
+            directions.setdefault(layer, set()).add("horizontal" if y0 == y1 else "vertical")
+    report.check(directions.get("Metal5") == {"horizontal"}, f"Metal5 straps {sorted(directions.get('Metal5', []))}")
+    report.check(directions.get("TopMetal1") == {"vertical"}, f"TopMetal1 straps {sorted(directions.get('TopMetal1', []))}")
+    report.check(not (layout["routed_layers"] - allowed - {v for v in layout["routed_layers"] if not v.startswith(("Metal", "TopMetal"))}),
+                 f"signal wiring within {low} to {high}")
+
+
+def check_chains(layout, settings, report):
+    components, nets = layout["components"], layout["nets"]
+    pairs = settings["SCAN_FLOPS"].split()
+    plain, scan = set(pairs[0::2]), set(pairs[1::2])
+    lockup = settings["SCAN_LOCKUP_CELL"]
+    left = [n for n, c in components.items() if c["master"] in plain]
+    report.check(not left, f"no flops without scan ({len(left)} left)")
+
+    # loads and drivers by net
+    net_of, loads = {}, {}
+    driver = {}
+    for net, connections in nets.items():
+        for component, pin in connections:
+            net_of[(component, pin)] = net
+            if component == "PIN":
+                if layout["pins"].get(pin, {}).get("use") and pin.startswith("scan_out"):
+                    loads.setdefault(net, []).append((component, pin))
+                else:
+                    driver[net] = (component, pin)
+            elif pin in OUTPUT_PINS:
+                driver[net] = (component, pin)
+            else:
+                loads.setdefault(net, []).append((component, pin))
+
+    def clock_of(component):
+        net = net_of.get((component, "GATE_N" if components[component]["master"] == lockup else "CLK"))
+        for _ in range(64):
+            if net is None or net not in driver:
+                return None
+            source, pin = driver[net]
+            if source == "PIN":
+                return pin
+            master = components[source]["master"]
+            net = net_of.get((source, "CLK")) or net_of.get((source, "A"))
+        return None
+
+    def next_scan_pin(net):
+        # follows buffers that the repair put on a chain net
+        found, queue, seen = [], [net], set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for component, pin in loads.get(current, []):
+                if component == "PIN":
+                    found.append((component, pin))
+                elif pin == "SCD" or (pin == "D" and components[component]["master"] == lockup):
+                    found.append((component, pin))
+                elif components[component]["master"].startswith(BUFFER_PREFIXES) and (component, "X") in net_of:
+                    queue.append(net_of[(component, "X")])
+        return found
+
+    count = int(settings["SCAN_CHAINS"])
+    visited, lengths = set(), []
+    for chain in range(count):
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        members, problem, crossings = [], None, 0
+        domain, clocks = None, []
+        while net is not None and problem is None:
+            hops = next_scan_pin(net)
+            if len(hops) != 1:
+                problem = f"net {net} feeds {len(hops)} scan inputs"
+                break
+            component, pin = hops[0]
+            if component == "PIN":
+                if pin != f"scan_out[{chain}]":
+                    problem = f"ends at {pin}"
+                break
+            if component in visited:
+                problem = f"{component} twice"
+                break
+            visited.add(component)
+            members.append(component)
+            clock = clock_of(component)
+            if components[component]["master"] == lockup:
+                crossings += 1
+                domain = None
+            elif domain is None:
+                domain = clock
+                clocks.append(clock or "no clock")
+            elif clock != domain:
+                problem = f"changes clock at {component} without a lockup latch"
+            net = net_of.get((component, "Q"))
+        if net is None and problem is None:
+            problem = "broken"
+        if crossings > 1:
+            problem = f"{crossings} lockup latches"
+        if "no clock" in clocks:
+            problem = "a flop without a clock port"
+        report.check(problem is None and members, f"chain {chain}: scan_in[{chain}] to scan_out[{chain}], {len(members)} cells, "
+                     + " then ".join(clocks) + (f", {problem}" if problem else ""))
+        lengths.append(len(members))
+    flops = {n for n, c in components.items() if c["master"] in scan}
+    report.check(flops <= visited, f"every scan flop on a chain ({len(flops - visited)} off)")
+    if lengths and min(lengths) > 0:
+        report.check(max(lengths) <= 1.05 * min(lengths) + 2, f"chains balanced ({min(lengths)} to {max(lengths)})")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    macros = read_lefs(args.lef)
+    layout = read_def(args.layout)
+    report = Report()
+    core = check_outline(layout, settings, macros, report)
+    if core is not None:
+        check_macros(layout, settings, macros, core, report)
+    check_pins(layout, settings, report)
+    check_layers(layout, settings, report)
+    if args.stage == "placed":
+        unplaced = [n for n, c in layout["components"].items() if c["status"] == "UNPLACED"]
+        report.check(not unplaced, f"every cell placed ({len(unplaced)} not)")
+        check_chains(layout, settings, report)
+    print(f"check_floorplan: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
