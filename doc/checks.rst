@@ -1,0 +1,179 @@
+Own checks
+==========
+
+The sign-off command judges timing, power, layout and the testbench. A few targets of the specification are
+outside what it measures, and these are covered by the block's own checks. They run on the final layout and
+its netlist, after the flow, and ``make checks`` runs them all. Each prints one summary line with its figure,
+and exits non-zero on a miss and on any input that it cannot read or parse. A missing file, section or
+report line is a failure, never a pass. Their files are written to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 36
+
+   * - Target
+     - Check
+     - Reads
+     - Limit
+   * - ``xprop``, ``xprop-final``
+     - Four-state start-up
+     - RTL, synthesized and final netlists, cell and SRAM models
+     - No control output unknown after both resets
+   * - ``scan-shift``
+     - Scan shift
+     - Final netlist, the stitcher's chain lengths, ``flow/settings.tcl``
+     - Every chain shifts a pattern in exactly its length
+   * - ``check-fanout``
+     - Broadcast fanout
+     - Final DEF, cell and macro LEFs
+     - At most 16 loads for each broadcast and phase-control register
+   * - ``check-clock``
+     - Utilization and clock latency
+     - Final DEF and SPEF, Liberty at slow and fast
+     - Reported only; fails when a clock reaches no register
+   * - ``check-current``
+     - Grid current density
+     - Segment currents of the sign-off run, final DEF, LEFs
+     - DC current limits of the technology LEF
+   * - ``check-tm2``
+     - TopMetal2
+     - Final GDS, the kit's layer map
+     - No TopMetal2 shape, and rule TM2.bR
+
+Four-state start-up
+-------------------
+
+The testbench ``tests/xprop/xprop_tb.sv`` starts the design with every register and memory unknown, holds
+the inputs idle (no valid, no AHB transfer, scan and BIST off, err_tready high) and asserts both resets from
+time zero for their minimum length: hresetn for 4 hclk cycles, then released on an hclk edge, and core_rst_n
+for 8 core_clk cycles and 4 hclk cycles, released between core_clk edges. The clocks run at 115 MHz and
+50 MHz, the second a third of its period late. For the 400 core_clk cycles that follow, the control outputs
+are sampled on the falling edge of each clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Bits
+   * - key_tready, ct_tready
+     - 2
+   * - err_tvalid, err_tlast, err_reject
+     - 3
+   * - hreadyout, hresp, irq
+     - 3
+   * - bist_done, bist_fail[6:0]
+     - 8
+
+A run fails on any unknown or floating sample of these 16 bits, naming each output at its first unknown
+sample. The simulator runs with the kit's cell and SRAM models in place and with specify blocks off, so
+every delay is zero. ``xprop`` covers the RTL (with the cell model of the clock gate) and the synthesized
+netlist, and ``xprop-final`` the final netlist. The simulator command is set in ``tools/xprop.mk``.
+
+The check was seen to fail on a copy of the synthesized netlist in which the irq register had its reset pin
+tied high and its D input fed from its own output: the run reported ``irq = x`` at the first sample and 573
+unknown samples. With both resets held inactive, the RTL run reported 13 of the 16 bits unknown.
+
+Scan shift
+----------
+
+``scripts/scan_shift`` reads the chain lengths from the lines ``scan: chain N has M cells`` that the stitcher
+in ``flow/scan.tcl`` writes to the placement log, and the chain count, scan flop cells and lockup latch cell
+from ``flow/settings.tcl``. A lockup latch (``scan_lockup_N`` on chain N) is transparent while its clock is
+low, so it passes its bit within the same cycle and is taken off its chain's length. The flops of all chains
+must add up to the scan flops in the netlist, so that no flop is left out of a chain.
+
+The testbench ``tests/scan/scan_shift_tb.sv`` drives core_clk and hclk from one 25 MHz clock, holds scan_en
+and test_mode high and both resets inactive, and shifts a random bit stream into every scan_in for twice
+the longest chain plus 16 cycles. Outputs are read and inputs changed a quarter period after each rising
+edge. For a chain of length L, the bit applied before edge k must appear at scan_out after edge k + L - 1.
+Because every flop starts unknown, scan_out must also stay unknown until then, which proves the length
+exactly. The pattern passes through every flop of every chain. The run uses the kit's models with zero
+delays, like the start-up check.
+
+The check was seen to fail on a copy of the netlist with one SCD pin tied low (chain 1: 343 known bits before
+the first shifted bit and 498 wrong bits), and on a log without chain lines.
+
+Broadcast fanout
+----------------
+
+``scripts/check_fanout.py`` selects registers by the name patterns listed at its top, which cover the root of
+the coefficient ring and its phase controls in the locator store, the evaluation array's own phase copies,
+the per-cell copies of the coefficient pair and phase controls, and in the key-equation unit the
+per-multiplier copies of the pass constants, the swap and extra terms, the mux selects and the beat tokens.
+A pattern that matches no register fails the check, so that a renamed register cannot drop out unseen.
+
+From each register output the nets are followed through every buffer, inverter and delay cell
+(``sg13g2_buf_*``, ``sg13g2_inv_*``, ``sg13g2_dly*``) to the final sink pins, and each sink pin or output
+port counts as one load. Antenna diodes are not loads. The scan input of the next flop in a chain is a load
+like any other. A register with more than 16 loads is a miss, and the worst 40 are listed.
+
+The check was seen to fail on a DEF in which one pattern's registers had been renamed, and on a missing DEF.
+
+Utilization and clock latency
+-----------------------------
+
+``scripts/check_clock.tcl`` runs in an OpenROAD session, once per corner, on the final DEF with the SPEF of
+the flow (or extracted afresh when no SPEF is given). Utilization is the area of every placed cell and macro,
+fill and decap cells aside, over the core area. The functional constraints are read with propagated clocks
+and their derates removed, so that the latency is the tree's own delay. For every register clock pin of
+core_clk and hclk (flops, latches and SRAM clock pins) the latency is the earlier of the rise and fall
+arrivals. The check reports the shortest and longest latency with their pins, and the skew between them,
+and writes every pin's latency to ``build/checks/clock/latency_CORNER.tsv``.
+
+There is no limit. The check fails when a clock is missing from the constraints, when it reaches no register
+clock pin, or when a pin has no arrival. It was seen to fail with constraints that define core_clk alone,
+and on a missing DEF.
+
+Grid current density
+--------------------
+
+``scripts/check_current.py`` reads the segment currents that the sign-off run leaves in
+``build/signoff/mineola_dec/ir/VDD.current.csv`` and ``VSS.current.csv``, with the same DEF. These are the
+electromigration output of OpenROAD's power grid analysis (``analyze_power_grid -net NET -enable_em
+-em_outfile NET.current.csv``), which was also run on its own to develop the check. The file has one row for
+each resistor of the grid model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - Node0 Layer, Node0 X location, Node0 Y location
+     - First node: routing layer, position in um
+   * - Node1 Layer, Node1 X location, Node1 Y location
+     - Second node
+   * - Current
+     - Current through the resistor in A
+
+Rows on one layer are wire segments. Their width is the width across the segment of the shape that holds
+both nodes, taken from the special wiring in the DEF and the placed supply pins of cells and macros. A step
+between two touching shapes, such as a cell rail and a strap of the cell's pin, takes the narrower shape.
+Rows between two layers are via arrays, one row per array. The analysis joins a via to the nearest node on
+each layer, which can lie a few microns outside the via, so the via of the right cut layer nearest to both
+nodes (within 5 um) is taken, with its cut count from the DEF or LEF via definition.
+
+The limit is the DCCURRENTDENSITY AVERAGE of the technology LEF, in mA per um of width for a wire and in mA
+per cut for a via. A segment over its limit fails, and so do a layer without a limit, a row that cannot be
+read, a header other than the one above, and a segment with current whose shape or via is not found. The
+summary gives the worst wire and the worst via as a share of their limits.
+
+The check was seen to fail on a copy of the currents scaled by five (118.5% of the Metal1 rail limit), on a
+file with a row on an unknown layer and a row that was not a number, and on a missing file.
+
+TopMetal2
+---------
+
+The specification leaves TopMetal2 to the chip, so ``scripts/check_tm2.py`` fails on any shape or text on the
+TopMetal2 GDS layer, whatever its datatype. The layer number is taken from the kit's layer map
+(``sg13g2.map`` of the platform), and the metal datatypes from its drawing, pin and fill entries.
+
+The check also applies rule TM2.bR of the SG13G2 layout rules to the merged metal, so that a TopMetal2 grid
+added later is judged too: where a line is wider than 5 um, no TopMetal2 line may run beside it within 5 um
+over more than 50 um. The wide parts are found by shrinking the metal by just over half of 5 um and growing it
+back. Spacing is then measured between all metal and the wide parts, and between the wide parts themselves,
+counting only edge pairs whose projection onto each other is longer than 50 um. Power straps and rings are
+metal like any other.
+
+The check was seen to fail on a small GDS with five pairs of TopMetal2 lines: it found the pair of 6 um lines
+4 um apart over 100 um and the 6 um line with a 2 um fill line 4 um away over 60 um, and passed the pairs 6 um
+apart, the narrow pair and the pair side by side over only 40 um. It also fails on a missing GDS.

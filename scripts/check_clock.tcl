@@ -1,0 +1,118 @@
+proc fail {message} {
+  puts "clock: FAIL, $message"
+  exit 1
+}
+
+proc require {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc readable {path} {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+  return $path
+}
+
+set corner [require CHECK_CORNER]
+set report [require CHECK_REPORT]
+
+# design
+if {[catch {
+  foreach lef [concat [require TECH_LEF] [require SC_LEF] [require ADDITIONAL_LEFS]] {
+    read_lef [readable $lef]
+  }
+  foreach liberty [require CHECK_LIBERTY] {
+    read_liberty [readable $liberty]
+  }
+  read_def [readable [require CHECK_DEF]]
+} message]} {
+  fail "layout not read: $message"
+}
+
+# utilization: every placed cell but fill and decap, macros included, over the core
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [string match -nocase *decap* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {$core_area <= 0} {
+  fail "the layout has no core area"
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# timing with propagated clocks and no derates, so that latency is the tree's own delay
+set clock_tree_built 1
+if {[catch {
+  read_sdc [readable [require CHECK_SDC]]
+  unset_timing_derate
+  if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef [readable $::env(CHECK_SPEF)]
+  } else {
+    extract_parasitics -ext_model_file [readable [require RCX_RULES]]
+  }
+} message]} {
+  fail "timing not set up: $message"
+}
+
+# latency of each register clock pin, whichever edge reaches it first
+set stream [open $report w]
+puts $stream "clock\tpin\tlatency_ns"
+set summary {}
+foreach clock {core_clk hclk} {
+  if {[catch {get_clocks $clock} found] || [llength $found] == 0} {
+    fail "no clock $clock in the constraints"
+  }
+  set pins [all_registers -clock $found -clock_pins]
+  if {[llength $pins] == 0} {
+    fail "no register clock pin on $clock"
+  }
+  set lowest ""
+  set highest ""
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set arrivals {}
+    foreach property {arrival_max_rise arrival_max_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value] && abs($value) < 1e6} {
+        lappend arrivals $value
+      }
+    }
+    if {$arrivals eq ""} {
+      fail "no clock arrival at $name"
+    }
+    set latency [tcl::mathfunc::min {*}$arrivals]
+    puts $stream "$clock\t$name\t[format %.4f $latency]"
+    if {$lowest eq "" || $latency < [lindex $lowest 0]} {
+      set lowest [list $latency $name]
+    }
+    if {$highest eq "" || $latency > [lindex $highest 0]} {
+      set highest [list $latency $name]
+    }
+  }
+  puts "$clock ($corner): [llength $pins] clock pins, shortest [format %.3f [lindex $lowest 0]] ns at [lindex $lowest 1],\
+    longest [format %.3f [lindex $highest 0]] ns at [lindex $highest 1]"
+  lappend summary [format "%s %d pins %.3f to %.3f ns skew %.3f ns" $clock [llength $pins] \
+    [lindex $lowest 0] [lindex $highest 0] [expr {[lindex $highest 0] - [lindex $lowest 0]}]]
+}
+close $stream
+
+puts [format "clock (%s): utilization %.1f%% (macros %.1f%%), %s" $corner $utilization \
+  [expr {100.0 * $macro_area / $core_area}] [join $summary ", "]]
+exit 0
