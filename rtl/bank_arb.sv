@@ -26,7 +26,8 @@ module bank_arb (
 );
 
   logic       read;
-  logic [8:0] read_addr;
+  logic       access;
+  logic [8:0] access_addr;
   logic [2:0] e_pipe;
   logic [2:0] s_pipe;
   logic [2:0] k_pipe;
@@ -36,14 +37,18 @@ module bank_arb (
   assign s_gnt = s_req & ~e_req & ~we;
   assign k_gnt = k_req & ~s_req & ~e_req & ~we;
   assign read = e_gnt | s_gnt | k_gnt;
+  assign access = we | read;
 
+  // one address for all banks, chosen once
   always_comb begin
-    if (e_req) begin
-      read_addr = e_addr;
+    if (we) begin
+      access_addr = word[10:2];
+    end else if (e_req) begin
+      access_addr = e_addr;
     end else if (s_req) begin
-      read_addr = s_addr;
+      access_addr = s_addr;
     end else begin
-      read_addr = k_addr;
+      access_addr = k_addr;
     end
   end
 
@@ -59,19 +64,16 @@ module bank_arb (
         bank_men[b] <= read | (we & word[1:0] == 2'(b));
         bank_wen[b] <= we & word[1:0] == 2'(b);
         bank_ren[b] <= read;
-        if (we) begin
-          bank_addr[b] <= word[10:2];
-        end else if (read) begin
-          bank_addr[b] <= read_addr;
+        if (access) begin
+          bank_addr[b] <= access_addr;
         end
       end
     end
   end
 
+  // the write data follows the loader every cycle and is qualified by A_WEN
   always_ff @(posedge clk) begin
-    if (we) begin
-      bank_din <= wdata;
-    end
+    bank_din <= wdata;
   end
 
   // read return three cycles after the grant

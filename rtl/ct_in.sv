@@ -6,6 +6,8 @@ module ct_in (
   input  logic        ct_tlast,
   input  logic        ct_tready,
   input  logic        half,
+  output logic        beat,
+  output logic        beat_last,
   output logic        malformed,
   input  logic        rd_req,
   input  logic [3:0]  rd_word,
@@ -21,19 +23,38 @@ module ct_in (
   input  logic [63:0] buf_dout_q
 );
 
-  logic        beat;
+  logic [63:0] in_data;
+  logic        in_valid;
+  logic        in_last;
+  logic        in_ready;
   logic        keep;
   logic [3:0]  index;
-  logic        wr_valid;
-  logic        wr_half;
-  logic [3:0]  wr_word;
-  logic [63:0] wr_data;
   logic [11:0] written [2];
   logic [2:0]  rd_pipe;
-  logic [2:0]  rd_keep;
+  logic [1:0]  rd_keep;
+  logic [3:0]  rd_mask;
   logic        rd_known;
 
-  assign beat = ct_tvalid & ct_tready;
+  // port registers, loaded every cycle with nothing in front of them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_last <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      in_valid <= ct_tvalid;
+      in_last <= ct_tlast;
+      in_ready <= ct_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= ct_tdata;
+  end
+
+  // a beat taken at the port is acted on one cycle later
+  assign beat = in_valid & in_ready;
+  assign beat_last = beat & in_last;
   assign keep = beat & (index < 4'd12);
 
   // beat index, saturating at 12 for the dropped tail of a long frame
@@ -42,7 +63,7 @@ module ct_in (
       index <= '0;
       malformed <= 1'b0;
     end else if (beat) begin
-      if (ct_tlast) begin
+      if (in_last) begin
         index <= '0;
         malformed <= index != 4'd11;
       end else if (index != 4'd12) begin
@@ -65,29 +86,8 @@ module ct_in (
     end
   end
 
-  // beat staging ahead of the macro inputs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wr_valid <= 1'b0;
-      wr_half <= 1'b0;
-      wr_word <= '0;
-    end else begin
-      wr_valid <= keep;
-      if (keep) begin
-        wr_half <= half;
-        wr_word <= index;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      wr_data <= ct_tdata;
-    end
-  end
-
   // stream writes win over syndrome reads
-  assign rd_gnt = rd_req & ~wr_valid;
+  assign rd_gnt = rd_req & ~keep;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,21 +96,21 @@ module ct_in (
       buf_ren <= 1'b0;
       buf_addr <= '0;
     end else begin
-      buf_men <= wr_valid | rd_req;
-      buf_wen <= wr_valid;
-      buf_ren <= ~wr_valid & rd_req;
-      if (wr_valid) begin
-        buf_addr <= {wr_half, 1'b0, wr_word};
+      buf_men <= keep | rd_req;
+      buf_wen <= keep;
+      buf_ren <= ~keep & rd_req;
+      if (keep) begin
+        buf_addr <= {half, 1'b0, index};
       end else if (rd_req) begin
         buf_addr <= {rd_half, 1'b0, rd_word};
       end
     end
   end
 
+  // The write data is loaded every cycle and qualified by A_WEN, which keeps the 64 data
+  // registers off the beat strobe.
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      buf_din <= wr_data;
-    end
+    buf_din <= in_data;
   end
 
   // read return, unwritten words read as zero
@@ -120,13 +120,19 @@ module ct_in (
     if (!rst_n) begin
       rd_pipe <= '0;
       rd_keep <= '0;
+      rd_mask <= '0;
     end else begin
       rd_pipe <= {rd_pipe[1:0], rd_gnt};
-      rd_keep <= {rd_keep[1:0], rd_gnt & rd_known};
+      rd_keep <= {rd_keep[0], rd_gnt & rd_known};
+      rd_mask <= {4{rd_keep[1]}};
     end
   end
 
   assign rd_valid = rd_pipe[2];
-  assign rd_data = buf_dout_q & {64{rd_keep[2]}};
+
+  // one copy of the mask per 16 bits
+  for (genvar q = 0; q < 4; q++) begin : g_mask
+    assign rd_data[16 * q +: 16] = buf_dout_q[16 * q +: 16] & {16{rd_mask[q]}};
+  end
 
 endmodule

@@ -6,11 +6,16 @@ module dec_ctrl #(
   input  logic ct_tvalid,
   input  logic ct_tlast,
   output logic ct_tready,
+  input  logic ct_beat,
+  input  logic ct_beat_last,
   output logic ct_half,
   input  logic ct_malformed,
   input  logic key_tvalid,
   input  logic key_tlast,
   output logic key_tready,
+  input  logic key_offer,
+  input  logic key_beat,
+  input  logic key_beat_last,
   input  logic key_load_en,
   input  logic key_loaded,
   input  logic key_error,
@@ -44,8 +49,6 @@ module dec_ctrl #(
   localparam int QUIET_CYCLES = 3;
 
   // ciphertext frames
-  logic                ct_beat;
-  logic                ct_last;
   logic                ct_first;
   logic                ct_open;
   logic                ct_open_next;
@@ -64,7 +67,7 @@ module dec_ctrl #(
   logic                in_flight_next;
 
   // key frames
-  logic                key_beat;
+  logic                key_admit;
   logic                key_pending;
   logic                key_pending_next;
   logic                key_active;
@@ -86,15 +89,16 @@ module dec_ctrl #(
   logic                keq_busy;
   logic                eval_busy;
 
-  assign ct_beat = ct_tvalid & ct_tready;
-  assign ct_last = ct_beat & ct_tlast;
+  // The frame state follows the beats of the port registers, a cycle behind the port. Only the
+  // ready registers look at the port itself, so that ready still falls right after TLAST.
   assign ct_first = ct_beat & ~ct_open;
-  assign ct_open_next = (ct_open | ct_beat) & ~ct_last;
-  assign parity_next = parity ^ ct_last;
+  assign ct_open_next = (ct_open | ct_beat) & ~ct_beat_last;
+  assign parity_next = parity ^ ct_beat_last;
 
+  // the count starts a cycle after TLAST, so it is one short to keep the spacing at II
   always_comb begin
-    if (ct_last) begin
-      gap_next = GAP_BITS'(II - 1);
+    if (ct_beat_last) begin
+      gap_next = GAP_BITS'(II - 2);
     end else if (gap != '0) begin
       gap_next = gap - GAP_BITS'(1);
     end else begin
@@ -108,13 +112,12 @@ module dec_ctrl #(
   assign in_flight_next = |buf_busy_next;
 
   // key interlock
-  assign key_beat = key_tvalid & key_tready;
-  assign key_active_next = (key_active | key_beat) & ~(key_beat & key_tlast);
+  assign key_active_next = (key_active | key_beat) & ~key_beat_last;
 
   always_comb begin
     if (key_beat || !key_load_en) begin
       key_pending_next = 1'b0;
-    end else if (key_tvalid && !key_active) begin
+    end else if (key_offer && !key_active) begin
       key_pending_next = 1'b1;
     end else begin
       key_pending_next = key_pending;
@@ -130,6 +133,10 @@ module dec_ctrl #(
   // admission of a first beat
   assign admit_next = key_valid_next & ~key_pending_next & ~key_active_next & ~bist_pending_next & ~bist_go
                     & ~bist_busy & gap_next == '0 & ~buf_busy_next[parity_next];
+
+  // A key frame is let in only when ct_tready was low, because a first ciphertext beat taken
+  // in this cycle is not yet in the frame state.
+  assign key_admit = key_pending_next & ~bist_pending_next & ~bist_go & ~bist_busy & ~in_flight_next & ~ct_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,7 +158,12 @@ module dec_ctrl #(
       bist_go <= 1'b0;
       quiet_count <= '0;
     end else begin
-      ct_tready <= ct_open_next | (~ct_last & admit_next);
+      // a beat in this cycle keeps ready up unless it carries TLAST
+      if (ct_tready && ct_tvalid) begin
+        ct_tready <= ~ct_tlast;
+      end else begin
+        ct_tready <= ct_open_next | admit_next;
+      end
       ct_open <= ct_open_next;
       parity <= parity_next;
       gap <= gap_next;
@@ -161,7 +173,11 @@ module dec_ctrl #(
       send_parity <= send_parity ^ sent;
       buf_busy <= buf_busy_next;
 
-      key_tready <= key_load_en & (key_active_next | (key_pending_next & ~bist_pending_next & ~bist_go & ~bist_busy & ~in_flight_next));
+      if (key_tready && key_tvalid) begin
+        key_tready <= key_load_en & ~key_tlast;
+      end else begin
+        key_tready <= key_load_en & (key_active_next | key_admit);
+      end
       key_pending <= key_pending_next;
       key_active <= key_active_next;
       key_valid <= key_valid_next;
@@ -193,8 +209,8 @@ module dec_ctrl #(
       eval_buf <= 1'b0;
       eval_malformed <= 1'b0;
     end else begin
-      syn_start <= ct_last;
-      if (ct_last) begin
+      syn_start <= ct_beat_last;
+      if (ct_beat_last) begin
         syn_half <= parity;
       end
       if (syn_start) begin
@@ -244,11 +260,11 @@ module dec_ctrl #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(ct_tready & key_tready));
-      if (ct_tready && !ct_open) begin
+      if (ct_tready && !ct_open && !ct_beat) begin
         assert (key_valid & ~key_pending & ~key_active & ~bist_pending & ~bist_busy);
         assert (gap == '0 && !buf_busy[parity]);
       end
-      if (key_tready && !key_active) begin
+      if (key_tready && !key_active && !key_beat) begin
         assert (~bist_pending & ~bist_busy & ~(|buf_busy));
       end
       if (bist_busy) begin

@@ -23,12 +23,15 @@ module eval_array #(
   localparam int LAST_LIVE = CODE_LENGTH - (BATCHES - 1) * HORNER_CELLS;
   localparam int READS = (BATCHES * HORNER_CELLS + 7) / 8;
   localparam int SLOTS = HORNER_CELLS + 8;
+  // Each cell takes two copies of load and of first, so one root copy serves at most six cells.
+  localparam int ROOT_COPIES = (HORNER_CELLS + 5) / 6;
 
   logic        root_run;
-  logic        root_load;
-  logic        root_first;
+  logic [ROOT_COPIES-1:0] root_load;
+  logic [ROOT_COPIES-1:0] root_first;
   logic [23:0] root_pair;
 
+  logic [3:0]  go;
   logic        busy;
   logic        load;
   logic [1:0]  shift_feed;
@@ -51,13 +54,24 @@ module eval_array #(
   logic [11:0] slot_next [SLOTS];
   logic [HORNER_CELLS-1:0] live;
 
+  // The start pulse is taken a cycle late into four copies, one per register group, so that the
+  // key-equation done register that drives it keeps a small fan-out.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      go <= '0;
+    end else begin
+      go <= {4{start}};
+    end
+  end
+
   loc_store #(
-    .BATCHES(BATCHES)
+    .BATCHES(BATCHES),
+    .COPIES(ROOT_COPIES)
   ) u_loc_store (
     .clk(clk),
     .rst_n(rst_n),
     .test_en(test_en),
-    .start(start),
+    .start(go[3]),
     .sigma(sigma),
     .root_run(root_run),
     .root_load(root_load),
@@ -72,8 +86,8 @@ module eval_array #(
       first <= 1'b0;
       first_acc <= 1'b0;
     end else begin
-      load <= root_load;
-      first <= root_first;
+      load <= root_load[0];
+      first <= root_first[0];
       first_acc <= first;
     end
   end
@@ -103,7 +117,7 @@ module eval_array #(
       key_addr <= '0;
       reads_left <= '0;
       credit <= '0;
-    end else if (start) begin
+    end else if (go[0]) begin
       key_req <= 1'b1;
       key_addr <= '0;
       reads_left <= 9'(READS - 1);
@@ -152,7 +166,7 @@ module eval_array #(
         slot[i] <= '0;
       end
     end else begin
-      if (start) begin
+      if (go[1]) begin
         fill <= '0;
         fill_less <= 5'(-HORNER_CELLS);
       end else begin
@@ -186,8 +200,8 @@ module eval_array #(
       .test_en(test_en),
       .root_run(root_run),
       .root_pair(root_pair),
-      .root_first(root_first),
-      .root_load(root_load),
+      .root_first(root_first[k * ROOT_COPIES / HORNER_CELLS]),
+      .root_load(root_load[k * ROOT_COPIES / HORNER_CELLS]),
       .point(slot[k]),
       .point_live(live[k]),
       .hit(res_bits[k])
@@ -206,7 +220,7 @@ module eval_array #(
       done <= 1'b0;
     end else begin
       done <= res_valid && res_batch == 10'(BATCHES - 1);
-      if (start) begin
+      if (go[2]) begin
         deg_ok <= sigma[791:780] == 12'd0 && sigma[779:768] != 12'd0;
         busy <= 1'b1;
         load_batch <= '0;

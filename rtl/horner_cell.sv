@@ -14,9 +14,9 @@ module horner_cell (
   logic        run;
   logic        gclk;
   logic [23:0] pair;
-  logic        first;
-  logic        load;
-  logic        first_acc;
+  logic [1:0]  first;
+  logic [1:0]  load;
+  logic [1:0]  first_acc;
   logic [11:0] a;
   logic [11:0] a2;
   logic [11:0] a_square;
@@ -45,16 +45,17 @@ module horner_cell (
     .gclk(gclk)
   );
 
-  // second level of the broadcast tree
+  // Second level of the broadcast tree. An enable takes both polarities of its control, so each
+  // copy of load and first serves six bits of a point register.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       pair <= '0;
-      first <= 1'b0;
-      load <= 1'b0;
+      first <= '0;
+      load <= '0;
     end else begin
       pair <= root_pair;
-      first <= root_first;
-      load <= root_load;
+      first <= {2{root_first}};
+      load <= {2{root_load}};
     end
   end
 
@@ -80,13 +81,19 @@ module horner_cell (
       a2 <= '0;
       live_acc <= 1'b0;
     end else begin
-      if (load) begin
-        a <= point;
+      if (load[0]) begin
+        a[5:0] <= point[5:0];
+      end
+      if (load[1]) begin
+        a[11:6] <= point[11:6];
         live <= point_live;
       end
-      if (first) begin
-        a2 <= a_square;
+      if (first[0]) begin
+        a2[5:0] <= a_square[5:0];
         live_acc <= live;
+      end
+      if (first[1]) begin
+        a2[11:6] <= a_square[11:6];
       end
     end
   end
@@ -110,19 +117,24 @@ module horner_cell (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       bracket <= '0;
-      first_acc <= 1'b0;
+      first_acc <= '0;
       acc <= '0;
       hit <= 1'b0;
       live_hit <= 1'b0;
     end else begin
       bracket <= bracket_next;
-      first_acc <= first;
-      if (first_acc) begin
-        acc <= bracket;
+      first_acc <= {2{first[1]}};
+      if (first_acc[0]) begin
+        acc[5:0] <= bracket[5:0];
         hit <= acc == 12'd0 && live_hit;
+      end else begin
+        acc[5:0] <= acc_term[5:0] ^ bracket[5:0];
+      end
+      if (first_acc[1]) begin
+        acc[11:6] <= bracket[11:6];
         live_hit <= live_acc;
       end else begin
-        acc <= acc_term ^ bracket;
+        acc[11:6] <= acc_term[11:6] ^ bracket[11:6];
       end
     end
   end

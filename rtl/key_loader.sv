@@ -5,6 +5,9 @@ module key_loader (
   input  logic        key_tvalid,
   input  logic        key_tlast,
   input  logic        key_tready,
+  output logic        offer,
+  output logic        beat,
+  output logic        beat_last,
   output logic        we,
   output logic [10:0] word,
   output logic [63:0] wdata,
@@ -14,11 +17,34 @@ module key_loader (
 
   import mineola_pkg::*;
 
-  logic        beat;
+  logic [63:0] in_data;
+  logic        in_valid;
+  logic        in_last;
+  logic        in_ready;
   logic        keep;
   logic [10:0] count;
 
-  assign beat = key_tvalid & key_tready;
+  // port registers, loaded every cycle with nothing in front of them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_last <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      in_valid <= key_tvalid;
+      in_last <= key_tlast;
+      in_ready <= key_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= key_tdata;
+  end
+
+  // a beat taken at the port is acted on one cycle later
+  assign offer = in_valid;
+  assign beat = in_valid & in_ready;
+  assign beat_last = beat & in_last;
   assign keep = beat & (count < 11'(KEY_WORDS));
 
   // beat count, saturating at the frame length so that extra beats are dropped
@@ -28,10 +54,10 @@ module key_loader (
       loaded <= 1'b0;
       error <= 1'b0;
     end else begin
-      loaded <= beat & key_tlast & (count == 11'(KEY_WORDS - 1));
-      error <= beat & key_tlast & (count != 11'(KEY_WORDS - 1));
+      loaded <= beat_last & (count == 11'(KEY_WORDS - 1));
+      error <= beat_last & (count != 11'(KEY_WORDS - 1));
       if (beat) begin
-        if (key_tlast) begin
+        if (in_last) begin
           count <= '0;
         end else if (count != 11'(KEY_WORDS)) begin
           count <= count + 11'd1;
@@ -40,7 +66,7 @@ module key_loader (
     end
   end
 
-  // write staging
+  // write staging; the data register loads every cycle and is qualified by we
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       we <= 1'b0;
@@ -54,9 +80,7 @@ module key_loader (
   end
 
   always_ff @(posedge clk) begin
-    if (keep) begin
-      wdata <= key_tdata;
-    end
+    wdata <= in_data;
   end
 
 endmodule

@@ -118,13 +118,16 @@ module keyeq (
                  | (pass_before >= 8'(LOC_FIRST) & pass_before <= 8'(LOC_LAST)));
   assign p_root = busy_next & pass_before >= 8'(ROOT_FIRST) & pass_before <= 8'(ROOT_LAST);
 
-  // datapath controls, one registered copy per lane or per 12-bit group
+  // Datapath controls, one registered copy per lane or per 12-bit group. A 2:1 select or an
+  // enable takes both polarities of its control, so those get one copy per six bits.
   logic        ring_enable;
   logic [1:0]  sel_a_div;
   logic [1:0]  sel_a_conv;
   logic [1:0]  sel_a_root;
   logic [1:0]  sel_b_conv;
+  logic [1:0]  sel_b_head;
   logic [1:0]  sel_c_alt;
+  logic [1:0]  sel_c_head;
   logic [1:0]  sel_wide;
   logic [1:0]  sel_extra;
   logic [1:0]  sel_f_load;
@@ -143,9 +146,9 @@ module keyeq (
   logic [1:0]  sel_g_root;
   logic [1:0]  sel_g_conv;
   logic [3:0]  tap_clear;
-  logic [7:0]  load_coef;
-  logic        load_swap;
-  logic [1:0]  load_extra;
+  logic [31:0] load_coef;
+  logic [1:0]  load_swap;
+  logic [3:0]  load_extra;
   logic [32:0] token_low;
   logic [32:0] token_high;
   logic        g_keep;
@@ -167,7 +170,9 @@ module keyeq (
     sel_a_conv <= {2{n_conv}};
     sel_a_root <= {2{n_root}};
     sel_b_conv <= {2{n_conv}};
+    sel_b_head <= {2{~n_conv}};
     sel_c_alt <= {2{n_conv | n_root}};
+    sel_c_head <= {2{~(n_conv | n_root)}};
     sel_wide <= {2{n_conv | n_root}};
     sel_extra <= {2{n_root & beat_next == 6'(LAST_BEAT)}};
     sel_f_load <= {2{n_load | n_inv_last}};
@@ -186,9 +191,9 @@ module keyeq (
     sel_g_root <= {2{(g_keep & n_root) | (g_keep_before & p_root)}};
     sel_g_conv <= {2{(g_keep & n_conv) | (g_keep_before & p_conv)}};
     tap_clear <= {4{beat_next == 6'(LAST_BEAT)}};
-    load_coef <= {8{beat_next == 6'(LAST_BEAT)}};
-    load_swap <= beat_next == 6'(LAST_BEAT);
-    load_extra <= {2{beat_next == 6'(LAST_BEAT)}};
+    load_coef <= {32{beat_next == 6'(LAST_BEAT)}};
+    load_swap <= {2{beat_next == 6'(LAST_BEAT)}};
+    load_extra <= {4{beat_next == 6'(LAST_BEAT)}};
     for (int b = 0; b <= LAST_BEAT; b++) begin
       token_low[b] <= busy_next & beat_next == 6'(b);
       token_high[b] <= busy_next & beat_next == 6'(b);
@@ -270,11 +275,11 @@ module keyeq (
   logic [23:0] v_prev;
   logic [23:0] v_prev2;
   logic [11:0] f_prev_high;
-  logic [11:0] coef_a [2];
-  logic [11:0] coef_b [2];
-  logic [11:0] coef_c [2];
-  logic [11:0] coef_d [2];
-  logic [3:0]  swap;
+  logic [11:0] coef_a [2][2];
+  logic [11:0] coef_b [2][2];
+  logic [11:0] coef_c [2][2];
+  logic [11:0] coef_d [2][2];
+  logic [7:0]  swap;
   logic [23:0] extra;
 
   clk_gate u_ring_gate (
@@ -341,39 +346,60 @@ module keyeq (
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic [11:0] z;
+    logic [11:0] part_a [2];
+    logic [11:0] part_b [2];
+    logic [11:0] part_c [2];
+    logic [11:0] part_d [2];
 
-    assign f_swapped[12 * l +: 12] = swap[l] ? g_head[12 * l +: 12] : f_head[12 * l +: 12];
-    assign v_swapped[12 * l +: 12] = swap[2 + l] ? r_head[12 * l +: 12] : v_head[12 * l +: 12];
+    for (genvar h = 0; h < 2; h++) begin : g_swap
+      localparam int BASE = 12 * l + 6 * h;
+
+      assign f_swapped[BASE +: 6] = swap[2 * l + h] ? g_head[BASE +: 6] : f_head[BASE +: 6];
+      assign v_swapped[BASE +: 6] = swap[4 + 2 * l + h] ? r_head[BASE +: 6] : v_head[BASE +: 6];
+    end
 
     assign operand_a[12 * l +: 12] = (g_head[12 * l +: 12] & {12{sel_a_div[l]}})
                                    | (a_conv_source[12 * l +: 12] & {12{sel_a_conv[l]}})
                                    | (a_root_source[12 * l +: 12] & {12{sel_a_root[l]}});
-    assign operand_b[12 * l +: 12] = sel_b_conv[l] ? b_conv_source[12 * l +: 12] : f_head[12 * l +: 12];
-    assign operand_c[12 * l +: 12] = sel_c_alt[l] ? c_alt_source[12 * l +: 12] : r_head[12 * l +: 12];
+    assign operand_b[12 * l +: 12] = (b_conv_source[12 * l +: 12] & {12{sel_b_conv[l]}})
+                                   | (f_head[12 * l +: 12] & {12{sel_b_head[l]}});
+    assign operand_c[12 * l +: 12] = (c_alt_source[12 * l +: 12] & {12{sel_c_alt[l]}})
+                                   | (r_head[12 * l +: 12] & {12{sel_c_head[l]}});
 
-    gf_mul u_mul_a (
-      .a(operand_a[12 * l +: 12]),
-      .b(coef_a[l]),
-      .p(product_a[12 * l +: 12])
-    );
+    // One constant bit fans out to some 16 gates of a whole multiplier, so each multiplier is
+    // built as two halves, one per six operand bits, and each half reads its own copy.
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      localparam logic [11:0] HALF = h == 0 ? 12'h03f : 12'hfc0;
 
-    gf_mul u_mul_b (
-      .a(operand_b[12 * l +: 12]),
-      .b(coef_b[l]),
-      .p(product_b[12 * l +: 12])
-    );
+      gf_mul u_mul_a (
+        .a(operand_a[12 * l +: 12] & HALF),
+        .b(coef_a[l][h]),
+        .p(part_a[h])
+      );
 
-    gf_mul u_mul_c (
-      .a(operand_c[12 * l +: 12]),
-      .b(coef_c[l]),
-      .p(product_c[12 * l +: 12])
-    );
+      gf_mul u_mul_b (
+        .a(operand_b[12 * l +: 12] & HALF),
+        .b(coef_b[l][h]),
+        .p(part_b[h])
+      );
 
-    gf_mul u_mul_d (
-      .a(v_head[12 * l +: 12]),
-      .b(coef_d[l]),
-      .p(product_d[12 * l +: 12])
-    );
+      gf_mul u_mul_c (
+        .a(operand_c[12 * l +: 12] & HALF),
+        .b(coef_c[l][h]),
+        .p(part_c[h])
+      );
+
+      gf_mul u_mul_d (
+        .a(v_head[12 * l +: 12] & HALF),
+        .b(coef_d[l][h]),
+        .p(part_d[h])
+      );
+    end
+
+    assign product_a[12 * l +: 12] = part_a[0] ^ part_a[1];
+    assign product_b[12 * l +: 12] = part_b[0] ^ part_b[1];
+    assign product_c[12 * l +: 12] = part_c[0] ^ part_c[1];
+    assign product_d[12 * l +: 12] = part_d[0] ^ part_d[1];
 
     // sums
     assign z = g_head[12 * l +: 12] ^ (extra[12 * l +: 12] & {12{sel_extra[l]}});
@@ -468,27 +494,32 @@ module keyeq (
 
   always_ff @(posedge ring_clk) begin
     for (int l = 0; l < 2; l++) begin
-      if (load_coef[l]) begin
-        coef_a[l] <= stage_a;
-      end
-      if (load_coef[2 + l]) begin
-        coef_b[l] <= stage_b;
-      end
-      if (load_coef[4 + l]) begin
-        coef_c[l] <= stage_c;
-      end
-      if (load_coef[6 + l]) begin
-        coef_d[l] <= stage_d;
+      for (int h = 0; h < 2; h++) begin
+        for (int q = 0; q < 2; q++) begin
+          if (load_coef[4 * l + 2 * h + q]) begin
+            coef_a[l][h][6 * q +: 6] <= stage_a[6 * q +: 6];
+          end
+          if (load_coef[8 + 4 * l + 2 * h + q]) begin
+            coef_b[l][h][6 * q +: 6] <= stage_b[6 * q +: 6];
+          end
+          if (load_coef[16 + 4 * l + 2 * h + q]) begin
+            coef_c[l][h][6 * q +: 6] <= stage_c[6 * q +: 6];
+          end
+          if (load_coef[24 + 4 * l + 2 * h + q]) begin
+            coef_d[l][h][6 * q +: 6] <= stage_d[6 * q +: 6];
+          end
+        end
       end
     end
-    if (load_swap) begin
-      swap <= {4{stage_swap}};
+    for (int k = 0; k < 2; k++) begin
+      if (load_swap[k]) begin
+        swap[4 * k +: 4] <= {4{stage_swap}};
+      end
     end
-    if (load_extra[0]) begin
-      extra[11:0] <= stage_extra[11:0];
-    end
-    if (load_extra[1]) begin
-      extra[23:12] <= stage_extra[23:12];
+    for (int k = 0; k < 4; k++) begin
+      if (load_extra[k]) begin
+        extra[6 * k +: 6] <= stage_extra[6 * k +: 6];
+      end
     end
   end
 
@@ -504,7 +535,7 @@ module keyeq (
   logic        take_conv_high;
   logic [1:0]  conv_from_stage;
   logic        take_d1;
-  logic        take_e1_d2;
+  logic [1:0]  take_e1_d2;
   logic        take_e2;
   logic        take_y;
   logic [1:0]  take_top;
@@ -545,7 +576,7 @@ module keyeq (
     take_conv_high <= conv_next & beat_next == conv_beat_next + 6'd1;
     conv_from_stage <= {2{pass_next == 8'(LOAD)}};
     take_d1 <= root_next & beat_next == root_beat_next;
-    take_e1_d2 <= root_next & beat_next == root_beat_next + 6'd1;
+    take_e1_d2 <= {2{root_next & beat_next == root_beat_next + 6'd1}};
     take_e2 <= root_next & beat_next == root_beat_next + 6'd2;
     take_y <= root_next & beat_next == 6'd2;
     take_top <= {2{busy_next & pass_next == 8'(SCALE) & beat_next == 6'd2}};
@@ -652,8 +683,10 @@ module keyeq (
     if (take_d1) begin
       stage_d <= root_high;
     end
-    if (take_e1_d2) begin
+    if (take_e1_d2[0]) begin
       stage_extra[11:0] <= root_low;
+    end
+    if (take_e1_d2[1]) begin
       stage_c <= root_high;
     end
     if (take_e2) begin

@@ -1,5 +1,6 @@
 module loc_store #(
-  parameter int BATCHES = 436
+  parameter int BATCHES = 436,
+  parameter int COPIES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -7,8 +8,8 @@ module loc_store #(
   input  logic         start,
   input  logic [791:0] sigma,
   output logic         root_run,
-  output logic         root_load,
-  output logic         root_first,
+  output logic [COPIES-1:0] root_load,
+  output logic [COPIES-1:0] root_first,
   output logic [23:0]  root_pair
 );
 
@@ -16,12 +17,17 @@ module loc_store #(
   // root_first rises in this cycle after start, late enough for the first two key reads
   localparam int FIRST_ROUND = 10;
   localparam int START_PHASE = (PAIRS + 2 - FIRST_ROUND) % PAIRS;
+  // the ring is loaded this many cycles after start, through two levels of copies of the strobe
+  localparam int LOAD_DELAY = 2;
+  localparam int LEADS = 6;
 
   logic        busy;
   logic        gclk;
   logic [5:0]  phase;
   logic [9:0]  loads;
   logic [9:0]  firsts;
+  logic [LEADS-1:0]   load_lead;
+  logic [2*PAIRS-1:0] load_copy;
   logic [23:0] ring [PAIRS];
 
   // phase gives the pair in ring[0]: pair 32 - phase
@@ -32,12 +38,12 @@ module loc_store #(
       loads <= '0;
       firsts <= '0;
       root_run <= 1'b0;
-      root_load <= 1'b0;
-      root_first <= 1'b0;
+      root_load <= '0;
+      root_first <= '0;
     end else begin
       root_run <= busy;
-      root_load <= busy && !start && phase == 6'd32 && loads < 10'(BATCHES);
-      root_first <= busy && !start && phase == 6'd0 && firsts <= 10'(BATCHES);
+      root_load <= {COPIES{busy && !start && phase == 6'd32 && loads < 10'(BATCHES)}};
+      root_first <= {COPIES{busy && !start && phase == 6'd0 && firsts <= 10'(BATCHES)}};
       if (start) begin
         busy <= 1'b1;
         phase <= 6'(START_PHASE);
@@ -66,7 +72,22 @@ module loc_store #(
     .gclk(gclk)
   );
 
-  // coefficient ring, loaded already turned to START_PHASE
+  // One copy of the load strobe per 12 bits of the ring. sigma holds still until the next
+  // key-equation start, long after these cycles.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_lead <= '0;
+      load_copy <= '0;
+    end else begin
+      load_lead <= {LEADS{start}};
+      for (int c = 0; c < 2 * PAIRS; c++) begin
+        load_copy[c] <= load_lead[c % LEADS];
+      end
+    end
+  end
+
+  // Coefficient ring, loaded already turned to where START_PHASE and the load delay put it.
+  // root_pair carries stale pairs for the first cycles, well before the cells take their first.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < PAIRS; i++) begin
@@ -74,15 +95,14 @@ module loc_store #(
       end
       root_pair <= '0;
     end else begin
-      if (start) begin
-        for (int i = 0; i < PAIRS; i++) begin
-          ring[i] <= sigma[24 * (PAIRS - 1 - (i + START_PHASE) % PAIRS) +: 24];
+      for (int i = 0; i < PAIRS; i++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (load_copy[2 * i + h]) begin
+            ring[i][12 * h +: 12] <= sigma[24 * (PAIRS - 1 - (i + START_PHASE + LOAD_DELAY) % PAIRS) + 12 * h +: 12];
+          end else begin
+            ring[i][12 * h +: 12] <= ring[(i + 1) % PAIRS][12 * h +: 12];
+          end
         end
-      end else begin
-        for (int i = 0; i < PAIRS - 1; i++) begin
-          ring[i] <= ring[i + 1];
-        end
-        ring[PAIRS - 1] <= ring[0];
       end
       root_pair <= ring[0];
     end

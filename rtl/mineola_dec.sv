@@ -47,6 +47,11 @@ module mineola_dec #(
   logic              test_en;
 
   // control
+  logic              ct_beat;
+  logic              ct_beat_last;
+  logic              key_offer;
+  logic              key_beat;
+  logic              key_beat_last;
   logic              ct_half;
   logic              ct_malformed;
   logic              key_load_en;
@@ -158,11 +163,16 @@ module mineola_dec #(
     .ct_tvalid(ct_tvalid),
     .ct_tlast(ct_tlast),
     .ct_tready(ct_tready),
+    .ct_beat(ct_beat),
+    .ct_beat_last(ct_beat_last),
     .ct_half(ct_half),
     .ct_malformed(ct_malformed),
     .key_tvalid(key_tvalid),
     .key_tlast(key_tlast),
     .key_tready(key_tready),
+    .key_offer(key_offer),
+    .key_beat(key_beat),
+    .key_beat_last(key_beat_last),
     .key_load_en(key_load_en),
     .key_loaded(key_loaded),
     .key_error(key_error),
@@ -201,6 +211,8 @@ module mineola_dec #(
     .ct_tlast(ct_tlast),
     .ct_tready(ct_tready),
     .half(ct_half),
+    .beat(ct_beat),
+    .beat_last(ct_beat_last),
     .malformed(ct_malformed),
     .rd_req(ct_rd_req),
     .rd_word(ct_rd_word),
@@ -223,6 +235,9 @@ module mineola_dec #(
     .key_tvalid(key_tvalid),
     .key_tlast(key_tlast),
     .key_tready(key_tready),
+    .offer(key_offer),
+    .beat(key_beat),
+    .beat_last(key_beat_last),
     .we(key_we),
     .word(key_word),
     .wdata(key_wdata),
@@ -319,6 +334,7 @@ module mineola_dec #(
   ) u_out (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .eval_start(keq_done),
     .eval_buf(eval_buf),
     .eval_malformed(eval_malformed),

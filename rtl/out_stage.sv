@@ -3,6 +3,7 @@ module out_stage #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_en,
   input  logic                    eval_start,
   input  logic                    eval_buf,
   input  logic                    eval_malformed,
@@ -47,7 +48,7 @@ module out_stage #(
   logic [11:0] position;
   logic [31:0] spread;
   logic [31:0] mask;
-  logic        hi_pending;
+  logic [2:0]  hi_pending;
   logic        hi_buf;
   logic [7:0]  hi_addr;
   logic [15:0] hi_din;
@@ -87,6 +88,8 @@ module out_stage #(
   logic        hold_buf;
   logic        out_buf;
   logic        out_free;
+  logic        out_clk;
+  logic        taken;
 
   logic        men [2];
   logic        wen [2];
@@ -122,29 +125,29 @@ module out_stage #(
   assign spread = 32'(res_bits) << position[3:0];
   assign mask = 32'((1 << HORNER_CELLS) - 1) << position[3:0];
 
+  // The upper word is captured every cycle and used only in the cycle after a straddling batch.
+  // hi_pending has one copy each for the address, data and mask selects.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hi_pending <= 1'b0;
+      hi_pending <= '0;
       hi_buf <= 1'b0;
       hi_addr <= '0;
       hi_din <= '0;
       hi_bm <= '0;
     end else begin
-      hi_pending <= res_valid && mask[31:16] != 16'd0;
-      if (res_valid) begin
-        hi_buf <= fill_buf;
-        hi_addr <= position[11:4] + 8'd1;
-        hi_din <= spread[31:16];
-        hi_bm <= mask[31:16];
-      end
+      hi_pending <= {3{res_valid && mask[31:16] != 16'd0}};
+      hi_buf <= fill_buf;
+      hi_addr <= position[11:4] + 8'd1;
+      hi_din <= spread[31:16];
+      hi_bm <= mask[31:16];
     end
   end
 
-  assign wr_valid = res_valid || hi_pending;
-  assign wr_buf = res_valid ? fill_buf : hi_buf;
-  assign wr_addr = res_valid ? position[11:4] : hi_addr;
-  assign wr_din = res_valid ? spread[15:0] : hi_din;
-  assign wr_bm = res_valid ? mask[15:0] : hi_bm;
+  assign wr_valid = res_valid || hi_pending[0];
+  assign wr_buf = hi_pending[0] ? hi_buf : fill_buf;
+  assign wr_addr = hi_pending[0] ? hi_addr : position[11:4];
+  assign wr_din = hi_pending[1] ? hi_din : spread[15:0];
+  assign wr_bm = hi_pending[2] ? hi_bm : mask[15:0];
 
   // frames waiting to be sent, at most one besides the one being read
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,8 +164,10 @@ module out_stage #(
     end
   end
 
-  // reader: four words a beat, a beat started only with room for it downstream
-  assign rd_issue = sending && (send_word[1:0] != 2'd0 || credit != 2'd0);
+  // Reader: four words a beat. The last word of a beat is read only with room for the beat
+  // downstream; the first three wait in the assembly register, which keeps the credit loop
+  // within two beats of four cycles.
+  assign rd_issue = sending && (send_word[1:0] != 2'd3 || credit != 2'd0);
   assign rd_access = rd_issue && send_word < 8'(DATA_WORDS);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,7 +189,7 @@ module out_stage #(
           sending <= 1'b0;
         end
       end
-      credit <= credit - 2'(rd_issue && send_word[1:0] == 2'd0) + 2'(err_tvalid && err_tready);
+      credit <= credit - 2'(rd_issue && send_word[1:0] == 2'd3) + 2'(taken);
     end
   end
 
@@ -232,8 +237,10 @@ module out_stage #(
     end
   end
 
-  // output register with one beat of skid
+  // Two-entry output queue: every pushed beat enters the staging register, and the output
+  // register takes the staging register whenever it is free.
   assign out_free = !err_tvalid || err_tready;
+  assign taken = err_tvalid && err_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,38 +249,45 @@ module out_stage #(
       hold_last <= 1'b0;
       hold_reject <= 1'b0;
       hold_buf <= 1'b0;
+    end else begin
+      hold_valid <= push_valid || (hold_valid && !out_free);
+      if (push_valid) begin
+        hold_data <= push_data;
+        hold_last <= pipe_last[2];
+        hold_reject <= pipe_reject[2];
+        hold_buf <= pipe_buf[2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       err_tvalid <= 1'b0;
+    end else if (out_free) begin
+      err_tvalid <= hold_valid;
+    end
+  end
+
+  // The rest of the output register runs on a clock gated by out_free. err_tready then reaches
+  // the gate and a few control registers, not 67 register enables behind a 3.9 ns input delay.
+  clk_gate u_out_gate (
+    .clk(clk),
+    .enable(out_free),
+    .test_en(test_en),
+    .gclk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
       err_tdata <= '0;
       err_tlast <= 1'b0;
       err_reject <= 1'b0;
       out_buf <= 1'b0;
     end else begin
-      if (out_free) begin
-        if (hold_valid) begin
-          err_tvalid <= 1'b1;
-          err_tdata <= hold_data;
-          err_tlast <= hold_last;
-          err_reject <= hold_reject;
-          out_buf <= hold_buf;
-        end else if (push_valid) begin
-          err_tvalid <= 1'b1;
-          err_tdata <= push_data;
-          err_tlast <= pipe_last[2];
-          err_reject <= pipe_reject[2];
-          out_buf <= pipe_buf[2];
-        end else begin
-          err_tvalid <= 1'b0;
-        end
-      end
-      if (push_valid && (hold_valid || !out_free)) begin
-        hold_valid <= 1'b1;
-        hold_data <= push_data;
-        hold_last <= pipe_last[2];
-        hold_reject <= pipe_reject[2];
-        hold_buf <= pipe_buf[2];
-      end else if (out_free) begin
-        hold_valid <= 1'b0;
-      end
+      err_tdata <= hold_data;
+      err_tlast <= hold_last;
+      err_reject <= hold_reject;
+      out_buf <= hold_buf;
     end
   end
 
@@ -283,8 +297,8 @@ module out_stage #(
       buf_free <= 2'b11;
       frame_sent <= 1'b0;
     end else begin
-      frame_sent <= err_tvalid && err_tready && err_tlast;
-      if (err_tvalid && err_tready && err_tlast) begin
+      frame_sent <= taken && err_tlast;
+      if (taken && err_tlast) begin
         buf_free[out_buf] <= 1'b1;
       end
       if (eval_start) begin
@@ -330,7 +344,7 @@ module out_stage #(
   end
 
   always_ff @(posedge clk) begin
-    assert (!(res_valid && hi_pending));
+    assert (!(res_valid && hi_pending[0]));
     assert (!(eval_done && queued && sending));
     assert (!(push_valid && hold_valid && !out_free));
   end

@@ -44,14 +44,21 @@ module sram_bist (
   logic        op_read;
   logic        op_value;
 
-  logic        din_even;
-  logic        din_odd;
+  // one register per data bit, so that each drives the same bit of at most seven macros
+  logic [63:0] din;
 
-  // read check pipeline, stage 3 lines up with the captured read data
-  logic [2:0]  check_valid;
-  logic [2:0]  check_macro [3];
-  logic [2:0]  check_even;
-  logic [2:0]  check_odd;
+  // read check pipeline: stage 2 lines up with the captured read data, stage 3 with its reductions
+  logic [3:0]  check_valid;
+  logic [2:0]  check_macro [4];
+  logic [3:0]  check_even;
+  logic [3:0]  check_odd;
+  logic [63:0] read_word [7];
+  logic [31:0] even_bits [7];
+  logic [31:0] odd_bits [7];
+  logic [6:0]  even_all;
+  logic [6:0]  even_any;
+  logic [6:0]  odd_all;
+  logic [6:0]  odd_any;
   logic [6:0]  mismatch;
 
   clk_gate u_gate (
@@ -98,8 +105,7 @@ module sram_bist (
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
       bist_addr <= '0;
-      din_even <= 1'b0;
-      din_odd <= 1'b0;
+      din <= '0;
     end else begin
       case (phase)
         IDLE: begin
@@ -119,8 +125,7 @@ module sram_bist (
           bist_wen <= !op_read;
           bist_ren <= op_read;
           bist_addr <= address;
-          din_even <= op_value;
-          din_odd <= op_value ^ background;
+          din <= {32{op_value ^ background, op_value}};
           if (last_op) begin
             phase <= DRAIN;
             drain <= '0;
@@ -155,8 +160,9 @@ module sram_bist (
           bist_men <= '0;
           bist_wen <= 1'b0;
           bist_ren <= 1'b0;
+          // three cycles, so that the last read reaches the fail bits as done rises
           drain <= drain + 2'd1;
-          if (drain == 2'd1) begin
+          if (drain == 2'd2) begin
             phase <= LEAVE;
             bist_en <= 1'b0;
           end
@@ -175,33 +181,64 @@ module sram_bist (
 
   assign busy = phase != IDLE;
 
-  assign bist_din = {32{din_odd, din_even}};
+  assign bist_din = din;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= '0;
       check_even <= '0;
       check_odd <= '0;
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         check_macro[s] <= '0;
       end
     end else begin
-      check_valid <= {check_valid[1:0], (phase == ENTER || phase == RUN) && op_read};
-      check_even <= {check_even[1:0], op_value};
-      check_odd <= {check_odd[1:0], op_value ^ background};
+      check_valid <= {check_valid[2:0], (phase == ENTER || phase == RUN) && op_read};
+      check_even <= {check_even[2:0], op_value};
+      check_odd <= {check_odd[2:0], op_value ^ background};
       check_macro[0] <= macro;
-      check_macro[1] <= check_macro[0];
-      check_macro[2] <= check_macro[1];
+      for (int s = 1; s < 4; s++) begin
+        check_macro[s] <= check_macro[s - 1];
+      end
+    end
+  end
+
+  // read data of each macro, the 16-bit words repeated to 64 bits
+  for (genvar m = 0; m < 4; m++) begin : g_key_word
+    assign read_word[m] = key_dout_q[m];
+  end
+  assign read_word[4] = ct_dout_q;
+  for (genvar m = 0; m < 2; m++) begin : g_err_word
+    assign read_word[5 + m] = {4{err_dout_q[m]}};
+  end
+
+  for (genvar m = 0; m < 7; m++) begin : g_bits
+    for (genvar i = 0; i < 32; i++) begin : g_bit
+      assign even_bits[m][i] = read_word[m][2 * i];
+      assign odd_bits[m][i] = read_word[m][2 * i + 1];
+    end
+  end
+
+  // Each macro's even and odd bits are reduced beside it and registered, so the expected
+  // background meets seven small compares instead of 352 read data bits across the die.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      even_all <= '0;
+      even_any <= '0;
+      odd_all <= '0;
+      odd_any <= '0;
+    end else begin
+      for (int m = 0; m < 7; m++) begin
+        even_all[m] <= &even_bits[m];
+        even_any[m] <= |even_bits[m];
+        odd_all[m] <= &odd_bits[m];
+        odd_any[m] <= |odd_bits[m];
+      end
     end
   end
 
   // compare each macro against the expected background
-  for (genvar m = 0; m < 4; m++) begin : g_key_check
-    assign mismatch[m] = |(key_dout_q[m] ^ {32{check_odd[2], check_even[2]}});
-  end
-  assign mismatch[4] = |(ct_dout_q ^ {32{check_odd[2], check_even[2]}});
-  for (genvar m = 0; m < 2; m++) begin : g_err_check
-    assign mismatch[5 + m] = |(err_dout_q[m] ^ {8{check_odd[2], check_even[2]}});
+  for (genvar m = 0; m < 7; m++) begin : g_check
+    assign mismatch[m] = (check_even[3] ? ~even_all[m] : even_any[m]) | (check_odd[3] ? ~odd_all[m] : odd_any[m]);
   end
 
   // results, kept on the free-running clock so that a request clears them at once
@@ -220,7 +257,7 @@ module sram_bist (
           done <= 1'b1;
         end
         for (int m = 0; m < 7; m++) begin
-          if (check_valid[2] && check_macro[2] == 3'(m) && mismatch[m]) begin
+          if (check_valid[3] && check_macro[3] == 3'(m) && mismatch[m]) begin
             fail[m] <= 1'b1;
           end
         end

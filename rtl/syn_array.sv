@@ -29,12 +29,15 @@ module syn_array (
   logic        busy;
   logic [12:0] tick;
   logic        accumulate;
+  logic        fresh;
   logic        load_ahead;
   logic        is_load;
   logic [6:0]  batch;
   logic        cell_clk;
   logic        acc_clk;
 
+  logic [1:0]  key_wait;
+  logic [2*CELLS-1:0] take;
   logic [23:0] stage [CELLS];
   logic        stage_full;
   logic [63:0] ct_slot [2];
@@ -51,6 +54,7 @@ module syn_array (
       busy <= 1'b0;
       tick <= '0;
       accumulate <= 1'b0;
+      fresh <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= busy && tick == 13'(LAST_STEP);
@@ -58,10 +62,14 @@ module syn_array (
         busy <= 1'b1;
         tick <= 13'd1;
         accumulate <= 1'b0;
+        fresh <= 1'b1;
       end else if (busy) begin
         tick <= tick + 13'd1;
         if (tick == 13'(FIRST_LOAD)) begin
           accumulate <= 1'b1;
+        end
+        if (tick == 13'(FIRST_LOAD + POWERS)) begin
+          fresh <= 1'b0;
         end
         if (tick == 13'(LAST_STEP)) begin
           accumulate <= 1'b0;
@@ -116,6 +124,18 @@ module syn_array (
     end
   end
 
+  // The read return is followed from the grant here, three cycles as the arbiter promises, so
+  // that one copy of it loads each 12-bit half of a staging word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_wait <= '0;
+      take <= '0;
+    end else begin
+      key_wait <= {key_wait[0], key_req & key_gnt};
+      take <= {2 * CELLS{key_wait[1]}};
+    end
+  end
+
   // read data staging
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,9 +154,12 @@ module syn_array (
       end else if (is_load) begin
         stage_full <= 1'b0;
       end
-      if (key_rvalid) begin
-        for (int k = 0; k < CELLS; k++) begin
-          stage[k] <= key_rdata[64 * (k / 2) + 32 * (k % 2) +: 24];
+      for (int k = 0; k < CELLS; k++) begin
+        if (take[2 * k]) begin
+          stage[k][11:0] <= key_rdata[64 * (k / 2) + 32 * (k % 2) +: 12];
+        end
+        if (take[2 * k + 1]) begin
+          stage[k][23:12] <= key_rdata[64 * (k / 2) + 32 * (k % 2) + 12 +: 12];
         end
       end
 
@@ -156,8 +179,11 @@ module syn_array (
     end
   end
 
-  // every load must find its batch already staged
+  // every load must find its batch already staged, and the local copies agree with the arbiter
   always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (take[0] == key_rvalid);
+    end
     if (is_load) begin
       assert (stage_full);
       assert (ct_full[batch[3]]);
@@ -174,7 +200,7 @@ module syn_array (
   // the accumulator turns only while batches are being folded, so its gate is its enable
   clk_gate u_acc_gate (
     .clk(clk),
-    .enable(start | accumulate),
+    .enable(accumulate),
     .test_en(test_en),
     .gclk(acc_clk)
   );
@@ -199,13 +225,11 @@ module syn_array (
     end
   end
 
-  // rotating accumulator, s_j sits in acc[j] whenever a batch is complete
+  // Rotating accumulator, s_j sits in acc[j] whenever a batch is complete. The first batch
+  // drops what rotates out instead of adding to it, which clears the sums without a 768-bit
+  // clear on start, and the previous sums stay readable until the first batch.
   always_ff @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int j = 0; j < POWERS; j++) begin
-        acc[j] <= '0;
-      end
-    end else if (start) begin
       for (int j = 0; j < POWERS; j++) begin
         acc[j] <= '0;
       end
@@ -213,7 +237,7 @@ module syn_array (
       for (int j = 0; j < POWERS - 1; j++) begin
         acc[j] <= acc[j + 1];
       end
-      acc[POWERS - 1] <= acc[0] ^ term_sum;
+      acc[POWERS - 1] <= (fresh ? 12'd0 : acc[0]) ^ term_sum;
     end
   end
 

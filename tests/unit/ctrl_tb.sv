@@ -28,6 +28,11 @@ module ctrl_tb;
   logic        err_tready = 1'b1;
 
   // control and units
+  logic        ct_beat;
+  logic        ct_beat_last;
+  logic        key_offer;
+  logic        key_beat;
+  logic        key_beat_last;
   logic        ct_half;
   logic        ct_malformed;
   logic        key_loaded;
@@ -106,11 +111,16 @@ module ctrl_tb;
     .ct_tvalid(ct_tvalid),
     .ct_tlast(ct_tlast),
     .ct_tready(ct_tready),
+    .ct_beat(ct_beat),
+    .ct_beat_last(ct_beat_last),
     .ct_half(ct_half),
     .ct_malformed(ct_malformed),
     .key_tvalid(key_tvalid),
     .key_tlast(key_tlast),
     .key_tready(key_tready),
+    .key_offer(key_offer),
+    .key_beat(key_beat),
+    .key_beat_last(key_beat_last),
     .key_load_en(key_load_en),
     .key_loaded(key_loaded),
     .key_error(key_error),
@@ -148,6 +158,8 @@ module ctrl_tb;
     .ct_tlast(ct_tlast),
     .ct_tready(ct_tready),
     .half(ct_half),
+    .beat(ct_beat),
+    .beat_last(ct_beat_last),
     .malformed(ct_malformed),
     .rd_req(ct_rd_req),
     .rd_word(ct_rd_word),
@@ -170,6 +182,9 @@ module ctrl_tb;
     .key_tvalid(key_tvalid),
     .key_tlast(key_tlast),
     .key_tready(key_tready),
+    .offer(key_offer),
+    .beat(key_beat),
+    .beat_last(key_beat_last),
     .we(key_we),
     .word(key_word),
     .wdata(key_wdata),

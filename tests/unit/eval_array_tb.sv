@@ -6,7 +6,7 @@ module eval_array_tb #(
 
   localparam int CODE_LENGTH = 3488;
   localparam int BATCHES = (CODE_LENGTH + HORNER_CELLS - 1) / HORNER_CELLS;
-  localparam int EVAL_CYCLES = 33 * BATCHES + 14;
+  localparam int EVAL_CYCLES = 33 * BATCHES + 15;
   localparam int MAX_CASES = 16;
   localparam int KEY_WORDS = 1776;
   localparam int MAX_WAIT = 1;
@@ -145,6 +145,8 @@ module eval_array_tb #(
       start_cycle = cycle;
       @(negedge clk);
       start = 1'b0;
+      // sigma is read up to three cycles after start and may change after that
+      repeat (3) @(negedge clk);
       sigma = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
       while (!done) begin
         collect();

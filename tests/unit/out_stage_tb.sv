@@ -9,7 +9,7 @@ module out_stage_tb #(
   localparam int BEATS = 55;
   localparam int FRAMES = 10;
   // eval done to the last beat with err_tready held high
-  localparam int OUT_CYCLES = 225;
+  localparam int OUT_CYCLES = 226;
 
   logic                    clk = 1'b0;
   logic                    rst_n = 1'b0;
@@ -60,6 +60,7 @@ module out_stage_tb #(
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(1'b0),
     .eval_start(eval_start),
     .eval_buf(eval_buf),
     .eval_malformed(eval_malformed),

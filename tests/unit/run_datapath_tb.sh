@@ -46,9 +46,10 @@ run() {
   fi
 }
 
-# lint, with the cell models and the key data bits that the evaluation leaves unread waived
+# lint, with the cell models, the assertions' use of the reset and the key data bits that the
+# evaluation leaves unread waived
 for top in syn_array eval_array out_stage; do
-  if verilator --lint-only -Wall -Wno-TIMESCALEMOD --top-module $top $common "$root/rtl/syn_cell.sv" \
+  if verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SYNCASYNCNET --top-module $top $common "$root/rtl/syn_cell.sv" \
       "$root/rtl/syn_array.sv" "$root/rtl/horner_cell.sv" "$root/rtl/loc_store.sv" "$root/rtl/eval_array.sv" \
       "$root/rtl/out_stage.sv" $models 2>&1 | grep -v -e "$cells" -e "^ " -e "^%Error: Exiting" \
       | grep "^%" | grep -v "Bits of signal are not used: 'key_rdata'"; then
@@ -72,8 +73,8 @@ for n in $sizes; do
   run "eval_array $n cells" "$build/eval_array_$n.log" "$build/obj_eval_$n/eval_array_tb" \
     +verilator+rand+reset+2 +verilator+seed+$seed +vectors="$build/evaluation"
   build "out_stage $n cells build" "$build/out_build_$n.log" verilator $flags -GHORNER_CELLS=$n \
-    --top-module out_stage_tb --Mdir "$build/obj_out_$n" -o out_stage_tb "$root/rtl/out_stage.sv" \
-    "$root/tests/unit/out_stage_tb.sv"
+    --top-module out_stage_tb --Mdir "$build/obj_out_$n" -o out_stage_tb "$root/rtl/clk_gate.sv" \
+    "$root/rtl/out_stage.sv" "$root/tests/unit/out_stage_tb.sv" $models
   run "out_stage $n cells" "$build/out_stage_$n.log" "$build/obj_out_$n/out_stage_tb" \
     +verilator+rand+reset+2 +verilator+seed+$seed
 done
