@@ -14,6 +14,8 @@ export SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 export FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+GDS_MAP := $(PLATFORM_DIR)/sg13g2.map
+GDS_VIEWS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -22,44 +24,117 @@ export SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
 export SDC_FILE ?= constraints/func.sdc
 export RESULTS_DIR ?= build/flow
 export REPORTS_DIR := $(RESULTS_DIR)/reports
+export SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
 LOG_DIR := $(RESULTS_DIR)/logs
+STAMP_DIR := $(RESULTS_DIR)/stamps
+export VIEWS_DIR ?= build/views
+# the routed layout that becomes 5_final and is handed off; 4_eco once an ECO round is part of the flow
+FINAL_STAGE ?= 4_route
 
-FLOW_SETUP := flow/setup.tcl flow/settings.tcl
+# A failed stage leaves no output behind, so that the next call runs it again.
+.DELETE_ON_ERROR:
 
-.PHONY: floorplan place cts route final check-floorplan picture clean-flow
+# Content stamps. Each stage depends on a file that holds one hash over its inputs (scripts, settings,
+# constraints, netlist or upstream layout, and the kit files that the stage reads by name). The file
+# is rewritten only when the hash changes, so a checkout with new dates reruns nothing.
+define stamp
+$(STAMP_DIR)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(2) && echo "$(3)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@ && echo "$(1): inputs changed"; fi
+endef
+
+FORCE:
+
+LIBRARIES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
+FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SDC_FILE)
+
+$(eval $(call stamp,1_floorplan,$(SYNTH_NETLIST_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl \
+  flow/pins.tcl flow/scan.tcl flow/pdn.tcl,$(LIBRARIES)))
+$(eval $(call stamp,2_place,$(RESULTS_DIR)/1_floorplan.def $(FLOW_SETUP) flow/place.tcl flow/scan.tcl))
+$(eval $(call stamp,3_cts,$(RESULTS_DIR)/2_place.def $(FLOW_SETUP) flow/cts.tcl))
+$(eval $(call stamp,4_route,$(RESULTS_DIR)/3_cts.def $(FLOW_SETUP) flow/route.tcl,$(RCX_RULES)))
+$(eval $(call stamp,4_eco,$(RESULTS_DIR)/4_route.def $(FLOW_SETUP) flow/eco.tcl \
+  $(wildcard $(SIGNOFF_DIR)/layout/final.def $(SIGNOFF_DIR)/parasitics/*.spef),$(RCX_RULES)))
+$(eval $(call stamp,5_final,$(RESULTS_DIR)/$(FINAL_STAGE).def))
+$(foreach stage,4_route 4_eco 5_final,$(eval $(call stamp,$(stage)_gds,$(RESULTS_DIR)/$(stage).def scripts/def2gds.py,$(GDS_MAP) $(GDS_VIEWS))))
+$(eval $(call stamp,views,$(RESULTS_DIR)/5_final.def $(SDC_FILE) flow/views.tcl,$(RCX_RULES)))
+
+# constraints that name nothing leave a warning in every stage that reads them
+sdc_matched = ! grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(1) || { echo "$(1): constraints name objects that are not there"; exit 1; }
+
+.PHONY: floorplan place cts route eco final views check-floorplan check-route ci-flow early picture clean-flow
 floorplan: $(RESULTS_DIR)/1_floorplan.def
 place: $(RESULTS_DIR)/2_place.def
 cts: $(RESULTS_DIR)/3_cts.def
 route: $(RESULTS_DIR)/4_route.def
+eco: $(RESULTS_DIR)/4_eco.gds
 final: $(RESULTS_DIR)/5_final.gds
 
-$(RESULTS_DIR)/1_floorplan.def: $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_SETUP) flow/floorplan.tcl \
-    flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
+$(RESULTS_DIR)/1_floorplan.def: $(STAMP_DIR)/1_floorplan.sha256
 	mkdir -p $(LOG_DIR)
 	$(PNR) $(LOG_DIR)/1_floorplan.log flow/floorplan.tcl
-	@! grep -E 'STA-0(366|440)' $(LOG_DIR)/1_floorplan.log || { echo "constraints name objects that are not there"; exit 1; }
+	@$(call sdc_matched,$(LOG_DIR)/1_floorplan.log)
 
-$(RESULTS_DIR)/2_place.def: $(RESULTS_DIR)/1_floorplan.def $(FLOW_SETUP) flow/place.tcl flow/scan.tcl
+$(RESULTS_DIR)/2_place.def: $(STAMP_DIR)/2_place.sha256
 	$(PNR) $(LOG_DIR)/2_place.log flow/place.tcl
+	@$(call sdc_matched,$(LOG_DIR)/2_place.log)
 
-$(RESULTS_DIR)/3_cts.def: $(RESULTS_DIR)/2_place.def $(FLOW_SETUP) flow/cts.tcl
+$(RESULTS_DIR)/3_cts.def: $(STAMP_DIR)/3_cts.sha256
 	$(PNR) $(LOG_DIR)/3_cts.log flow/cts.tcl
 
-$(RESULTS_DIR)/4_route.def: $(RESULTS_DIR)/3_cts.def $(FLOW_SETUP) flow/route.tcl
+$(RESULTS_DIR)/4_route.def: $(STAMP_DIR)/4_route.sha256
 	$(PNR) $(LOG_DIR)/4_route.log flow/route.tcl
 
-$(RESULTS_DIR)/5_final.gds: $(RESULTS_DIR)/4_route.def scripts/def2gds.py
-	klayout -zz -rd layout_def=$< -rd out=$@ -rd map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
-	  -rd gds="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)" \
-	  -r scripts/def2gds.py
+$(RESULTS_DIR)/4_eco.def: $(STAMP_DIR)/4_eco.sha256
+	$(PNR) $(LOG_DIR)/4_eco.log flow/eco.tcl
+
+$(RESULTS_DIR)/5_final.def: $(STAMP_DIR)/5_final.sha256
+	cp $(RESULTS_DIR)/$(FINAL_STAGE).odb $(RESULTS_DIR)/5_final.odb
+	cp $(RESULTS_DIR)/$(FINAL_STAGE).v $(RESULTS_DIR)/5_final.v
+	cp $(RESULTS_DIR)/$(FINAL_STAGE).def $@
+
+$(RESULTS_DIR)/%.gds: $(STAMP_DIR)/%_gds.sha256
+	klayout -zz -rd layout_def=$(RESULTS_DIR)/$*.def -rd out=$@ -rd map=$(GDS_MAP) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(GDS_VIEWS)" -r scripts/def2gds.py
+
+# floorplan, macros, pins, grid and chains of the placed design
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl flow/floorplan.tcl flow/place.tcl \
+  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 check-floorplan: $(RESULTS_DIR)/2_place.def
-	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl flow/floorplan.tcl flow/place.tcl --stage placed \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	$(CHECK_FLOORPLAN) --def $< --stage placed
 
-picture: $(RESULTS_DIR)/2_place.def
+check-route: $(RESULTS_DIR)/5_final.def
+	$(CHECK_FLOORPLAN) --def $< --stage routed
+
+# continuous integration: synthesis through global placement, with the checks of the placed design
+ci-flow: $(RESULTS_DIR)/2_place.def check-floorplan
+
+early: $(RESULTS_DIR)/2_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $<
+
+# hand-off views; each corner's Liberty comes from a session that has only that corner loaded
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/5_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# without driving cells, which a timing model would count into every arc
+$(RESULTS_DIR)/views.sdc: $(STAMP_DIR)/views.sha256
+	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FILE) > $@
+
+$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .sdc _slow.spef _fast.spef) &: $(RESULTS_DIR)/views.sdc
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_CORNER=all $(PNR) $(LOG_DIR)/views.log flow/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).lef
+	VIEWS_CORNER=$* $(PNR) $(LOG_DIR)/views_$*.log flow/views.tcl
+
+picture: $(RESULTS_DIR)/5_final.def
 	scripts/layout_png $< $(RESULTS_DIR)/layout.png
 
 clean-flow:
-	rm -rf $(RESULTS_DIR)/[0-9]_* $(REPORTS_DIR) $(LOG_DIR)
+	rm -rf $(RESULTS_DIR)/[0-9]_* $(REPORTS_DIR) $(LOG_DIR) $(STAMP_DIR) $(VIEWS_DIR)

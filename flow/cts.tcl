@@ -135,13 +135,7 @@ global_connect
 
 estimate_parasitics -placement
 report_clock_latency -digits 3
-report_design_area
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/3_cts_setup.rpt
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/3_cts_hold.rpt
+report_stage 3_cts
 report_cts -out_file $reports/3_cts.rpt
 write_db $results/3_cts.odb
 write_def $results/3_cts.def

@@ -22,16 +22,6 @@ set EAST_PINS {err_*}
 set NORTH_PINS {hsel haddr* htrans* hwrite hsize* hready hwdata* hrdata* hreadyout hresp irq hclk hresetn}
 set SOUTH_PINS {scan_en test_mode scan_in* scan_out* bist_*}
 
-# power grid: a 4 um TopMetal1 strap carries 60 mA and a 2 um Metal5 strap 4 mA within the LEF's DC
-# limits, several times what a strap pair of this pitch takes from the block or an SRAM
-set PDN_RAIL_WIDTH 0.44
-set PDN_TM1_WIDTH 4.0
-set PDN_TM1_PITCH 100.0
-set PDN_TM1_SPACING 4.0
-set PDN_TM1_OFFSET 12.0
-set PDN_MACRO_M5_WIDTH 2.0
-set PDN_MACRO_M5_PITCH 15.0
-
 source [file dirname [info script]]/setup.tcl
 
 # outline from the synthesized area, cells and macros alike

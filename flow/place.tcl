@@ -25,21 +25,42 @@ improve_placement
 check_placement -verbose
 global_connect
 
-# every endpoint timed, every supply pin joined
-check_setup -unconstrained_endpoints -verbose > $reports/2_place_unconstrained.rpt
-if {[file size $reports/2_place_unconstrained.rpt] > 0} {
-  error "unconstrained endpoints, see $reports/2_place_unconstrained.rpt"
+# every endpoint timed
+# An endpoint that the check lists is still timed where a set_max_delay path reaches it, as at the
+# reset synchronizers fed straight from a port.
+check_setup -unconstrained_endpoints -verbose > $reports/2_place_check_setup.rpt
+set channel [open $reports/2_place_check_setup.rpt]
+set listed [regexp -all -inline -line {^\s+(\S+)$} [read $channel]]
+close $channel
+set unconstrained {}
+foreach {line name} $listed {
+  set endpoint [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+  if {[llength [find_timing_paths -to $endpoint -path_delay max]] == 0} {
+    lappend unconstrained $name
+  }
+}
+if {$unconstrained ne {}} {
+  error "[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 9]"
+}
+
+# every supply pin joined
+set unjoined {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+      lappend unjoined [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {$unjoined ne {}} {
+  error "[llength $unjoined] supply pins not on a supply net of their kind: [lrange $unjoined 0 9]"
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 estimate_parasitics -placement
-report_design_area
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/2_place_setup.rpt
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/2_place_hold.rpt
+report_stage 2_place
 write_db $results/2_place.odb
 write_def $results/2_place.def
 write_verilog $results/2_place.v

@@ -14,3 +14,6 @@ set MIN_ROUTING_LAYER Metal1
 set MAX_ROUTING_LAYER TopMetal1
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set TIE_CELLS {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+# fill without decap cells, whose Metal1 breaks the kit's spacing rule M1.b
+set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set ANTENNA_DIODE sg13g2_antennanp

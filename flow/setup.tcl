@@ -57,3 +57,41 @@ set_dont_use $DONT_USE_CELLS
 if {[info exists input_db]} {
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 }
+
+# area, slack at each corner and the worst paths of a stage
+proc report_stage {stage} {
+  global reports
+  report_design_area
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  foreach corner {slow fast} {
+    puts "$stage: setup and hold at the $corner corner"
+    report_checks -path_delay max -corner $corner -format slack_only
+    report_checks -path_delay min -corner $corner -format slack_only
+  }
+  report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/${stage}_hold.rpt
+}
+
+# antenna violations that the router left: diodes, and a detailed route of what they touch
+proc clear_antennas {report rounds} {
+  global ANTENNA_DIODE reports
+  set count [check_antennas -report_file $report]
+  for {set round 0} {$count > 0 && $round < $rounds} {incr round} {
+    repair_antennas $ANTENNA_DIODE
+    detailed_route -output_drc $reports/antenna_route_drc.rpt -droute_end_iter 64
+    set count [check_antennas -report_file $report]
+  }
+  return $count
+}
+
+# design rule markers of the finished layout, by the router's own checker
+proc count_drc {report} {
+  drt::check_drc -output_file $report
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}

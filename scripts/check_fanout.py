@@ -12,8 +12,8 @@ PATTERNS = [
     # evaluation array, ring root
     "u_eval.u_loc_store.root_pair[*]",
     "u_eval.u_loc_store.root_run",
-    "u_eval.u_loc_store.root_load",
-    "u_eval.u_loc_store.root_first",
+    "u_eval.u_loc_store.root_load*",
+    "u_eval.u_loc_store.root_first*",
     # evaluation array, own phase copies
     "u_eval.load",
     "u_eval.first",
@@ -21,9 +21,9 @@ PATTERNS = [
     # evaluation array, per-cell copies
     "u_eval.g_cell[*].u_cell.pair[*]",
     "u_eval.g_cell[*].u_cell.run",
-    "u_eval.g_cell[*].u_cell.load",
-    "u_eval.g_cell[*].u_cell.first",
-    "u_eval.g_cell[*].u_cell.first_acc",
+    "u_eval.g_cell[*].u_cell.load[*]",
+    "u_eval.g_cell[*].u_cell.first[*]",
+    "u_eval.g_cell[*].u_cell.first_acc[*]",
     # key-equation unit, pass constants per multiplier
     "u_keyeq.coef_a[*][*]",
     "u_keyeq.coef_b[*][*]",
@@ -35,7 +35,7 @@ PATTERNS = [
     "u_keyeq.sel_*",
     "u_keyeq.tap_clear[*]",
     "u_keyeq.load_coef[*]",
-    "u_keyeq.load_swap",
+    "u_keyeq.load_swap[*]",
     "u_keyeq.load_extra[*]",
     "u_keyeq.token_low[*]",
     "u_keyeq.token_high[*]",

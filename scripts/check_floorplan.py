@@ -11,6 +11,8 @@ PINS_AT_BOTTOM = {"N", "FN"}
 PINS_AT_TOP = {"FS", "S"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "Z", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 BUFFER_PREFIXES = ("sg13g2_buf_", "sg13g2_dlygate")
+INVERTER_PREFIX = "sg13g2_inv_"
+TRACK_PITCH = (0.48, 0.42)
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
@@ -27,17 +29,30 @@ def read_settings(paths):
 
 
 def read_lefs(paths):
-    macros = {}
+    macros = {"manufacturing_grid": None}
     for path in paths:
         text = open(path).read()
+        grid = re.search(r"^MANUFACTURINGGRID\s+([\d.]+)", text, re.M)
+        if grid:
+            macros["manufacturing_grid"] = float(grid.group(1))
         for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
             body = match.group(2)
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
+            supplies = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.S | re.M):
+                if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                    layer = None
+                    for word in re.finditer(r"LAYER\s+(\S+)\s*;|RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin.group(2)):
+                        if word.group(1):
+                            layer = word.group(1)
+                        else:
+                            supplies.setdefault(pin.group(1), []).append((layer, *(float(v) for v in word.groups()[1:])))
             macros[match.group(1)] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": kind.group(1) if kind else "CORE",
+                "supplies": supplies,
             }
     return macros
 
@@ -93,17 +108,22 @@ def read_def(path):
         nets[name] = [(unescape(a), unescape(b)) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
                       if not re.match(r"^-?[\d*]+$", a)]
         routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", entry))
-    special = []
+    special, special_vias = [], []
     for entry in sections(text, "SPECIALNETS"):
-        for match in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)(?:\s+\+\s+SHAPE\s+\w+)?\s+\(\s*(\S+)\s+(\S+)[^)]*\)\s*\(\s*(\S+)\s+(\S+)[^)]*\)", entry):
-            layer, width = match.group(1), float(match.group(2)) / units
-            x0, y0, x1, y1 = match.group(3, 4, 5, 6)
+        net = unescape(entry.split()[1])
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)(?:\s+\+\s+SHAPE\s+(\w+))?\s+\(\s*(\S+)\s+(\S+)[^)]*\)\s*\(\s*(\S+)\s+(\S+)[^)]*\)", entry):
+            layer, width, shape = match.group(1), float(match.group(2)) / units, match.group(3)
+            x0, y0, x1, y1 = match.group(4, 5, 6, 7)
             x1 = x0 if x1 == "*" else x1
             y1 = y0 if y1 == "*" else y1
-            special.append((layer, width, float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units))
-        special.extend((layer, 0, 0, 0, 0, 0) for layer in re.findall(r"(?:ROUTED|NEW)\s+(\w+)\s+\d+\s+\+\s+SHAPE\s+\w+\s+\(\s*\S+\s+\S+\s*\)\s+\w", entry))
+            special.append((net, layer, width, float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units, shape))
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(\w+)\s+\d+(?:\s+\+\s+SHAPE\s+\w+)?\s+\(\s*(\S+)\s+(\S+)\s*\)\s+([A-Za-z]\S*)", entry):
+            special_vias.append((net, match.group(4), float(match.group(2)) / units, float(match.group(3)) / units))
+    via_layers = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s.*?\+\s+LAYERS\s+(\S+)\s+\S+\s+(\S+)", text, re.M):
+        via_layers[match.group(1)] = (match.group(2), match.group(3))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
-            "routed_layers": routed_layers, "special": special}
+            "routed_layers": routed_layers, "special": special, "special_vias": special_vias, "via_layers": via_layers}
 
 
 class Report:
@@ -156,6 +176,9 @@ def check_macros(layout, settings, macros, core, report):
     components = layout["components"]
     halo_x, halo_y = (float(v) for v in settings["MACRO_PLACE_HALO"].split())
     found = {name: c for name, c in components.items() if macros[c["master"]]["class"] == "BLOCK"}
+    grid = macros["manufacturing_grid"]
+    report.check(grid is not None, f"manufacturing grid {grid} um from the technology LEF")
+    grid = grid or 0.005
     expected = {settings["KEY_BANK_MASTER"]: 4, settings["CT_BUF_MASTER"]: 1, settings["ERR_BUF_MASTER"]: 2}
     for master, count in expected.items():
         names = [n for n, c in found.items() if c["master"] == master]
@@ -169,6 +192,9 @@ def check_macros(layout, settings, macros, core, report):
         inside = (limits[0] >= core[0] - slack and limits[1] >= core[1] - slack
                   and limits[2] <= core[2] + slack and limits[3] <= core[3] + slack)
         report.check(inside, f"{name} inside the core")
+        report.check(on_grid(component["x"], grid) and on_grid(component["y"], grid), f"{name} on the {grid} um manufacturing grid")
+        report.check(on_grid(component["x"] - core[0], TRACK_PITCH[0]) and on_grid(component["y"] - core[1], TRACK_PITCH[1]),
+                     f"{name} on the cell grid ({TRACK_PITCH[0]} x {TRACK_PITCH[1]} um from the core corner)")
     names = sorted(boxes)
     for i, first in enumerate(names):
         for second in names[i + 1:]:
@@ -220,6 +246,11 @@ def check_macros(layout, settings, macros, core, report):
                          "error buffers face each other across the output stage")
 
 
+def on_grid(value, pitch):
+    steps = value / pitch
+    return abs(steps - round(steps)) < 1e-6
+
+
 def bank_index(name):
     match = re.search(r"u_key_bank(\d)", name)
     return int(match.group(1)) if match else 9
@@ -255,18 +286,69 @@ def check_layers(layout, settings, report):
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
     report.check((low, high) == ("Metal1", "TopMetal1"), f"routing layers {low} to {high}")
     allowed = set(LAYERS[LAYERS.index(low):LAYERS.index(high) + 1])
-    used = {shape[0] for shape in layout["special"]}
-    report.check(bool(used) and used <= allowed | {v for v in used if v.startswith("Via") or v.startswith("TopVia1") or "_" in v},
-                 f"power grid layers {sorted(v for v in used if v in LAYERS)}")
-    report.check("TopMetal2" not in used and "TopMetal2" not in layout["routed_layers"], "nothing on TopMetal2")
-    directions = {}
-    for layer, width, x0, y0, x1, y1 in layout["special"]:
-        if layer in ("Metal5", "TopMetal1") and width > 1.0 and (x0, y0) != (x1, y1):
-            directions.setdefault(layer, set()).add("horizontal" if y0 == y1 else "vertical")
-    report.check(directions.get("Metal5") == {"horizontal"}, f"Metal5 straps {sorted(directions.get('Metal5', []))}")
-    report.check(directions.get("TopMetal1") == {"vertical"}, f"TopMetal1 straps {sorted(directions.get('TopMetal1', []))}")
-    report.check(not (layout["routed_layers"] - allowed - {v for v in layout["routed_layers"] if not v.startswith(("Metal", "TopMetal"))}),
-                 f"signal wiring within {low} to {high}")
+    grid_layers = {shape[1] for shape in layout["special"]}
+    via_layers = {layer for via in layout["special_vias"] for layer in layout["via_layers"].get(via[1], ("?",))}
+    report.check(bool(grid_layers) and grid_layers | via_layers <= allowed, f"power grid on {sorted(grid_layers)}, vias to {sorted(via_layers)}")
+    report.check("TopMetal2" not in grid_layers | via_layers | layout["routed_layers"], "nothing on TopMetal2")
+    signal_layers = {v for v in layout["routed_layers"] if v.startswith(("Metal", "TopMetal"))}
+    report.check(signal_layers <= allowed, f"signal wiring on {sorted(signal_layers) or 'no layer yet'}")
+
+
+def check_grid(layout, macros, core, report):
+    straps = {}
+    for net, layer, width, x0, y0, x1, y1, shape in layout["special"]:
+        if layer in ("Metal5", "TopMetal1") and shape == "STRIPE":
+            straps.setdefault(layer, []).append((net, width, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    rails = [s for s in layout["special"] if s[1] == "Metal1" and s[7] == "FOLLOWPIN"]
+    report.check(bool(rails), f"{len(rails)} Metal1 rails")
+    slack = 1.0
+    topmetal = straps.get("TopMetal1", [])
+    upright = [s for s in topmetal if s[2] == s[4] and s[3] <= core[1] + slack and s[5] >= core[3] - slack]
+    nets = {s[0] for s in upright}
+    report.check(topmetal and len(upright) == len(topmetal) and nets == {"VDD", "VSS"},
+                 f"TopMetal1 straps vertical over the core ({len(upright)} of {len(topmetal)}, nets {sorted(nets)})")
+    # Metal5 runs between the outermost TopMetal1 straps of its net
+    ends = {net: (min(s[2] - s[1] / 2 for s in upright if s[0] == net), max(s[4] + s[1] / 2 for s in upright if s[0] == net))
+            for net in nets}
+    metal5 = straps.get("Metal5", [])
+    across = [s for s in metal5 if s[3] == s[5] and s[0] in ends and s[2] <= ends[s[0]][0] + slack and s[4] >= ends[s[0]][1] - slack]
+    nets = {s[0] for s in across}
+    report.check(metal5 and len(across) == len(metal5) and nets == {"VDD", "VSS"},
+                 f"Metal5 straps horizontal across the core ({len(across)} of {len(metal5)}, nets {sorted(nets)})")
+
+    # every Metal4 supply pin of every SRAM takes a via from a Metal5 strap of its net
+    supply_net = {"VDD!": "VDD", "VDDARRAY!": "VDD", "VSS!": "VSS"}
+    vias = {}
+    for net, name, x, y in layout["special_vias"]:
+        if layout["via_layers"].get(name) == ("Metal4", "Metal5"):
+            vias.setdefault(net, []).append((x, y))
+    missed, count = [], 0
+    for name, component in sorted(layout["components"].items()):
+        master = macros[component["master"]]
+        if master["class"] != "BLOCK":
+            continue
+        for pin, rects in sorted(master["supplies"].items()):
+            net = supply_net.get(pin)
+            for layer, *rect in rects:
+                if layer != "Metal4":
+                    continue
+                count += 1
+                x0, y0, x1, y1 = place_rect(rect, component, master)
+                if net is None or not any(x0 <= x <= x1 and y0 <= y <= y1 for x, y in vias.get(net, [])):
+                    missed.append(f"{name}/{pin} at ({x0:.2f} {y0:.2f})")
+    report.check(count > 0 and not missed, f"{count - len(missed)} of {count} SRAM supply pins joined to Metal5"
+                 + (": " + ", ".join(missed[:6]) if missed else ""))
+
+
+# a rectangle of a macro's LEF in the layout, for the DEF orientations N, FN, FS and S
+def place_rect(rect, component, master):
+    x0, y0, x1, y1 = rect
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("FN", "S"):
+        x0, x1 = width - x1, width - x0
+    if component["orient"] in ("FS", "S"):
+        y0, y1 = height - y1, height - y0
+    return (component["x"] + x0, component["y"] + y0, component["x"] + x1, component["y"] + y1)
 
 
 def check_chains(layout, settings, report):
@@ -306,20 +388,21 @@ def check_chains(layout, settings, report):
         return None
 
     def next_scan_pin(net):
-        # follows buffers that the repair put on a chain net
-        found, queue, seen = [], [net], set()
+        # follows the buffers and inverter pairs that the repairs put on a chain net
+        found, queue, seen = [], [(net, 0)], set()
         while queue:
-            current = queue.pop()
+            current, inversions = queue.pop()
             if current in seen:
                 continue
             seen.add(current)
             for component, pin in loads.get(current, []):
-                if component == "PIN":
-                    found.append((component, pin))
-                elif pin == "SCD" or (pin == "D" and components[component]["master"] == lockup):
-                    found.append((component, pin))
-                elif components[component]["master"].startswith(BUFFER_PREFIXES) and (component, "X") in net_of:
-                    queue.append(net_of[(component, "X")])
+                master = components[component]["master"] if component != "PIN" else ""
+                if component == "PIN" or pin == "SCD" or (pin == "D" and master == lockup):
+                    found.append((component, pin, inversions))
+                elif master.startswith(BUFFER_PREFIXES) and (component, "X") in net_of:
+                    queue.append((net_of[(component, "X")], inversions))
+                elif master.startswith(INVERTER_PREFIX) and (component, "Y") in net_of:
+                    queue.append((net_of[(component, "Y")], inversions + 1))
         return found
 
     count = int(settings["SCAN_CHAINS"])
@@ -333,7 +416,10 @@ def check_chains(layout, settings, report):
             if len(hops) != 1:
                 problem = f"net {net} feeds {len(hops)} scan inputs"
                 break
-            component, pin = hops[0]
+            component, pin, inversions = hops[0]
+            if inversions % 2:
+                problem = f"net {net} reaches {component} inverted"
+                break
             if component == "PIN":
                 if pin != f"scan_out[{chain}]":
                     problem = f"ends at {pin}"
@@ -373,7 +459,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    parser.add_argument("--stage", choices=["floorplan", "placed", "routed"], default="placed")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -383,9 +469,12 @@ def main():
     core = check_outline(layout, settings, macros, report)
     if core is not None:
         check_macros(layout, settings, macros, core, report)
+        check_grid(layout, macros, core, report)
     check_pins(layout, settings, report)
     check_layers(layout, settings, report)
-    if args.stage == "placed":
+    if args.stage == "routed":
+        report.check(bool(layout["routed_layers"]), "signal nets routed")
+    if args.stage in ("placed", "routed"):
         unplaced = [n for n, c in layout["components"].items() if c["status"] == "UNPLACED"]
         report.check(not unplaced, f"every cell placed ({len(unplaced)} not)")
         check_chains(layout, settings, report)

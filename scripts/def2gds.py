@@ -22,5 +22,13 @@ top = layout.top_cell()
 missing = sorted(cell.name for cell in layout.each_cell() if cell.is_ghost_cell())
 if missing:
     raise RuntimeError("no drawn view for " + ", ".join(missing))
+# TopMetal2 belongs to the chip: the block draws nothing there, the SRAMs' own views included
+numbers = {int(line.split()[-2]) for line in open(map) if line.split()[:1] == ["TopMetal2"]}
+if not numbers:
+    raise RuntimeError("no TopMetal2 layer in " + map)
+top_metal2 = [index for index in layout.layer_indexes() if layout.get_info(index).layer in numbers]
+drawn = [index for index in top_metal2 if not top.begin_shapes_rec(index).at_end()]
+if drawn:
+    raise RuntimeError("shapes on TopMetal2: " + ", ".join(str(layout.get_info(index)) for index in drawn))
 layout.write(out)
 print("def2gds: %s, top %s, %d cells" % (out, top.name, layout.cells()))
