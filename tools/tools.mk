@@ -1,0 +1,39 @@
+TOP ?= mineola_dec
+HORNER_CELLS ?= 8
+RTL_FILES ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/func.sdc
+
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES = $(SYNTH_DIR)/stages
+
+PDK_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBERTY = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist, \
+        $(PDK_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# synthesis
+# A constraint that synthesis could not apply (SDC-002) fails the run, as the layout would
+# otherwise go ahead without it.
+$(SYNTH_NETLIST): tools/gatesyn.tcl $(RTL_FILES) $(SYNTH_SDC)
+	rm -rf $@ $(SYNTH_STAGES) $(SYNTH_DIR)/reports
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/gatesyn.tcl $(SYNTH_DIR) $(TOP) $(HORNER_CELLS) $(SYNTH_SDC) $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	! grep -E 'SDC-002' $(SYNTH_DIR)/synth.log || { rm -f $@; exit 1; }
+	tclsh scripts/count_cells.tcl $@ $(SLOW_LIBERTY) > $(SYNTH_DIR)/reports/units.txt
+	cat $(SYNTH_DIR)/reports/units.txt
+
+.PHONY: synth synth-counts eqcheck
+synth: $(SYNTH_NETLIST)
+
+synth-counts: $(SYNTH_NETLIST)
+	tclsh scripts/count_cells.tcl $(SYNTH_NETLIST) $(SLOW_LIBERTY)
+
+# equivalence
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR ?= $(SYNTH_DIR)/eqcheck
+
+eqcheck: $(EQ_NETLIST)
+	tclsh tools/eqcheck.tcl $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_STAGES) $(TOP) $(HORNER_CELLS) $(RTL_FILES)
