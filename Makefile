@@ -138,3 +138,45 @@ picture: $(RESULTS_DIR)/5_final.def
 
 clean-flow:
 	rm -rf $(RESULTS_DIR)/[0-9]_* $(REPORTS_DIR) $(LOG_DIR) $(STAMP_DIR) $(VIEWS_DIR)
+
+# unit benches of the blocks
+include tests/unit/control.mk
+
+.PHONY: unit unit-keyeq unit-datapath unit-regif
+unit-keyeq:
+	bash tests/unit/run_keyeq_tb.sh
+unit-datapath:
+	bash tests/unit/run_datapath_tb.sh
+unit-regif:
+	bash tests/unit/run_reg_if_tb.sh
+unit: unit-control unit-keyeq unit-datapath unit-regif
+
+# continuous integration: reference model, bench and mutants, the flow through global placement, the
+# equivalence of the placed netlist with the RTL, and the early sign-off check of the placed design
+SIGNOFF_CI_DIR ?= build/signoff-ci
+
+.PHONY: ci model-test bench-check eqcheck-placed
+model-test:
+	python3 -m unittest discover -s model
+
+bench-check:
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/bench
+
+eqcheck-placed: $(RESULTS_DIR)/2_place.def
+	$(MAKE) eqcheck EQ_NETLIST=$(RESULTS_DIR)/2_place.v EQ_DIR=build/eqcheck-placed
+
+.PHONY: ci-early
+ci-early: $(RESULTS_DIR)/2_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $< --out $(SIGNOFF_CI_DIR)/early
+
+CI_STEPS := tools-present model-test bench-check ci-flow eqcheck-placed ci-early
+
+# every step runs, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
