@@ -37,3 +37,10 @@ EQ_DIR ?= $(SYNTH_DIR)/eqcheck
 
 eqcheck: $(EQ_NETLIST)
 	tclsh tools/eqcheck.tcl $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_STAGES) $(TOP) $(HORNER_CELLS) $(RTL_FILES)
+
+# every tool that the flow calls, present before anything runs
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy signoff openroad verilator klayout; do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
+	done
