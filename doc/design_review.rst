@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and
+the plan. Each finding below came with a concrete failing case, and each was fixed in the plan before the RTL
+was written. A second reading of the plan against the requirements raised cases C1 to C3, which were settled
+in the specification and the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After 127 division-free Euclid steps the inversion leaves v S = c (mod g) for a constant c other than 1
+       (0x302 in one case). Adding x to c S^-1 gives a polynomial whose square root does not lead to the
+       error locator, so every valid ciphertext is rejected.
+     - High
+     - v is multiplied by c^-1 = c^4094, computed on the key-equation multipliers, before x is added. The
+       model uses the same steps.
+     - Model test of T S = 1 (mod g) after normalization; every valid decapsulation in the bench.
+   * - R2
+     - A key frame arrives while a ciphertext frame is offered. The ciphertext was admitted and the loader
+       stopped half way, so a frame was decoded with a mixed key. Under back-to-back traffic the key frame
+       could wait forever.
+     - High
+     - One interlock: a first key beat with loading enabled clears key validity and closes admission; the
+       loader takes beats once no frame is in flight; validity returns only after a frame of exactly
+       1,776 beats.
+     - Bench run ``keyload`` (both streams in one cycle, key frame during traffic, short and long frames).
+   * - R3
+     - Admission that waited for the whole schedule to be free spaced frames by a full latency (about
+       4,100 decapsulations per second). A frame with TLAST on its first beat waited inside the block and
+       saw 42,439 cycles of latency.
+     - Medium
+     - Admission reserves a slot at the first beat; the fixed schedule starts on the TLAST beat.
+     - Bench runs ``workload`` (decapsulation interval) and ``malformed`` (equal latency for TLAST on beat
+       1, 12, 13 and 16).
+   * - R4
+     - The sink holds err_tready low for 30,000 cycles while frame W is sent from error buffer 0. Frame X,
+       admitted two slots later, fills error buffer 0 and W's remaining beats carry X's bits.
+     - Medium
+     - Admission also waits until the error buffer that the frame will fill has sent its last beat.
+     - Bench run ``stall``.
+   * - R5
+     - bist_start during traffic writes march patterns into the key banks while a frame is evaluated, sends
+       them under a stale err_reject and leaves key validity set. A functional read can fall next to an
+       A_BIST_EN change, which the macros forbid.
+     - High
+     - BIST starts only with the block drained, clears key validity, and holds A_MEN and A_BIST_MEN low for
+       a cycle on each side of every A_BIST_EN change.
+     - Bench run ``bist``.
+   * - R6
+     - A done flag crosses as a toggle. hresetn alone clears the hclk side, and after release the stored
+       toggle reads as a new event, so the counter shows a decapsulation that never happened.
+     - Medium
+     - Counters and sticky bits stay in the core domain and are read over four-phase handshakes that are
+       idle low on both sides after either reset.
+     - Bench runs ``reset_core``, ``reset_ahb`` and ``reset_both`` (each reset alone and both together after an odd
+       number of events, counters checked).
+   * - R7
+     - AHB releases HRESETn synchronously and allows a transfer in the next cycle. Behind a reset
+       synchronizer the slave's address-phase registers are still in reset, so a write completes OKAY and
+       is lost.
+     - Medium
+     - The register interface uses hresetn directly, with recovery and removal timed against hclk.
+     - Bench runs ``reset_ahb`` and ``reset_both`` (access in the first hclk cycle after hresetn rises);
+       recovery and removal checks at sign-off.
+   * - R8
+     - The 64x64 macro is 784.48 x 64.36 um with its pins on a long edge. Turned to face east it is 784.48 um
+       tall, more than the 782.32 um band between the bank rows.
+     - High
+     - The ciphertext buffer lies flat across the west part of the band with at least 40 um of channel on
+       each side.
+     - Floorplan check in CI (orientation, channels); placed design.
+   * - R9
+     - The SRAM supply pins are vertical Metal4 strips. Turned by 90 degrees they run parallel to the
+       horizontal Metal5 straps, which can then not tie them without shorting.
+     - Medium
+     - Every macro keeps an unrotated orientation (R0, MX, MY or R180).
+     - Floorplan check in CI (orientation); sign-off macros and grid checks.
+   * - R10
+     - At the slow corner the hold time is 0.85 ns on A_ADDR but 0.99 to 1.22 ns on A_DIN and A_BM. A clock
+       lead sized for the address leaves 640 data and mask pins about 0.14 ns short.
+     - Low
+     - The SRAM clock lead or the hold buffers are sized from A_DIN and A_BM.
+     - Sign-off hold at both corners on the macro pins.
+   * - C1
+     - A key frame is half written when BIST starts, since the block counts as idle. BIST overwrites the
+       banks, the loader's writes are lost while A_BIST_EN is high, and at TLAST the beat count is 1,776,
+       so a destroyed key is marked valid.
+     - High
+     - Key loading and BIST exclude each other. BIST waits for the end of a key frame that has started,
+       key_tready stays low while BIST is pending or running, and BIST wins when both are pending.
+     - Bench run ``bist`` (bist_start during a key frame, key frame offered during BIST).
+   * - C2
+     - Ciphertext beats 0 to 4 are taken and the source pauses. A key frame arrives, no schedule is running,
+       and the loader starts. The remaining beats are still taken, and TLAST starts the syndrome array
+       while the key is written.
+     - High
+     - A frame is in flight from its first accepted beat to its last error beat. key_tready and BIST wait
+       for that, so a key frame waits for the open frame's TLAST and its decapsulation.
+     - Bench run ``keyload`` (key frame during a partly received ciphertext frame).
+   * - C3
+     - core_rst_n is held low while the fabric reads a core counter. The core side cannot acknowledge, so
+       hreadyout stays low for as long as the reset lasts, and a master that releases the reset through
+       the same fabric hangs.
+     - Medium
+     - The core reset state is synchronized into hclk. While it is active, every access that needs the
+       core, including one already waiting, ends with the ERROR response and its request is withdrawn.
+     - Bench run ``reset_core`` (counter read during a core reset, including one already waiting).

@@ -1,0 +1,429 @@
+mineola-dec specification
+=========================
+
+mineola-dec is the decapsulation decoder of a post-quantum hardware security module. It decodes Classic McEliece
+ciphertexts of parameter set mceliece348864 with Patterson's algorithm and hands the error vector to the hash
+engine. It is one flat block, ``mineola_dec``, in IHP SG13G2 at a 115 MHz core clock, with seven SRAM macros and
+about 32,000 standard cells. The key store lies to the west, the hash engine to the east.
+
+Every decapsulation takes the same number of core cycles, whatever the ciphertext, to leave no timing side
+channel. Ports, registers and their timing are given in the interface description (mineola-dec interface).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - Code length n
+     - 3,488
+   * - Errors t
+     - 64
+   * - Field
+     - GF(2^12), polynomial basis, reduced by x^12 + x^3 + 1
+   * - Ciphertext
+     - 768 bits (12 beats of 64 bits)
+   * - Error vector
+     - 3,488 bits (55 beats of 64 bits, the last padded with zeros)
+   * - Expanded private key
+     - 1,776 words of 64 bits
+   * - Horner cells (HORNER_CELLS)
+     - 8 (accepted range 6 to 12)
+   * - Core clock
+     - 115 MHz (8.70 ns)
+
+Note that x is not a primitive element of this field (its order is 45), so log and antilog tables must be
+built on another generator, such as x + 1.
+
+Data formats
+------------
+
+Bit i of the ciphertext and of the error vector is bit (i mod 64) of beat (i div 64). This is the byte order of
+the standard, with byte 0 in bits 7:0 of the first beat.
+
+The expanded private key is written by the key store in the format below. Word w is stored in key bank (w mod 4)
+at address (w div 4), so one read at one address of all four banks returns eight consecutive entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 0 to 1,743
+     - Positions 2w (bits 23:0) and 2w+1 (bits 55:32). Each entry holds the support element a (bits 11:0) and
+       g(a)^-1 (bits 23:12). Other bits are zero and ignored.
+   * - 1,744 to 1,759
+     - Goppa polynomial coefficients g_0 to g_63, four per word, coefficient 4k+m of word 1,744+k in bits
+       16m+11:16m. g is monic of degree 64, and g_64 = 1 is not stored.
+   * - 1,760 to 1,775
+     - sqrt(x) mod g, coefficients 0 to 63, packed as g.
+
+Algorithm
+---------
+
+The block computes the following steps in a fixed number of cycles, with no early exit. The reference model
+(``model/decode.py``) runs exactly these steps, and the RTL matches it bit for bit.
+
+1. Power sums. For j = 0 to 63, s_j is the sum over the 768 ciphertext positions i with c_i = 1 of
+   g(a_i)^-1 a_i^j. Only the first 768 positions can be set, because the ciphertext is the syndrome of the
+   error vector in systematic form.
+2. Conversion to S(x) mod g. S_j = sum over k = j+1 to 64 of g_k s_(k-1-j), for j = 0 to 63. This is the
+   triangular Toeplitz product of the power sums with g, and equals the sum of c_i / (x - a_i) mod g.
+3. Inversion by 127 division-free steps (divsteps) on reversed polynomials. Four registers of 65
+   coefficients hold F = g reversed over degree 64 (F_i = g_(64-i), so F_0 = 1), G = S reversed over degree
+   63 (G_i = S_(63-i), G_64 = 0), V = 0 and R = 1, and a signed counter delta = 1. Each step:
+
+   a. If delta > 0 and G_0 is not zero, delta becomes -delta and the pairs (F, G) and (V, R) are swapped.
+   b. With f0 = F_0 and g0 = G_0, delta is incremented and
+      G_i = f0 G_(i+1) + g0 F_(i+1) for i = 0 to 63, G_64 = 0,
+      R_i = f0 R_i + g0 V_i for i = 0 to 64,
+      V is shifted up by one coefficient (V_i = V_(i-1), V_0 = 0), dropping V_64.
+
+   Coefficient k of V and R depends only on coefficients up to k, so the 65-coefficient registers lose
+   nothing that the result needs. After the last step, c = F_0 and inv_j = V_(64-j) for j = 0 to 63, and
+   inv S = c (mod g). c is never zero, since F_0 starts at 1 and a swap brings in only a nonzero G_0.
+4. Normalization. T_j = inv_j c^-1 with c^-1 = c^4094, and then x is added (T_1 is incremented). Without this
+   step every valid ciphertext is rejected (Design review, finding R1).
+5. Square root. With E_k = sqrt(T_2k) and D_k = sqrt(T_(2k+1)) for k = 0 to 31, tau = E + sqrt(x) D mod g,
+   where sqrt(a) = a^2048 is linear over GF(2). Then tau^2 = T (mod g).
+6. Partial Euclid. 64 divsteps as in step 3, from F = g reversed, G = tau reversed over degree 63, V = 0,
+   R = 1 and delta = 1. Then a_i = F_(32-i) and b_i = V_(33-i) for i = 0 to 32.
+7. Locator. sigma has 66 coefficients, sigma_2i = a_i^2 and sigma_(2i+1) = b_i^2 for i = 0 to 32.
+8. Evaluation. For every position i from 0 to 3,487, e_i = 1 if sigma(a_i) = 0. Each point is evaluated by
+   Horner's rule over coefficient pairs, acc = acc a^2 + (sigma_(2k+1) a + sigma_2k) for k = 32 down to 0,
+   starting from acc = 0.
+9. Weight and degree check. The frame is rejected when the weight of e is not 64, when sigma does not have
+   degree exactly 64 (sigma_65 is not zero or sigma_64 is zero), or when the ciphertext frame was malformed.
+
+Degenerate inputs need no special case. A zero syndrome leaves G at zero through every step, so c = 1,
+inv = 0 and T = x, and the evaluation runs on whatever sigma follows. The error vector is sent in every case,
+and err_reject tells the hash engine to apply implicit rejection. Because sigma = a^2 + x b^2 satisfies
+sigma S = sigma' (mod g), a sigma of degree 64 with 64 distinct roots in the support belongs to an error vector
+of weight 64 whose syndrome is the ciphertext. The degree check is needed because with fewer than 64 errors
+sigma gains a factor x^k (k at least 2). Support element 0, if the support holds it, then becomes a root and
+the weight can reach 64.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Ciphertext input (``ct_in``)
+     - Takes the ciphertext stream into one half of the 64x64 buffer. Words that a short frame did not write
+       read as zero, and beats after the twelfth are taken and dropped.
+   * - Key loader (``key_loader``)
+     - Takes a key frame and writes it into the four 512x64 key banks.
+   * - Key-bank arbiter (``bank_arb``)
+     - Serves reads of all four banks at one address, by fixed priority: evaluation, syndrome, key equation.
+   * - Syndrome array (``syn_array``)
+     - Eight multiply-accumulate cells fold eight positions at a time into the 64 power sums.
+   * - Key-equation unit (``keyeq``)
+     - Eight field multipliers over four 65-coefficient polynomial registers compute steps 2 to 7.
+   * - Evaluation array (``eval_array``)
+     - HORNER_CELLS Horner cells evaluate sigma at HORNER_CELLS support elements at a time, from the
+       locator store (``loc_store``) at the root of the coefficient tree.
+   * - Output stage (``out_stage``)
+     - Writes the error bits into one of two 256x16 error buffers, counts the weight and sends the frame.
+   * - Control (``dec_ctrl``)
+     - Admission, schedule, key-load and BIST interlocks.
+   * - SRAM BIST (``sram_bist``)
+     - March test of all seven macros through their BIST ports.
+   * - Register interface (``reg_if``)
+     - AHB-Lite control and status on hclk, with the crossings to the core.
+
+Schedule
+--------
+
+A decapsulation passes through the syndrome array, the key-equation unit, the evaluation array and the output
+stage, each taking a fixed number of cycles. Each unit starts the cycle its predecessor ends, so the latency
+is the same for every frame. Up to three decapsulations are in flight, each in a different unit. The unit times
+below were measured by the unit testbenches, and the latency and interval by the top-level testbench, all at
+commit 3df7731.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Work
+     - Cycles
+   * - Input and start
+     - Port register of the TLAST beat, start of the syndrome array
+     - 2
+   * - Syndrome array
+     - 96 batches of 8 positions, 64 power sums each
+     - 6,161
+   * - Key-equation unit
+     - Conversion, 127 divsteps, normalization, square root, 64 divsteps, locator
+     - 7,437
+   * - Evaluation array
+     - ceil(3,488 / HORNER_CELLS) batches of 33 coefficient pairs, plus 15 cycles of fill
+     - 14,403 at 8 cells
+   * - Output stage
+     - 218 buffer reads, 55 beats, the first 9 cycles after the evaluation ends
+     - 226
+   * - Latency
+     - Accepted ct_tlast beat to accepted err_tlast beat, err_tready high
+     - 28,229
+
+The latency limit is 36,000 cycles, which leaves 7,771 cycles for stages added later. Every pipeline stage
+added to a unit is paid on every decapsulation.
+
+The initiation interval II is the evaluation time plus one cycle of locator hand-off, 14,404 cycles, since the
+evaluation array is the busiest unit. The key-equation result of the next frame is ready only after the
+evaluation of the previous one has ended, because the syndrome and key-equation times together exceed the
+hand-off, so the locator store needs only one copy of sigma. The first beat of a frame can be taken II cycles
+after the previous TLAST, so back-to-back 12-beat frames are II + 11 = 14,415 cycles apart. At 8.70 ns that is
+about 7,974 decapsulations per second, 4.9% above the 7,600 required.
+
+HORNER_CELLS is 8. Six cells would come closest to the planned 32,000 cells, since each cell costs about 1,400,
+but the interval follows the evaluation time. Six cells give about 5,980 and seven about 6,970 decapsulations
+per second, both below the required rate, so eight is the smallest count that meets it. The first full
+synthesis put the block at 34,435 cells with eight (run record First full synthesis and the number of Horner
+cells).
+
+An error buffer is reused by every second frame. Its frame must have sent its last beat before the frame after
+next is admitted. With back-to-back frames that admission comes 2 II + 11 = 28,819 cycles after the first
+frame's TLAST, against a latency of 28,229, so the condition costs nothing. Stages added to the syndrome array
+or the key-equation unit eat this margin of about 590 cycles before they cost throughput.
+
+Admission and interlocks
+------------------------
+
+Admission is a slot reservation. A ciphertext frame is admitted at its first beat only when the key is valid,
+no key frame or BIST is waiting, at least II cycles have passed since the previous TLAST, and the error buffer
+that the frame will fill has been sent. The rest of the frame is taken as it comes, and the fixed schedule
+starts on the TLAST beat, whichever beat that is. A frame whose TLAST comes before or after beat 12 is
+malformed. It is padded with zero words or truncated, decoded at the same latency as any other frame, and
+rejected.
+
+Key loading, BIST and decapsulation share one interlock. A key frame is written only while no ciphertext frame
+is in flight, which includes a frame that is only partly received, and a BIST runs only with the block drained.
+A key frame that has started finishes before a BIST, and a pending BIST goes before a key frame that has not
+started. Key validity is cleared when a key frame is offered and when a BIST starts, and it returns only after a
+key frame of exactly 1,776 beats. The BIST keeps A_MEN and A_BIST_MEN low for a cycle on each side of every
+change of A_BIST_EN.
+
+The rules as seen at the ports, with their cycle counts, are given in the interface description (mineola-dec
+interface, sections Admission, Key frames and SRAM BIST).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - u_key_bank0 to u_key_bank3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Expanded private key, 444 words each
+   * - u_ct_buf
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - Ciphertext double buffer, words 0 to 11 and 32 to 43
+   * - u_err_buf0, u_err_buf1
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - Error vector ping-pong, 218 words each
+
+Each macro sits in a wrapper that captures its read data in a register at the macro's pins, with no logic in
+between, because the clock-to-output times are 6.4 ns (512x64), 5.2 ns (64x64) and 5.0 ns (256x16) at the slow
+corner. All macro inputs come straight from registers. A_DLY is tied high, and A_BIST_CLK takes core_clk.
+The hold times of A_DIN and A_BM (1.05 ns slow, 0.41 ns fast) exceed that of A_ADDR (0.85 ns), so the clock
+lead of the macros and any hold buffers are sized from the data and mask pins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Domain
+   * - core_clk
+     - 8.70 ns
+     - 0.26 ns, 0.05 ns
+     - everything but the register interface
+   * - hclk
+     - 20.0 ns
+     - 0.6 ns, 0.05 ns
+     - AHB-Lite registers and irq, asynchronous to core_clk
+
+Timing is signed off at the slow corner (1.08 V, 125 C) with 5% on-chip variation, and hold also at the fast
+corner (1.32 V, -40 C). The kit's fast views of the SRAM macros are characterized at 1.32 V and -55 C, and
+those are the views used at the fast corner.
+
+core_rst_n is asserted asynchronously and released through a two-flop reset synchronizer. hresetn is released
+synchronously to hclk by the fabric, as AHB requires, and the register interface uses it directly, with
+recovery and removal timed against hclk. A reset of one domain alone leaves the other running. Counters and
+sticky status bits live in the core domain and are read and cleared over four-phase request and acknowledge
+handshakes, idle low on both sides after either reset. Static control levels cross through two-flop
+synchronizers. Every synchronizer, clock gate and SRAM sits behind a wrapper module. What a reset of each domain
+does alone, and each reset's minimum length, are given in the interface description (mineola-dec interface,
+section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - func
+     - core_clk 8.70 ns, hclk 20.0 ns
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - core_clk and hclk 40.0 ns (25 MHz)
+     - scan_en = 1, test_mode = 1
+
+Eight scan chains are stitched by location after the first global placement. A chain stays in one clock domain
+or changes domain once through a lockup latch. Clock gates take scan_en or test_mode on their test-enable pin,
+and in test_mode the reset synchronizer passes the reset port through.
+
+Broadcasts
+----------
+
+Every Horner cycle sends a 24-bit coefficient pair and the phase controls to all Horner cells, and every divstep
+sends f0 and g0 to the eight multipliers. Both go through a register tree. The root register feeds one
+registered copy per cell or multiplier, and each copy feeds only its own cell. With 8 to 12 cells, no register
+drives more than 16 loads, counted through buffers. The tree levels are fixed stages of the schedule. The loop
+of each iteration is one field multiply and add (about 3 ns at the slow corner against 8.70 ns less 0.26 ns of
+uncertainty). The rest of the iteration is moved into feed-forward stages. This is the stage balancing that
+"Hardware Implementation of the Loop Unrolled Hash Function" (section III) and the SHA-1 pipeline paper whose
+stages carry the round's critical delay divided by the number of iterations (section 3) apply to an unrolled
+hash round: the loop-carried part of the round is kept to the shortest path, and everything that does not
+depend on the previous iteration is computed a stage ahead.
+
+Floorplan
+---------
+
+The die is a rectangle near 2:1, long axis west to east, sized so that cells and macros fill 52% of the core at
+the first synthesis. The macros take 0.71 mm2 (four banks of 784.48 x 191.34 um, the ciphertext buffer of
+784.48 x 64.36 um and two error buffers of 236.8 x 118.78 um).
+
+The four key banks stand in two rows of two. Banks 0 and 1 lie along the north edge with their pins facing
+south, and banks 2 and 3 along the south edge, mirrored, with their pins facing north. Both rows start 60 um
+inside the west edge. The band between them holds the logic, with the bank capture registers and the Horner
+cells under the pin edge of their bank. The ciphertext buffer lies flat across the west part of the band,
+midway between the rows, with its pins on its south edge. Turned, it would be taller than the band (Design
+review, finding R8). The syndrome array, the key-equation unit and the locator store with the root of the
+coefficient tree sit east of it, near the middle of the band. The two error buffers lie flat at the east end of
+the band near the error stream's pins, one above the other with their pin edges facing each other across the
+output stage. The register interface sits in the north-east corner beside the bank rows, and the scan and BIST
+logic in the south-east.
+
+Every macro keeps an unrotated orientation (R0, MX, MY or R180), so that its Metal4 supply strips run north to
+south and the Metal5 straps cross them (Design review, finding R9). Cells keep 10 um from every macro, rows
+narrower than 20 um are removed, and the 30 um slot between the two banks of a row is blocked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - key and ciphertext streams, core_clk, core_rst_n
+   * - East
+     - error stream, err_reject
+   * - North
+     - AHB-Lite, irq, hclk, hresetn
+   * - South
+     - scan and SRAM BIST
+
+The west and east pins are spread along the band between the bank rows. The north and south pins lie east of
+the bank rows, over the register interface and the scan and BIST logic. Pin positions and layers are given in
+the integration notes (mineola-dec integration, section Outline and pins).
+
+Derived sizes and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script derives every size below from the synthesized netlist and the macros' LEF sizes. The
+figures are those of the layout run at commit 3df7731.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Size
+     - Value
+     - Derivation
+   * - Core
+     - 2,292.48 x 1,145.34 um, 2.626 mm2
+     - 1.367 mm2 of synthesized cells and macros at 52%, aspect 0.5, rounded to the 0.48 um site and the
+       3.78 um row
+   * - Die
+     - 2,322.9 x 1,176.5 um
+     - Core with a 15 um margin on each side
+   * - Key bank rows
+     - South row 15.12 to 206.46 um, north row 968.94 to 1,160.28 um
+     - North row as high as the core's rows allow, south row on the core's lower edge
+   * - Band between the bank rows
+     - 762.48 um
+     - Core height less two bank heights, rounded to rows. The turned ciphertext buffer (784.48 um) would not
+       fit.
+   * - Ciphertext buffer channels
+     - 348.8 um south, 349.3 um north, 44.6 um west
+     - Buffer centred in the band. The floorplan script stops below 40 um plus the 10 um halo.
+   * - Error buffers
+     - 90.4 um apart, 40.2 um from the east core edge
+     - Centred on the band's middle line
+   * - East area beside the bank rows
+     - 648.8 um wide
+     - From the east end of the bank rows (1,659.04 um) to the core edge
+   * - Utilization
+     - 52.1% at the floorplan, 57% with scan flops, 59.2% after placement, 60.3% after the clock tree
+     - Scan flops replace plain ones at the floorplan, and placement and the clock tree add buffers, hold
+       cells and tie cells
+
+The grid sizes are derived in section Power grid.
+
+Power grid
+----------
+
+The grid runs on Metal5 (horizontal) and TopMetal1 (vertical) over Metal1 follow-pins. The Metal5 straps cross
+the macros' Metal4 supply pins, and TopMetal2 is left to the chip. Static IR drop stays within 2.5% per rail,
+and the current density of every strap and via within the DC limits of the technology LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Layer
+     - Straps
+     - Placement
+   * - Metal1
+     - 0.44 um rails
+     - On every row, joined to TopMetal1 by via stacks
+   * - Metal5
+     - 1.2 um, pitch 15.12 um per net
+     - Four rows apart, 5.67 um (1.5 rows) from the core's lower edge, so that each runs along the middle of a
+       row, clear of the rails. VDD and VSS are 2.58 um apart.
+   * - TopMetal1
+     - 4.0 um, pitch 98.28 um, 24 per net
+     - VDD and VSS 4.0 um apart, the outer pairs 12 um inside the core edges, the 2,260.48 um between them
+       split into 23 steps near 100 um
+
+The rails reach TopMetal1 directly. A Metal5 strap over a rail would cut the rail's via stack, and a join
+between a rail and a strap running beside it would be a via bar along the whole row that closes Metal2 to
+Metal4 to every wire crossing it. Metal5 therefore joins only TopMetal1 and the SRAM supply pins.
+
+The sizing is an estimate, because it rests on typical-corner power from Liberty. At 1.2 V and an activity of
+0.1 to 0.2 the netlist draws 35 to 110 mW, so each supply net is sized for 90 mA, up to 12 mA of it into one key
+bank, and may drop 30 mV (2.5%). Against the DC limits of the technology LEF these give the following.
+
+* TopMetal1 (0.021 ohm/sq, 15 mA/um). Each of the 24 straps of a net takes 3.8 mA. Fed at both ends, a 4 um
+  strap 1,150 um long carries 1.9 mA (60 mA allowed) and drops 2.8 mV.
+* Metal1 rails (0.135 ohm/sq, 1 mA/um). Joined to TopMetal1 every 100 um, a rail carries 9 uA each way
+  (0.44 mA allowed) and drops 0.1 mV. Its via stack takes 18 uA on ten cuts of 0.4 mA a level.
+* Metal5 (0.103 ohm/sq, 2 mA/um). A key bank draws 1.5 mA between two TopMetal1 straps of a net. Two 1.2 um
+  straps fed from both ends share it, at most 0.4 mA each (2.4 mA allowed), and drop 0.8 mV.
+
+Current does not set the widths, so they follow the via arrays instead. A Metal5 strap holds one row of four
+TopVia1 cuts (1.4 mA each) where it crosses TopMetal1, and two rows of six Via4 cuts on each 2.81 um SRAM pin.
+The Metal5 pitch is set by the SRAM pins. Straps of one net four rows apart (15.12 um) cross each 38.8 um
+VDD! segment of a macro twice, and the ciphertext buffer's 18.9 um VDDARRAY! segment once.

@@ -1,0 +1,262 @@
+mineola-dec verification
+========================
+
+The block is verified against a reference model in Python, by unit testbenches of its units, by a
+self-checking top-level testbench, and by the checks of sign-off. The model gives the expected values of every
+testbench that decodes, so such a test passes only when the RTL matches the model bit for bit.
+
+Reference model
+---------------
+
+``model/`` holds the field arithmetic, a key generator, an encapsulation that forms a ciphertext from a chosen
+error vector, and the decoder (``model/decode.py``), which runs exactly the steps of the specification
+(section Algorithm). ``make model-test`` runs its 22 tests, which passed at commit 3df7731.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Group
+     - Checks
+   * - Field
+     - The generator, the multiplication tables against a bitwise multiply, inverse and square root
+   * - Polynomial
+     - Irreducibility of small degrees, and that products are reducible
+   * - Key
+     - The committed key files, reproducible generation, and the systematic form of the parity-check matrix
+   * - Decode
+     - Valid ciphertexts decode to the error vector that made them. The syndrome of one position, the
+       constant that the inversion leaves, the normalized inverse (T S = 1 mod g), the square root and the
+       locator are checked step by step. A zero syndrome, random and invalid ciphertexts, an error of weight 63,
+       a wrong key and malformed frames are all rejected.
+   * - Case files
+     - The committed case records are readable text, agree with the model, and hold the intended mix
+
+The keys and case records that every testbench reads are written by the model from fixed seeds (Decoder test
+cases, section Case records). They hold valid ciphertexts, random ciphertexts, frames with TLAST on beats 1,
+11, 13 and 16, a zero ciphertext, an error of weight 63 and a ciphertext that is valid only under the other
+key.
+
+Unit testbenches
+----------------
+
+Each unit testbench checks its unit against the model's values and against the unit's fixed cycle count. The
+figures are those printed by the testbenches at commit 3df7731.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 48 22
+
+   * - Testbench
+     - Target
+     - Covers
+     - Figures
+   * - ``ctrl_tb``
+     - ``unit-ctrl``
+     - Control, stream inputs, key loader, bank arbiter and BIST, with the decoding units replaced by models of
+       fixed, shortened length. Back-to-back frames at the admission spacing, malformed frames, a key frame
+       during a partly received ciphertext, short and long key frames, BIST during traffic, BIST and key frame
+       both pending, BIST during a started key frame, loading disabled mid-frame, a stalled sink, and a core
+       reset mid-frame with a key frame and a BIST waiting. The functional macro enables are checked to stay
+       low around every A_BIST_EN change, and reads to follow the fixed priority.
+     - 26 frames, 4 BIST runs, equal latency
+   * - ``bist_tb``
+     - ``unit-bist``
+     - SRAM BIST on the kit's SRAM models. Five reads and five writes per word and background, two changes of
+       A_BIST_EN per run, and guard cycles around them at the macro pins. A stuck-at-one cell in the top word
+       of each macro in turn sets that macro's fail bit and no other.
+     - 52,484 cycles per run
+   * - ``rst_sync_tb``
+     - ``unit-rst-sync``
+     - Reset synchronizer (assertion at once, release after two edges, test_mode passes the port), two-flop
+       synchronizer and clock gate
+     -
+   * - ``syn_array_tb``
+     - ``unit-datapath``
+     - Syndrome array against the model's power sums for 10 cases, with slots lost at random on the key
+       banks and grants delayed up to 10 cycles. The sums must hold until the next start.
+     - 6,161 cycles, start to done
+   * - ``keyeq_tb``
+     - ``unit-keyeq``
+     - Key-equation unit against the model's locator for 15 records under each of 4 seeds, with grants up to 4
+       or 6 cycles late, and a reset in mid-run. sigma must hold until the next start.
+     - 7,437 cycles, start to done
+   * - ``eval_array_tb``
+     - ``unit-datapath``
+     - Evaluation array at every accepted size from 6 to 12 cells, 6 cases each. Roots and the degree check
+       against the model, and no position past 3,487 set.
+     - 14,403 cycles at 8 cells
+   * - ``out_stage_tb``
+     - ``unit-datapath``
+     - Output stage at every size from 6 to 12, 10 frames with weights 0, 63, 64 and 65, malformed frames, a
+       locator of the wrong degree and the first and last positions set, under sink stalls. Outputs hold while
+       stalled, and the buffer state is checked against the frames sent.
+     - 226 cycles from the end of evaluation to the last beat, the first beat after 9
+   * - ``reg_if_tb``
+     - ``unit-regif``
+     - Register interface under 4 seeds and core_clk phases of 0.5, 3.1, 6.17 and 7.9 ns. Registers, ERROR
+       responses, wait states, counters and sticky bits, same-cycle collisions, interrupt masking, core reset,
+       hclk reset with transfers in the first cycle after it, and reset sweeps. A sweep starts the reset every
+       0.9 ns over 240 ns of a counter read and of a W1C, for each reset alone and both together.
+     - 4 to 7 wait states. About 9,680 core accesses with about 400 collisions per seed.
+
+``make unit`` runs them all. The register-interface sweep with seed 1 gave the outcomes below. An access that
+ended OKAY was done by the core exactly once, and no access was done twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - OKAY
+     - ERROR (done by the core)
+     - Dropped (done by the core)
+   * - hresetn alone
+     - 278
+     - 0
+     - 256 (144)
+   * - core_rst_n alone
+     - 370
+     - 164 (29)
+     - 0
+   * - Both together
+     - 277
+     - 0
+     - 257 (120)
+
+Top-level testbench
+-------------------
+
+``tb/mineola_tb.sv`` drives ``mineola_dec`` through its ports alone, with the kit's cell and SRAM models. It
+loads the committed keys and case records and checks every error beat and err_reject against the model. It
+keeps its own model of the key, the frames in flight, IRQ_STATUS, the counters and irq, and after the
+synchronizers have settled it compares STATUS, IRQ_STATUS, the counters and irq with it. It also checks the
+stream rules (no change while err_tready is low, ct_tready never falling inside a frame), the admission rule,
+that no stream beat is taken during a core reset or at the first 3 core_clk edges after it, the two-cycle form
+of every ERROR response, and hreadyout high with hresp and irq low during hresetn.
+
+Every reset is applied at its minimum length, 8 core_clk and 4 hclk edges for core_rst_n and 4 hclk edges for
+hresetn, which is released just after an hclk edge. Both resets are asserted before the first clock edge. In
+every run but workload the simulator starts every register at a random value from the run's seed. Each run
+that decapsulates prints ``FIGURE latency_cycles N`` for every frame sent with err_tready high, and fails if two
+such latencies differ.
+
+``make bench`` builds the testbench and runs the nine runs below, the same as sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 62 26
+
+   * - Run
+     - Purpose
+     - Finding covered
+   * - basic
+     - Register values after reset, unused words, ignored writes, a burst of writes and reads back to back,
+       IDLE and unselected transfers, ERROR for every size other than a word, a key frame held back while
+       KEY_LOAD_EN is 0, W1C, and a valid and a rejected ciphertext back to back
+     -
+   * - malformed
+     - Frames with TLAST on beats 16, 12, 1 and 13. A short frame follows a long one into the same buffer half,
+       so its missing words must read as zero. All four latencies must be equal.
+     - R3
+   * - workload
+     - Four valid ciphertexts back to back. Prints ``FIGURE decap_interval_cycles`` and the window of steady
+       operation that gives the activity for power.
+     - R3
+   * - keyload
+     - A ciphertext waits through key frames of 1,775 and 1,777 beats. A key frame offered behind one frame
+       in flight and one partly received, then a ciphertext under the new key. Both streams offered in one
+       cycle while admission is open.
+     - R2, C2
+   * - stall
+     - err_tready held low for about 16,000 cycles over three frames, then driven at random. The third frame
+       must not be admitted while the first waits in its error buffer.
+     - R4
+   * - bist
+     - BIST requested with a frame in flight and another offered, then during a key frame, with a key frame
+       offered while it runs. STATUS reads 0x4 while BIST runs and BIST_RESULT 0x100 after it.
+     - R5, C1
+   * - reset_core
+     - Core reset with one frame done and one in flight, both streams offered from the first cycle after it,
+       a counter read during the reset, STATUS 0x10 during a long reset, and a core reset started every 3.7 ns
+       across a counter read
+     - R6, C3
+   * - reset_ahb
+     - hresetn between two frames' ends while the core goes on, a write presented during hresetn, reads in the
+       first cycle after it, and hresetn started every 3.7 ns across a counter read
+     - R6, R7
+   * - reset_both
+     - Both resets with a frame in flight, released in either order, no admission without a key afterwards,
+       and both resets started every 3.7 ns across a counter read
+     - R6
+
+The findings are those of the design review (Design review). At commit 3df7731 all nine runs passed on the
+RTL. The latency was 28,229 cycles in every run that measured it, and back-to-back frames were 14,415 cycles
+apart, which gives about 7,974 decapsulations per second at 8.70 ns.
+
+Own checks
+----------
+
+The four-state start-up check simulates the RTL, the synthesized netlist and the final netlist from an unknown
+state with both resets held for their minimum length, and fails on any unknown sample of 16 control output
+bits. The scan shift check shifts a random pattern through each of the eight chains of the final netlist in
+the shift mode and proves each chain's length. Both are described with the block's other checks of the final
+layout in Own checks (sections Four-state start-up and Scan shift).
+
+Equivalence
+-----------
+
+The equivalence check proves a gate-level netlist equal to the RTL, with both resets asserted at the start and
+scan_en held at 0 (Tools, section Equivalence). Continuous integration runs it on the netlist of global
+placement. A proof that ends without an answer counts as a failure. Clock-domain crossings are outside this
+check and are covered by sign-off's crossing check and by the testbenches.
+
+Sign-off
+--------
+
+The sign-off command runs the top-level testbench on the RTL (bench), and again on the synthesized and the
+final netlists from three random starts and from all ones (gatesim). It measures line and branch coverage of
+the RTL over all runs, with a bar of 90% for each, and injects mutants into the RTL, of which the runs must
+catch 26 of 30 drawn over all modules and 14 of 20 more in control logic. Continuous integration runs the
+bench and the mutants on every landing, and ``make signoff`` runs every check from a clean checkout.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Check
+     - State
+     - Result at commit 3df7731
+   * - Reference model tests
+     - Passed
+     - 22 tests
+   * - Unit testbenches
+     - Passed
+     - Figures above
+   * - Top-level testbench on the RTL
+     - Passed
+     - Nine runs, latency 28,229 cycles, interval 14,415 cycles
+   * - Coverage
+     - Passed
+     - 99.7% of lines and 99.0% of branches
+   * - Mutants
+     - Not run to an end
+     - With no mutant in place, run basic failed on the RTL as the mutation step reads it, without delays,
+       so no mutant was judged
+   * - Gate-level simulation
+     - Not run
+     -
+   * - Four-state start-up and scan shift on the final layout
+     - Not run
+     - Both passed on an earlier layout while the checks were written
+   * - Equivalence of the final netlist
+     - Not run
+     -
+   * - Full sign-off
+     - Not run
+     - See the README
+
+The top-level testbench has not been run on a netlist. No testbench but the scan shift check sets scan_en or
+test_mode.
