@@ -33,6 +33,7 @@ module ct_in (
   logic [2:0]  rd_pipe;
   logic [1:0]  rd_keep;
   logic [3:0]  rd_mask;
+  logic [15:0] rd_written;
   logic        rd_known;
 
   // port registers, loaded every cycle with nothing in front of them
@@ -113,8 +114,10 @@ module ct_in (
     buf_din <= in_data;
   end
 
-  // read return, unwritten words read as zero
-  assign rd_known = rd_word < 4'd12 && written[rd_half][rd_word];
+  // Read return, unwritten words read as zero. The mask is widened to 16 bits so that no
+  // word index falls outside it, and words 12 to 15 read as unwritten.
+  assign rd_written = 16'(written[rd_half]);
+  assign rd_known = rd_written[rd_word];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -232,8 +232,15 @@ module out_stage #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       assembly <= '0;
-    end else if (pipe_valid[2] && pipe_slot[2] != 2'd3) begin
-      assembly[16 * pipe_slot[2] +: 16] <= word_data;
+    end else if (pipe_valid[2]) begin
+      // Constant slices: written back after synthesis, a variable part-select becomes a select
+      // at a negative offset, which the simulator reads as offset zero.
+      case (pipe_slot[2])
+        2'd0: assembly[15:0] <= word_data;
+        2'd1: assembly[31:16] <= word_data;
+        2'd2: assembly[47:32] <= word_data;
+        default: assembly <= assembly;
+      endcase
     end
   end
 

@@ -1109,7 +1109,8 @@ module mineola_tb;
         if (loaded_key >= 0 || frames_admitted != 0) fail("short key frame made the key valid");
         check_settled();
         write_register(ADDR_IRQ_STATUS, 32'h8);
-        send_key(0, KEY_WORDS + 1);
+        // 2,048 beats past the frame length, so a beat count that wraps instead of stopping ends on 1,776
+        send_key(0, 2048 + KEY_WORDS);
         core_cycles(20);
         if (loaded_key >= 0 || frames_admitted != 0) fail("long key frame made the key valid");
         check_settled();
@@ -1310,6 +1311,16 @@ module mineola_tb;
     expect_error(1, ADDR_IRQ_STATUS, 3'd2, "IRQ_STATUS write during core reset");
     release_core_reset();
     stream_abort = 0;
+    core_cycles(4);
+    check_settled();
+
+    // a core reset in test mode, which passes the port straight to the core, with the streams idle
+    test_mode = 1;
+    core_cycles(4);
+    core_reset_pulse();
+    stream_abort = 0;
+    core_cycles(8);
+    test_mode = 0;
     core_cycles(4);
     check_settled();
 
