@@ -22,6 +22,7 @@ include tools/pnr.mk
 
 export SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
 export SDC_FILE ?= constraints/func.sdc
+export SHIFT_SDC_FILE ?= constraints/shift.sdc
 export RESULTS_DIR ?= build/flow
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 export SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
@@ -52,9 +53,9 @@ FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SDC_FILE)
 $(eval $(call stamp,1_floorplan,$(SYNTH_NETLIST_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/scan.tcl flow/pdn.tcl,$(LIBRARIES)))
 $(eval $(call stamp,2_place,$(RESULTS_DIR)/1_floorplan.def $(FLOW_SETUP) flow/place.tcl flow/scan.tcl))
-$(eval $(call stamp,3_cts,$(RESULTS_DIR)/2_place.def $(FLOW_SETUP) flow/cts.tcl))
-$(eval $(call stamp,4_route,$(RESULTS_DIR)/3_cts.def $(FLOW_SETUP) flow/route.tcl,$(RCX_RULES)))
-$(eval $(call stamp,4_eco,$(RESULTS_DIR)/4_route.def $(FLOW_SETUP) flow/eco.tcl \
+$(eval $(call stamp,3_cts,$(RESULTS_DIR)/2_place.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/cts.tcl))
+$(eval $(call stamp,4_route,$(RESULTS_DIR)/3_cts.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/route.tcl,$(RCX_RULES)))
+$(eval $(call stamp,4_eco,$(RESULTS_DIR)/4_route.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/eco.tcl \
   $(wildcard $(SIGNOFF_DIR)/layout/final.def $(SIGNOFF_DIR)/parasitics/*.spef),$(RCX_RULES)))
 $(eval $(call stamp,5_final,$(RESULTS_DIR)/$(FINAL_STAGE).def))
 $(foreach stage,4_route 4_eco 5_final,$(eval $(call stamp,$(stage)_gds,$(RESULTS_DIR)/$(stage).def scripts/def2gds.py,$(GDS_MAP) $(GDS_VIEWS))))
@@ -180,3 +181,56 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the final layout, as sign-off reads it
+FINAL_DEF ?= $(RESULTS_DIR)/5_final.def
+FINAL_NETLIST ?= $(RESULTS_DIR)/5_final.v
+FINAL_SPEF ?= $(RESULTS_DIR)/$(FINAL_STAGE).spef
+FINAL_GDS ?= $(RESULTS_DIR)/5_final.gds
+SIGNOFF_IR ?= $(SIGNOFF_DIR)/ir
+CHECKS_DIR ?= build/checks
+PYTHON_EXE ?= python3
+
+include tools/xprop.mk
+
+# own checks of the final layout, for what sign-off does not measure
+.PHONY: checks scan-shift check-fanout check-clock check-clock-slow check-clock-fast check-tm2 check-current
+checks: xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current
+
+scan-shift: $(FINAL_NETLIST) scripts/scan_shift tests/scan/scan_shift_tb.sv flow/settings.tcl
+	scripts/scan_shift --netlist $(FINAL_NETLIST) --report $(LOG_DIR)/2_place.log --settings flow/settings.tcl \
+	  --build $(CHECKS_DIR)/scan --simulator "$(SIMULATE) scan_shift_tb" $(GATE_MODELS)
+
+check-fanout: $(FINAL_DEF) scripts/check_fanout.py
+	python3 scripts/check_fanout.py --def $(FINAL_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+CLOCK_LIBERTY_slow = $(SLOW_LIB_FILES)
+CLOCK_LIBERTY_fast = $(FAST_LIB_FILES)
+
+check-clock: check-clock-slow check-clock-fast
+check-clock-slow check-clock-fast: check-clock-%: $(FINAL_DEF) $(FINAL_SPEF) scripts/check_clock.tcl
+	mkdir -p $(CHECKS_DIR)/clock
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* \
+	  CHECK_LIBERTY="$(CLOCK_LIBERTY_$*)" CHECK_REPORT=$(CHECKS_DIR)/clock/latency_$*.tsv \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clock.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1; \
+	  status=$$?; grep -E '^(clock|core_clk|hclk)' $(CHECKS_DIR)/clock/$*.log; test $$status -eq 0
+
+check-tm2: $(FINAL_GDS) scripts/check_tm2.py
+	$(PYTHON_EXE) scripts/check_tm2.py --gds $(FINAL_GDS) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN_NAME)
+
+# reads the segment currents of the last whole sign-off run
+check-current: $(FINAL_DEF) scripts/check_current.py
+	python3 scripts/check_current.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --def $(FINAL_DEF) \
+	  $(SIGNOFF_IR)/VDD.current.csv $(SIGNOFF_IR)/VSS.current.csv
+
+# sign-off from a clean checkout: every stage to GDS, the views, the whole sign-off run, then the own checks
+.PHONY: signoff signoff-run
+signoff-run: final views
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES)
+
+# both parts run; either one failing fails the target
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
