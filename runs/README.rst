@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. WNS and TNS are setup at the slow corner in func mode, hold is
+the worst hold slack of the corners that the run timed, and overflow is the global router's. Slack before the
+clock tree is with ideal clocks. The records below the table give the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 10 10 12 12 8 14
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2, cells and macros)
+   * - synth_first
+     - 33d1896
+     - synthesis
+     - -0.418
+     - -3.345
+     -
+     -
+     -
+     - 1,369,768
+   * - layout_first
+     - development netlist
+     - detailed route
+     - -0.415 placed, +1.68 routed
+     - -8.3 placed, 0 routed
+     - +0.076 fast
+     - 0
+     - 0 router
+     - 58% of the core
+   * - flow_63f5c4f
+     - 63f5c4f
+     - GDS and views
+     - +0.844 placed, +1.430 routed
+     - 0
+     - +0.051 fast (flow), -0.994 shift (sign-off)
+     - 1 track on 1 edge
+     - 0 router
+     - 1,571,078 (60%)
+   * - signoff_first
+     - 63f5c4f
+     - whole sign-off
+     - +1.470
+     - 0
+     - +0.030 func fast, -0.994 shift slow
+     - 0
+     - 0 router, 0 KLayout
+     - 1,579,331 (60%)
+
+Records
+-------
+
+* First full synthesis and the number of Horner cells
+* First layout and the power grid
+* First whole sign-off run
