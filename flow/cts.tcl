@@ -10,6 +10,7 @@ set SRAM_CLOCK_BUFFER sg13g2_buf_4
 set SRAM_CLOCK_BUFFER_DELAY 0.15
 set HOLD_SLACK_MARGIN 0.1
 set SETUP_SLACK_MARGIN 0.0
+set SLEW_MARGIN 20
 
 set input_db $::env(RESULTS_DIR)/2_place.odb
 source [file dirname [info script]]/setup.tcl
@@ -67,11 +68,11 @@ proc net_load_count {net} {
 # Each SRAM takes its clock from a buffer of its own, fed from the tree net that arrives about
 # SRAM_CLOCK_LEAD before the registers, so that the macro inputs' hold is met by the lead rather
 # than by delay cells on every data pin.
-set register_latency {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  lappend register_latency [get_property $pin arrival_max_rise]
+proc mean_arrival {clock} {
+  set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-set register_latency [expr {[tcl::mathop::+ {*}$register_latency] / [llength $register_latency]}]
+set register_latency [mean_arrival core_clk]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $SRAM_CLOCK_BUFFER]
 set index 0
@@ -112,6 +113,35 @@ foreach {iterm net} $sram_clock_pins {
   set sram_buffer($inst) $clock_net
   incr index
 }
+
+# In scan shift the tester drives core_clk and hclk in phase from one source. The hclk tree therefore
+# gets a chain of buffers ahead of its root that brings its registers to the core registers' mean
+# latency, so that paths between the clocks see no more skew than paths within one, at every corner.
+set HCLK_DELAY_BUFFER sg13g2_buf_2
+set HCLK_DELAY_LIMIT 40
+set hclk_port [$block findBTerm hclk]
+set hclk_root [lindex [[$hclk_port getNet] getITerms] 0]
+lassign [$hclk_root getAvgXY] found root_x root_y
+set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+set hclk_latency [mean_arrival hclk]
+set step 0.0
+set hclk_delay {}
+while {$hclk_latency + $step / 2 < $register_latency} {
+  if {[llength $hclk_delay] == $HCLK_DELAY_LIMIT} {
+    error "hclk still [format %.3f [expr {$register_latency - $hclk_latency}]] ns early after $HCLK_DELAY_LIMIT buffers"
+  }
+  set buffer [insert_buffer -buffer_cell $HCLK_DELAY_BUFFER -net [[$hclk_port getNet] getName] \
+    -buffer_name hclk_delay -net_name hclk_delay -location $root_location]
+  lappend hclk_delay [get_full_name $buffer]
+  [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  set step [expr {[mean_arrival hclk] - $hclk_latency}]
+  set hclk_latency [mean_arrival hclk]
+}
+set_dont_touch $hclk_delay
+puts [format "cts: hclk registers at %.3f ns behind %d buffers, core_clk registers at %.3f ns" \
+  $hclk_latency [llength $hclk_delay] $register_latency]
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -122,11 +152,13 @@ foreach {iterm net} $sram_clock_pins {
     [expr {$register_latency - [get_property $pin arrival_max_rise]}]]
 }
 
-# port budgets follow the tree, so the constraints are read again before repair
+# port budgets follow the tree, so the constraints are read again before repair, with scan shift
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc -mode func $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
+repair_design -slew_margin $SLEW_MARGIN
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement

@@ -3,6 +3,8 @@ set SETUP_SLACK_MARGIN 0.0
 # The parasitics here are extracted, so the hold margin covers only the difference to sign-off's own
 # extraction, not the estimates that the earlier stages pad for with 0.1 ns.
 set HOLD_SLACK_MARGIN 0.03
+# The kit's extraction is nominal, and sign-off's slow corner has 12 % more capacitance.
+set SLEW_MARGIN 20
 set ANTENNA_ROUNDS 3
 set SIGNOFF_CORNERS {slow slow_1p08V_125C fast fast_1p32V_m40C}
 
@@ -32,7 +34,7 @@ if {[file exists $signoff_layout]
 }
 if {[llength $signoff_spefs] == 4} {
   foreach {corner spef} $signoff_spefs {
-    read_spef -corner $corner $spef
+    read_corner_spef $corner $spef
   }
   puts "eco: sign-off parasitics from $spef_dir"
 } else {
@@ -66,7 +68,7 @@ proc layout_state {} {
 remove_fillers
 set before [layout_state]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $SLEW_MARGIN
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 
@@ -128,6 +130,5 @@ write_verilog $results/4_eco.v
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/4_eco.spef
-read_spef -corner slow $results/4_eco.spef
-read_spef -corner fast $results/4_eco.spef
+read_spef $results/4_eco.spef
 report_stage 4_eco

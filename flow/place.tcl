@@ -1,6 +1,7 @@
 # placement
 set PLACE_DENSITY 0.62
 set UTILIZATION_MAX 65
+set SLEW_MARGIN 20
 
 set input_db $::env(RESULTS_DIR)/1_floorplan.odb
 source [file dirname [info script]]/setup.tcl
@@ -17,7 +18,7 @@ global_placement -incremental -density $PLACE_DENSITY
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin $SLEW_MARGIN
 repair_tie_fanout -separation 2
 
 detailed_placement

@@ -1,6 +1,7 @@
 # routing
 set ROUTING_LAYER_ADJUSTMENT {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set HOLD_SLACK_MARGIN 0.1
+set SLEW_MARGIN 30
 set ANTENNA_MARGIN 30
 set ANTENNA_ROUNDS 3
 
@@ -8,13 +9,18 @@ set input_db $::env(RESULTS_DIR)/3_cts.odb
 set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 
-# global route, and timing repair on its wires
+# global route, and repair on its wires
+# Routes detour around the macros, which placement estimates do not see. An address register north of
+# the ciphertext buffer once reached its pin on the south edge by way of the macro's west end, 880 um of
+# wire, where the global routes gave 0.49 ns of slew and sign-off 0.63 ns against a limit of 0.60 ns.
+# The repair therefore keeps 30 % of each limit in hand.
 foreach {layer adjustment} $ROUTING_LAYER_ADJUSTMENT {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports/4_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin $SLEW_MARGIN
 repair_timing -setup
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
@@ -55,8 +61,7 @@ write_verilog $results/4_route.v
 # extraction drops the router's patches, so it comes after the layout is written
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/4_route.spef
-read_spef -corner slow $results/4_route.spef
-read_spef -corner fast $results/4_route.spef
+read_spef $results/4_route.spef
 report_stage 4_route
 
 # static drop and segment currents with the grid fed along its TopMetal1 pins, at the slow corner

@@ -26,13 +26,27 @@ if {[info exists input_db]} {
   link_design $::env(DESIGN_NAME)
 }
 
+# Scan shift is a mode of its own from the clock tree on. Both clocks run in phase from the tester
+# there, so the paths between them have hold checks that the functional mode leaves out. Each mode is
+# read into its own scenes, because a second read_sdc into one mode adds to the first.
+set timing_scenes {slow fast}
+proc add_shift_mode {} {
+  set_mode shift
+  define_scene slow_shift -mode shift -liberty $::env(SLOW_LIB_FILES)
+  define_scene fast_shift -mode shift -liberty $::env(FAST_LIB_FILES)
+  set_mode func
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  lappend ::timing_scenes slow_shift fast_shift
+}
+
 # constraints
 if {[info exists clock_tree_built]} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
+read_sdc -mode func $::env(SDC_FILE)
 if {[info exists clock_tree_built]} {
   set_propagated_clock [all_clocks]
+  add_shift_mode
 }
 
 # layer parasitics for estimates (kohm and pF per um), from the kit's correlation; TopMetal1 from the LEF
@@ -58,7 +72,16 @@ if {[info exists input_db]} {
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 }
 
-# area, slack at each corner and the worst paths of a stage
+# parasitics of one corner, for each mode's scene of it
+proc read_corner_spef {corner spef} {
+  foreach scene $::timing_scenes {
+    if {$scene in [list $corner ${corner}_shift]} {
+      read_spef -corner $scene $spef
+    }
+  }
+}
+
+# area, slack in each scene and the worst paths of a stage
 proc report_stage {stage} {
   global reports
   report_design_area
@@ -66,13 +89,17 @@ proc report_stage {stage} {
   report_tns -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -min -digits 3
-  foreach corner {slow fast} {
-    puts "$stage: setup and hold at the $corner corner"
-    report_checks -path_delay max -corner $corner -format slack_only
-    report_checks -path_delay min -corner $corner -format slack_only
+  foreach scene $::timing_scenes {
+    puts "$stage: setup and hold in scene $scene"
+    report_checks -path_delay max -scenes $scene -format slack_only
+    report_checks -path_delay min -scenes $scene -format slack_only
   }
-  report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3 > $reports/${stage}_setup.rpt
-  report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3 > $reports/${stage}_hold.rpt
+  report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3 > $reports/${stage}_hold.rpt
+  if {"slow_shift" in $::timing_scenes} {
+    report_checks -path_delay min -scenes {slow_shift fast_shift} -group_path_count 5 -format full_clock_expanded \
+      -digits 3 > $reports/${stage}_shift_hold.rpt
+  }
 }
 
 # antenna violations that the router left: diodes, and a detailed route of what they touch
