@@ -30,7 +30,7 @@ report line is a failure, never a pass. Their files are written to ``build/check
    * - ``check-clock``
      - Utilization and clock latency
      - Final DEF and SPEF, Liberty at slow and fast
-     - Reported only; fails when a clock reaches no register
+     - Reported only, and fails when a clock reaches no register
    * - ``check-current``
      - Grid current density
      - Segment currents of the sign-off run, final DEF, LEFs

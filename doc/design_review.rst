@@ -22,14 +22,14 @@ in the specification and the reference model.
      - High
      - v is multiplied by c^-1 = c^4094, computed on the key-equation multipliers, before x is added. The
        model uses the same steps.
-     - Model test of T S = 1 (mod g) after normalization; every valid decapsulation in the bench.
+     - Model test of T S = 1 (mod g) after normalization, and every valid decapsulation in the bench.
    * - R2
      - A key frame arrives while a ciphertext frame is offered. The ciphertext was admitted and the loader
        stopped half way, so a frame was decoded with a mixed key. Under back-to-back traffic the key frame
        could wait forever.
      - High
-     - One interlock: a first key beat with loading enabled clears key validity and closes admission; the
-       loader takes beats once no frame is in flight; validity returns only after a frame of exactly
+     - One interlock. A first key beat with loading enabled clears key validity and closes admission, the
+       loader takes beats once no frame is in flight, and validity returns only after a frame of exactly
        1,776 beats.
      - Bench run ``keyload`` (both streams in one cycle, key frame during traffic, short and long frames).
    * - R3
@@ -37,7 +37,7 @@ in the specification and the reference model.
        4,100 decapsulations per second). A frame with TLAST on its first beat waited inside the block and
        saw 42,439 cycles of latency.
      - Medium
-     - Admission reserves a slot at the first beat; the fixed schedule starts on the TLAST beat.
+     - Admission reserves a slot at the first beat, and the fixed schedule starts on the TLAST beat.
      - Bench runs ``workload`` (decapsulation interval) and ``malformed`` (equal latency for TLAST on beat
        1, 12, 13 and 16).
    * - R4
@@ -68,7 +68,7 @@ in the specification and the reference model.
        is lost.
      - Medium
      - The register interface uses hresetn directly, with recovery and removal timed against hclk.
-     - Bench runs ``reset_ahb`` and ``reset_both`` (access in the first hclk cycle after hresetn rises);
+     - Bench runs ``reset_ahb`` and ``reset_both`` (access in the first hclk cycle after hresetn rises),
        recovery and removal checks at sign-off.
    * - R8
      - The 64x64 macro is 784.48 x 64.36 um with its pins on a long edge. Turned to face east it is 784.48 um
@@ -76,13 +76,13 @@ in the specification and the reference model.
      - High
      - The ciphertext buffer lies flat across the west part of the band with at least 40 um of channel on
        each side.
-     - Floorplan check in CI (orientation, channels); placed design.
+     - Floorplan check in CI (orientation, channels) and the placed design.
    * - R9
      - The SRAM supply pins are vertical Metal4 strips. Turned by 90 degrees they run parallel to the
        horizontal Metal5 straps, which can then not tie them without shorting.
      - Medium
      - Every macro keeps an unrotated orientation (R0, MX, MY or R180).
-     - Floorplan check in CI (orientation); sign-off macros and grid checks.
+     - Floorplan check in CI (orientation), and sign-off's macros and grid checks.
    * - R10
      - At the slow corner the hold time is 0.85 ns on A_ADDR but 0.99 to 1.22 ns on A_DIN and A_BM. A clock
        lead sized for the address leaves 640 data and mask pins about 0.14 ns short.

@@ -222,13 +222,16 @@ bench and the mutants on every landing, and ``make signoff`` runs every check fr
 Status
 ------
 
+The figures below come from the whole sign-off run on the layout of commit 3ebd89f, with the RTL of commit
+e70b3ed, and from ``make checks`` on the same layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 16 54
 
    * - Check
      - State
-     - Result at commit 3df7731
+     - Result
    * - Reference model tests
      - Passed
      - 22 tests
@@ -237,26 +240,30 @@ Status
      - Figures above
    * - Top-level testbench on the RTL
      - Passed
-     - Nine runs, latency 28,229 cycles, interval 14,415 cycles
+     - Nine runs, latency 28,229 cycles in every run, interval 14,415 cycles
+   * - Top-level testbench on the synthesized and final netlists
+     - Passed
+     - Every run from three random starts and from all ones (sign-off's gatesim)
    * - Coverage
      - Passed
-     - 99.7% of lines and 99.0% of branches
+     - 99.7% of lines and 99.6% of branches
    * - Mutants
-     - Not run to an end
-     - With no mutant in place, run basic failed on the RTL as the mutation step reads it, without delays,
-       so no mutant was judged
-   * - Gate-level simulation
-     - Not run
-     -
-   * - Four-state start-up and scan shift on the final layout
-     - Not run
-     - Both passed on an earlier layout while the checks were written
-   * - Equivalence of the final netlist
-     - Not run
-     -
-   * - Full sign-off
-     - Not run
-     - See the README
+     - Missed by one
+     - 25 of 30 caught against a bar of 26, and 17 of 20 in control logic against 14. The five survivors change
+       no output under the inputs that the interface allows, and the check's proof of each ended undecided.
+       The miss is listed as open.
+   * - Equivalence and RTL match of the final netlist
+     - Passed
+     - Sign-off's equiv and rtl checks
+   * - Four-state start-up
+     - Passed
+     - RTL, synthesized and final netlists: 16 control output bits known in 573 samples over 400 core cycles
+   * - Scan shift
+     - Passed
+     - Eight chains of 1,124 and 1,125 flops, 8,999 in all, at 25 MHz
+   * - Broadcast fanout, clock latency, grid current, TopMetal2
+     - Passed
+     - Worst broadcast register at 15 loads, worst grid wire at 15% of its DC limit, no TopMetal2 shape
 
-The top-level testbench has not been run on a netlist. No testbench but the scan shift check sets scan_en or
-test_mode.
+The top-level testbench sets scan_en low throughout, and test_mode high only in one reset pulse of the
+``reset_core`` run. Shift mode is exercised by the scan shift check alone.

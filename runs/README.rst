@@ -54,6 +54,15 @@ clock tree is with ideal clocks. The records below the table give the runs that 
      - 0
      - 0 router, 0 KLayout
      - 1,579,331 (60%)
+   * - signoff_second
+     - e70b3ed
+     - whole sign-off
+     - +1.217 placed, +1.754 signed off
+     - 0
+     - +0.059 fast, both modes
+     - 9 tracks on 9 edges, all with free tracks
+     - 0 router, 0 KLayout
+     - 1,576,555 (60%)
 
 Records
 -------
@@ -61,3 +70,4 @@ Records
 * First full synthesis and the number of Horner cells
 * First layout and the power grid
 * First whole sign-off run
+* Second whole sign-off run

@@ -1,0 +1,90 @@
+# mineola-dec
+
+mineola-dec is the Classic McEliece decapsulation decoder of a post-quantum hardware security module. It decodes
+mceliece348864 ciphertexts (n = 3,488, t = 64, GF(2^12)) with Patterson's algorithm in a fixed number of cycles,
+takes the expanded private key and the ciphertexts from the key store on two 64-bit AXI4-Stream inputs, and
+sends the error vector and an implicit-rejection flag to the hash engine. It is one flat block in IHP SG13G2 at a
+115 MHz core clock, with seven SRAM macros, eight Horner cells and about 31,000 logic cells, with an AHB-Lite
+register interface on a 50 MHz fabric clock.
+
+![Routed layout](doc/layout.png)
+
+The picture shows the routed block (2,323 x 1,176 um): the four key banks along the north and south edges, the
+ciphertext buffer in the west of the band between them, the two error buffers at the east end, and the TopMetal1
+straps of the grid. It was drawn by `scripts/layout_png` from the layout of the second whole sign-off run (commit 3ebd89f).
+
+## Targets and results
+
+The block is **not signed off**. The second whole sign-off run (layout of commit 3ebd89f, RTL of commit e70b3ed)
+ends in SIGNOFF OPEN: 28 checks pass, among them setup and hold in both modes at all three corners, DRC with the
+main and extra rules, LVS, equivalence, gate-level simulation, coverage, power and IR drop, and the one failure
+is the mutant check, 25 of 30 mutants caught against a bar of 26. Its five survivors change no output under
+the inputs that the interface allows, and the check's proof of each ended undecided. The miss stands in
+`tb/pending`. The RTL is frozen at commit e70b3ed. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+| Target (specification) | Limit | Result | Run |
+|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +1.754 ns (func), +4.978 ns (shift) | second sign-off |
+| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.206 / +0.118 / +0.059 ns in func and shift | second sign-off |
+| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | second sign-off |
+| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | second sign-off (bench) |
+| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | second sign-off (bench) |
+| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | second sign-off |
+| Modes | func, and shift at 25 MHz with eight chains | both timed, and eight chains of 1,124 and 1,125 flops shift correctly | second sign-off, `make checks` |
+| Outline | near 2:1, long axis west to east, 52% at start | 2,323.0 x 1,176.5 um (1.97:1), 52% at the floorplan, 60.0% routed | second sign-off |
+| Edges | west streams, east error stream, north AHB, south scan and BIST | as specified | floorplan check |
+| Layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified, no TopMetal2 shape | second sign-off, `make checks` |
+| Static IR drop per rail | 2.5% | 0.05% (0.63 mV) with feeds at a modelled 300 um chip grid | second sign-off |
+| Grid current density | technology LEF DC limits | worst wire at 15% of its limit, worst via at 1.2% | `make checks` |
+| Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most (scan input counted) | `make checks` |
+| Size | about 32,000 cells, 8 Horner cells planned (6 to 12) | 32,050 cells after synthesis, 8 Horner cells | second sign-off |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | second sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (missed), 17 of 20 | second sign-off |
+| Coverage | 90% of lines and branches | 99.7% and 99.6% | second sign-off |
+
+The sign-off limits plan 64,000 cells, while the specification plans about 32,000. The size check therefore
+judges against twice the specification's figure, so the count above is held to the specification in this table
+instead. Fewer than 8 Horner cells would have come nearer 32,000 cells but misses the rate (see
+the run record "First full synthesis and the number of Horner cells").
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | CI: model tests, the bench and mutant checks of sign-off, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and the early sign-off check |
+| `make final views` | synthesis, floorplan, placement, clock tree, routing and GDS, then the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC) in `build/views/` |
+| `make signoff` | everything to GDS and views, the whole sign-off run, then the project's own checks |
+| `make unit` | the unit benches of the blocks |
+| `make -f tb/bench.mk bench` | the top-level bench on the RTL |
+
+`build/` may be a link to a folder elsewhere. Each layout stage reruns only when the content of its inputs
+changes.
+
+The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS signs the block off.
+Synthesis, layout, simulation and equivalence run on the tools that `tools/README.rst` lists, and every command
+and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and Python 3 do the rest.
+
+## Documents
+
+* `doc/spec.rst`: the specification, with the algorithm, schedule, floorplan and clocking
+* `doc/interface.rst`: ports, registers, timing, collisions and resets
+* `doc/design_review.rst`: the design review and the later review cases
+* `doc/integration.rst`: notes for chip integration
+* `doc/verification.rst`: what is verified, how, and what is not
+* `doc/checks.rst`: the project's own checks
+* `runs/`: the run table and the records of the runs that decided something
+* `tb/pending`: the misses that stand open, with their figures
+
+## Known weaknesses
+
+* The mutant check misses its bar by one mutant, as described above.
+* The IR-drop figure rests on a model of the chip's grid (TopMetal2 straps every 300 um meeting the block's
+  TopMetal1 straps), and on the typical-corner power of the bench's workload.
+* The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the nearest that the kit provides.
+* KLayout's density rules were not run, since fill is the chip's.
+* The hand-off views are built by `make views` but not compared with the layout by a check of the project.
+* The top-level bench drives test_mode high only in one reset pulse, and never scan_en. Shift mode is
+  exercised by the scan shift check alone.
+* The ECO stage (`make eco`) was exercised on earlier layouts. The signed-off layout needed no ECO, so the flow
+  hands off the routed layout.
