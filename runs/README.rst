@@ -5,6 +5,9 @@ Each row is one run of the flow or of sign-off. WNS and TNS are setup at the slo
 the worst hold slack of the corners that the run timed, and overflow is the global router's. Slack before the
 clock tree is with ideal clocks. The records below the table give the runs that decided something.
 
+The RTL is frozen at commit e70b3ed, the RTL of the second whole sign-off run. Later RTL changes need a reason
+from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 10 12 10 10 12 12 8 14
