@@ -39,6 +39,27 @@ report line is a failure, never a pass. Their files are written to ``build/check
      - TopMetal2
      - Final GDS, the kit's layer map
      - No TopMetal2 shape, and rule TM2.bR
+   * - ``check-floorplan``, ``check-route``
+     - Floorplan and scan targets
+     - Placed or routed DEF, LEFs, the flow's settings
+     - Outline, utilization, macros, pin sides, layers and chains as the settings give them
+
+Floorplan and scan targets
+--------------------------
+
+``scripts/check_floorplan.py`` holds the placed design (``make check-floorplan``, part of CI) and the routed one
+(``make check-route``) to the floorplan and scan targets, reading the DEF, the LEFs and the flow's settings. It
+checks the outline and its aspect ratio, the utilization at synthesis and after placement, the macros (count,
+fixed, inside the core, on the manufacturing and cell grids, unrotated, pins facing their logic, halos and the
+channels around the ciphertext buffer), the pin sides of every port, the routing layers in the settings, and
+the eight chains (each from its scan_in to its scan_out, in one clock domain or changing once through a lockup
+latch, every scan flop on a chain, lengths balanced). It prints a PASS or FAIL line for each item and exits
+non-zero on any FAIL.
+
+On a copy of the placed DEF of the second sign-off run with key bank 1 turned to R90, it failed two items
+(``u_key_bank1.u_macro unrotated (R90)`` and its pin side) and exited 1. Earlier it was also seen to fail on a
+ciphertext buffer pushed against a bank row, a pin moved to the wrong edge, a cut chain and a broken lockup
+latch.
 
 Four-state start-up
 -------------------
