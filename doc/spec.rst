@@ -285,6 +285,20 @@ Eight scan chains are stitched by location after the first global placement. A c
 or changes domain once through a lockup latch. Clock gates take scan_en or test_mode on their test-enable pin,
 and in test_mode the reset synchronizer passes the reset port through.
 
+Clock trees
+-----------
+
+Each clock gets its own tree, with at most 8 sinks on a buffer, the fanout limit of the library. The SRAM clock
+pins are taken off the register tree and fed from a buffer of their own on the tree net that arrives about
+0.8 ns ahead of the registers at the slow corner. The lead covers the macros' input hold of A_DIN and A_BM
+(1.05 ns slow, 0.41 ns fast) less a register's clock-to-output, and it adds to the time left for the read data
+after the macros' clock-to-output.
+
+In shift mode the tester drives both clocks in phase, so the paths between core_clk and hclk registers have
+hold checks there. A buffer chain at the root of the hclk tree brings its mean insertion delay to that of the
+core registers, and hold is repaired in the func and shift modes together. In the second whole sign-off run
+the hclk and core_clk registers arrive within 0.09 ns of each other at every corner.
+
 Broadcasts
 ----------
 
