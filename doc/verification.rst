@@ -100,7 +100,10 @@ figures are those printed by the testbenches at commit 3df7731.
        0.9 ns over 240 ns of a counter read and of a W1C, for each reset alone and both together.
      - 4 to 7 wait states. About 9,680 core accesses with about 400 collisions per seed.
 
-``make unit`` runs them all. The register-interface sweep with seed 1 gave the outcomes below. An access that
+``make unit`` runs them all. Note that ``ctrl_tb`` depends on a start from zeros: built with random initial
+values it fails on an evaluation read of the wrong bank data, on the RTL as well as on the models, because its
+models of the decoding units are not reset. The top-level bench starts from random values in every run but
+the workload. The register-interface sweep with seed 1 gave the outcomes below. An access that
 ended OKAY was done by the core exactly once, and no access was done twice.
 
 .. list-table::
