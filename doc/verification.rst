@@ -101,8 +101,8 @@ figures are those printed by the testbenches at commit 3df7731.
      - 4 to 7 wait states. About 9,680 core accesses with about 400 collisions per seed.
 
 ``make unit`` runs them all. Note that ``ctrl_tb`` depends on a start from zeros: built with random initial
-values it fails on an evaluation read of the wrong bank data, on the RTL as well as on the models, because its
-models of the decoding units are not reset. The top-level bench starts from random values in every run but
+values it reports an evaluation read of address 364 on bank 0 as wrong. The cause was not looked into. The top-level
+bench starts from random values in every run but
 the workload. The register-interface sweep with seed 1 gave the outcomes below. An access that
 ended OKAY was done by the core exactly once, and no access was done twice.
 
