@@ -25,7 +25,7 @@ failing test.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +1.754 ns (func), +4.978 ns (shift) | second sign-off |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +1.754 ns in func (+4.978 ns in shift at 40 ns) | second sign-off |
 | Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.206 / +0.118 / +0.059 ns in func and shift | second sign-off |
 | Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | second sign-off |
 | Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | second sign-off (bench) |
@@ -58,7 +58,8 @@ the run record "First full synthesis and the number of Horner cells").
 | `make unit` | the unit benches of the blocks |
 | `make -f tb/bench.mk bench` | the top-level bench on the RTL |
 
-`build/` may be a link to a folder elsewhere. Each layout stage reruns only when the content of its inputs
+The test command is `make ci`, which `.ci/run` calls after installing the Debian packages that the scripts
+use. `build/` may be a link to a folder elsewhere. Each layout stage reruns only when the content of its inputs
 changes.
 
 The project needs the machine's `signoff` command, which is its sign-off: only SIGNOFF PASS signs the block off.
