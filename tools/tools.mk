@@ -25,7 +25,7 @@ $(SYNTH_NETLIST): tools/gatesyn.tcl $(RTL_FILES) $(SYNTH_SDC)
 	tclsh scripts/count_cells.tcl $@ $(SLOW_LIBERTY) > $(SYNTH_DIR)/reports/units.txt
 	cat $(SYNTH_DIR)/reports/units.txt
 
-.PHONY: synth synth-counts eqcheck
+.PHONY: synth synth-counts eqcheck equivalence
 synth: $(SYNTH_NETLIST)
 
 synth-counts: $(SYNTH_NETLIST)
@@ -44,3 +44,6 @@ tools-present:
 	@for tool in gatesyn laypnr eqcheck poppy signoff openroad verilator klayout; do \
 	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# the name that the rest of the build uses for the equivalence proof
+equivalence: eqcheck
