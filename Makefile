@@ -156,21 +156,21 @@ unit: unit-control unit-keyeq unit-datapath unit-regif
 # equivalence of the placed netlist with the RTL, and the early sign-off check of the placed design
 SIGNOFF_CI_DIR ?= build/signoff-ci
 
-.PHONY: ci model-test bench-check eqcheck-placed
+.PHONY: ci model-test bench-check equivalence-placed
 model-test:
 	python3 -m unittest discover -s model
 
 bench-check:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/bench
 
-eqcheck-placed: $(RESULTS_DIR)/2_place.def
-	$(MAKE) eqcheck EQ_NETLIST=$(RESULTS_DIR)/2_place.v EQ_DIR=build/eqcheck-placed
+equivalence-placed: $(RESULTS_DIR)/2_place.def
+	$(MAKE) equivalence EQ_NETLIST=$(RESULTS_DIR)/2_place.v EQ_DIR=build/equivalence-placed
 
 .PHONY: ci-early
 ci-early: $(RESULTS_DIR)/2_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $< --out $(SIGNOFF_CI_DIR)/early
 
-CI_STEPS := tools-present model-test bench-check ci-flow eqcheck-placed ci-early
+CI_STEPS := tools-present model-test bench-check ci-flow equivalence-placed ci-early
 
 # every step runs, and the last line counts them
 ci:
