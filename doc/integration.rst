@@ -85,6 +85,10 @@ TopMetal2 grid. Nothing of the block's grid lies on TopMetal2.
 
 The block's grid is held to a static IR drop of 2.5% of the supply per rail, from its TopMetal1 pins to every
 cell and macro. The drop in the chip's grid up to those pins adds to it, so the chip's budget must cover both.
+Sign-off feeds the block's grid only at 96 points a net, where a TopMetal2 grid of the chip with a 300 um pitch
+(horizontal straps at y = 140, 440, 740 and 1,040 um) would meet the block's TopMetal1 straps. At the
+workload's power (46.2 mW, typical corner) the block's own drop is then 0.63 mV (0.05%) on each rail. A chip
+grid sparser than that moves the feeds apart and raises the block's share.
 The grid's sizing and its power estimate are derived in the specification (section Power grid).
 
 Clocks and resets
