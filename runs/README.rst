@@ -67,6 +67,16 @@ from a report, a review or a failing test.
      - 0 router, 0 KLayout
      - 1,576,555 (60%)
 
+   * - signoff_clean
+     - e70b3ed
+     - make signoff from a clean clone
+     - +1.754
+     - 0
+     - +0.059 fast, both modes
+     - 9 tracks on 9 edges, all with free tracks
+     - 0 router, 0 KLayout
+     - 1,576,555 (60%)
+
 Records
 -------
 
@@ -74,3 +84,4 @@ Records
 * First layout and the power grid
 * First whole sign-off run
 * Second whole sign-off run
+* Sign-off from a clean checkout

@@ -20,7 +20,8 @@ ends in SIGNOFF OPEN: 28 checks pass, among them setup and hold in both modes at
 main and extra rules, LVS, equivalence, gate-level simulation, coverage, power and IR drop, and the one failure
 is the mutant check, 25 of 30 mutants caught against a bar of 26. Its five survivors change no output under
 the inputs that the interface allows, and the check's proof of each ended undecided. The miss stands in
-`tb/pending`. The RTL is frozen at commit e70b3ed. Later RTL changes need a reason from a report, a review or a
+`tb/pending`. `make signoff` in a clean clone rebuilt the same netlist and routed layout bit for bit and gave the
+same verdict, with the record check passing as well. The RTL is frozen at commit e70b3ed. Later RTL changes need a reason from a report, a review or a
 failing test.
 
 | Target (specification) | Limit | Result | Run |
