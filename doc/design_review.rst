@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and
 the plan. Each finding below came with a concrete failing case, and each was fixed in the plan before the RTL
 was written. A second reading of the plan against the requirements raised cases C1 to C3, which were settled
-in the specification and the reference model.
+in the specification and the reference model. Case C4 came from the reference model's own tests and changed
+the reject rule.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +114,14 @@ in the specification and the reference model.
      - The core reset state is synchronized into hclk. While it is active, every access that needs the
        core, including one already waiting, ends with the ERROR response and its request is withdrawn.
      - Bench run ``reset_core`` (counter read during a core reset, including one already waiting).
+   * - C4
+     - A ciphertext made from 63 errors, under a key whose support holds field element 0. The decoding steps
+       give sigma = x^2 sigma', so element 0 becomes a root, the error vector reaches weight 64, and the
+       frame is accepted although its error vector does not give the ciphertext. Found by the reference
+       model's tests.
+     - High
+     - A frame is also rejected when sigma does not have degree exactly 64 (sigma_65 not zero or sigma_64
+       zero). A sigma of degree 64 with 64 distinct roots in the support belongs to an error vector whose
+       syndrome is the ciphertext, so weight and degree together decide validity.
+     - Model test of short error vectors; bench run ``basic`` (record 13 of the first case file); the
+       evaluation-array and output-stage unit benches.
