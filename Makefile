@@ -161,7 +161,7 @@ model-test:
 	python3 -m unittest discover -s model
 
 bench-check:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR)/bench
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_DIR)/bench
 
 equivalence-placed: $(RESULTS_DIR)/2_place.def
 	$(MAKE) equivalence EQ_NETLIST=$(RESULTS_DIR)/2_place.v EQ_DIR=build/equivalence-placed

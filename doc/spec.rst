@@ -357,7 +357,13 @@ Derived sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The floorplan script derives every size below from the synthesized netlist and the macros' LEF sizes. The
-figures are those of the layout run at commit 3df7731.
+outline was frozen with the RTL at commit e70b3ed, and the figures are those of the layout of commit 3ebd89f,
+which the whole sign-off runs read.
+
+The synthesized cells take 0.660 mm2 and the macros 0.707 mm2, 1.367 mm2 together. At 52% they need a core of
+2.629 mm2, which at an aspect ratio of 0.5 is 2,293.0 x 1,146.5 um. A margin of 15 um on each side gives the die
+of 2,323.0 x 1,176.5 um (2.733 mm2). The core is then snapped inward to the 0.48 um site and the 3.78 um row,
+which leaves 2.626 mm2 and a utilization of 52.1%.
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +377,8 @@ figures are those of the layout run at commit 3df7731.
      - 1.367 mm2 of synthesized cells and macros at 52%, aspect 0.5, rounded to the 0.48 um site and the
        3.78 um row
    * - Die
-     - 2,322.9 x 1,176.5 um
-     - Core with a 15 um margin on each side
+     - 2,323.0 x 1,176.5 um, 2.733 mm2
+     - Core before snapping with a 15 um margin on each side
    * - Key bank rows
      - South row 15.12 to 206.46 um, north row 968.94 to 1,160.28 um
      - North row as high as the core's rows allow, south row on the core's lower edge

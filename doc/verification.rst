@@ -220,7 +220,8 @@ The sign-off command runs the top-level testbench on the RTL (bench), and again 
 final netlists from three random starts and from all ones (gatesim). It measures line and branch coverage of
 the RTL over all runs, with a bar of 90% for each, and injects mutants into the RTL, of which the runs must
 catch 26 of 30 drawn over all modules and 14 of 20 more in control logic. Continuous integration runs the
-bench and the mutants on every landing, and ``make signoff`` runs every check from a clean checkout.
+bench, the mutants and, since the RTL freeze, the coverage check on every landing, and ``make signoff`` runs
+every check from a clean checkout.
 
 Status
 ------

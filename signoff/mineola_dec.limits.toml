@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 32000
 
 [limits]
 ir_drop_pct = 2.5
@@ -68,3 +68,7 @@ max = 0
 figure = "decaps_per_s"
 value = "1000000000 / (8.70 * bench_decap_interval_cycles)"
 min = 7600
+
+[[goal]]
+figure = "die_area_um2"
+max = 2740000

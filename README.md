@@ -44,16 +44,15 @@ failing test.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (missed), 17 of 20 | second sign-off |
 | Coverage | 90% of lines and branches | 99.7% and 99.6% | second sign-off |
 
-The sign-off limits plan 64,000 cells, while the specification plans about 32,000. The size check therefore
-judges against twice the specification's figure, so the count above is held to the specification in this table
-instead. Fewer than 8 Horner cells would have come nearer 32,000 cells but misses the rate (see
-the run record "First full synthesis and the number of Horner cells").
+The sign-off limits plan 32,000 cells, and the size check allows 1.5 times that. Fewer than 8 Horner cells
+would have come nearer 32,000 cells but misses the rate (see the run record "First full synthesis and the number
+of Horner cells").
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | CI: model tests, the bench and mutant checks of sign-off, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and the early sign-off check |
+| `make ci` | CI: model tests, the bench, coverage and mutant checks of sign-off, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and the early sign-off check |
 | `make final views` | synthesis, floorplan, placement, clock tree, routing and GDS, then the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | everything to GDS and views, the whole sign-off run, then the project's own checks |
 | `make unit` | the unit benches of the blocks |
