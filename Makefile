@@ -64,7 +64,7 @@ $(eval $(call stamp,views,$(RESULTS_DIR)/5_final.def $(SDC_FILE) flow/views.tcl,
 # constraints that name nothing leave a warning in every stage that reads them
 sdc_matched = ! grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(1) || { echo "$(1): constraints name objects that are not there"; exit 1; }
 
-.PHONY: floorplan place cts route eco final views check-floorplan check-route ci-flow early picture clean-flow
+.PHONY: floorplan place cts route eco final views check-floorplan check-route ci-flow early picture floorplan-picture clean-flow
 floorplan: $(RESULTS_DIR)/1_floorplan.def
 place: $(RESULTS_DIR)/2_place.def
 cts: $(RESULTS_DIR)/3_cts.def
@@ -134,8 +134,12 @@ $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .sdc _slow.spef _fast.spef) &: $
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).lef
 	VIEWS_CORNER=$* $(PNR) $(LOG_DIR)/views_$*.log flow/views.tcl
 
+# placement pictures, cells coloured by unit
 picture: $(RESULTS_DIR)/5_final.def
-	scripts/layout_png $< $(RESULTS_DIR)/layout.png
+	scripts/unit_png $< $(RESULTS_DIR)/layout.png --width 1000 --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+floorplan-picture: $(RESULTS_DIR)/5_final.def
+	scripts/unit_png $< $(RESULTS_DIR)/placement.png --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
 clean-flow:
 	rm -rf $(RESULTS_DIR)/[0-9]_* $(REPORTS_DIR) $(LOG_DIR) $(STAMP_DIR) $(VIEWS_DIR)

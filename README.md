@@ -7,11 +7,14 @@ sends the error vector and an implicit-rejection flag to the hash engine. It is 
 115 MHz core clock, with seven SRAM macros, eight Horner cells and about 31,000 logic cells, with an AHB-Lite
 register interface on a 50 MHz fabric clock.
 
-![Routed layout](doc/layout.png)
+![Placed cells by unit](doc/layout.png)
 
-The picture shows the routed block (2,323 x 1,176 um): the four key banks along the north and south edges, the
-ciphertext buffer in the west of the band between them, the two error buffers at the east end, and the TopMetal1
-straps of the grid. It was drawn by `scripts/layout_png` from the layout of the second whole sign-off run (commit 3ebd89f).
+The picture shows the placed block (2,323 x 1,176 um) with its standard cells coloured by unit. The four key banks
+lie along the north and south edges and the ciphertext buffer in the west of the band between them, with the
+Horner cells of the evaluation array north of it and the syndrome array south of it. The key-equation unit takes
+the east half of the band, and the output stage lies around the two error buffers at the east end. It was drawn
+by `scripts/unit_png` (`make picture`) from the layout of the second whole sign-off run (commit 3ebd89f), and
+`doc/placement.png` is a larger version that names the instance prefixes of each unit.
 
 ## Targets and results
 
