@@ -148,16 +148,18 @@ clean-flow:
 include tests/unit/control.mk
 
 .PHONY: unit unit-keyeq unit-datapath unit-regif
+# the key-equation and register benches keep their own seeds, tied to vector sets and clock phases
+UNIT_ENV = BUILD_DIR=$(UNIT_BUILD)/$(1) UNIT_JOBS=$(UNIT_JOBS)
 unit-keyeq:
-	bash tests/unit/run_keyeq_tb.sh
+	$(call UNIT_ENV,keyeq) bash tests/unit/run_keyeq_tb.sh
 unit-datapath:
-	bash tests/unit/run_datapath_tb.sh
+	$(call UNIT_ENV,datapath) UNIT_SEEDS="$(UNIT_SEEDS)" bash tests/unit/run_datapath_tb.sh
 unit-regif:
-	bash tests/unit/run_reg_if_tb.sh
+	$(call UNIT_ENV,regif) bash tests/unit/run_reg_if_tb.sh
 unit: unit-control unit-keyeq unit-datapath unit-regif
 
-# continuous integration: reference model, bench and mutants, the flow through global placement, the
-# equivalence of the placed netlist with the RTL, and the early sign-off check of the placed design
+# continuous integration: reference model, unit benches, bench, coverage and mutants, the flow through global
+# placement, the equivalence of the placed netlist with the RTL, and the early sign-off check of the placed design
 SIGNOFF_CI_DIR ?= build/signoff-ci
 
 .PHONY: ci model-test bench-check equivalence-placed
@@ -174,7 +176,7 @@ equivalence-placed: $(RESULTS_DIR)/2_place.def
 ci-early: $(RESULTS_DIR)/2_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $< --out $(SIGNOFF_CI_DIR)/early
 
-CI_STEPS := tools-present model-test bench-check ci-flow equivalence-placed ci-early
+CI_STEPS := tools-present model-test unit bench-check ci-flow equivalence-placed ci-early
 
 # every step runs, and the last line counts them
 ci:

@@ -64,7 +64,9 @@ figures are those printed by the testbenches at commit 3df7731.
      - ``unit-bist``
      - SRAM BIST on the kit's SRAM models. Five reads and five writes per word and background, two changes of
        A_BIST_EN per run, and guard cycles around them at the macro pins. A stuck-at-one cell in the top word
-       of each macro in turn sets that macro's fail bit and no other.
+       of each macro in turn sets that macro's fail bit and no other. Monitors at the BIST pins of all seven
+       macros check the March C- order of addresses, operations and data, and that A_BIST_CLK follows the
+       core clock.
      - 52,484 cycles per run
    * - ``rst_sync_tb``
      - ``unit-rst-sync``
@@ -100,10 +102,15 @@ figures are those printed by the testbenches at commit 3df7731.
        0.9 ns over 240 ns of a counter read and of a W1C, for each reset alone and both together.
      - 4 to 7 wait states. About 9,680 core accesses with about 400 collisions per seed.
 
-``make unit`` runs them all. Note that ``ctrl_tb`` depends on a start from zeros: built with random initial
-values it reports an evaluation read of address 364 on bank 0 as wrong. The cause was not looked into. The top-level
-bench starts from random values in every run but
-the workload. The register-interface sweep with seed 1 gave the outcomes below. An access that
+``make unit`` runs them all, and continuous integration runs it on every landing. Every testbench runs once
+from zeros and once from random start values for each seed (1 and 2 by default, ``UNIT_SEEDS``). The
+key-equation and register-interface testbenches keep their own four seeds, tied to vector sets and clock
+phases. The testbenches drive reset from high to low after time zero, because a reset that is low from the
+start acts in simulation only at the next clock edge, and never behind a closed clock gate. With the reset low
+from the start, ``ctrl_tb`` failed on most random starts (an evaluation read of address 364 on bank 0 was
+reported wrong, since registers behind the BIST clock gate kept their start values), and
+``make unit-ctrl-low-reset`` keeps that failure as a demonstration. The top-level bench starts from random
+values in every run but the workload. The register-interface sweep with seed 1 gave the outcomes below. An access that
 ended OKAY was done by the core exactly once, and no access was done twice.
 
 .. list-table::

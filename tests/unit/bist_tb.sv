@@ -1,7 +1,7 @@
 module bist_tb;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   always #5 clk = ~clk;
 
   logic              request = 1'b0;
@@ -145,6 +145,126 @@ module bist_tb;
     prev_func_men = |pin_men;
   end
 
+  // remaining BIST pins of every macro
+  logic [6:0]  pin_clk;
+  logic [6:0]  pin_wen;
+  logic [6:0]  pin_ren;
+  logic [8:0]  pin_addr [7];
+  logic [63:0] pin_din [7];
+
+  assign pin_clk = {g_err[1].u_err.u_macro.A_BIST_CLK, g_err[0].u_err.u_macro.A_BIST_CLK, u_ct_buf.u_macro.A_BIST_CLK,
+                    g_bank[3].u_bank.u_macro.A_BIST_CLK, g_bank[2].u_bank.u_macro.A_BIST_CLK,
+                    g_bank[1].u_bank.u_macro.A_BIST_CLK, g_bank[0].u_bank.u_macro.A_BIST_CLK};
+  assign pin_wen = {g_err[1].u_err.u_macro.A_BIST_WEN, g_err[0].u_err.u_macro.A_BIST_WEN, u_ct_buf.u_macro.A_BIST_WEN,
+                    g_bank[3].u_bank.u_macro.A_BIST_WEN, g_bank[2].u_bank.u_macro.A_BIST_WEN,
+                    g_bank[1].u_bank.u_macro.A_BIST_WEN, g_bank[0].u_bank.u_macro.A_BIST_WEN};
+  assign pin_ren = {g_err[1].u_err.u_macro.A_BIST_REN, g_err[0].u_err.u_macro.A_BIST_REN, u_ct_buf.u_macro.A_BIST_REN,
+                    g_bank[3].u_bank.u_macro.A_BIST_REN, g_bank[2].u_bank.u_macro.A_BIST_REN,
+                    g_bank[1].u_bank.u_macro.A_BIST_REN, g_bank[0].u_bank.u_macro.A_BIST_REN};
+  assign pin_addr[0] = g_bank[0].u_bank.u_macro.A_BIST_ADDR;
+  assign pin_addr[1] = g_bank[1].u_bank.u_macro.A_BIST_ADDR;
+  assign pin_addr[2] = g_bank[2].u_bank.u_macro.A_BIST_ADDR;
+  assign pin_addr[3] = g_bank[3].u_bank.u_macro.A_BIST_ADDR;
+  assign pin_addr[4] = 9'(u_ct_buf.u_macro.A_BIST_ADDR);
+  assign pin_addr[5] = 9'(g_err[0].u_err.u_macro.A_BIST_ADDR);
+  assign pin_addr[6] = 9'(g_err[1].u_err.u_macro.A_BIST_ADDR);
+  assign pin_din[0] = g_bank[0].u_bank.u_macro.A_BIST_DIN;
+  assign pin_din[1] = g_bank[1].u_bank.u_macro.A_BIST_DIN;
+  assign pin_din[2] = g_bank[2].u_bank.u_macro.A_BIST_DIN;
+  assign pin_din[3] = g_bank[3].u_bank.u_macro.A_BIST_DIN;
+  assign pin_din[4] = u_ct_buf.u_macro.A_BIST_DIN;
+  assign pin_din[5] = 64'(g_err[0].u_err.u_macro.A_BIST_DIN);
+  assign pin_din[6] = 64'(g_err[1].u_err.u_macro.A_BIST_DIN);
+
+  function automatic int unsigned depth_of(input int m);
+    return m < 4 ? 512 : (m == 4 ? 64 : 256);
+  endfunction
+
+  function automatic int unsigned width_of(input int m);
+    return m < 5 ? 64 : 16;
+  endfunction
+
+  // one step of March C-, solid background first: w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
+  function automatic void march_step(input int unsigned depth, input int unsigned step, output int unsigned address,
+                                     output bit write, output logic [63:0] word);
+    int unsigned rest = step % (10 * depth);
+    int unsigned element;
+    int unsigned offset;
+    bit value;
+    bit checkerboard = step >= 10 * depth;
+    if (rest < depth) begin
+      address = rest;
+      write = 1'b1;
+      value = 1'b0;
+    end else if (rest >= 9 * depth) begin
+      address = rest - 9 * depth;
+      write = 1'b0;
+      value = 1'b0;
+    end else begin
+      element = 1 + (rest - depth) / (2 * depth);
+      offset = (rest - depth) % (2 * depth);
+      address = element <= 2 ? offset / 2 : depth - 1 - offset / 2;
+      write = offset % 2 == 1;
+      value = element % 2 == 1 ? write : !write;
+    end
+    word = {32{value ^ checkerboard, value}};
+  endfunction
+
+  // every operation at the BIST pins in march order, and each march complete when A_BIST_EN falls
+  int unsigned march_position [7] = '{default: 0};
+  int unsigned marches [7] = '{default: 0};
+  logic [6:0] march_en = '0;
+  always @(negedge clk) begin
+    for (int m = 0; m < 7; m++) begin
+      automatic int unsigned address;
+      automatic bit write;
+      automatic logic [63:0] word;
+      automatic logic [63:0] mask = width_of(m) == 64 ? '1 : 64'hffff;
+      if (pin_en[m] && pin_bist_men[m]) begin
+        if (march_position[m] >= 20 * depth_of(m)) begin
+          $error("macro %0d: operation at A_BIST_ADDR %0d after the end of the march", m, pin_addr[m]);
+          errors++;
+        end else begin
+          march_step(depth_of(m), march_position[m], address, write, word);
+          if (pin_addr[m] !== 9'(address) || pin_wen[m] !== write || pin_ren[m] !== !write) begin
+            $error("macro %0d: step %0d of the march has A_BIST_ADDR %0d, A_BIST_WEN %b, A_BIST_REN %b, expected %0d, %b, %b",
+                   m, march_position[m], pin_addr[m], pin_wen[m], pin_ren[m], address, write, !write);
+            errors++;
+          end else if (write && (pin_din[m] & mask) !== (word & mask)) begin
+            $error("macro %0d: step %0d of the march writes A_BIST_DIN %h, expected %h", m, march_position[m],
+                   pin_din[m] & mask, word & mask);
+            errors++;
+          end
+        end
+        march_position[m]++;
+      end
+      if (march_en[m] && !pin_en[m]) begin
+        if (march_position[m] != 20 * depth_of(m)) begin
+          $error("macro %0d: A_BIST_EN fell after %0d of %0d march steps", m, march_position[m], 20 * depth_of(m));
+          errors++;
+        end
+        marches[m]++;
+      end
+      if (!pin_en[m]) begin
+        march_position[m] = 0;
+      end
+    end
+    march_en = pin_en;
+  end
+
+  // A_BIST_CLK of every macro is the core clock, compared 2 ns after each edge
+  int unsigned clock_samples = 0;
+  always @(clk) begin
+    #2;
+    clock_samples++;
+    for (int m = 0; m < 7; m++) begin
+      if (pin_clk[m] !== clk) begin
+        $error("macro %0d: A_BIST_CLK is %b while the core clock is %b", m, pin_clk[m], clk);
+        errors++;
+      end
+    end
+  end
+
   // count the operations per macro to see that every word is visited
   int unsigned reads [7];
   int unsigned writes [7];
@@ -201,6 +321,9 @@ module bist_tb;
   endtask
 
   initial begin
+    // Reset falls after time zero instead of starting low, because in simulation an asynchronous reset
+    // acts only on its edge, and the registers behind the closed clock gate would keep their start values.
+    #1 rst_n = 1'b0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
@@ -225,6 +348,18 @@ module bist_tb;
     end
     fault_macro = -1;
     run_bist('0);
+
+    // the monitors above saw every run
+    for (int m = 0; m < 7; m++) begin
+      if (marches[m] != 9) begin
+        $error("macro %0d: %0d complete marches seen in 9 runs", m, marches[m]);
+        errors++;
+      end
+    end
+    if (clock_samples == 0) begin
+      $error("A_BIST_CLK never compared");
+      errors++;
+    end
 
     if (errors != 0) begin
       $fatal(1, "bist_tb FAILED with %0d errors", errors);

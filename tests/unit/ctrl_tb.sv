@@ -7,7 +7,7 @@ module ctrl_tb;
   localparam int KEY_WORDS = 1776;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   always #5 clk = ~clk;
 
   // streams
@@ -692,6 +692,9 @@ module ctrl_tb;
   int unsigned count_before;
 
   initial begin
+    // Reset falls after time zero instead of starting low, because in simulation an asynchronous reset
+    // acts only on its edge, and the BIST registers behind the closed clock gate would keep their start values.
+    #1 rst_n = 1'b0;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (5) @(negedge clk);

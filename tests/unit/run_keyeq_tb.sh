@@ -21,24 +21,32 @@ verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET -Wno-TIMESCALEMO
   $sources -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" 2>&1 \
   | grep -v -e "$cells" -e "^ " -e "^%Error: Exiting" | grep "^%" && exit 1
 
-verilator --binary --timing --timescale 1ns/1ps -j 8 --assert --x-initial unique --x-assign unique \
+verilator --binary --timing --timescale 1ns/1ps -j "${UNIT_JOBS:-8}" --assert --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module keyeq_tb --Mdir "$build/obj" -o keyeq_tb \
   $sources -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" "$root/tests/unit/keyeq_tb.sv" >"$build/build.log" 2>&1
 
-# the unit tolerates a grant up to 6 cycles late
+# one run from zeros, the others from random start values; the unit tolerates a grant up to 6 cycles late
 status=0
-for run in "1 4" "2 4" "3 4" "4 6"; do
+for run in "zero 1 4" "random 1 4" "random 2 4" "random 3 4" "random 4 6"; do
   set -- $run
-  seed=$1
+  seed=$2
   vectors="$build/vectors_$seed.hex"
   python3 "$root/tests/unit/keyeq_vectors.py" --seed "$seed" "$root/tests/cases/key_0.hex" "$vectors"
-  log="$build/keyeq_tb_seed$seed.log"
-  if "$build/obj/keyeq_tb" +verilator+seed+$seed +verilator+rand+reset+2 +vectors="$vectors" +max_wait=$2 >"$log" 2>&1 \
-      && grep -q "keyeq_tb PASSED" "$log"; then
-    echo "seed $seed, grant wait up to $2: PASSED"
+  if [ "$1" = zero ]; then
+    name="zero start, seed $seed"
+    log="$build/keyeq_tb_zero.log"
+    start=0
   else
-    echo "seed $seed, grant wait up to $2: FAILED (see $log)"
+    name="seed $seed"
+    log="$build/keyeq_tb_seed$seed.log"
+    start=2
+  fi
+  if "$build/obj/keyeq_tb" +verilator+seed+$seed +verilator+rand+reset+$start +vectors="$vectors" +max_wait=$3 \
+      >"$log" 2>&1 && grep -q "keyeq_tb PASSED" "$log"; then
+    echo "$name, grant wait up to $3: PASSED"
+  else
+    echo "$name, grant wait up to $3: FAILED (see $log)"
     tail -n 20 "$log"
     status=1
   fi

@@ -17,7 +17,7 @@ $root/rtl/reg_if.sv
 # lint, unused bus bits and test_mode waived
 verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module reg_if $sources
 
-verilator --binary --timing --timescale 1ns/1ps -j 8 --x-initial unique --x-assign unique \
+verilator --binary --timing --timescale 1ns/1ps -j "${UNIT_JOBS:-8}" --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-ZERODLY \
   --top-module reg_if_tb --Mdir "$build/obj" -o reg_if_tb \
   $sources "$root/tests/unit/reg_if_tb.sv" >"$build/build.log" 2>&1 || {
@@ -25,15 +25,24 @@ verilator --binary --timing --timescale 1ns/1ps -j 8 --x-initial unique --x-assi
   exit 1
 }
 
+# one run from zeros, the others from random start values
 status=0
-for run in "1 3100" "2 500" "3 7900" "4 6170"; do
+for run in "zero 1 3100" "random 1 3100" "random 2 500" "random 3 7900" "random 4 6170"; do
   set -- $run
-  log="$build/reg_if_tb_seed$1.log"
-  if "$build/obj/reg_if_tb" +verilator+seed+$1 +verilator+rand+reset+2 +core_phase_ps=$2 >"$log" 2>&1 \
-      && grep -q "reg_if_tb PASSED" "$log"; then
-    echo "seed $1 phase $2 ps: PASSED"
+  if [ "$1" = zero ]; then
+    name="zero start, seed $2"
+    log="$build/reg_if_tb_zero.log"
+    start=0
   else
-    echo "seed $1 phase $2 ps: FAILED (see $log)"
+    name="seed $2"
+    log="$build/reg_if_tb_seed$2.log"
+    start=2
+  fi
+  if "$build/obj/reg_if_tb" +verilator+seed+$2 +verilator+rand+reset+$start +core_phase_ps=$3 >"$log" 2>&1 \
+      && grep -q "reg_if_tb PASSED" "$log"; then
+    echo "$name phase $3 ps: PASSED"
+  else
+    echo "$name phase $3 ps: FAILED (see $log)"
     tail -n 20 "$log"
     status=1
   fi

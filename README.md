@@ -55,10 +55,10 @@ of Horner cells").
 
 | Command | What it does |
 |---|---|
-| `make ci` | CI: model tests, the bench, coverage and mutant checks of sign-off, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and the early sign-off check |
+| `make ci` | CI: model tests, the unit benches, the bench, coverage and mutant checks of sign-off, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and the early sign-off check |
 | `make final views` | synthesis, floorplan, placement, clock tree, routing and GDS, then the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | everything to GDS and views, the whole sign-off run, then the project's own checks |
-| `make unit` | the unit benches of the blocks |
+| `make unit` | the unit benches of the blocks, each from zeros and from random starts |
 | `make -f tb/bench.mk bench` | the top-level bench on the RTL |
 
 The test command is `make ci`, which `.ci/run` calls after installing the Debian packages that the scripts
