@@ -59,7 +59,7 @@ $(eval $(call stamp,4_eco,$(RESULTS_DIR)/4_route.def $(FLOW_SETUP) $(SHIFT_SDC_F
   $(wildcard $(SIGNOFF_DIR)/layout/final.def $(SIGNOFF_DIR)/parasitics/*.spef),$(RCX_RULES)))
 $(eval $(call stamp,5_final,$(RESULTS_DIR)/$(FINAL_STAGE).def))
 $(foreach stage,4_route 4_eco 5_final,$(eval $(call stamp,$(stage)_gds,$(RESULTS_DIR)/$(stage).def scripts/def2gds.py,$(GDS_MAP) $(GDS_VIEWS))))
-$(eval $(call stamp,views,$(RESULTS_DIR)/5_final.def $(SDC_FILE) flow/views.tcl,$(RCX_RULES)))
+$(eval $(call stamp,views,$(RESULTS_DIR)/5_final.def $(SDC_FILE) flow/views.tcl flow/settings.tcl,$(RCX_RULES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)))
 
 # constraints that name nothing leave a warning in every stage that reads them
 sdc_matched = ! grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(1) || { echo "$(1): constraints name objects that are not there"; exit 1; }
@@ -117,22 +117,28 @@ early: $(RESULTS_DIR)/2_place.def
 
 # hand-off views; each corner's Liberty comes from a session that has only that corner loaded
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
-views: $(VIEWS)
+VIEWS_LOG = $(LOG_DIR)/$(notdir $(VIEWS_DIR))
+views: $(VIEWS_DIR)/MANIFEST.sha256
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/5_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# without driving cells, which a timing model would count into every arc
-$(RESULTS_DIR)/views.sdc: $(STAMP_DIR)/views.sha256
-	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FILE) > $@
+$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .sdc _slow.spef _fast.spef) &: $(STAMP_DIR)/views.sha256
+	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	VIEWS_CORNER=all $(PNR) $(VIEWS_LOG).log flow/views.tcl
+	@$(call sdc_matched,$(VIEWS_LOG).log)
 
-$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .sdc _slow.spef _fast.spef) &: $(RESULTS_DIR)/views.sdc
-	mkdir -p $(VIEWS_DIR)
-	VIEWS_CORNER=all $(PNR) $(LOG_DIR)/views.log flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef
+	VIEWS_CORNER=$* $(PNR) $(VIEWS_LOG)_$*.log flow/views.tcl
+	@$(call sdc_matched,$(VIEWS_LOG)_$*.log)
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).lef
-	VIEWS_CORNER=$* $(PNR) $(LOG_DIR)/views_$*.log flow/views.tcl
+# checksums, the commit (marked -dirty with uncommitted changes) and each corner's conditions
+$(VIEWS_DIR)/MANIFEST.sha256: $(VIEWS)
+	{ echo "# $(DESIGN_NAME) views of commit $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty)"; \
+	  sed -n 's/^  \([a-z]* corner: .*\)$$/# \1/p' $(filter %.lib,$^); \
+	  cd $(VIEWS_DIR) && sha256sum $(notdir $^); } > $@
+	cat $@
 
 # placement pictures, cells coloured by unit
 picture: $(RESULTS_DIR)/5_final.def
@@ -200,8 +206,9 @@ PYTHON_EXE ?= python3
 include tools/xprop.mk
 
 # own checks of the final layout, for what sign-off does not measure
-.PHONY: checks scan-shift check-fanout check-clock check-clock-slow check-clock-fast check-tm2 check-current
-checks: xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current
+.PHONY: checks scan-shift check-fanout check-clock check-clock-slow check-clock-fast check-tm2 check-current \
+  check-views check-views-bad
+checks: xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current check-views
 
 scan-shift: $(FINAL_NETLIST) scripts/scan_shift tests/scan/scan_shift_tb.sv flow/settings.tcl
 	scripts/scan_shift --netlist $(FINAL_NETLIST) --report $(LOG_DIR)/2_place.log --settings flow/settings.tcl \
@@ -223,6 +230,29 @@ check-clock-slow check-clock-fast: check-clock-%: $(FINAL_DEF) $(FINAL_SPEF) scr
 
 check-tm2: $(FINAL_GDS) scripts/check_tm2.py
 	$(PYTHON_EXE) scripts/check_tm2.py --gds $(FINAL_GDS) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN_NAME)
+
+# The views are not remade here, so that a missing or changed view fails rather than being rebuilt.
+CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN_NAME) --def $(FINAL_DEF) --sdc $(SDC_FILE) \
+  --shift-sdc $(SHIFT_SDC_FILE) --settings flow/settings.tcl flow/floorplan.tcl flow/views.tcl \
+  --slow-lib $(SLOW_LIB_FILES) --fast-lib $(FAST_LIB_FILES) --threads $(NUM_CORES)
+
+check-views: scripts/check_views.py scripts/check_views.tcl
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) --work $(CHECKS_DIR)/views
+
+# A copy of the views with one pin of the LEF moved by 10 um and one setup value of the slow Liberty
+# lowered by 0.1 ns, and with checksums of the changed files, must fail on exactly these two.
+VIEWS_BAD := $(CHECKS_DIR)/views-bad
+check-views-bad: scripts/check_views.py scripts/check_views.tcl
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	cp $(VIEWS_DIR)/* $(VIEWS_BAD)/
+	perl -0pi -e 's/(PIN bist_done\n.*?RECT\s+)(\S+)(\s+\S+\s+)(\S+)/$$1.($$2+10).$$3.($$4+10)/se' $(VIEWS_BAD)/$(DESIGN_NAME).lef
+	perl -0pi -e 's/(pin\("hsel"\).*?timing_type : setup_rising;.*?values\(")([-\d.]+)/$$1.($$2-0.1)/se' \
+	  $(VIEWS_BAD)/$(DESIGN_NAME)_slow.lib
+	cd $(VIEWS_BAD) && sed -i '/$(DESIGN_NAME)\.lef$$\|$(DESIGN_NAME)_slow\.lib$$/d' MANIFEST.sha256 && \
+	  sha256sum $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib >> MANIFEST.sha256
+	$(CHECK_VIEWS) --views $(VIEWS_BAD) --work $(VIEWS_BAD)-work > $(VIEWS_BAD).log; status=$$?; \
+	  cat $(VIEWS_BAD).log; test $$status -eq 1 && grep -q '^check_views: 2 failed$$' $(VIEWS_BAD).log && \
+	  grep -q '^FAIL LEF: pin shapes' $(VIEWS_BAD).log && grep -q '^FAIL Liberty slow func: input setup' $(VIEWS_BAD).log
 
 # reads the segment currents of the last whole sign-off run
 check-current: $(FINAL_DEF) scripts/check_current.py

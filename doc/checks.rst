@@ -198,3 +198,114 @@ metal like any other.
 The check was seen to fail on a small GDS with five pairs of TopMetal2 lines: it found the pair of 6 um lines
 4 um apart over 100 um and the 6 um line with a 2 um fill line 4 um away over 60 um, and passed the pairs 6 um
 apart, the narrow pair and the pair side by side over only 40 um. It also fails on a missing GDS.
+
+Views check
+-----------
+
+``scripts/check_views.py`` holds the hand-off views that ``make views`` writes to the final layout
+(``make check-views``). It reads the views folder and its manifest, the final DEF, the functional and shift
+constraints, the flow's settings and the kit's Liberty of both corners. Its timing runs in OpenSTA sessions of
+``scripts/check_views.tcl``, one corner at a time. The views are not remade by the target, so a missing or changed
+view fails the check. Every LEF statement and every Liberty token must be understood, and a timer session that
+ends early, warns or errors fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - View
+     - Compared with
+   * - Manifest
+     - The checksum of each of the eight views, nothing else listed, the commit line and both corner lines
+   * - Netlist
+     - Ports and directions of the DEF's signal pins, and its cells without the fill cells
+   * - LEF
+     - Class BLOCK and the DEF's outline. Every pin has the DEF's shapes, direction and use. Signal pins touch
+       the edge that the flow's settings give them, on Metal3 on the west and east edges and Metal2 on the north
+       and south edges. VDD and VSS lie on TopMetal1 only, inside the TopMetal1 straps of their net. Metal1 to
+       TopMetal1 are obstructed over the whole outline, and nothing is drawn on TopMetal2 or TopVia2.
+   * - GDS
+     - One top cell of the block's name, whose extent is the DEF's outline
+   * - SDC
+     - No ``source``, no mean-arrival helper and no ``clock_tree_built``. As the timer writes it back
+       (``write_sdc``), it equals ``constraints/func.sdc`` line for line apart from the reference pins, and each
+       reference pin is a register clock pin of its clock.
+   * - SPEF
+     - The capacitance unit of the corner that ``flow/views.tcl`` sets, and every net with a load annotated
+       when it is read with the netlist
+   * - Liberty
+     - Library and cell names, and pins with the netlist's directions. The header and the manifest state the
+       voltage and temperature of every library of the corner as the kit's file names give them, and the
+       nominal conditions are those of the cells. The model is read by the timer with a netlist that
+       instantiates the block. Its port timing is compared with the layout's as described below.
+
+The layout's port timing is taken from the final netlist with the corner's cell and SRAM Liberty and the
+view's SPEF. The view's constraints are read without their port delays, driving cells and clock uncertainty.
+Every port that has a budget gets a delay of zero against each clock, and paths between the two clocks are
+made false. For each edge of each port a full path search gives the worst slack of every clock and check.
+Setup and recovery then give the requirement as the period less the slack, hold and removal as the negated
+slack, and an output's late and early clock to output as the period less the setup slack and as the hold slack.
+The model is timed in the same way around a netlist that holds only the block, with the same clocks, the
+constraints' output load and their 5% derates of cell delays, which apply to its clock-to-output arcs. Both
+sides start from a slew of 0 at the ports.
+
+Each input must have arcs only against the clock whose registers it reaches, and this must be the clock of its
+budget. The one exception is scan_in[7], whose chain starts in the hclk domain. An input whose every check is at
+an asynchronous pin has recovery and removal arcs, and one with data checks has setup and hold arcs. An input
+without a budget (core_rst_n, scan_en, test_mode) and one that reaches no register have no arcs. For core_rst_n
+the longest bounded path inside the block and its slack are printed. The scan ports are timed a second time with
+the shift mode's case analysis, and those figures are held to the same model.
+
+A model value that is optimistic, with less setup or hold required or a later late or earlier early clock to
+output than the layout gives, can hide a miss at the chip. It may differ by 5 ps at most, the rounding of the
+model's tables and their extrapolation below the first load. A pessimistic value costs the chip margin only and
+may differ by 50 ps, the hold uncertainty. The models are written by the router's timer, which on some paths
+gives earlier early and later late delays than OpenSTA for the same parasitics. On the final layout this makes a
+few inputs pessimistic by up to 34 ps. The pulse-width and clock-tree arcs of the clock
+pins, pin capacitances, transition limits and the LEF's antenna figures are not compared.
+
+On the layout of the second whole sign-off run, every item passed, and the figures below are the largest
+differences between model and layout, in ps. Recovery and removal (hresetn) were within 0.2 ps, and the scan
+ports in the shift mode within 1.9 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Slow, optimistic
+     - Slow, pessimistic
+     - Fast, optimistic
+     - Fast, pessimistic
+   * - Input setup (328 port edges)
+     - 0.4
+     - 9.9 (haddr[7])
+     - 0.1
+     - 7.0 (haddr[11])
+   * - Input hold (328 port edges)
+     - 1.1
+     - 34.1 (ct_tvalid)
+     - 0.4
+     - 15.1 (ct_tvalid)
+   * - Clock to output, late (240 port edges)
+     - 0.4
+     - 1.9
+     - 0.1
+     - 1.0
+   * - Clock to output, early (240 port edges)
+     - 0.2
+     - 2.8
+     - 0.5
+     - 1.3
+
+``make check-views-bad`` copies the views, moves the pin bist_done by 10 um along the south edge in the LEF,
+lowers the first value of the rising setup table of hsel in the slow Liberty by 0.1 ns, and lists the new
+checksums of both files in the copy's manifest. It passes only when the check fails on exactly these two items,
+as it did::
+
+    FAIL LEF: pin shapes, directions and uses equal the DEF's: bist_done shapes
+    FAIL Liberty slow func: input setup, 328 figures, optimistic by 97.8 ps at most (hsel rise), ...
+    check_views: 2 failed
+
+The check was also seen to fail on a LEF with an unknown statement in its MACRO and on a views folder without
+the fast Liberty.

@@ -1,17 +1,25 @@
 mineola-dec integration
 =======================
 
-``mineola_dec`` is a hard block of 2,322.9 x 1,176.5 um in IHP SG13G2, with one supply domain and two
+``mineola_dec`` is a hard block of 2,322.985 x 1,176.495 um in IHP SG13G2, with one supply domain and two
 asynchronous clocks. It is placed between the key store to the west and the hash engine to the east, with the
 fabric's AHB-Lite to the north and the test controller to the south. Its ports, registers and resets are
 specified in the interface description (mineola-dec interface), and its design in the specification
 (mineola-dec specification).
 
+The figures below come from the second whole sign-off run, on the layout of commit 3ebd89f, and from the
+block's own checks on that layout (``make checks``, described in Own checks), unless another run is named.
+
 Hand-off views
 --------------
 
-``make views`` builds the views from the final layout into ``build/views``. They are not kept in the
+``make views`` writes the views of the final layout into one folder of the build area. They are not kept in the
 repository, and a clean checkout rebuilds them with the whole flow.
+
+The manifest ``MANIFEST.sha256`` in the same folder gives the commit that built the views, the voltage and
+temperature of each corner's libraries, and the SHA-256 checksum of each view, and ``sha256sum -c`` reads it.
+``make check-views``, which ``make signoff`` runs, holds the views to the final layout (Own checks, section Views
+check).
 
 .. list-table::
    :header-rows: 1
@@ -22,104 +30,319 @@ repository, and a clean checkout rebuilds them with the whole flow.
    * - mineola_dec.gds
      - Final layout, merged with the kit's standard-cell and SRAM layouts
    * - mineola_dec.lef
-     - Abstract of class BLOCK with the pins and supply straps. Metal1 to TopMetal1 are obstructed over the
-       whole outline.
+     - Abstract of class BLOCK with the signal pins, the supply straps and the antenna data of its pins.
+       Metal1 to TopMetal1 are obstructed over the whole outline.
    * - mineola_dec.v
-     - Final netlist without fill cells
+     - Final netlist without filler cells, with the scan chains
    * - mineola_dec_slow.lib
      - Timing model at the slow corner (1.08 V, 125 C)
    * - mineola_dec_fast.lib
      - Timing model at the fast corner (1.32 V, -40 C, with the SRAM macros at -55 C)
    * - mineola_dec_slow.spef, mineola_dec_fast.spef
-     - Parasitics of the final layout. The kit's extraction rules hold one model, so both files are the same.
+     - Parasitics of the final layout. The kit's extraction rules are nominal, so the two files differ only in
+       their capacitance unit, scaled by 1.12 at the slow corner and by 0.88 at the fast corner as in sign-off.
    * - mineola_dec.sdc
-     - Functional constraints as read on the final layout, with propagated clocks
+     - The block's functional constraints, standing alone, with propagated clocks. Each port delay refers to
+       the clock pin of one register at the mean clock arrival, written out by name.
 
 Each timing model is written in a session that has only its own corner loaded, from the functional
-constraints without their driving cells. The models leave out path exceptions given with -through or -to. In
-these constraints such exceptions bound only the paths between the two clocks inside the block, so no port
-arc depends on them. No model of the shift mode is handed off, and shift timing is checked inside the block.
+constraints without their driving cells and with the parasitics above. What the models leave out is listed in
+section Limits of the models and analyses.
 
 Outline and pins
 ----------------
 
-The edges below are those of the block placed unrotated (R0). Its pins lie on Metal3 on the west and east
-edges and on Metal2 on the north and south edges, and the LEF gives every position.
+The edges below are those of the block placed unrotated (R0). Every signal pin is a shape of 0.2 x 0.72 um
+that touches the outline, on Metal3 on the west and east edges and on Metal2 on the north and south edges. The
+spans are those of the pin centres in the final layout, and the LEF gives every position.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 30 15
+   :widths: 10 41 8 26 15
 
    * - Edge
      - Ports
+     - Pins
      - Span (um from the lower-left corner)
      - Layer
    * - West
      - key and ciphertext streams, core_clk, core_rst_n
-     - y 206.5 to 968.9
+     - 136
+     - y 342.30 to 833.70
      - Metal3
    * - East
      - err_tdata, err_tvalid, err_tlast, err_tready, err_reject
-     - y 206.5 to 968.9
+     - 68
+     - y 396.06 to 790.02
      - Metal3
    * - North
      - AHB-Lite, irq, hclk, hresetn
-     - x 1,669.0 to 2,292.9
+     - 89
+     - x 1,669.92 to 2,292.00
      - Metal2
    * - South
      - scan_en, test_mode, scan_in, scan_out, bist_start, bist_done, bist_fail
-     - x 1,669.0 to 2,292.9
+     - 27
+     - x 1,669.92 to 2,292.00
      - Metal2
 
-The block routes on Metal1 to TopMetal1 and draws nothing on TopMetal2, which is left to the chip. The chip
-can route signals and its own grid over the block on TopMetal2.
+The west and east pins lie in the band between the key bank rows (y 206.46 to 968.94 um). The north and south
+pins lie east of the bank rows and at least 30 um from the corners. Neighbouring pins are at least 0.84 um apart
+on Metal3 and 0.96 um on Metal2.
 
-Supplies
---------
+Keep-outs
+~~~~~~~~~
 
-The block has one supply domain. Its pins are VDD and VSS, and the SRAM macros' periphery, array and ground
-pins (VDD!, VDDARRAY!, VSS!) are tied to them inside. The supply pins are the block's TopMetal1 straps, 24 for
-each net, 4.0 um wide and running north to south over the core height. VDD and VSS straps form pairs 4.0 um
-apart at a pitch of 98.28 um, with the outer pairs 12 um inside the core edges. The chip joins them from its
-TopMetal2 grid. Nothing of the block's grid lies on TopMetal2.
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the chip places no cells and routes nothing on
+these layers inside it. The abstract asks for no halo outside the outline. Inside, the block's cells keep a core
+margin of about 15 um from the outline. The 10 um halos around the SRAM macros, the blocked slot between the two
+banks of each row and the macros' own blockages of Metal1 to Metal4 all lie under the obstruction and ask nothing
+of the chip.
 
-The block's grid is held to a static IR drop of 2.5% of the supply per rail, from its TopMetal1 pins to every
-cell and macro. The drop in the chip's grid up to those pins adds to it, so the chip's budget must cover both.
-Sign-off feeds the block's grid only at 96 points a net, where a TopMetal2 grid of the chip with a 300 um pitch
-(horizontal straps at y = 140, 440, 740 and 1,040 um) would meet the block's TopMetal1 straps. At the
-workload's power (46.2 mW, typical corner) the block's own drop is then 0.63 mV (0.05%) on each rail. A chip
-grid sparser than that moves the feeds apart and raises the block's share.
-The grid's sizing and its power estimate are derived in the specification (section Power grid).
+TopMetal2 is the chip's. The block draws nothing on it, as sign-off's wire count (0 um on TopMetal2) and the
+TopMetal2 check (no shape) show. The chip can route signals and its own grid over the block on TopMetal2. Below
+it, TopMetal1 carries the straps and also 33.7 mm of the block's signal wiring.
 
-Clocks and resets
------------------
+Power
+-----
+
+The block has one supply domain with the pins VDD and VSS. The SRAM macros' periphery, array and ground pins
+(VDD!, VDDARRAY!, VSS!) are tied to them inside. The grid is built by ``flow/pdn.tcl``, and its sizing is derived
+in the specification (section Power grid). The positions below are centre lines in the final layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 8 9 13 33 25
+
+   * - Layer
+     - Net
+     - Width (um)
+     - Direction
+     - Positions (um)
+     - Extent (um)
+   * - Metal1
+     - both
+     - 0.44
+     - west to east
+     - Rail on every row
+     - The rows
+   * - Metal5
+     - VSS
+     - 1.2
+     - west to east
+     - y = 20.79 + 15.12 k, k = 0 to 75
+     - x 25.36 to 2,289.80
+   * - Metal5
+     - VDD
+     - 1.2
+     - west to east
+     - y = 24.57 + 15.12 k, k = 0 to 75
+     - x 33.36 to 2,297.80
+   * - TopMetal1
+     - VSS
+     - 4.0
+     - north to south
+     - x = 27.36 + 98.28 k, k = 0 to 23
+     - y 14.90 to 1,160.68 at least
+   * - TopMetal1
+     - VDD
+     - 4.0
+     - north to south
+     - x = 35.36 + 98.28 k, k = 0 to 23
+     - y 14.90 to 1,160.68 at least
+
+Only the TopMetal1 straps are pins, and the Metal1 rails and Metal5 straps lie under the obstruction. Each VSS
+strap has its VDD partner 8.0 um to the east, with 4.0 um of space between them. The outer straps lie about 12 um
+inside the core edges (x 15.36 and 2,307.84 um).
+
+Hookup from TopMetal2
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip joins the grid from its own TopMetal2 straps, which run west to east (the preferred direction of
+TopMetal2 in the technology LEF) across the TopMetal1 straps. Where a TopMetal2 strap crosses a TopMetal1 strap
+of the same net, the chip places a TopVia2 array. With the technology LEF's cut of 0.9 um, spacing of 1.06 um and
+enclosure of 0.5 um, a 4.0 um strap takes two cuts across its width. TopVia2 may be placed only on the supply
+pins, because the TopMetal1 elsewhere in the outline carries signals. Each TopMetal2 strap that crosses the
+block should join all 24 TopMetal1 straps of its net.
+
+The kit's rule TM2.bR applies to the chip's TopMetal2 over the block. Where a TopMetal2 line is wider than 5 um,
+no other TopMetal2 line may run beside it closer than 5 um for more than 50 um. Straps that cross the block run
+side by side for its whole width, so a VDD and a VSS strap of which one is wider than 5 um must be at least 5 um
+apart, and so must a signal wire beside such a strap. The block's TopMetal2 check applies this rule to a GDS
+without TopMetal2, so the rule is for the chip to check on its merged layout.
+
+Feed model and IR-drop budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification limits static IR drop to 2.5% of the supply on each rail. The drop in the chip's grid up to
+the TopMetal1 pins adds to the drop inside the block, so the limit is shared between the two levels.
+
+Sign-off feeds the grid only where a chip grid would reach it. The power sources of the sign-off configuration
+(``signoff/mineola_dec.toml``) are ideal sources on TopMetal1 at 96 points a net, the crossings of the 24
+straps of each net with four west-to-east lines at y = 140, 440, 740 and 1,040 um. They stand for a chip
+grid with TopMetal2 straps every 300 um that joins every strap of the block. The model feeds VDD and VSS on the
+same four lines, which a real grid comes close to with a VDD and a VSS strap side by side near each line. The
+TopVia2 cuts and the chip's TopMetal2 are outside the model, so their drop belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Worst static drop in the block
+     - 0.622 mV (0.052%)
+     - 0.627 mV (0.052%)
+   * - Where (um)
+     - 2,226.5, 570.3 (core_clk tree buffer)
+     - 1,850.1, 937.7 (clock tree buffer in the evaluation array)
+   * - Limit of the specification
+     - 30 mV (2.5%)
+     - 30 mV (2.5%)
+   * - Left for the chip's grid and TopVia2 cuts
+     - 29.4 mV (2.45%)
+     - 29.4 mV (2.45%)
+
+The drop was computed at the typical corner (1.2 V) with the power of the top-level testbench's workload run on
+the final netlist and its parasitics, 46.2 mW. That is about 38.5 mA in each net, or 0.4 mA a feed point on
+average, against the technology LEF's limit of 10 mA for each TopVia2 cut. Inside the block the worst grid wire
+carries 15% of its DC current limit and the worst via 1.2% (grid current check).
+
+A chip grid with a wider pitch, or one that leaves straps of the block unjoined, moves the feeds apart and
+raises the block's share above these figures. The block's drop must then be computed again with that grid's
+crossings as the sources.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 34 30
 
    * - Port
-     - Requirement
+     - Pin
+     - Functional mode
+     - Shift mode
    * - core_clk
+     - West, Metal3, y 568.26 um
      - 8.70 ns (115 MHz), setup uncertainty 0.26 ns, hold uncertainty 0.05 ns
+     - 40.0 ns (25 MHz) in phase with hclk, setup uncertainty 0.6 ns, hold uncertainty 0.05 ns
    * - hclk
+     - North, Metal2, x 1,727.52 um
      - 20.0 ns (50 MHz), asynchronous to core_clk, setup uncertainty 0.6 ns, hold uncertainty 0.05 ns
+     - 40.0 ns (25 MHz) in phase with core_clk, setup uncertainty 0.6 ns, hold uncertainty 0.05 ns
+
+The uncertainties are those of the block's constraints, and the clock at each pin must keep its jitter within
+them. In the functional mode the two clocks need no relation, because every path between them inside the block
+ends in a synchronizer or on handshake data and is bounded to 8.7 ns. Every input, the clocks included, was
+signed off as driven by an sg13g2_buf_2, and the Liberty models give the arcs at other transitions.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block builds its own clock trees. The hclk tree starts behind a chain of buffers that brings its registers
+to the mean arrival of the core_clk registers, and the SRAM clock pins are fed ahead of the registers
+(specification, section Clock trees). The port budgets of the interface description count from the mean clock
+arrival at the block's registers, not from the clock pin, so chip timing must use the Liberty models, whose
+minimum and maximum clock tree path arcs hold that insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 12 18
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+     - Source
+   * - Mean arrival at the core_clk registers
+     - 1.733
+     - 1.114
+     - 0.758
+     - Sign-off
+   * - Mean arrival at the hclk registers
+     - 1.669
+     - 1.043
+     - 0.706
+     - Sign-off
+   * - Largest distance of a core_clk port register from the mean
+     - 0.108
+     - 0.054
+     - 0.034
+     - Sign-off
+   * - Largest distance of an hclk port register from the mean
+     - 0.007
+     - 0.004
+     - 0.003
+     - Sign-off
+   * - Tree delay to the core_clk registers
+     - 1.56 to 1.82
+     -
+     - 0.69 to 0.79
+     - Clock latency check
+   * - Tree delay to the SRAM clock pins
+     - 0.91 to 1.13
+     -
+     - 0.41 to 0.50
+     - Clock latency check
+   * - Tree delay to the hclk registers
+     - 1.66 to 1.67
+     -
+     - 0.71
+     - Clock latency check
+
+The sign-off means include the constraints' 5% derates, which the clock latency check removes, so they lie about
+5% above the check's figures.
+
+Shift mode
+~~~~~~~~~~
+
+In the shift mode the tester drives core_clk and hclk from one 25 MHz source, and they must arrive at the two
+pins in phase. Inside, the mean arrivals of the two trees lie within 0.071 ns of each other at every corner, and
+the paths between the clocks are timed for hold with 0.05 ns of uncertainty. Any skew between the two pins beyond
+that uncertainty comes off the hold slack of those paths, which is at least +0.059 ns at the fast corner, the
+worst hold slack of any shift path.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Port
+     - Release
+     - Minimum length
    * - core_rst_n
-     - Asserted and released at any time, with no relation to either clock. Held low for at least 8 core_clk
-       cycles and 4 hclk cycles, with both clocks running.
+     - At any time, with no relation to either clock. The block synchronizes it to core_clk with two flops, and
+       with test_mode high passes it straight through.
+     - 8 core_clk cycles and 4 hclk cycles, with both clocks running
    * - hresetn
-     - Asserted at any time and released synchronously to hclk, on an hclk edge within the 10 ns input budget.
-       Held low for at least 4 hclk cycles.
+     - Synchronously to hclk, on an hclk edge within the 10 ns input budget
+     - 4 hclk cycles, with core_clk running as well
 
-The block builds its own clock trees. Port budgets count from the mean clock arrival at the block's registers,
-so chip timing must use the Liberty models, which hold that insertion delay.
+The minimum lengths keep a margin over what the design needs, which is about 52 ns for core_rst_n (60 ns with
+test_mode high) and 3 core_clk cycles for hresetn, so that the core's copies of CTRL and IRQ_MASK clear.
 
-The two resets need no order between them. After both, KEY_LOAD_EN is 0 and the key is invalid, so software
-must set KEY_LOAD_EN and the key store must send a key frame before the first ciphertext is taken. A core reset
-alone cuts off an error frame that is being sent, without its err_tlast, so the hash engine must be reset with
-the core or drop a frame that does not end.
+The two resets need no order. They can be asserted alone or together and released in either order. After both,
+the key is invalid and CTRL.KEY_LOAD_EN is 0, and the block is brought up as follows.
 
-Test
+1. Both clocks run while both resets are held for at least their minimum lengths and then released. No stream
+   beat is taken during a core reset or at the first 3 core_clk edges after its release.
+2. An SRAM BIST, if one is wanted, is run now, because it destroys the key.
+3. Software sets KEY_LOAD_EN, and the key store sends a key frame of 1,776 beats. KEY_VALID and the KEY_LOADED
+   event follow its last beat.
+4. Ciphertext frames are admitted from then on.
+
+A core reset alone cuts off an error frame that is being sent, without its err_tlast, so the hash engine must be
+reset with the core or drop a frame that does not end. An hclk reset alone clears KEY_LOAD_EN, which stalls a key
+frame in progress, while the core keeps decoding and counting. The interface description gives both cases in
+full (mineola-dec interface, section Resets).
+
+Scan
 ----
 
 .. list-table::
@@ -129,21 +352,126 @@ Test
    * - Mode
      - Conditions
    * - Functional
-     - scan_en and test_mode held at 0. scan_in is timed like the stream inputs and should be tied or driven.
-       scan_out follows the last register of each chain.
+     - scan_en and test_mode held at 0. scan_in is timed like the stream inputs (3.9 ns) and should be tied or
+       driven. scan_out follows the last register of each chain and is timed like the stream outputs (3.5 ns).
    * - Shift
      - scan_en and test_mode held at 1, core_clk and hclk driven from one 25 MHz source in phase, and
-       core_rst_n held high. Eight chains shift from scan_in[i] to scan_out[i].
+       core_rst_n held high. Eight chains shift from scan_in[i] to scan_out[i], one register per clock edge.
+       scan_in and scan_out have budgets of 10.0 ns against the 40.0 ns clock, and the other ports keep their
+       functional budgets.
 
-In shift mode scan_in and scan_out have 10.0 ns budgets against the 40.0 ns clock, and the other ports keep
-their functional budgets. The chains are stitched by location after the first global placement, so their
-lengths follow from the layout and are written to the placement log. The last chain begins in the hclk domain
-and changes to core_clk once through a lockup latch. No capture mode is constrained, and no test patterns are
-delivered with the block.
+scan_en selects the scan input of every scan flop. scan_en and test_mode both open every clock gate through its
+test-enable pin. test_mode also passes core_rst_n around its synchronizer to the core registers, so a low
+core_rst_n during a shift clears them.
 
-The SRAM macros are tested by the block's own BIST, started by a rising edge on bist_start. bist_done and the
-seven bist_fail bits report the result on the south edge, and the same levels can be read in BIST_RESULT. A
-BIST destroys the key, so a key frame must follow it (mineola-dec interface, section SRAM BIST).
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Chains
+     - Length
+     - Clock
+   * - 0 to 6
+     - 1,125 registers each
+     - core_clk
+   * - 7
+     - 1,124 registers and the lockup latch scan_lockup_7
+     - hclk, then core_clk after the latch
+
+The chains are stitched by location after the first global placement, so their lengths follow from the layout.
+Those above add up to the 8,999 registers of the block, and the scan shift check moved a pattern through each
+chain in exactly its length. The lockup latch (sg13g2_dllrq_1) is transparent while its clock is low, so it
+passes its bit within the same shift cycle and adds no cycle to chain 7.
+
+In the RTL scan_out is 0, and the chains exist only in the netlist, so a chip simulation of the scan path must
+use the netlist. No capture mode is constrained, and no test patterns are delivered with the block.
+
+SRAM BIST
+---------
+
+The seven SRAM macros are tested by the block's own BIST. bist_start, bist_done and bist_fail are timed against
+core_clk with the budgets of the stream ports (3.9 ns in, 3.5 ns out). A BIST runs as follows.
+
+1. A rising edge on bist_start requests it. bist_done and bist_fail clear and STATUS.BIST_RUNNING rises. A level
+   that is still high when core_rst_n is released also counts as a rising edge.
+2. The BIST waits until no ciphertext frame is in flight and a key frame that has started has ended, and then
+   for three more cycles with key_tready and ct_tready low.
+3. It clears KEY_VALID and tests the macros one at a time through their BIST ports with March C-, on a solid and
+   a checkerboard background. One run takes 52,484 core cycles, as measured by the BIST unit testbench at commit
+   3df7731.
+4. bist_done rises with bist_fail valid, and both hold until the next request. The BIST_DONE event is raised in
+   IRQ_STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Port
+     - BIST_RESULT bit
+     - Meaning
+   * - bist_done
+     - 8
+     - The run has ended and bist_fail is valid
+   * - bist_fail[0] to bist_fail[3]
+     - 0 to 3
+     - Key banks 0 to 3 (u_key_bank0 to u_key_bank3) failed
+   * - bist_fail[4]
+     - 4
+     - Ciphertext buffer (u_ct_buf) failed
+   * - bist_fail[5], bist_fail[6]
+     - 5, 6
+     - Error buffers 0 and 1 (u_err_buf0, u_err_buf1) failed
+
+The key banks then hold test patterns and the key is invalid, so a key frame must follow. A second request while
+a BIST is pending or running starts another run after the first, and bist_fail then collects the failures of
+both, so a new request should wait for bist_done (mineola-dec interface, section SRAM BIST).
+
+Fill, antennas and DRC
+----------------------
+
+The rows hold filler cells (sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4 and sg13g2_fill_8) in every free site and
+no decoupling cells, because the kit's decap cells break its Metal1 spacing rule M1.b. The GDS holds no fill
+shapes on any layer. The kit's density rules were not run on the block, and sign-off's DRC notes that density
+was not checked. Fill is therefore left to the chip, which must do the following.
+
+* Run the kit's density rules on the merged GDS and fill the block's area on every layer that needs it. A fill
+  tool that reads only the LEF sees Metal1 to TopMetal1 obstructed over the whole outline and leaves the block
+  empty.
+* Note that the parasitics and the timing models were made without fill, so fill inside the outline adds
+  capacitance that they do not hold.
+* Keep its TopMetal2 fill to rule TM2.bR like the rest of its TopMetal2.
+
+Antennas are checked inside the block. The router repaired them with diodes (one sg13g2_antennanp remains), and
+sign-off's antenna check found no net over a rule. The LEF carries the antenna data of the pins, which is the
+gate area and the maximum ratios of the inputs, the diffusion area of the outputs and the metal area inside
+the block, so that the chip's antenna check counts the block's side of each wire that it brings to a pin.
+
+DRC with the kit's main and extra KLayout rules found no marker, with the SRAM macros treated as black boxes
+(the kit's own layouts). Rules between the chip's shapes and the block's, at the outline and at the TopVia2 cuts
+on the straps, were not checked at the block's level, so the chip's DRC must run on the merged GDS.
+
+Limits of the models and analyses
+---------------------------------
+
+* The models leave out path exceptions given with -through or -to. In the block's constraints only the bounds
+  between the two clocks use -to, and they hold paths inside the block, so no port arc depends on them.
+* core_rst_n has no arcs, since its release is not timed against either clock, and its path inside is bounded
+  to 8.7 ns. hresetn has recovery and removal arcs against hclk.
+* The clock-to-output arcs leave out the block's 5% OCV derate, so the chip's own cell derate applies to them.
+  The setup, hold, recovery and removal values hold it.
+* No model of the shift mode is handed off. scan_en and test_mode carry no arcs, because the models hold them at
+  0. Shift timing is signed off inside the block in its own mode.
+* Sign-off applies 5% derates to cell and wire delays at every corner (0.95 early, 1.05 late), and the models
+  were written with these constraints loaded.
+* The hand-off SPEF and the models come from the router's extraction, scaled as sign-off scales its own. On the
+  layout of the second whole sign-off run this extraction lay a median 7% above sign-off's own net by net (3.4%
+  in total), so the models are slightly pessimistic against sign-off's figures.
+* The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the nearest that the kit provides.
+* Sign-off also times a typical corner (1.2 V, 25 C), for which no model is handed off.
+* Neither sign-off nor the models include crosstalk. The coupling between the chip's TopMetal2 and the block's
+  TopMetal1 wiring is in neither the SPEF nor the models.
+* The IR-drop figure is static, at the typical corner, with activity from a simulation without cell delays, so
+  glitch power is left out. No dynamic drop was analysed, and the block has no decoupling cells.
 
 Open items
 ----------

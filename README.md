@@ -87,7 +87,9 @@ and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and
   TopMetal1 straps), and on the typical-corner power of the bench's workload.
 * The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the nearest that the kit provides.
 * KLayout's density rules were not run, since fill is the chip's.
-* The hand-off views are built by `make views` but not compared with the layout by a check of the project.
+* The views check compares the models with the routed block's timing on the same parasitics, so it cannot see
+  the difference between the router's extraction and sign-off's (a median 7% per net on the layout of the second
+  whole sign-off run).
 * The top-level bench drives test_mode high only in one reset pulse, and never scan_en. Shift mode is
   exercised by the scan shift check alone.
 * The ECO stage (`make eco`) was exercised on earlier layouts. The signed-off layout needed no ECO, so the flow
