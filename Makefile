@@ -214,6 +214,25 @@ scan-shift: $(FINAL_NETLIST) scripts/scan_shift tests/scan/scan_shift_tb.sv flow
 	scripts/scan_shift --netlist $(FINAL_NETLIST) --report $(LOG_DIR)/2_place.log --settings flow/settings.tcl \
 	  --build $(CHECKS_DIR)/scan --simulator "$(SIMULATE) scan_shift_tb" $(GATE_MODELS)
 
+# The scan shift must fail on a copy of the netlist in which the clock gate of Horner cell 0 has SCE tied low,
+# so that its registers get no clock while scan_en is high. The target passes only when exactly one pin was
+# changed and the run reports wrong or early bits on some chain.
+SCAN_BAD_DIR := $(CHECKS_DIR)/scan-bad
+SCAN_BAD_GATE := sg13g2_slgcp_1 [\\]u_eval[.]g_cell[[]0[]][.]u_cell[.]u_gate[.]
+.PHONY: scan-shift-bad
+scan-shift-bad: $(FINAL_NETLIST) scripts/scan_shift tests/scan/scan_shift_tb.sv flow/settings.tcl
+	mkdir -p $(SCAN_BAD_DIR)
+	sed "/$(SCAN_BAD_GATE)/,/;/ s/[.]SCE([^)]*)/.SCE(1'b0)/" $(FINAL_NETLIST) > $(SCAN_BAD_DIR)/5_final.v
+	test "$$(diff $(FINAL_NETLIST) $(SCAN_BAD_DIR)/5_final.v | grep -c '^> .*SCE(1.b0)')" -eq 1
+	@scripts/scan_shift --netlist $(SCAN_BAD_DIR)/5_final.v --report $(LOG_DIR)/2_place.log --settings flow/settings.tcl \
+	  --build $(SCAN_BAD_DIR) --simulator "$(SIMULATE) scan_shift_tb" $(GATE_MODELS) > $(SCAN_BAD_DIR)/summary.txt; \
+	status=$$?; cat $(SCAN_BAD_DIR)/summary.txt; \
+	if test $$status -ne 0 && grep -q '^chain [0-9]*: .* wrong bits' $(SCAN_BAD_DIR)/summary.txt; then \
+	  echo "scan shift bad: pass, the run failed on the gate with SCE tied low"; \
+	else \
+	  echo "scan shift bad: FAIL, the run did not fail on its chains (status $$status)"; false; \
+	fi
+
 check-fanout: $(FINAL_DEF) scripts/check_fanout.py
 	python3 scripts/check_fanout.py --def $(FINAL_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 

@@ -114,6 +114,34 @@ delays, like the start-up check.
 The check was seen to fail on a copy of the netlist with one SCD pin tied low (chain 1: 343 known bits before
 the first shifted bit and 498 wrong bits), and on a log without chain lines.
 
+Clock gates take scan_en or test_mode on their test-enable pin, so every register behind a gate must shift in
+the shift mode. ``make scan-shift-bad`` copies the final netlist to ``build/checks/scan-bad``, ties the SCE pin
+of the clock gate of Horner cell 0 (``u_eval.g_cell[0].u_cell.u_gate.u_cell``) to 0, and runs the scan shift on
+the copy. The target passes only when exactly one pin was changed and the run fails with wrong or early bits. In
+the final netlist of the second whole sign-off run this gate clocks 82 scan flops, 78 on chain 0 and 4 on chain
+1. On the copy, all 1,142 compared bits of chains 0 and 1 were wrong, and the other six chains shifted
+correctly.
+
+SRAM BIST pins
+--------------
+
+The BIST unit testbench ``tests/unit/bist_tb.sv`` (``make unit-bist``) runs the BIST on the four key banks, the
+ciphertext buffer and the two error buffers in their wrappers, with the kit's SRAM models. Besides the fail bits
+and the guard cycles around A_BIST_EN, it watches the BIST pins of all seven macros. On every falling core clock
+edge with A_BIST_EN and A_BIST_MEN high, the address, A_BIST_WEN, A_BIST_REN and, for a write, A_BIST_DIN must
+be the next step of March C- over the macro's whole address range, first on the solid and then on the
+checkerboard background. When A_BIST_EN falls, each macro must have seen 20 operations per word. A_BIST_CLK of
+every macro is compared with the core clock 2 ns after each clock edge. This holds the March C- order of the
+interface description (section SRAM BIST) and the rule that A_BIST_CLK takes core_clk. Neither fault can be seen
+at the block's ports, because a march in another address order or on the falling edge still passes on
+fault-free macros.
+
+``make unit-bist-bad`` builds the testbench twice more, each time with a copy of one wrapper under ``build/`` in
+place of the real one. The first copy is the key bank with bit 0 of A_BIST_ADDR inverted, and the second is the
+ciphertext buffer with A_BIST_CLK inverted. The target passes only when each build runs and stops on the monitor
+of the changed pin. It reported ``macro 0: step 0 of the march has A_BIST_ADDR 1`` and ``macro 4: A_BIST_CLK
+is 0 while the core clock is 1``. The testbench without these monitors passed both copies.
+
 Broadcast fanout
 ----------------
 
