@@ -13,9 +13,18 @@ SLOW_LIBERTY = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
         $(PDK_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # synthesis
+# The netlist depends on a hash of its inputs, rewritten only when they change, so that a new checkout
+# with newer file dates does not synthesize again.
+SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ sha256sum tools/gatesyn.tcl scripts/count_cells.tcl $(RTL_FILES) $(SYNTH_SDC) && echo "$(TOP) $(HORNER_CELLS)"; } \
+	    | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@ && echo "synthesis: inputs changed"; fi
+
 # A constraint that synthesis could not apply (SDC-002) fails the run, as the layout would
 # otherwise go ahead without it.
-$(SYNTH_NETLIST): tools/gatesyn.tcl $(RTL_FILES) $(SYNTH_SDC)
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $@ $(SYNTH_STAGES) $(SYNTH_DIR)/reports
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/gatesyn.tcl $(SYNTH_DIR) $(TOP) $(HORNER_CELLS) $(SYNTH_SDC) $(RTL_FILES) \
