@@ -127,7 +127,9 @@ The reset value is the value while the reset of the port's own domain is asserte
      - Scan chain outputs, each the last register of its chain
 
 Every output is driven by a register. The scan chains are stitched into the netlist after the first global
-placement, so in the RTL scan_out is 0.
+placement, so in the RTL scan_out is 0. Chain 7 starts in the hclk domain, so scan_in[7] is captured by an hclk
+register. Its budget is still given against core_clk, which is in phase with hclk in the shift mode, the only
+mode in which the scan inputs are read.
 
 Port timing
 -----------
