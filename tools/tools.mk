@@ -50,7 +50,7 @@ eqcheck: $(EQ_NETLIST)
 # every tool that the flow calls, present before anything runs
 .PHONY: tools-present
 tools-present:
-	@for tool in gatesyn laypnr eqcheck poppy signoff openroad verilator klayout; do \
+	@for tool in gatesyn laypnr eqcheck poppy signoff openroad sta verilator klayout; do \
 	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
