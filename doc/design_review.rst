@@ -5,17 +5,19 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the plan. Each finding below came with a concrete failing case, and each was fixed in the plan before the RTL
 was written. A second reading of the plan against the requirements raised cases C1 to C3, which were settled
 in the specification and the reference model. Case C4 came from the reference model's own tests and changed
-the reject rule.
+the reject rule. No case has been added since. The last column gives the result of each covering test in the
+closure run, ``make signoff`` from a clean checkout of commit 0259ff6 (run record "Closure run").
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 22
+   :widths: 5 28 7 24 18 18
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Closure run
    * - R1
      - After 127 division-free Euclid steps the inversion leaves v S = c (mod g) for a constant c other than 1
        (0x302 in one case). Adding x to c S^-1 gives a polynomial whose square root does not lead to the
@@ -24,6 +26,8 @@ the reject rule.
      - v is multiplied by c^-1 = c^4094, computed on the key-equation multipliers, before x is added. The
        model uses the same steps.
      - Model test of T S = 1 (mod g) after normalization, and every valid decapsulation in the bench.
+     - Passed. All nine bench runs decode bit-exact on the RTL and on both netlists (bench, gatesim).
+
    * - R2
      - A key frame arrives while a ciphertext frame is offered. The ciphertext was admitted and the loader
        stopped half way, so a frame was decoded with a mixed key. Under back-to-back traffic the key frame
@@ -33,6 +37,8 @@ the reject rule.
        loader takes beats once no frame is in flight, and validity returns only after a frame of exactly
        1,776 beats.
      - Bench run ``keyload`` (both streams in one cycle, key frame during traffic, short and long frames).
+     - Passed (bench run ``keyload``).
+
    * - R3
      - Admission that waited for the whole schedule to be free spaced frames by a full latency (about
        4,100 decapsulations per second). A frame with TLAST on its first beat waited inside the block and
@@ -41,12 +47,16 @@ the reject rule.
      - Admission reserves a slot at the first beat, and the fixed schedule starts on the TLAST beat.
      - Bench runs ``workload`` (decapsulation interval) and ``malformed`` (equal latency for TLAST on beat
        1, 12, 13 and 16).
+     - Passed. Interval 14,415 cycles (7,974 per second), latency 28,229 cycles in every run.
+
    * - R4
      - The sink holds err_tready low for 30,000 cycles while frame W is sent from error buffer 0. Frame X,
        admitted two slots later, fills error buffer 0 and W's remaining beats carry X's bits.
      - Medium
      - Admission also waits until the error buffer that the frame will fill has sent its last beat.
      - Bench run ``stall``.
+     - Passed (bench run ``stall``).
+
    * - R5
      - bist_start during traffic writes march patterns into the key banks while a frame is evaluated, sends
        them under a stale err_reject and leaves key validity set. A functional read can fall next to an
@@ -55,6 +65,8 @@ the reject rule.
      - BIST starts only with the block drained, clears key validity, and holds A_MEN and A_BIST_MEN low for
        a cycle on each side of every A_BIST_EN change.
      - Bench run ``bist``.
+     - Passed (bench run ``bist``). The BIST unit bench's pin monitors passed from zeros and random starts.
+
    * - R6
      - A done flag crosses as a toggle. hresetn alone clears the hclk side, and after release the stored
        toggle reads as a new event, so the counter shows a decapsulation that never happened.
@@ -63,6 +75,8 @@ the reject rule.
        idle low on both sides after either reset.
      - Bench runs ``reset_core``, ``reset_ahb`` and ``reset_both`` (each reset alone and both together after an odd
        number of events, counters checked).
+     - Passed (bench runs ``reset_core``, ``reset_ahb``, ``reset_both``).
+
    * - R7
      - AHB releases HRESETn synchronously and allows a transfer in the next cycle. Behind a reset
        synchronizer the slave's address-phase registers are still in reset, so a write completes OKAY and
@@ -71,6 +85,8 @@ the reject rule.
      - The register interface uses hresetn directly, with recovery and removal timed against hclk.
      - Bench runs ``reset_ahb`` and ``reset_both`` (access in the first hclk cycle after hresetn rises),
        recovery and removal checks at sign-off.
+     - Passed. Bench runs passed, and recovery and removal of hresetn are met in the slack check.
+
    * - R8
      - The 64x64 macro is 784.48 x 64.36 um with its pins on a long edge. Turned to face east it is 784.48 um
        tall, more than the 782.32 um band between the bank rows.
@@ -78,18 +94,24 @@ the reject rule.
      - The ciphertext buffer lies flat across the west part of the band with at least 40 um of channel on
        each side.
      - Floorplan check in CI (orientation, channels) and the placed design.
+     - Passed (sign-off's macro and placement checks, and the CI floorplan check on the same placement).
+
    * - R9
      - The SRAM supply pins are vertical Metal4 strips. Turned by 90 degrees they run parallel to the
        horizontal Metal5 straps, which can then not tie them without shorting.
      - Medium
      - Every macro keeps an unrotated orientation (R0, MX, MY or R180).
      - Floorplan check in CI (orientation), and sign-off's macros and grid checks.
+     - Passed (sign-off's macros and grid checks).
+
    * - R10
      - At the slow corner the hold time is 0.85 ns on A_ADDR but 0.99 to 1.22 ns on A_DIN and A_BM. A clock
        lead sized for the address leaves 640 data and mask pins about 0.14 ns short.
      - Low
      - The SRAM clock lead or the hold buffers are sized from A_DIN and A_BM.
      - Sign-off hold at both corners on the macro pins.
+     - Passed. Worst hold +0.059 ns at the fast corner, on A_DIN of key bank 2.
+
    * - C1
      - A key frame is half written when BIST starts, since the block counts as idle. BIST overwrites the
        banks, the loader's writes are lost while A_BIST_EN is high, and at TLAST the beat count is 1,776,
@@ -98,6 +120,8 @@ the reject rule.
      - Key loading and BIST exclude each other. BIST waits for the end of a key frame that has started,
        key_tready stays low while BIST is pending or running, and BIST wins when both are pending.
      - Bench run ``bist`` (bist_start during a key frame, key frame offered during BIST).
+     - Passed (bench run ``bist``).
+
    * - C2
      - Ciphertext beats 0 to 4 are taken and the source pauses. A key frame arrives, no schedule is running,
        and the loader starts. The remaining beats are still taken, and TLAST starts the syndrome array
@@ -106,6 +130,8 @@ the reject rule.
      - A frame is in flight from its first accepted beat to its last error beat. key_tready and BIST wait
        for that, so a key frame waits for the open frame's TLAST and its decapsulation.
      - Bench run ``keyload`` (key frame during a partly received ciphertext frame).
+     - Passed (bench run ``keyload``).
+
    * - C3
      - core_rst_n is held low while the fabric reads a core counter. The core side cannot acknowledge, so
        hreadyout stays low for as long as the reset lasts, and a master that releases the reset through
@@ -114,6 +140,8 @@ the reject rule.
      - The core reset state is synchronized into hclk. While it is active, every access that needs the
        core, including one already waiting, ends with the ERROR response and its request is withdrawn.
      - Bench run ``reset_core`` (counter read during a core reset, including one already waiting).
+     - Passed (bench run ``reset_core``, and the register-interface unit bench in CI).
+
    * - C4
      - A ciphertext made from 63 errors, under a key whose support holds field element 0. The decoding steps
        give sigma = x^2 sigma', so element 0 becomes a root, the error vector reaches weight 64, and the
@@ -125,3 +153,4 @@ the reject rule.
        syndrome is the ciphertext, so weight and degree together decide validity.
      - Model test of short error vectors; bench run ``basic`` (record 13 of the first case file); the
        evaluation-array and output-stage unit benches.
+     - Passed (bench run ``basic``; the model tests and unit benches in CI).

@@ -233,8 +233,9 @@ every check from a clean checkout.
 Status
 ------
 
-The figures below come from the whole sign-off run on the layout of commit 3ebd89f, with the RTL of commit
-e70b3ed, and from ``make checks`` on the same layout.
+The figures below come from the closure run, ``make signoff`` from a clean checkout of commit 0259ff6 with
+the RTL of commit e70b3ed, which rebuilt the layout of commit 3ebd89f bit for bit and ran ``make checks`` on it.
+The reference model tests and the unit testbenches come from continuous integration on the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -260,9 +261,13 @@ e70b3ed, and from ``make checks`` on the same layout.
      - 99.7% of lines and 99.6% of branches
    * - Mutants
      - Missed by one
-     - 25 of 30 caught against a bar of 26, and 17 of 20 in control logic against 14. The five survivors change
-       no output under the inputs that the interface allows, and the check's proof of each ended undecided.
-       The miss is listed as open.
+     - 25 of 30 caught against a bar of 26, and 17 of 20 in control logic against 14. Two survivors fall under
+       the command's set-aside rule, but its analysis of both ended undecided. The other three change no output
+       under the inputs that the interface allows. The miss is listed as open, and the BIST pin monitors and
+       ``make scan-shift-bad`` stand in for the two undecided cases.
+   * - Views check
+     - Passed
+     - Every view agrees with the layout, the models within 1.1 ps optimistic and 34.1 ps pessimistic
    * - Equivalence and RTL match of the final netlist
      - Passed
      - Sign-off's equiv and rtl checks

@@ -76,6 +76,20 @@ from a report, a review or a failing test.
      - 9 tracks on 9 edges, all with free tracks
      - 0 router, 0 KLayout
      - 1,576,555 (60%)
+   * - closure
+     - e70b3ed
+     - make signoff from a clean clone of 0259ff6, then a release run
+     - +1.754
+     - 0
+     - +0.059 fast, both modes
+     - 9 tracks on 9 edges, all with free tracks
+     - 0 router, 0 KLayout
+     - 1,576,555 (60%)
+
+The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
+from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
+edges, and registers behind the closed BIST clock gate kept their random start values. The bench now lowers
+reset at 1 ns, and the RTL stayed frozen.
 
 Records
 -------
@@ -85,3 +99,4 @@ Records
 * First whole sign-off run
 * Second whole sign-off run
 * Sign-off from a clean checkout
+* Closure run

@@ -18,36 +18,39 @@ by `scripts/unit_png` (`make picture`) from the layout of the second whole sign-
 
 ## Targets and results
 
-The block is **not signed off**. The second whole sign-off run (layout of commit 3ebd89f, RTL of commit e70b3ed)
-ends in SIGNOFF OPEN: 28 checks pass, among them setup and hold in both modes at all three corners, DRC with the
-main and extra rules, LVS, equivalence, gate-level simulation, coverage, power and IR drop, and the one failure
-is the mutant check, 25 of 30 mutants caught against a bar of 26. Its five survivors change no output under
-the inputs that the interface allows, and the check's proof of each ended undecided. The miss stands in
-`tb/pending`. `make signoff` in a clean clone rebuilt the same netlist and routed layout bit for bit and gave the
-same verdict, with the record check passing as well. The RTL is frozen at commit e70b3ed. Later RTL changes need a reason from a report, a review or a
-failing test.
+The block is **not signed off**. The closure run, `make signoff` from a clean checkout of commit 0259ff6 with the
+RTL frozen at commit e70b3ed, ends in SIGNOFF OPEN. 29 checks pass, among them setup and hold in both modes at all
+three corners, DRC with the main and extra rules, LVS, equivalence, gate-level simulation, coverage, power, IR
+drop, the size limit of 1.5 times 32,000 planned cells and the die-area goal. The one failure is the mutant check,
+25 of 30 mutants caught against a bar of 26. Two survivors are cases that the command's own set-aside rule names,
+but its analysis of both ended undecided, and the other three change no output under the inputs that the
+interface allows. The miss stands in `tb/pending` with its argument, and own checks stand in for the two
+undecided cases. `signoff run --release` on the same build gives SIGNOFF FAIL for the same reason, since a release allows no open item. The routed layout is bit for bit that of commit 3ebd89f. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +1.754 ns in func (+4.978 ns in shift at 40 ns) | second sign-off |
-| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.206 / +0.118 / +0.059 ns in func and shift | second sign-off |
-| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | second sign-off |
-| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | second sign-off (bench) |
-| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | second sign-off (bench) |
-| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | second sign-off |
-| Modes | func, and shift at 25 MHz with eight chains | both timed, and eight chains of 1,124 and 1,125 flops shift correctly | second sign-off, `make checks` |
-| Outline | near 2:1, long axis west to east, 52% at start | 2,323.0 x 1,176.5 um (1.97:1), 52% at the floorplan, 60.0% routed | second sign-off |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +1.754 ns in func (+4.978 ns in shift at 40 ns) | closure |
+| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.206 / +0.118 / +0.059 ns in func and shift | closure |
+| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | closure |
+| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | closure (bench) |
+| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | closure (bench) |
+| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | closure |
+| Modes | func, and shift at 25 MHz with eight chains | both timed, and eight chains of 1,124 and 1,125 flops shift correctly | closure, `make checks` |
+| Outline | near 2:1, long axis west to east, 52% at start | 2,323.0 x 1,176.5 um (1.97:1), 52% at the floorplan, 60.0% routed | closure |
+| Die area (goal of the sign-off limits, the outline frozen with the RTL) | at most 2,740,000 um2 | 2,732,980 um2 | closure |
 | Edges | west streams, east error stream, north AHB, south scan and BIST | as specified | floorplan check |
-| Layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified, no TopMetal2 shape | second sign-off, `make checks` |
-| Static IR drop per rail | 2.5% | 0.05% (0.63 mV) with feeds at a modelled 300 um chip grid | second sign-off |
+| Layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified, no TopMetal2 shape | closure, `make checks` |
+| Static IR drop per rail | 2.5% | 0.05% (0.63 mV) with feeds at a modelled 300 um chip grid | closure |
 | Grid current density | technology LEF DC limits | worst wire at 15% of its limit, worst via at 1.2% | `make checks` |
 | Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most (scan input counted) | `make checks` |
-| Size | about 32,000 cells, 8 Horner cells planned (6 to 12) | 32,050 cells after synthesis, 8 Horner cells | second sign-off |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | second sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (missed), 17 of 20 | second sign-off |
-| Coverage | 90% of lines and branches | 99.7% and 99.6% | second sign-off |
+| Size | about 32,000 cells (sign-off allows 1.5 times), 8 Horner cells planned (6 to 12) | 32,050 cells after synthesis, 8 Horner cells | closure |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | closure |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (missed), 17 of 20 | closure |
+| Coverage | 90% of lines and branches | 99.7% and 99.6% | closure |
 
-The sign-off limits plan 32,000 cells, and the size check allows 1.5 times that. Fewer than 8 Horner cells
+The run "closure" is the closure run at commit 0259ff6 (record in `runs/closure.rst`), with `make checks` on
+the same layout. The sign-off limits plan 32,000 cells, and the size check allows 1.5 times that. Fewer than 8 Horner cells
 would have come nearer 32,000 cells but misses the rate (see the run record "First full synthesis and the number
 of Horner cells").
 
@@ -56,8 +59,9 @@ of Horner cells").
 | Command | What it does |
 |---|---|
 | `make ci` | CI: model tests, the unit benches, the bench, coverage and mutant checks of sign-off, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and the early sign-off check |
-| `make final views` | synthesis, floorplan, placement, clock tree, routing and GDS, then the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC) in `build/views/` |
-| `make signoff` | everything to GDS and views, the whole sign-off run, then the project's own checks |
+| `make final views` | synthesis, floorplan, placement, clock tree, routing and GDS, then the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC) and their manifest in `build/views/` |
+| `make signoff` | everything to GDS and views, the whole sign-off run, then the project's own checks, the views check among them |
+| `make picture floorplan-picture` | the placement pictures by unit, from the final layout |
 | `make unit` | the unit benches of the blocks, each from zeros and from random starts |
 | `make -f tb/bench.mk bench` | the top-level bench on the RTL |
 
@@ -77,12 +81,15 @@ and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and
 * `doc/integration.rst`: notes for chip integration
 * `doc/verification.rst`: what is verified, how, and what is not
 * `doc/checks.rst`: the project's own checks
+* `doc/release.rst`: the release notes of release 1.0
 * `runs/`: the run table and the records of the runs that decided something
 * `tb/pending`: the misses that stand open, with their figures
 
 ## Known weaknesses
 
 * The mutant check misses its bar by one mutant, as described above.
+* `make signoff` exits with status 0 on SIGNOFF OPEN, as the command does. Only its last line says whether the
+  block is signed off.
 * The IR-drop figure rests on a model of the chip's grid (TopMetal2 straps every 300 um meeting the block's
   TopMetal1 straps), and on the typical-corner power of the bench's workload.
 * The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the nearest that the kit provides.
