@@ -230,6 +230,52 @@ catch 26 of 30 drawn over all modules and 14 of 20 more in control logic. Contin
 bench, the mutants and, since the RTL freeze, the coverage check on every landing, and ``make signoff`` runs
 every check from a clean checkout.
 
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Five of the 30 drawn mutants survive every run of the top-level testbench. Each was worked through against the
+inputs that the interface allows, since the testbench sees only the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - No.
+     - Change
+     - Why no legal input shows it
+   * - 1
+     - The second flop of the synchronizer that brings the core reset state into hclk loses its reset
+     - While hresetn is low every hclk edge loads the flop from the first stage, which the reset holds at 0, and
+       every register that reads it is itself in reset. hresetn must last 4 hclk cycles, so the flop is 0 before
+       any output can see it. Only a pulse shorter than one hclk cycle would show the old value.
+   * - 13
+     - The locator ring stops when the extra first pulse has been counted, two cycles before phase 3
+     - The Horner cells take their last point on the gated clock edge two cycles after that pulse, and with
+       the mutant the gate still passes exactly that edge. The hits are then held, so the error vector is
+       the same. A core reset clears both versions alike.
+   * - 23
+     - The ciphertext buffer's A_BIST_CLK is inverted
+     - March C- then runs on the falling edge, half a cycle earlier, with the same addresses and data, and
+       still passes on a fault-free macro. The buffer ends the BIST all zero either way, and every word that a
+       decapsulation reads is written by its own frame first.
+   * - 25
+     - Bit 0 of A_BIST_ADDR is inverted at key bank 3
+     - The march visits the addresses in pairs swapped, which March C- does not notice on a fault-free macro.
+       The BIST clears key validity, so the bank is written again by a key frame before it is read. The
+       command's set-aside rule names this case (one address bit inverted at every access), but its
+       analysis ended undecided.
+   * - 26
+     - The test enable of Horner cell 0's clock gate is stuck at 0
+     - In the RTL the gates only save power: a cell clocked while idle loads values that the next first pulse
+       overwrites. The difference shows only while scan_en or test_mode is high, which the sign-off
+       configuration holds at 0, and the set-aside rule names this case too. Its analysis ended undecided.
+
+The rules behind survivors 23, 25 and 26 are held where they can be seen. The BIST unit testbench checks the
+March C- order and A_BIST_CLK at every macro's BIST pins, and the scan shift check fails on a netlist in which
+that clock gate's test enable is tied low (Own checks, sections SRAM BIST pins and Scan shift). The command's
+own analysis was tried in the second whole run, in a run with ``patience = 8`` and in the closure run, and ended
+undecided each time at the prover's CPU limit.
+
 Status
 ------
 

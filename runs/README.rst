@@ -76,6 +76,16 @@ from a report, a review or a failing test.
      - 9 tracks on 9 edges, all with free tracks
      - 0 router, 0 KLayout
      - 1,576,555 (60%)
+   * - mutants_patience
+     - e70b3ed
+     - sign-off mutant check alone, with patience = 8 in a scratch copy of the configuration
+     - 25 of 30 mutants caught, the same five survivors
+     -
+     -
+     -
+     -
+     - The set-aside analysis of survivors 25 and 26 stopped at the prover's CPU limit of 17 s, as without
+       patience
    * - closure
      - e70b3ed
      - make signoff from a clean clone of 0259ff6, then a release run
