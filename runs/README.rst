@@ -78,14 +78,15 @@ from a report, a review or a failing test.
      - 1,576,555 (60%)
    * - mutants_patience
      - e70b3ed
-     - sign-off mutant check alone, with patience = 8 in a scratch copy of the configuration
-     - 25 of 30 mutants caught, the same five survivors
+     - sign-off's mutant check alone, with patience = 8 in a scratch copy of the configuration. 25 of 30
+       caught, the same five survivors, and the set-aside analysis of 25 and 26 still stopped at the prover's
+       CPU limit of 17 s.
      -
      -
      -
      -
-     - The set-aside analysis of survivors 25 and 26 stopped at the prover's CPU limit of 17 s, as without
-       patience
+     -
+     -
    * - closure
      - e70b3ed
      - make signoff from a clean clone of 0259ff6, then a release run
