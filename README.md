@@ -13,7 +13,7 @@ The picture shows the placed block (2,323 x 1,176 um) with its standard cells co
 lie along the north and south edges and the ciphertext buffer in the west of the band between them, with the
 Horner cells of the evaluation array north of it and the syndrome array south of it. The key-equation unit takes
 the east half of the band, and the output stage lies around the two error buffers at the east end. It was drawn
-by `scripts/unit_png` (`make picture`) from the layout of the second whole sign-off run (commit 3ebd89f), and
+by `scripts/unit_png` (`make picture`) from the final layout of commit 3ebd89f, which the closure run rebuilt bit for bit, and
 `doc/placement.png` is a larger version that names the instance prefixes of each unit.
 
 ## Targets and results
@@ -25,7 +25,8 @@ drop, the size limit of 1.5 times 32,000 planned cells and the die-area goal. Th
 25 of 30 mutants caught against a bar of 26. Two survivors are cases that the command's own set-aside rule names,
 but its analysis of both ended undecided, and the other three change no output under the inputs that the
 interface allows. The miss stands in `tb/pending` with its argument, and own checks stand in for the two
-undecided cases. `signoff run --release` on the same build gives SIGNOFF FAIL for the same reason, since a release allows no open item. The routed layout is bit for bit that of commit 3ebd89f. Later RTL changes need a
+undecided cases. `signoff run --release` on the same build gives SIGNOFF FAIL for the same reason, since a
+release allows no open item. The routed layout is bit for bit that of commit 3ebd89f. Later RTL changes need a
 reason from a report, a review or a failing test.
 
 | Target (specification) | Limit | Result | Run |
