@@ -72,3 +72,7 @@ min = 7600
 [[goal]]
 figure = "die_area_um2"
 max = 2740000
+
+[[goal]]
+figure = "power_mw"
+max = 40.0
