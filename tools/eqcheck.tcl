@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-lassign $argv work_dir netlist stages_dir top horner_cells
+lassign $argv work_dir netlist hints_dir top horner_cells
 set rtl_files [lrange $argv 5 end]
 
 # eqcheck refuses paths through links, and inputs in its own folder
@@ -42,7 +42,7 @@ set channel [open $inputs/net.v w]
 puts -nonewline $channel $header$body
 close $channel
 
-file copy $stages_dir $inputs/stages
+file copy $hints_dir $inputs/hints
 
 # Values the reference leaves open (x, undriven nets, full_case) must be free to take any value,
 # else the netlist is held to one arbitrary choice.
@@ -73,10 +73,13 @@ puts $channel "golden_x: $golden_x"
 puts $channel "coarse_cells: true"
 puts $channel "clock: \['core_clk', 'hclk'\]"
 puts $channel "control_rule: off"
-puts $channel "constants: {scan_en: 0}"
+# The clock gates that synthesis infers take the test enable in layout, so both test inputs are held low
+# as in functional mode.
+puts $channel "constants: {scan_en: 0, test_mode: 0}"
 puts $channel "reset: {core_rst_n: 0, hresetn: 0}"
 puts $channel "reset_cycles: 8"
-puts $channel "hints: \['in/stages'\]"
+# The hints ask for clock_gates: as_enables. The proof holds with the gates read as cells, which claims more.
+puts $channel "hints: \['in/hints'\]"
 puts $channel "threads: 8"
 puts $channel "budget_wall_s: 5400"
 puts $channel "report_json: 'report.json'"

@@ -32,7 +32,21 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# clock gates for shared enables
+# A gate takes the area of about three enable multiplexers and a branch of its own in the clock tree, so
+# sets of fewer than four bits keep their multiplexers. These are mostly single control flags and counter
+# bits, whose enables differ bit by bit.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+
 read_sdc -read_dir /opt/signoff $sdc_file
+
+# Clock gating passes over every register whose clear an untimed input reaches. The core clear comes
+# from the reset synchronizer through the test_mode multiplexer, and the constraints leave core_rst_n
+# asynchronous and test_mode static, which would keep about 1,300 enables as multiplexers. Synthesis
+# therefore times both ports to core_clk, as functional mode sees them. Layout and sign-off read the
+# constraints as written.
+unset_path_exceptions -from [get_ports core_rst_n]
+set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n test_mode}]
 
 # Synthesis aims at 92% of each period, which leaves about 0.7 ns of the core clock for what
 # placement, the clock tree and extraction take back. Without it the estimate ends near zero slack.
@@ -42,6 +56,7 @@ synthesize -stages $out_dir/stages
 
 # results
 write_netlist -flat -paths $out_dir/$top.v
+write_hints $out_dir/hints
 report_results > $out_dir/reports/results.txt
 report_estimate -path_count 4 > $out_dir/reports/estimate.txt
 report_checks -path_count 20 -group_path_count 5 > $out_dir/reports/paths.txt

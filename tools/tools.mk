@@ -6,6 +6,7 @@ SYNTH_SDC ?= constraints/func.sdc
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAGES = $(SYNTH_DIR)/stages
+SYNTH_HINTS = $(SYNTH_DIR)/hints
 
 PDK_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBERTY = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -25,7 +26,7 @@ $(SYNTH_STAMP): FORCE
 # A constraint that synthesis could not apply (SDC-002) fails the run, as the layout would
 # otherwise go ahead without it.
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
-	rm -rf $@ $(SYNTH_STAGES) $(SYNTH_DIR)/reports
+	rm -rf $@ $(SYNTH_STAGES) $(SYNTH_HINTS) $(SYNTH_DIR)/reports
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/gatesyn.tcl $(SYNTH_DIR) $(TOP) $(HORNER_CELLS) $(SYNTH_SDC) $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
@@ -45,7 +46,7 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR ?= $(SYNTH_DIR)/eqcheck
 
 eqcheck: $(EQ_NETLIST)
-	tclsh tools/eqcheck.tcl $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_STAGES) $(TOP) $(HORNER_CELLS) $(RTL_FILES)
+	tclsh tools/eqcheck.tcl $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_HINTS) $(TOP) $(HORNER_CELLS) $(RTL_FILES)
 
 # every tool that the flow calls, present before anything runs
 .PHONY: tools-present
