@@ -53,13 +53,14 @@ FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SDC_FILE)
 $(eval $(call stamp,1_floorplan,$(SYNTH_NETLIST_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/scan.tcl flow/pdn.tcl,$(LIBRARIES)))
 $(eval $(call stamp,2_place,$(RESULTS_DIR)/1_floorplan.def $(FLOW_SETUP) flow/place.tcl flow/scan.tcl))
-$(eval $(call stamp,3_cts,$(RESULTS_DIR)/2_place.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/cts.tcl))
+$(eval $(call stamp,3_cts,$(RESULTS_DIR)/2_place.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/cts.tcl,$(CTS_ARGS)))
 $(eval $(call stamp,4_route,$(RESULTS_DIR)/3_cts.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/route.tcl,$(RCX_RULES)))
 $(eval $(call stamp,4_eco,$(RESULTS_DIR)/4_route.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/eco.tcl \
   $(wildcard $(SIGNOFF_DIR)/layout/final.def $(SIGNOFF_DIR)/parasitics/*.spef),$(RCX_RULES)))
 $(eval $(call stamp,5_final,$(RESULTS_DIR)/$(FINAL_STAGE).def))
 $(foreach stage,4_route 4_eco 5_final,$(eval $(call stamp,$(stage)_gds,$(RESULTS_DIR)/$(stage).def scripts/def2gds.py,$(GDS_MAP) $(GDS_VIEWS))))
-$(eval $(call stamp,views,$(RESULTS_DIR)/5_final.def $(SDC_FILE) flow/views.tcl flow/settings.tcl,$(RCX_RULES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)))
+$(eval $(call stamp,views,$(RESULTS_DIR)/5_final.def $(SDC_FILE) flow/views.tcl flow/settings.tcl,$(RCX_RULES) \
+  $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)))
 
 # constraints that name nothing leave a warning in every stage that reads them
 sdc_matched = ! grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(1) || { echo "$(1): constraints name objects that are not there"; exit 1; }

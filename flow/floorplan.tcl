@@ -1,6 +1,7 @@
 # outline
-set CORE_UTILIZATION 52
-set CORE_ASPECT_RATIO 0.5
+# The outline is that of release 1.0, frozen with its RTL: 1.367 mm2 of cells and macros at 52% and an aspect
+# ratio of 0.5, with a 15 um margin. Later netlists keep it, so the macros, pins and grid stay in place.
+set DIE_AREA {0.0 0.0 2323.0 1176.5}
 set CORE_MARGIN 15.0
 set PLACE_SITE CoreSite
 
@@ -24,9 +25,10 @@ set SOUTH_PINS {scan_en test_mode scan_in* scan_out* bist_*}
 
 source [file dirname [info script]]/setup.tcl
 
-# outline from the synthesized area, cells and macros alike
-initialize_floorplan -utilization $CORE_UTILIZATION -aspect_ratio $CORE_ASPECT_RATIO \
-  -core_space $CORE_MARGIN -site $PLACE_SITE
+lassign $DIE_AREA die_x0 die_y0 die_x1 die_y1
+set core_area [list [expr {$die_x0 + $CORE_MARGIN}] [expr {$die_y0 + $CORE_MARGIN}] \
+  [expr {$die_x1 - $CORE_MARGIN}] [expr {$die_y1 - $CORE_MARGIN}]]
+initialize_floorplan -die_area $DIE_AREA -core_area $core_area -site $PLACE_SITE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

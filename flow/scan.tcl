@@ -30,6 +30,94 @@ proc scan_replace_flops {} {
     incr count
   }
   puts "scan: $count flops replaced"
+  scan_connect_clock_gates
+}
+
+# Synthesis ties SCE low on the clock gates that it infers. Each such gate takes the test enable of
+# the RTL's own gates instead, so that scan shift clocks every flop behind it.
+proc scan_connect_clock_gates {} {
+  global TIE_CELLS
+  set block [ord::get_db_block]
+  set tie_low [lindex $TIE_CELLS 2]
+
+  # gates by their pins, split by what drives SCE behind buffers
+  set tied {}
+  set enables {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm SCE] eq "NULL" || [$master findMTerm GCLK] eq "NULL"} {
+      continue
+    }
+    set source [buffered_source [[$inst findITerm SCE] getNet]]
+    if {$source eq "NULL"} {
+      lappend tied $inst
+      continue
+    }
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" && [llength [$source getBTerms]] == 0} {
+      lappend tied $inst
+    } elseif {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $tie_low} {
+      lappend tied $inst
+    } elseif {$source ni $enables} {
+      lappend enables $source
+    }
+  }
+  if {[llength $enables] != 1} {
+    error "scan: the RTL's clock gates have [llength $enables] test enables, not one"
+  }
+  set test_enable [lindex $enables 0]
+
+  # rewire, then drop the tie cells and buffers that now drive nothing
+  foreach inst $tied {
+    set iterm [$inst findITerm SCE]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      $iterm disconnect
+      remove_unloaded $net
+    }
+    $iterm connect $test_enable
+  }
+  puts "scan: [llength $tied] clock gates take the test enable [$test_enable getName]"
+}
+
+# the net at the root of a chain of buffers
+proc buffered_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![buffer_master [[$driver getInst] getMaster]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc buffer_master {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return [expr {[lsort $pins] eq {A X}}]
+}
+
+# a net with no load left goes, with its driver, and so on up a chain of buffers
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+      return
+    }
+    set driver [[lindex $iterms 0] getInst]
+    set next "NULL"
+    if {[buffer_master [$driver getMaster]]} {
+      set next [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 # the clock port behind a clock pin, through buffers, inverters and clock gates

@@ -60,10 +60,12 @@ set layer_rc {
 foreach {layer resistance capacitance} $layer_rc {
   set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
 }
+# Vias take the technology LEF's resistance, as sign-off's extraction does. The platform's set-up gives a
+# tenth of it, which the router's extraction then reads from the database.
 foreach via {Via1 Via2 Via3 Via4} {
-  set_layer_rc -via $via -resistance 2.0e-3
+  set_layer_rc -via $via -resistance 20.0e-3
 }
-set_layer_rc -via TopVia1 -resistance 0.4e-3
+set_layer_rc -via TopVia1 -resistance 4.0e-3
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
 

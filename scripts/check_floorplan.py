@@ -150,6 +150,8 @@ def check_outline(layout, settings, macros, report):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     report.check(1.8 <= width / height <= 2.2, f"outline {width:.1f} x {height:.1f} um, ratio {width / height:.2f}, long axis west to east")
+    frozen = [float(value) for value in settings["DIE_AREA"].split()]
+    report.check(all(abs(a - b) < 1e-3 for a, b in zip(die, frozen)), f"die {die} um is the frozen outline {frozen} um")
     rows = layout["rows"]
     report.check(bool(rows), f"{len(rows)} placement rows")
     if not rows:
@@ -165,10 +167,8 @@ def check_outline(layout, settings, macros, report):
         if not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
             area += master["width"] * master["height"]
     utilization = 100.0 * area / core_area
-    low = float(settings["CORE_UTILIZATION"])
     high = float(settings["UTILIZATION_MAX"])
-    report.check(low - 1.0 <= utilization <= high,
-                 f"utilization {utilization:.1f}% (cells and macros over the core), from {low:.0f}% at synthesis up to {high:.0f}%")
+    report.check(utilization <= high, f"utilization {utilization:.1f}% (cells and macros over the core), up to {high:.0f}%")
     return core
 
 
