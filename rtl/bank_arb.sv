@@ -1,6 +1,7 @@
 module bank_arb (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_en,
   input  logic              e_req,
   input  logic [8:0]        e_addr,
   output logic              e_gnt,
@@ -31,6 +32,7 @@ module bank_arb (
   logic [2:0] e_pipe;
   logic [2:0] s_pipe;
   logic [2:0] k_pipe;
+  logic       din_clk;
 
   // fixed priority, the key loader only writes while no client reads
   assign e_gnt = e_req & ~we;
@@ -71,8 +73,15 @@ module bank_arb (
     end
   end
 
-  // the write data follows the loader every cycle and is qualified by A_WEN
-  always_ff @(posedge clk) begin
+  // the write data loads with a key write and is qualified by A_WEN
+  clk_gate u_din_gate (
+    .clk(clk),
+    .enable(we),
+    .test_en(test_en),
+    .gclk(din_clk)
+  );
+
+  always_ff @(posedge din_clk) begin
     bank_din <= wdata;
   end
 

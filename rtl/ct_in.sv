@@ -1,6 +1,7 @@
 module ct_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic [63:0] ct_tdata,
   input  logic        ct_tvalid,
   input  logic        ct_tlast,
@@ -30,11 +31,15 @@ module ct_in (
   logic        keep;
   logic [3:0]  index;
   logic [11:0] written [2];
+  logic [11:0] written_next;
   logic [2:0]  rd_pipe;
   logic [1:0]  rd_keep;
   logic [3:0]  rd_mask;
   logic [15:0] rd_written;
   logic        rd_known;
+  logic        port_beat;
+  logic        port_clk;
+  logic        write_clk;
 
   // port registers, loaded every cycle with nothing in front of them
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,7 +54,17 @@ module ct_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the data port register loads only with a beat at the port
+  assign port_beat = ct_tvalid & ct_tready;
+
+  clk_gate u_port_gate (
+    .clk(clk),
+    .enable(port_beat),
+    .test_en(test_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     in_data <= ct_tdata;
   end
 
@@ -74,15 +89,17 @@ module ct_in (
   end
 
   // written mask, cleared by the first beat of a frame
+  assign written_next = index == 4'd0 ? 12'd1 : written[half] | (12'(keep) << index);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written[0] <= '0;
       written[1] <= '0;
-    end else if (beat) begin
-      if (index == 4'd0) begin
-        written[half] <= 12'd1;
-      end else if (keep) begin
-        written[half][index] <= 1'b1;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (beat && half == 1'(h)) begin
+          written[h] <= written_next;
+        end
       end
     end
   end
@@ -108,9 +125,15 @@ module ct_in (
     end
   end
 
-  // The write data is loaded every cycle and qualified by A_WEN, which keeps the 64 data
-  // registers off the beat strobe.
-  always_ff @(posedge clk) begin
+  // the write data loads with buf_wen
+  clk_gate u_write_gate (
+    .clk(clk),
+    .enable(keep),
+    .test_en(test_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     buf_din <= in_data;
   end
 

@@ -1,6 +1,7 @@
 module key_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic [63:0] key_tdata,
   input  logic        key_tvalid,
   input  logic        key_tlast,
@@ -23,6 +24,9 @@ module key_loader (
   logic        in_ready;
   logic        keep;
   logic [10:0] count;
+  logic        port_beat;
+  logic        port_clk;
+  logic        write_clk;
 
   // port registers, loaded every cycle with nothing in front of them
   always_ff @(posedge clk or negedge rst_n) begin
@@ -37,7 +41,17 @@ module key_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the data port register loads only with a beat at the port
+  assign port_beat = key_tvalid & key_tready;
+
+  clk_gate u_port_gate (
+    .clk(clk),
+    .enable(port_beat),
+    .test_en(test_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     in_data <= key_tdata;
   end
 
@@ -66,7 +80,7 @@ module key_loader (
     end
   end
 
-  // write staging; the data register loads every cycle and is qualified by we
+  // write staging
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       we <= 1'b0;
@@ -79,7 +93,15 @@ module key_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the data register loads with we
+  clk_gate u_write_gate (
+    .clk(clk),
+    .enable(keep),
+    .test_en(test_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     wdata <= in_data;
   end
 

@@ -121,6 +121,13 @@ module keyeq (
   // Datapath controls, one registered copy per lane or per 12-bit group. A 2:1 select or an
   // enable takes both polarities of its control, so those get one copy per six bits.
   logic        ring_enable;
+  logic        g_enable;
+  logic        r_enable;
+  logic        coef_enable;
+  logic        control_enable;
+  logic [3:0]  token_enable;
+  logic        control_clk;
+  logic [3:0]  token_clk;
   logic [1:0]  sel_a_div;
   logic [1:0]  sel_a_conv;
   logic [1:0]  sel_a_root;
@@ -149,23 +156,67 @@ module keyeq (
   logic [31:0] load_coef;
   logic [1:0]  load_swap;
   logic [3:0]  load_extra;
+  // each group of eight tokens has a clock of its own, so the vectors have several drivers
+  /* verilator lint_off MULTIDRIVEN */
   logic [32:0] token_low;
   logic [32:0] token_high;
+  /* verilator lint_on MULTIDRIVEN */
   logic        g_keep;
   logic        g_keep_before;
 
   assign g_keep = beat_next != 6'd0 & beat_next != 6'd1;
   assign g_keep_before = beat_next == 6'd0;
 
+  // clock enables, one cycle ahead. R holds its 1 through the conversion and G its zeros through
+  // the scaling pass, and neither is read there, so each stops for those passes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_enable <= 1'b0;
+      g_enable <= 1'b0;
+      r_enable <= 1'b0;
+      coef_enable <= 1'b0;
     end else begin
       ring_enable <= n_run;
+      g_enable <= n_run & ~n_scale;
+      r_enable <= n_run & ~n_conv;
+      coef_enable <= n_run & beat_next == 6'(LAST_BEAT);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The controls change only around a pass boundary, and a token only as the beat passes through
+  // its group of eight. Both enables are set by reset, so that the first clock after it clears
+  // what the reset left.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_enable <= 1'b1;
+      token_enable <= '1;
+    end else begin
+      control_enable <= busy_next & (beat_next == 6'(LAST_BEAT - 1) | beat_next == 6'(LAST_BEAT)
+                                     | beat_next <= 6'd1);
+      token_enable[0] <= busy_next & (beat_next <= 6'd7 | beat_next == 6'(LAST_BEAT));
+      token_enable[1] <= busy_next & beat_next >= 6'd7 & beat_next <= 6'd15;
+      token_enable[2] <= busy_next & beat_next >= 6'd15 & beat_next <= 6'd23;
+      token_enable[3] <= busy_next & beat_next >= 6'd23;
+    end
+  end
+
+  clk_gate u_control_gate (
+    .clk(clk),
+    .enable(control_enable),
+    .test_en(test_en),
+    .gclk(control_clk)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_token_gate
+    clk_gate u_gate (
+      .clk(clk),
+      .enable(token_enable[k]),
+      .test_en(test_en),
+      .gclk(token_clk[k])
+    );
+  end
+
+  always_ff @(posedge control_clk) begin
     sel_a_div <= {2{n_div}};
     sel_a_conv <= {2{n_conv}};
     sel_a_root <= {2{n_root}};
@@ -194,9 +245,22 @@ module keyeq (
     load_coef <= {32{beat_next == 6'(LAST_BEAT)}};
     load_swap <= {2{beat_next == 6'(LAST_BEAT)}};
     load_extra <= {4{beat_next == 6'(LAST_BEAT)}};
-    for (int b = 0; b <= LAST_BEAT; b++) begin
-      token_low[b] <= busy_next & beat_next == 6'(b);
-      token_high[b] <= busy_next & beat_next == 6'(b);
+  end
+
+  // start sets the token of the first beat, which no registered enable can foresee
+  always_ff @(posedge clk) begin
+    token_low[PRE_BEAT] <= busy_next & beat_next == 6'(PRE_BEAT);
+    token_high[PRE_BEAT] <= busy_next & beat_next == 6'(PRE_BEAT);
+  end
+
+  for (genvar b = 0; b <= LAST_BEAT; b++) begin : g_token
+    localparam int GROUP = b < 24 ? b / 8 : 3;
+
+    if (b != PRE_BEAT) begin : g_gated
+      always_ff @(posedge token_clk[GROUP]) begin
+        token_low[b] <= busy_next & beat_next == 6'(b);
+        token_high[b] <= busy_next & beat_next == 6'(b);
+      end
     end
   end
 
@@ -259,6 +323,9 @@ module keyeq (
 
   // rings and lane pipeline
   logic        ring_clk;
+  logic        g_clk;
+  logic        r_clk;
+  logic        coef_clk;
   logic [23:0] f_ring [SLOTS];
   logic [23:0] g_ring [SLOTS];
   logic [23:0] v_ring [SLOTS];
@@ -287,6 +354,27 @@ module keyeq (
     .enable(ring_enable),
     .test_en(test_en),
     .gclk(ring_clk)
+  );
+
+  clk_gate u_g_gate (
+    .clk(clk),
+    .enable(g_enable),
+    .test_en(test_en),
+    .gclk(g_clk)
+  );
+
+  clk_gate u_r_gate (
+    .clk(clk),
+    .enable(r_enable),
+    .test_en(test_en),
+    .gclk(r_clk)
+  );
+
+  clk_gate u_coef_gate (
+    .clk(clk),
+    .enable(coef_enable),
+    .test_en(test_en),
+    .gclk(coef_clk)
   );
 
   logic [23:0] f_head;
@@ -447,24 +535,38 @@ module keyeq (
   always_ff @(posedge ring_clk) begin
     for (int k = 0; k < SLOTS - 1; k++) begin
       f_ring[k] <= f_ring[k + 1];
-      g_ring[k] <= g_ring[k + 1];
       v_ring[k] <= v_ring[k + 1];
-      r_ring[k] <= r_ring[k + 1];
     end
     f_ring[SLOTS - 1] <= f_stage2;
-    g_ring[SLOTS - 1] <= g_tail;
     v_ring[SLOTS - 1] <= v_stage2;
-    r_ring[SLOTS - 1] <= r_stage2;
     f_stage1 <= f_tail_next;
     f_stage2 <= f_stage1;
     v_stage1 <= v_tail_next;
     v_stage2 <= v_stage1;
-    r_stage1 <= r_tail_next;
-    r_stage2 <= r_stage1;
+    f_prev_high <= f_head[23:12];
+  end
+
+  // The sums stop with G. Their stale values reach no register, because G takes zeros until
+  // beat 2 of the first square-root pass.
+  always_ff @(posedge g_clk) begin
+    for (int k = 0; k < SLOTS - 1; k++) begin
+      g_ring[k] <= g_ring[k + 1];
+    end
+    g_ring[SLOTS - 1] <= g_tail;
     g_sum <= g_sum_next;
     g_sum_low_delayed <= g_sum[11:0];
     g_sum_high_delayed <= g_sum[23:12];
-    f_prev_high <= f_head[23:12];
+  end
+
+  // 31 slots and two stages make a loop of exactly one pass, so R stopped for whole passes
+  // resumes where the turning ring would be
+  always_ff @(posedge r_clk) begin
+    for (int k = 0; k < SLOTS - 1; k++) begin
+      r_ring[k] <= r_ring[k + 1];
+    end
+    r_ring[SLOTS - 1] <= r_stage2;
+    r_stage1 <= r_tail_next;
+    r_stage2 <= r_stage1;
   end
 
   // taps read zero at the first beats of a pass
@@ -492,7 +594,7 @@ module keyeq (
   logic [11:0] power;
   logic [11:0] constant_inverse;
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(posedge coef_clk) begin
     for (int l = 0; l < 2; l++) begin
       for (int h = 0; h < 2; h++) begin
         for (int q = 0; q < 2; q++) begin
@@ -552,6 +654,8 @@ module keyeq (
   logic        inversion_end;
   logic        scale_load;
   logic        clear_swap;
+  logic        capture_enable;
+  logic        capture_clk;
   logic [23:0] conv_source;
   logic [23:0] root_source;
   logic [11:0] root_low;
@@ -595,6 +699,26 @@ module keyeq (
     clear_swap <= beat_next == 6'd0;
   end
 
+  // the captured registers below take a clock only in a capture window
+  always_ff @(posedge clk) begin
+    capture_enable <= (conv_next & (beat_next == conv_beat_next | beat_next == conv_beat_next + 6'd1))
+                    | (root_next & (beat_next == root_beat_next | beat_next == root_beat_next + 6'd1
+                                    | beat_next == root_beat_next + 6'd2))
+                    | (root_next & (beat_next == 6'd2 | beat_next == 6'd31))
+                    | (step_next & (beat_next == 6'd2 | beat_next == 6'd4))
+                    | (busy_next & pass_next == 8'(CONV_LAST) & beat_next == 6'd0)
+                    | (busy_next & pass_next == 8'(ROOT_LAST) & beat_next == 6'd0)
+                    | (inversion_next & beat_next >= 6'd4 & beat_next <= 6'd15)
+                    | (busy_next & pass_next == 8'(INV_LAST) & beat_next == 6'd4);
+  end
+
+  clk_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_enable),
+    .test_en(test_en),
+    .gclk(capture_clk)
+  );
+
   assign conv_source[11:0] = conv_from_stage[0] ? f_stage2[11:0] : f_ring[2][11:0];
   assign conv_source[23:12] = conv_from_stage[1] ? f_stage2[23:12] : f_ring[2][23:12];
   assign root_source[11:0] = root_from_stage[0] ? r_stage2[11:0] : r_ring[2][11:0];
@@ -628,12 +752,19 @@ module keyeq (
     .p(aux_y)
   );
 
+  // swap of the next step
   always_ff @(posedge clk) begin
     if (clear_swap) begin
       stage_swap <= 1'b0;
       stage_swap_copy <= 1'b0;
     end
+    if (decide_swap) begin
+      stage_swap <= ~delta[8] & delta != '0 & stage_b != '0;
+      stage_swap_copy <= ~delta[8] & delta != '0 & stage_b != '0;
+    end
+  end
 
+  always_ff @(posedge capture_clk) begin
     // conversion: F_4p .. F_4p+3 for the next pass
     if (take_conv_low) begin
       stage_d <= conv_source[11:0];
@@ -644,16 +775,12 @@ module keyeq (
       stage_b <= conv_source[23:12];
     end
 
-    // division steps: leading coefficients and swap of the next step
+    // division steps: leading coefficients
     if (take_step) begin
       stage_a <= f_stage2[11:0];
       stage_c <= f_stage2[11:0];
       stage_b <= g_tail[11:0];
       stage_d <= g_tail[11:0];
-    end
-    if (decide_swap) begin
-      stage_swap <= ~delta[8] & delta != '0 & stage_b != '0;
-      stage_swap_copy <= ~delta[8] & delta != '0 & stage_b != '0;
     end
     if (reset_delta) begin
       delta <= 9'd1;

@@ -17,20 +17,26 @@ module loc_store #(
   // root_first rises in this cycle after start, late enough for the first two key reads
   localparam int FIRST_ROUND = 10;
   localparam int START_PHASE = (PAIRS + 2 - FIRST_ROUND) % PAIRS;
-  // the ring is loaded this many cycles after start, through two levels of copies of the strobe
+  // the store is written this many cycles after start, through two levels of copies of the strobe
   localparam int LOAD_DELAY = 2;
-  localparam int LEADS = 6;
+  // the token points here after the write, the pair that the phase then names
+  localparam int LOAD_PAIR = PAIRS - 1 - (START_PHASE + LOAD_DELAY) % PAIRS;
+  localparam int LOADS = 6;
 
   logic        busy;
   logic        gclk;
+  logic        store_gclk;
   logic [5:0]  phase;
   logic [9:0]  loads;
   logic [9:0]  firsts;
-  logic [LEADS-1:0]   load_lead;
-  logic [2*PAIRS-1:0] load_copy;
-  logic [23:0] ring [PAIRS];
+  logic        load_lead;
+  logic [LOADS-1:0] load_copy;
+  logic        write;
+  logic [PAIRS-1:0] token [2];
+  logic [23:0] store [PAIRS];
+  logic [23:0] selected;
 
-  // phase gives the pair in ring[0]: pair 32 - phase
+  // phase gives the pair that the token selects: pair 32 - phase
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -57,7 +63,7 @@ module loc_store #(
         if (phase == 6'd0 && firsts <= 10'(BATCHES)) begin
           firsts <= firsts + 10'd1;
         end
-        // the extra first pulse closes the last point, then the ring stops
+        // the extra first pulse closes the last point, then the token stops
         if (firsts == 10'(BATCHES + 1) && phase == 6'd3) begin
           busy <= 1'b0;
         end
@@ -72,39 +78,75 @@ module loc_store #(
     .gclk(gclk)
   );
 
-  // One copy of the load strobe per 12 bits of the ring. sigma holds still until the next
-  // key-equation start, long after these cycles.
+  // load strobe copies, one per 11 token bits, and the store write enable
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      load_lead <= '0;
+      load_lead <= 1'b0;
       load_copy <= '0;
+      write <= 1'b0;
     end else begin
-      load_lead <= {LEADS{start}};
-      for (int c = 0; c < 2 * PAIRS; c++) begin
-        load_copy[c] <= load_lead[c % LEADS];
+      load_lead <= start;
+      load_copy <= {LOADS{load_lead}};
+      write <= load_lead;
+    end
+  end
+
+  clk_gate u_store_gate (
+    .clk(clk),
+    .enable(write),
+    .test_en(test_en),
+    .gclk(store_gclk)
+  );
+
+  // Coefficient store, written in the load cycle only. sigma holds still until the next
+  // key-equation start, long after that cycle.
+  always_ff @(posedge store_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < PAIRS; i++) begin
+        store[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < PAIRS; i++) begin
+        store[i] <= sigma[24 * i +: 24];
       end
     end
   end
 
-  // Coefficient ring, loaded already turned to where START_PHASE and the load delay put it.
-  // root_pair carries stale pairs for the first cycles, well before the cells take their first.
+  // One-hot read token, one copy per 12-bit half, moving down one pair a cycle. It also turns
+  // before the write, so root_pair carries the same stale pairs in the first cycles after start.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < PAIRS; i++) begin
-        ring[i] <= '0;
+      for (int h = 0; h < 2; h++) begin
+        token[h] <= PAIRS'(1) << LOAD_PAIR;
       end
-      root_pair <= '0;
     end else begin
-      for (int i = 0; i < PAIRS; i++) begin
-        for (int h = 0; h < 2; h++) begin
-          if (load_copy[2 * i + h]) begin
-            ring[i][12 * h +: 12] <= sigma[24 * (PAIRS - 1 - (i + START_PHASE + LOAD_DELAY) % PAIRS) + 12 * h +: 12];
+      for (int h = 0; h < 2; h++) begin
+        for (int k = 0; k < PAIRS; k++) begin
+          if (load_copy[(PAIRS * h + k) * LOADS / (2 * PAIRS)]) begin
+            token[h][k] <= k == LOAD_PAIR;
           end else begin
-            ring[i][12 * h +: 12] <= ring[(i + 1) % PAIRS][12 * h +: 12];
+            token[h][k] <= token[h][(k + 1) % PAIRS];
           end
         end
       end
-      root_pair <= ring[0];
+    end
+  end
+
+  // read mux, and-or over the token
+  always_comb begin
+    selected = '0;
+    for (int k = 0; k < PAIRS; k++) begin
+      for (int h = 0; h < 2; h++) begin
+        selected[12 * h +: 12] = selected[12 * h +: 12] | (store[k][12 * h +: 12] & {12{token[h][k]}});
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_pair <= '0;
+    end else begin
+      root_pair <= selected;
     end
   end
 

@@ -206,6 +206,7 @@ module mineola_dec #(
   ct_in u_ct_in (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .ct_tdata(ct_tdata),
     .ct_tvalid(ct_tvalid),
     .ct_tlast(ct_tlast),
@@ -231,6 +232,7 @@ module mineola_dec #(
   key_loader u_key_loader (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .key_tdata(key_tdata),
     .key_tvalid(key_tvalid),
     .key_tlast(key_tlast),
@@ -248,6 +250,7 @@ module mineola_dec #(
   bank_arb u_bank_arb (
     .clk(core_clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .e_req(e_req),
     .e_addr(e_addr),
     .e_gnt(e_gnt),
@@ -421,6 +424,7 @@ module mineola_dec #(
   // memories
   ram_key_bank u_key_bank0 (
     .clk(core_clk),
+    .test_en(test_en),
     .men(bank_men[0]),
     .wen(bank_wen[0]),
     .ren(bank_ren[0]),
@@ -439,6 +443,7 @@ module mineola_dec #(
 
   ram_key_bank u_key_bank1 (
     .clk(core_clk),
+    .test_en(test_en),
     .men(bank_men[1]),
     .wen(bank_wen[1]),
     .ren(bank_ren[1]),
@@ -457,6 +462,7 @@ module mineola_dec #(
 
   ram_key_bank u_key_bank2 (
     .clk(core_clk),
+    .test_en(test_en),
     .men(bank_men[2]),
     .wen(bank_wen[2]),
     .ren(bank_ren[2]),
@@ -475,6 +481,7 @@ module mineola_dec #(
 
   ram_key_bank u_key_bank3 (
     .clk(core_clk),
+    .test_en(test_en),
     .men(bank_men[3]),
     .wen(bank_wen[3]),
     .ren(bank_ren[3]),
@@ -493,6 +500,7 @@ module mineola_dec #(
 
   ram_ct_buf u_ct_buf (
     .clk(core_clk),
+    .test_en(test_en),
     .men(ct_buf_men),
     .wen(ct_buf_wen),
     .ren(ct_buf_ren),
@@ -511,6 +519,7 @@ module mineola_dec #(
 
   ram_err_buf u_err_buf0 (
     .clk(core_clk),
+    .test_en(test_en),
     .men(err_men[0]),
     .wen(err_wen[0]),
     .ren(err_ren[0]),
@@ -529,6 +538,7 @@ module mineola_dec #(
 
   ram_err_buf u_err_buf1 (
     .clk(core_clk),
+    .test_en(test_en),
     .men(err_men[1]),
     .wen(err_wen[1]),
     .ren(err_ren[1]),

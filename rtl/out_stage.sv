@@ -69,6 +69,8 @@ module out_stage #(
   logic [1:0]  credit;
   logic        rd_issue;
   logic        rd_access;
+  logic        pipe_busy;
+  logic        pipe_clk;
 
   logic [2:0]  pipe_valid;
   logic [1:0]  pipe_slot [3];
@@ -88,6 +90,7 @@ module out_stage #(
   logic        hold_buf;
   logic        out_buf;
   logic        out_free;
+  logic        out_load;
   logic        out_clk;
   logic        taken;
 
@@ -193,8 +196,18 @@ module out_stage #(
     end
   end
 
-  // read pipeline: request on the pins, macro access, data in dout_q
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read pipeline: request on the pins, macro access, data in dout_q. It runs on a clock gated by
+  // the frame being read, and its stages are read only with pipe_valid[2].
+  assign pipe_busy = sending || pipe_valid != 3'd0;
+
+  clk_gate u_pipe_gate (
+    .clk(clk),
+    .enable(pipe_busy),
+    .test_en(test_en),
+    .gclk(pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
       pipe_zero <= '0;
@@ -229,18 +242,21 @@ module out_stage #(
   assign push_valid = pipe_valid[2] && pipe_slot[2] == 2'd3;
   assign push_data = {word_data, assembly};
 
+  // Constant slices: written back after synthesis, a variable part-select becomes a select at a
+  // negative offset, which the simulator reads as offset zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       assembly <= '0;
-    end else if (pipe_valid[2]) begin
-      // Constant slices: written back after synthesis, a variable part-select becomes a select
-      // at a negative offset, which the simulator reads as offset zero.
-      case (pipe_slot[2])
-        2'd0: assembly[15:0] <= word_data;
-        2'd1: assembly[31:16] <= word_data;
-        2'd2: assembly[47:32] <= word_data;
-        default: assembly <= assembly;
-      endcase
+    end else begin
+      if (pipe_valid[2] && pipe_slot[2] == 2'd0) begin
+        assembly[15:0] <= word_data;
+      end
+      if (pipe_valid[2] && pipe_slot[2] == 2'd1) begin
+        assembly[31:16] <= word_data;
+      end
+      if (pipe_valid[2] && pipe_slot[2] == 2'd2) begin
+        assembly[47:32] <= word_data;
+      end
     end
   end
 
@@ -277,9 +293,14 @@ module out_stage #(
 
   // The rest of the output register runs on a clock gated by out_free. err_tready then reaches
   // the gate and a few control registers, not 67 register enables behind a 3.9 ns input delay.
+  // The gate also waits for a beat in the staging register, since the output register already
+  // holds the last one. It is kept open in reset, because a reset that starts low has no edge and
+  // reaches a register only at its next clock in simulation.
+  assign out_load = out_free && (hold_valid || !rst_n);
+
   clk_gate u_out_gate (
     .clk(clk),
-    .enable(out_free),
+    .enable(out_load),
     .test_en(test_en),
     .gclk(out_clk)
   );
@@ -328,19 +349,25 @@ module out_stage #(
         wen[x] <= 1'b0;
         ren[x] <= 1'b0;
         addr[x] <= '0;
-        din[x] <= '0;
-        bm[x] <= '0;
       end else begin
         men[x] <= write || read;
         wen[x] <= write;
         ren[x] <= read;
         if (write) begin
           addr[x] <= wr_addr;
-          din[x] <= wr_din;
-          bm[x] <= wr_bm;
         end else if (read) begin
           addr[x] <= send_word;
         end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        din[x] <= '0;
+        bm[x] <= '0;
+      end else if (write) begin
+        din[x] <= wr_din;
+        bm[x] <= wr_bm;
       end
     end
 

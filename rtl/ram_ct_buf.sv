@@ -1,5 +1,6 @@
 module ram_ct_buf (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -17,6 +18,8 @@ module ram_ct_buf (
 );
 
   logic [63:0] dout;
+  logic        read_q;
+  logic        dout_clk;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -38,8 +41,20 @@ module ram_ct_buf (
     .A_BIST_BM(bist_bm)
   );
 
-  // the macro's clock-to-output leaves no room for logic before this register
+  // the macro output changes only after a read, so the register loads only in the cycle after one
   always_ff @(posedge clk) begin
+    read_q <= (men & ren) | (bist_men & bist_ren);
+  end
+
+  clk_gate u_dout_gate (
+    .clk(clk),
+    .enable(read_q),
+    .test_en(test_en),
+    .gclk(dout_clk)
+  );
+
+  // the macro's clock-to-output leaves no room for logic before this register
+  always_ff @(posedge dout_clk) begin
     dout_q <= dout;
   end
 

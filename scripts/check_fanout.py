@@ -9,7 +9,11 @@ LIMIT = 16
 # broadcast and phase-control registers by RTL name, where * stands for any text and a suffix
 # of synthesis ($_DFF_P_ and the like) may follow
 PATTERNS = [
-    # evaluation array, ring root
+    # locator store, read token, load strobes and outputs
+    "u_eval.u_loc_store.token[*][*]",
+    "u_eval.u_loc_store.load_lead",
+    "u_eval.u_loc_store.load_copy[*]",
+    "u_eval.u_loc_store.write",
     "u_eval.u_loc_store.root_pair[*]",
     "u_eval.u_loc_store.root_run",
     "u_eval.u_loc_store.root_load*",

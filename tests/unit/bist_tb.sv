@@ -44,6 +44,7 @@ module bist_tb;
   for (genvar b = 0; b < 4; b++) begin : g_bank
     ram_key_bank u_bank (
       .clk(clk),
+      .test_en(1'b0),
       .men(1'b0),
       .wen(1'b0),
       .ren(1'b0),
@@ -63,6 +64,7 @@ module bist_tb;
 
   ram_ct_buf u_ct_buf (
     .clk(clk),
+    .test_en(1'b0),
     .men(1'b0),
     .wen(1'b0),
     .ren(1'b0),
@@ -82,6 +84,7 @@ module bist_tb;
   for (genvar b = 0; b < 2; b++) begin : g_err
     ram_err_buf u_err (
       .clk(clk),
+      .test_en(1'b0),
       .men(1'b0),
       .wen(1'b0),
       .ren(1'b0),
