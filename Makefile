@@ -119,13 +119,20 @@ early: $(RESULTS_DIR)/2_place.def
 # hand-off views; each corner's Liberty comes from a session that has only that corner loaded
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 VIEWS_LOG = $(LOG_DIR)/$(notdir $(VIEWS_DIR))
+VIEWS_SPEF := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),_slow.spef _fast.spef)
 views: $(VIEWS_DIR)/MANIFEST.sha256
 
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/5_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .sdc _slow.spef _fast.spef) &: $(STAMP_DIR)/views.sha256
+# extraction by OpenRCX, which reads the layout as DEF
+$(VIEWS_SPEF) &: $(STAMP_DIR)/views.sha256
+	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	VIEWS_CORNER=parasitics openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl \
+	  > $(VIEWS_LOG)_parasitics.log 2>&1 || { tail -n 20 $(VIEWS_LOG)_parasitics.log; exit 1; }
+
+$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .sdc) &: $(STAMP_DIR)/views.sha256 $(VIEWS_SPEF)
 	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	VIEWS_CORNER=all $(PNR) $(VIEWS_LOG).log flow/views.tcl
 	@$(call sdc_matched,$(VIEWS_LOG).log)
@@ -254,13 +261,15 @@ check-tm2: $(FINAL_GDS) scripts/check_tm2.py
 # The views are not remade here, so that a missing or changed view fails rather than being rebuilt.
 CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --design $(DESIGN_NAME) --def $(FINAL_DEF) --sdc $(SDC_FILE) \
   --shift-sdc $(SHIFT_SDC_FILE) --settings flow/settings.tcl flow/floorplan.tcl flow/views.tcl \
-  --slow-lib $(SLOW_LIB_FILES) --fast-lib $(FAST_LIB_FILES) --threads $(NUM_CORES)
+  --slow-lib $(SLOW_LIB_FILES) --fast-lib $(FAST_LIB_FILES) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+  --rules $(RCX_RULES) --threads $(NUM_CORES)
 
 check-views: scripts/check_views.py scripts/check_views.tcl
 	$(CHECK_VIEWS) --views $(VIEWS_DIR) --work $(CHECKS_DIR)/views
 
-# A copy of the views with one pin of the LEF moved by 10 um and one setup value of the slow Liberty
-# lowered by 0.1 ns, and with checksums of the changed files, must fail on exactly these two.
+# A copy of the views with one pin of the LEF moved by 10 um, one setup value of the slow Liberty lowered
+# by 0.1 ns and the first wire resistance of the slow SPEF raised by 10 ohm, and with checksums of the
+# changed files, must fail on exactly these three.
 VIEWS_BAD := $(CHECKS_DIR)/views-bad
 check-views-bad: scripts/check_views.py scripts/check_views.tcl
 	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
@@ -268,11 +277,13 @@ check-views-bad: scripts/check_views.py scripts/check_views.tcl
 	perl -0pi -e 's/(PIN bist_done\n.*?RECT\s+)(\S+)(\s+\S+\s+)(\S+)/$$1.($$2+10).$$3.($$4+10)/se' $(VIEWS_BAD)/$(DESIGN_NAME).lef
 	perl -0pi -e 's/(pin\("hsel"\).*?timing_type : setup_rising;.*?values\(")([-\d.]+)/$$1.($$2-0.1)/se' \
 	  $(VIEWS_BAD)/$(DESIGN_NAME)_slow.lib
-	cd $(VIEWS_BAD) && sed -i '/$(DESIGN_NAME)\.lef$$\|$(DESIGN_NAME)_slow\.lib$$/d' MANIFEST.sha256 && \
-	  sha256sum $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib >> MANIFEST.sha256
+	perl -0pi -e 's/(\n\*RES\n1 \S+ \S+ )([-\d.eE+]+)/$$1.($$2+10)/e' $(VIEWS_BAD)/$(DESIGN_NAME)_slow.spef
+	cd $(VIEWS_BAD) && sed -i '/$(DESIGN_NAME)\.lef$$\|$(DESIGN_NAME)_slow\.lib$$\|$(DESIGN_NAME)_slow\.spef$$/d' \
+	  MANIFEST.sha256 && sha256sum $(DESIGN_NAME).lef $(DESIGN_NAME)_slow.lib $(DESIGN_NAME)_slow.spef >> MANIFEST.sha256
 	$(CHECK_VIEWS) --views $(VIEWS_BAD) --work $(VIEWS_BAD)-work > $(VIEWS_BAD).log; status=$$?; \
-	  cat $(VIEWS_BAD).log; test $$status -eq 1 && grep -q '^check_views: 2 failed$$' $(VIEWS_BAD).log && \
-	  grep -q '^FAIL LEF: pin shapes' $(VIEWS_BAD).log && grep -q '^FAIL Liberty slow func: input setup' $(VIEWS_BAD).log
+	  cat $(VIEWS_BAD).log; test $$status -eq 1 && grep -q '^check_views: 3 failed$$' $(VIEWS_BAD).log && \
+	  grep -q '^FAIL LEF: pin shapes' $(VIEWS_BAD).log && grep -q '^FAIL Liberty slow func: input setup' $(VIEWS_BAD).log && \
+	  grep -q '^FAIL SPEF slow: .* nets against OpenRCX' $(VIEWS_BAD).log
 
 # reads the segment currents of the last whole sign-off run
 check-current: $(FINAL_DEF) scripts/check_current.py

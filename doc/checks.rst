@@ -232,10 +232,12 @@ Views check
 
 ``scripts/check_views.py`` holds the hand-off views that ``make views`` writes to the final layout
 (``make check-views``). It reads the views folder and its manifest, the final DEF, the functional and shift
-constraints, the flow's settings and the kit's Liberty of both corners. Its timing runs in OpenSTA sessions of
-``scripts/check_views.tcl``, one corner at a time. The views are not remade by the target, so a missing or changed
-view fails the check. Every LEF statement and every Liberty token must be understood, and a timer session that
-ends early, warns or errors fails.
+constraints, the flow's settings, the kit's LEF and Liberty of both corners and the kit's OpenRCX extraction
+rules. It extracts the final DEF itself with these rules in an OpenROAD session of ``scripts/check_views.tcl``,
+which gives the nominal parasitics that sign-off extracts. Its timing runs in OpenSTA sessions of the same script,
+one corner at a time, on this extraction with the corner's capacitance unit. The views are not remade by the
+target, so a missing or changed view fails the check. Every LEF statement and every Liberty token must be
+understood, and an extraction or timer session that ends early, warns or errors fails.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +261,10 @@ ends early, warns or errors fails.
        (``write_sdc``), it equals ``constraints/func.sdc`` line for line apart from the reference pins, and each
        reference pin is a register clock pin of its clock.
    * - SPEF
-     - The capacitance unit of the corner that ``flow/views.tcl`` sets, and every net with a load annotated
-       when it is read with the netlist
+     - The capacitance unit of the corner that ``flow/views.tcl`` sets, and a resistance unit of 1 ohm. The
+       nets are those of the check's own extraction, and each net's total capacitance, at the corner's unit,
+       and its summed resistance equal that extraction's within 0.1%. The own extraction annotates every net
+       with a load when it is read with the netlist.
    * - Liberty
      - Library and cell names, and pins with the netlist's directions. The header and the manifest state the
        voltage and temperature of every library of the corner as the kit's file names give them, and the
@@ -268,7 +272,7 @@ ends early, warns or errors fails.
        instantiates the block. Its port timing is compared with the layout's as described below.
 
 The layout's port timing is taken from the final netlist with the corner's cell and SRAM Liberty and the
-view's SPEF. The view's constraints are read without their port delays, driving cells and clock uncertainty.
+check's own extraction at the corner's capacitance unit. The view's constraints are read without their port delays, driving cells and clock uncertainty.
 Every port that has a budget gets a delay of zero against each clock, and paths between the two clocks are
 made false. For each edge of each port a full path search gives the worst slack of every clock and check.
 Setup and recovery then give the requirement as the period less the slack, hold and removal as the negated
@@ -289,12 +293,15 @@ output than the layout gives, can hide a miss at the chip. It may differ by 5 ps
 model's tables and their extrapolation below the first load. A pessimistic value costs the chip margin only and
 may differ by 50 ps, the hold uncertainty. The models are written by the router's timer, which on some paths
 gives earlier early and later late delays than OpenSTA for the same parasitics. On the final layout this makes a
-few inputs pessimistic by up to 34 ps. The pulse-width and clock-tree arcs of the clock
-pins, pin capacitances, transition limits and the LEF's antenna figures are not compared.
+few inputs pessimistic by up to 35 ps. The check also prints the median and the largest difference of all
+functional figures of each corner. The pulse-width and clock-tree arcs of the clock pins, pin capacitances,
+transition limits and the LEF's antenna figures are not compared.
 
-On the layout of the second whole sign-off run, every item passed, and the figures below are the largest
-differences between model and layout, in ps. Recovery and removal (hresetn) were within 0.2 ps, and the scan
-ports in the shift mode within 1.9 ps.
+On the layout of release 1.0, every item passed. The SPEF of both corners equalled the check's own extraction on
+all 41,000 nets, with no difference in capacitance or resistance. The figures below are the largest differences
+between model and layout, in ps. Recovery and removal (hresetn) were within 0.2 ps, and the scan ports in the
+shift mode within 2.3 ps. Over the 1,138 functional figures of each corner the median difference was 0.6 ps at
+the slow corner and 0.1 ps at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -306,34 +313,36 @@ ports in the shift mode within 1.9 ps.
      - Fast, optimistic
      - Fast, pessimistic
    * - Input setup (328 port edges)
+     - 1.3
+     - 10.1 (haddr[7])
      - 0.4
-     - 9.9 (haddr[7])
-     - 0.1
-     - 7.0 (haddr[11])
+     - 6.9 (haddr[11])
    * - Input hold (328 port edges)
-     - 1.1
-     - 34.1 (ct_tvalid)
-     - 0.4
+     - 0.6
+     - 34.7 (ct_tvalid)
+     - 0.2
      - 15.1 (ct_tvalid)
    * - Clock to output, late (240 port edges)
-     - 0.4
-     - 1.9
-     - 0.1
-     - 1.0
-   * - Clock to output, early (240 port edges)
-     - 0.2
-     - 2.8
-     - 0.5
+     - 0.0
+     - 2.3
+     - 0.0
      - 1.3
+   * - Clock to output, early (240 port edges)
+     - 1.0
+     - 2.0
+     - 0.5
+     - 1.0
 
 ``make check-views-bad`` copies the views, moves the pin bist_done by 10 um along the south edge in the LEF,
-lowers the first value of the rising setup table of hsel in the slow Liberty by 0.1 ns, and lists the new
-checksums of both files in the copy's manifest. It passes only when the check fails on exactly these two items,
-as it did::
+lowers the first value of the rising setup table of hsel in the slow Liberty by 0.1 ns, raises the first wire
+resistance of the slow SPEF by 10 ohm, and lists the new checksums of the three files in the copy's manifest. It
+passes only when the check fails on exactly these three items, as it did::
 
     FAIL LEF: pin shapes, directions and uses equal the DEF's: bist_done shapes
-    FAIL Liberty slow func: input setup, 328 figures, optimistic by 97.8 ps at most (hsel rise), ...
-    check_views: 2 failed
+    FAIL SPEF slow: 41000 nets against OpenRCX on the DEF, ... resistance median 0.00% and worst 9.04% (bist_done), ...
+    FAIL Liberty slow func: input setup, 328 figures, optimistic by 97.6 ps at most (hsel rise), ...
+    check_views: 3 failed
 
-The check was also seen to fail on a LEF with an unknown statement in its MACRO and on a views folder without
-the fast Liberty.
+The check was also seen to fail on a LEF with an unknown statement in its MACRO, on a views folder without the
+fast Liberty, and on the views of release 1.0, whose SPEF came from the router's own extraction (run record
+Hand-off parasitics from OpenRCX).

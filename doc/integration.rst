@@ -39,8 +39,8 @@ check).
    * - mineola_dec_fast.lib
      - Timing model at the fast corner (1.32 V, -40 C, with the SRAM macros at -55 C)
    * - mineola_dec_slow.spef, mineola_dec_fast.spef
-     - Parasitics of the final layout. The kit's extraction rules are nominal, so the two files differ only in
-       their capacitance unit, scaled by 1.12 at the slow corner and by 0.88 at the fast corner as in sign-off.
+     - Parasitics of the final layout, extracted by OpenRCX with the kit's rules as in sign-off. The two files
+       differ only in their capacitance unit, as derived below.
    * - mineola_dec.sdc
      - The block's functional constraints, standing alone, with propagated clocks. Each port delay refers to
        the clock pin of one register at the mean clock arrival, written out by name.
@@ -48,6 +48,22 @@ check).
 Each timing model is written in a session that has only its own corner loaded, from the functional
 constraints without their driving cells and with the parasitics above. What the models leave out is listed in
 section Limits of the models and analyses.
+
+Parasitics at each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parasitics are extracted from the final DEF in OpenROAD by OpenRCX with the kit's extraction rules for it
+(``IHP_rcx_patterns.rules``), which hold one nominal corner. Via resistances are those of the technology LEF,
+22 ohm for a contact, 20 ohm for Via1 to Via4, 4 ohm for TopVia1 and 2.2 ohm for TopVia2. This is the
+extraction that sign-off makes, and on the release 1.0 layout both SPEF files equal sign-off's own net by net.
+
+The corners follow sign-off, so that the models give the timing that the block is signed off with. The slow
+corner takes the nominal capacitance times 1.12 and the fast corner times 0.88, written as the capacitance unit
+of each file (``*C_UNIT 1.12 PF`` and ``*C_UNIT 0.88 PF``). Resistance stays nominal at both corners. For
+comparison, the kit also has OpenRCX rules taken from Magic's extraction at minimum, nominal and maximum
+process. Its minimum and maximum sets lie about 10% from nominal in coupling capacitance and 15% in ground
+capacitance, and 12% lies between the two. The same sets move wire resistance by 17%, which neither sign-off
+nor the views apply.
 
 Outline and pins
 ----------------
@@ -463,9 +479,11 @@ Limits of the models and analyses
   0. Shift timing is signed off inside the block in its own mode.
 * Sign-off applies 5% derates to cell and wire delays at every corner (0.95 early, 1.05 late), and the models
   were written with these constraints loaded.
-* The hand-off SPEF and the models come from the router's extraction, scaled as sign-off scales its own. On the
-  layout of the second whole sign-off run this extraction lay a median 7% above sign-off's own net by net (3.4%
-  in total), so the models are slightly pessimistic against sign-off's figures.
+* The hand-off SPEF is sign-off's extraction and corner scaling. The models are written by the router's timer on
+  it, which gives a few input hold values up to 35 ps more pessimistic than OpenSTA on the same parasitics
+  (Own checks, section Views check).
+* Wire and via resistance is nominal at both corners, in sign-off and in the views. A chip that times the block
+  at a corner of higher resistance, or counts the rise of resistance with temperature, must add its own margin.
 * The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the nearest that the kit provides.
 * Sign-off also times a typical corner (1.2 V, 25 C), for which no model is handed off.
 * Neither sign-off nor the models include crosstalk. The coupling between the chip's TopMetal2 and the block's

@@ -4,8 +4,9 @@ set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)/$::env(DESIGN_NAME)
 set ::clock_tree_built 1
 
-# The kit's extraction rules are nominal. Each corner's parasitics take sign-off's 12% more or less
-# capacitance, through the capacitance unit of its file.
+# The kit's extraction rules are nominal. Each corner takes sign-off's 12% more or less capacitance,
+# through the capacitance unit of its file, and nominal resistance, so that the models time the
+# parasitics that the block is signed off with.
 set CAPACITANCE_SCALE {slow 1.12 fast 0.88}
 
 # The timing models leave out the inputs that have no clock outside the block. core_rst_n is bounded
@@ -64,6 +65,24 @@ proc group_end {text start} {
   error "unclosed group at $start"
 }
 
+# Parasitics come from OpenRCX with the kit's rules, on the DEF, because the router's own extraction
+# differs from sign-off's net by net. The via resistances are the technology LEF's.
+if {$corner eq "parasitics"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(RESULTS_DIR)/5_final.def
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views.nominal.spef
+  dict for {name scale} $CAPACITANCE_SCALE {
+    replace_line $views.nominal.spef ${views}_$name.spef {*C_UNIT 1 PF} "*C_UNIT $scale PF"
+  }
+  file delete $views.nominal.spef
+  exit
+}
+
 if {$corner eq "all"} {
   define_corners slow fast
   foreach lib $::env(SLOW_LIB_FILES) {
@@ -78,13 +97,9 @@ if {$corner eq "all"} {
   write_verilog -remove_cells $FILL_CELLS $views.v
 
   # parasitics of each corner
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $views.nominal.spef
-  dict for {name scale} $CAPACITANCE_SCALE {
-    replace_line $views.nominal.spef ${views}_$name.spef {*C_UNIT 1 PF} "*C_UNIT $scale PF"
+  foreach name [dict keys $CAPACITANCE_SCALE] {
     read_spef -corner $name ${views}_$name.spef
   }
-  file delete $views.nominal.spef
 
   # Constraints that stand alone. The port budgets count from the register clock pin nearest the mean
   # clock arrival at both corners, which the functional constraints find by a helper of sign-off's.

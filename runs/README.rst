@@ -96,6 +96,15 @@ from a report, a review or a failing test.
      - 9 tracks on 9 edges, all with free tracks
      - 0 router, 0 KLayout
      - 1,576,555 (60%)
+   * - views_rcx
+     - e70b3ed
+     - hand-off views and views check on the layout of release 1.0, with the SPEF from OpenRCX
+     -
+     -
+     -
+     -
+     -
+     -
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -111,3 +120,4 @@ Records
 * Second whole sign-off run
 * Sign-off from a clean checkout
 * Closure run
+* Hand-off parasitics from OpenRCX

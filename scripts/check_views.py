@@ -25,6 +25,10 @@ SCAN_PORTS = ("scan_in", "scan_out")
 OPTIMISTIC_NS = 0.005
 PESSIMISTIC_NS = 0.050
 
+# The views' parasitics must be the check's own extraction with the corner's capacitance unit. Each net's
+# capacitance and resistance may differ only by the rounding of the printed values.
+PARASITIC_TOLERANCE = 0.001
+
 # Ports whose registers are clocked by another clock than the one that their budget names. The last
 # scan chain starts in the hclk domain, and in the shift mode both clocks come from one source.
 CAPTURED_BY = {"scan_in[7]": "hclk"}
@@ -394,14 +398,14 @@ def stated_conditions(line):
     return found
 
 
-def run_timer(part, work, log_name, threads, environment):
+def run_timer(part, work, log_name, threads, environment, tool="sta"):
     output = os.path.join(work, log_name + ".tsv")
     log = os.path.join(work, log_name + ".log")
     env = dict(os.environ, CHECK_PART=part, CHECK_OUT=output, **environment)
     script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_views.tcl")
     try:
         with open(log, "w") as handle:
-            status = subprocess.run(["sta", "-exit", "-no_splash", "-threads", str(threads), script], env=env,
+            status = subprocess.run([tool, "-exit", "-no_splash", "-threads", str(threads), script], env=env,
                                     stdout=handle, stderr=subprocess.STDOUT, timeout=1200).returncode
     except (OSError, subprocess.TimeoutExpired) as error:
         raise InputError(f"the timer did not finish {log_name}: {error}")
@@ -558,20 +562,94 @@ def check_gds(path, design, die, report):
                  + " equal to the DEF outline")
 
 
-def check_spef(path, corner, scales, report):
-    head = []
-    with open(path) as handle:
+# design, units and each net's total capacitance (pF) and summed resistance (ohm)
+SPEF_UNITS = {"PF": 1.0, "FF": 1e-3, "OHM": 1.0, "KOHM": 1e3}
+
+
+def read_spef(path):
+    spef = {"units": {}, "nets": {}}
+    names, net, section = {}, None, None
+    capacitance = resistance = 1.0
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    with handle:
         for line in handle:
-            if line.startswith("*NAME_MAP") or len(head) > 40:
-                break
-            head.append(line.strip())
-    design = next((l.split()[1].strip('"') for l in head if l.startswith("*DESIGN ")), None)
-    unit = next((l.split()[1:] for l in head if l.startswith("*C_UNIT ")), None)
+            if line.startswith("*"):
+                words = line.split()
+                key = words[0]
+                if key == "*D_NET":
+                    name = names.get(words[1], words[1]).replace("\\", "")
+                    net = [float(words[2]) * capacitance, 0.0]
+                    spef["nets"][name] = net
+                    section = None
+                elif key in ("*CONN", "*CAP", "*RES"):
+                    section = key
+                elif key == "*END":
+                    net, section = None, None
+                elif key in ("*C_UNIT", "*R_UNIT") and len(words) == 3:
+                    spef["units"][key[1:]] = (words[1], words[2])
+                    scale = float(words[1]) * SPEF_UNITS.get(words[2].upper(), float("nan"))
+                    if key == "*C_UNIT":
+                        capacitance = scale
+                    else:
+                        resistance = scale
+                elif key == "*DESIGN":
+                    spef["design"] = words[1].strip('"')
+                elif net is None and len(words) == 2 and words[0][1:].isdigit():
+                    names[words[0]] = words[1]
+            elif section == "*RES" and net is not None:
+                words = line.split()
+                if len(words) >= 4:
+                    net[1] += float(words[3]) * resistance
+    if not spef["nets"]:
+        raise InputError(f"{path}: no nets")
+    return spef
+
+
+def relative(ours, theirs):
+    if theirs == 0:
+        return 0.0 if ours == 0 else float("inf")
+    return abs(ours - theirs) / theirs
+
+
+def median(values):
+    ordered = sorted(values)
+    if not ordered:
+        return 0.0
+    middle = len(ordered) // 2
+    return ordered[middle] if len(ordered) % 2 else (ordered[middle - 1] + ordered[middle]) / 2
+
+
+def check_spef(path, corner, scales, extracted, report):
+    spef = read_spef(path)
+    unit = spef["units"].get("C_UNIT")
+    resistance = spef["units"].get("R_UNIT")
     expected = scales.get(corner)
-    report.check(unit is not None and unit[1] == "PF" and expected is not None and abs(float(unit[0]) - expected) < 1e-9,
-                 f"SPEF {corner}: design {design}, capacitance unit {' '.join(unit) if unit else 'missing'}, "
-                 f"{expected} pF by flow/views.tcl")
-    return design
+    report.check(unit is not None and unit[1] == "PF" and expected is not None and abs(float(unit[0]) - expected) < 1e-9
+                 and resistance == ("1", "OHM"),
+                 f"SPEF {corner}: design {spef.get('design')}, capacitance unit {' '.join(unit) if unit else 'missing'}, "
+                 f"{expected} pF by flow/views.tcl, resistance unit {' '.join(resistance) if resistance else 'missing'}")
+
+    # net by net against the check's own extraction at the corner's scale
+    ours, theirs = spef["nets"], extracted["nets"]
+    missing = sorted(set(ours) ^ set(theirs))
+    differences = {"capacitance": {}, "resistance": {}}
+    for name in set(ours) & set(theirs):
+        differences["capacitance"][name] = relative(ours[name][0], theirs[name][0] * (expected or 0.0))
+        differences["resistance"][name] = relative(ours[name][1], theirs[name][1])
+    figures = []
+    for kind, values in differences.items():
+        worst = max(values, key=values.get) if values and max(values.values()) > 0 else "none"
+        figures.append(f"{kind} median {median(values.values()) * 100:.2f}% and worst {values.get(worst, 0.0) * 100:.2f}% "
+                       f"({worst})")
+    over = sum(value > PARASITIC_TOLERANCE for values in differences.values() for value in values.values())
+    report.check(not missing and not over,
+                 f"SPEF {corner}: {len(ours)} nets against OpenRCX on the DEF, " + ", ".join(figures)
+                 + (f", {over} figures beyond {PARASITIC_TOLERANCE * 100:.1f}%" if over else "")
+                 + (f", nets on one side only: {missing[:4]}" if missing else ""))
+    return spef.get("design")
 
 
 def check_sdc(views, design, args, work, report):
@@ -653,7 +731,9 @@ def compare_timing(corner, routed, model, liberty, budgets, unclocked, report):
                          if worst else f"Liberty {corner}: {port} has checks that are not bounded")
 
     # figures of the layout and of the model, at slew 0 and the constraints' load
-    groups = {}
+    labels = {"setup": "setup", "hold": "hold", "recovery": "recovery", "removal": "removal",
+              "max": "clock to output, late", "min": "clock to output, early"}
+    groups, differences = {}, {}
     for name, ours in (("func", func), ("shift", shift)):
         missing = [key for key in ours if key not in theirs]
         if name == "func":
@@ -664,6 +744,8 @@ def compare_timing(corner, routed, model, liberty, budgets, unclocked, report):
             entry = groups.setdefault((name, direction, kind), {"count": 0, "over": 0, "optimistic": (0.0, "none"),
                                                                 "pessimistic": (0.0, "none")})
             entry["count"] += 1
+            if name == "func":
+                differences[f"{port} {edge}, {labels[kind]} against {clock}"] = abs(optimism)
             entry["over"] += optimism > OPTIMISTIC_NS or -optimism > PESSIMISTIC_NS
             if optimism > entry["optimistic"][0]:
                 entry["optimistic"] = (optimism, f"{port} {edge}")
@@ -671,14 +753,16 @@ def compare_timing(corner, routed, model, liberty, budgets, unclocked, report):
                 entry["pessimistic"] = (-optimism, f"{port} {edge}")
         if missing:
             report.check(False, f"Liberty {corner} {name}: figures on one side only: {missing[:4]}")
-    labels = {"setup": "setup", "hold": "hold", "recovery": "recovery", "removal": "removal",
-              "max": "clock to output, late", "min": "clock to output, early"}
     for (name, direction, kind), entry in sorted(groups.items()):
         report.check(not entry["over"], f"Liberty {corner} {name}: {direction} {labels[kind]}, {entry['count']} figures, "
                      f"optimistic by {entry['optimistic'][0] * 1000:.1f} ps at most ({entry['optimistic'][1]}), "
                      f"pessimistic by {entry['pessimistic'][0] * 1000:.1f} ps ({entry['pessimistic'][1]})"
                      + (f", {entry['over']} beyond {OPTIMISTIC_NS * 1000:.0f} and {PESSIMISTIC_NS * 1000:.0f} ps"
                         if entry["over"] else ""))
+    worst = max(differences, key=differences.get) if differences and max(differences.values()) > 0 else "none"
+    report.check(bool(differences), f"Liberty {corner} func: {len(differences)} figures, model and layout differ by a median "
+                 f"of {median(differences.values()) * 1000:.1f} ps and at most {differences.get(worst, 0.0) * 1000:.1f} ps "
+                 f"({worst})")
     for (name, kind) in (("func", "setup"), ("func", "hold"), ("func", "max"), ("func", "min")):
         if not any(g[0] == name and g[2] == kind for g in groups):
             report.check(False, f"Liberty {corner} {name}: no {labels[kind]} figures compared")
@@ -710,6 +794,8 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--slow-lib", nargs="+", required=True)
     parser.add_argument("--fast-lib", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells and macros")
+    parser.add_argument("--rules", required=True, help="the kit's OpenRCX extraction rules")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -747,6 +833,16 @@ def main():
 
         wrapper_path = os.path.join(args.work, design + "_check.v")
         wrapper(ports, design, wrapper_path)
+
+        # own extraction, nominal, and a copy at each corner's capacitance unit
+        nominal_path = os.path.join(args.work, "extracted_nominal.spef")
+        run_timer("extract", args.work, "extract", args.threads, {
+            "CHECK_LEF": " ".join(args.lef), "CHECK_DEF": args.layout, "CHECK_RULES": args.rules,
+            "CHECK_SPEF": nominal_path}, tool="openroad")
+        extracted = read_spef(nominal_path)
+        if extracted["units"].get("C_UNIT") != ("1", "PF") or extracted["units"].get("R_UNIT") != ("1", "OHM"):
+            raise InputError(f"{nominal_path}: units {extracted['units']}, not 1 PF and 1 OHM")
+        nominal_text = read_text(nominal_path)
         for corner in CORNERS:
             libraries = args.slow_lib if corner == "slow" else args.fast_lib
             liberty_path = os.path.join(views, f"{design}_{corner}.lib")
@@ -767,16 +863,19 @@ def main():
                          f"Liberty {corner}: library {liberty['name']}, cell {liberty['cell']}, {len(lib_ports)} pins "
                          "with the netlist's directions"
                          + (f", differing {sorted(set(lib_ports.items()) ^ set(ports.items()))[:4]}" if lib_ports != ports else ""))
-            spef_design = check_spef(spef_path, corner, scales, report)
+            spef_design = check_spef(spef_path, corner, scales, extracted, report)
+            extracted_path = os.path.join(args.work, f"extracted_{corner}.spef")
+            with open(extracted_path, "w") as handle:
+                handle.write(nominal_text.replace("\n*C_UNIT 1 PF\n", f"\n*C_UNIT {scales.get(corner)} PF\n", 1))
 
             routed = run_timer("routed", args.work, f"routed_{corner}", args.threads, {
                 "CHECK_LIBERTY": " ".join(libraries), "CHECK_NETLIST": os.path.join(views, design + ".v"),
-                "CHECK_TOP": design, "CHECK_SPEF": spef_path, "CHECK_SDC": os.path.join(views, design + ".sdc"),
+                "CHECK_TOP": design, "CHECK_SPEF": extracted_path, "CHECK_SDC": os.path.join(views, design + ".sdc"),
                 "CHECK_SHIFT_CASE": " ".join(f"{port} 1" for port in case), "CHECK_SHIFT_PORTS": " ".join(SCAN_PORTS)})
             annotation = {r[0]: r[1:] for r in routed if r[0].startswith(("unannotated", "partially"))}
             report.check(spef_design == design and annotation.get("unannotated_loaded", ["?"])[0] == "0"
                          and annotation.get("partially_unannotated", ["?"])[0] == "0",
-                         f"SPEF {corner}: read with the netlist, every loaded net annotated "
+                         f"SPEF {corner}: own extraction read with the netlist, every loaded net annotated "
                          f"({annotation.get('unannotated_listed', ['?'])[0]} unannotated drivers have no loads)")
             model = run_timer("model", args.work, f"model_{corner}", args.threads, {
                 "CHECK_LIBERTY": liberty_path, "CHECK_NETLIST": wrapper_path, "CHECK_TOP": design + "_check",

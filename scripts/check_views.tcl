@@ -90,6 +90,24 @@ proc clock_ports {} {
   return $ports
 }
 
+# Nominal parasitics of the layout by OpenRCX with the kit's rules, in OpenROAD, which reads the
+# layout as DEF. The via resistances are the technology LEF's.
+if {$part eq "extract"} {
+  if {[catch {
+    foreach lef [require CHECK_LEF] {
+      read_lef [readable $lef]
+    }
+    read_def [readable [require CHECK_DEF]]
+    extract_parasitics -ext_model_file [readable [require CHECK_RULES]]
+    write_spef [require CHECK_SPEF]
+  } message]} {
+    fail "no extraction: $message"
+  }
+  close $out
+  puts "check_views: $part done"
+  exit
+}
+
 if {[catch {
   foreach liberty [require CHECK_LIBERTY] {
     read_liberty [readable $liberty]
@@ -131,7 +149,10 @@ switch $part {
         emit partially_unannotated $count
       } elseif {[regexp {^\s+(\S+)$} $line -> driver]} {
         incr listed
-        set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+        # an input port that drives nothing has no wire to extract
+        set pin [get_pins -quiet $driver]
+        set net [expr {[llength $pin] ? [get_nets -of_objects $pin] : [get_nets -quiet $driver]}]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         if {[llength $loads]} {
           lappend loaded $driver
         }

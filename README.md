@@ -95,9 +95,9 @@ and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and
   TopMetal1 straps), and on the typical-corner power of the bench's workload.
 * The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the nearest that the kit provides.
 * KLayout's density rules were not run, since fill is the chip's.
-* The views check compares the models with the routed block's timing on the same parasitics, so it cannot see
-  the difference between the router's extraction and sign-off's (a median 7% per net on the layout of the second
-  whole sign-off run).
+* The views' SPEF is sign-off's extraction, but the timing models are written by the router's timer, which
+  gives a few input hold values up to 35 ps more pessimistic than OpenSTA on the same parasitics. Resistance is
+  nominal at both corners, in sign-off and in the views.
 * The top-level bench drives test_mode high only in one reset pulse, and never scan_en. Shift mode is
   exercised by the scan shift check alone.
 * The ECO stage (`make eco`) was exercised on earlier layouts. The signed-off layout needed no ECO, so the flow
