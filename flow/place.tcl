@@ -15,6 +15,39 @@ scan_stitch_chains
 global_connect
 global_placement -incremental -density $PLACE_DENSITY
 
+# SRAM capture registers at their pins
+# The placer can pull a capture register over to the far side of its macro, where the read data then
+# runs around the macro and overloads the macro's output pin. Each one goes just past the 10 um keep-out
+# of the pin edge, beside its pin, and legalization follows.
+set CAPTURE_OFFSET 11.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set bounds [$macro getBBox]
+  foreach output [$macro getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] found x y
+    foreach sink [[$output getNet] getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set register [$sink getInst]
+      set height [[$register getMaster] getHeight]
+      if {$y - [$bounds yMin] < [$bounds yMax] - $y} {
+        set register_y [expr {[$bounds yMin] - round($CAPTURE_OFFSET * $dbu) - $height}]
+      } else {
+        set register_y [expr {[$bounds yMax] + round($CAPTURE_OFFSET * $dbu)}]
+      }
+      $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $register_y
+    }
+  }
+}
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports

@@ -209,6 +209,7 @@ proc scan_stitch_chains {} {
     set previous [port_net scan_in\[$chain\]]
     set members [lindex $chains $chain]
     if {$chain == $SCAN_CHAINS - 1 && $other ne {}} {
+      set other [end_clear_of_synchronizers $other]
       set last [lindex $other end]
       set latch [odb::dbInst_create $block [$db findMaster $SCAN_LOCKUP_CELL] scan_lockup_$chain]
       set tie [odb::dbInst_create $block [$db findMaster [lindex $TIE_CELLS 0]] scan_lockup_tie_$chain]
@@ -223,14 +224,7 @@ proc scan_stitch_chains {} {
       [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
       set members [concat $other [list $latch] $members]
     }
-    # a chain must not end on a synchronizer flop, whose capture is unsettled by design
-    set last [expr {[llength $members] - 1}]
-    while {$last > 0 && [synchronizer_flop [lindex $members $last]]} {
-      incr last -1
-    }
-    if {$last < [llength $members] - 1} {
-      set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
-    }
+    set members [end_clear_of_synchronizers $members]
     foreach inst $members {
       if {[[$inst getMaster] getName] eq $SCAN_LOCKUP_CELL} {
         [$inst findITerm D] connect $previous
@@ -268,6 +262,19 @@ proc snake {entries} {
     }
   }
   return $ordered
+}
+
+# A chain must not end on a synchronizer flop, whose capture is unsettled by design, nor pass from one
+# into the lockup latch, which would load its first stage with more than its second.
+proc end_clear_of_synchronizers {members} {
+  set last [expr {[llength $members] - 1}]
+  while {$last > 0 && [synchronizer_flop [lindex $members $last]]} {
+    incr last -1
+  }
+  if {$last < [llength $members] - 1} {
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+  }
+  return $members
 }
 
 proc synchronizer_flop {inst} {

@@ -153,6 +153,7 @@ module ctrl_tb;
   ct_in u_ct_in (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(1'b0),
     .ct_tdata(ct_tdata),
     .ct_tvalid(ct_tvalid),
     .ct_tlast(ct_tlast),
@@ -178,6 +179,7 @@ module ctrl_tb;
   key_loader u_key_loader (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(1'b0),
     .key_tdata(key_tdata),
     .key_tvalid(key_tvalid),
     .key_tlast(key_tlast),
@@ -195,6 +197,7 @@ module ctrl_tb;
   bank_arb u_bank_arb (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(1'b0),
     .e_req(e_req),
     .e_addr(e_addr),
     .e_gnt(e_gnt),
@@ -243,6 +246,7 @@ module ctrl_tb;
   for (genvar b = 0; b < 4; b++) begin : g_bank
     ram_key_bank u_bank (
       .clk(clk),
+      .test_en(1'b0),
       .men(bank_men[b]),
       .wen(bank_wen[b]),
       .ren(bank_ren[b]),
@@ -262,6 +266,7 @@ module ctrl_tb;
 
   ram_ct_buf u_ct_buf (
     .clk(clk),
+    .test_en(1'b0),
     .men(ct_buf_men),
     .wen(ct_buf_wen),
     .ren(ct_buf_ren),
@@ -281,6 +286,7 @@ module ctrl_tb;
   for (genvar b = 0; b < 2; b++) begin : g_err
     ram_err_buf u_err (
       .clk(clk),
+      .test_en(1'b0),
       .men(1'b0),
       .wen(1'b0),
       .ren(1'b0),
