@@ -96,6 +96,16 @@ from a report, a review or a failing test.
      - 9 tracks on 9 edges, all with free tracks
      - 0 router, 0 KLayout
      - 1,576,555 (60%)
+   * - power_1_0
+     - e70b3ed
+     - ``make power`` on the final layout of the closure run. 46.17 mW at the typical corner over the workload
+       run, against sign-off's 46.19 mW, 72% of it in clock pins and clock trees.
+     -
+     -
+     -
+     -
+     -
+     -
    * - views_rcx
      - e70b3ed
      - hand-off views and views check on the layout of release 1.0, with the SPEF from OpenRCX
@@ -120,4 +130,5 @@ Records
 * Second whole sign-off run
 * Sign-off from a clean checkout
 * Closure run
+* Power breakdown of release 1.0
 * Hand-off parasitics from OpenRCX
