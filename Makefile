@@ -213,6 +213,26 @@ PYTHON_EXE ?= python3
 
 include tools/xprop.mk
 
+# power of the final layout at the typical corner over the workload run
+TYPICAL_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+include tools/power.mk
+
+.PHONY: power
+power: $(POWER_DIR)/breakdown.txt
+
+$(POWER_DIR)/pins.saif: $(POWER_DIR)/nets.saif scripts/pin_activity.py
+	python3 scripts/pin_activity.py --netlist $(FINAL_NETLIST) --saif $< --scope $(POWER_SCOPE) --out $@
+
+$(POWER_DIR)/instances.tsv: $(POWER_DIR)/pins.saif $(FINAL_DEF) $(SDC_FILE) scripts/power.tcl
+	POWER_DIR=$(POWER_DIR) POWER_DEF=$(FINAL_DEF) POWER_SDC=$(SDC_FILE) POWER_SAIF=$< POWER_SCOPE=$(POWER_SCOPE) \
+	  POWER_LIBERTY="$(TYPICAL_LIB_FILES)" openroad -exit -no_splash -threads $(NUM_CORES) scripts/power.tcl \
+	  > $(POWER_DIR)/power.log 2>&1; status=$$?; grep '^power:' $(POWER_DIR)/power.log; test $$status -eq 0
+
+$(POWER_DIR)/breakdown.txt: $(POWER_DIR)/instances.tsv scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --dir $(POWER_DIR) --saif $(POWER_DIR)/pins.saif > $@
+	cat $@
+
 # own checks of the final layout, for what sign-off does not measure
 .PHONY: checks scan-shift check-fanout check-clock check-clock-slow check-clock-fast check-tm2 check-current \
   check-views check-views-bad

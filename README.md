@@ -64,6 +64,7 @@ of Horner cells").
 | `make signoff` | everything to GDS and views, the whole sign-off run, then the project's own checks, the views check among them |
 | `make picture floorplan-picture` | the placement pictures by unit, from the final layout |
 | `make unit` | the unit benches of the blocks, each from zeros and from random starts |
+| `make power` | power of the final layout at the typical corner over the bench's workload run, by unit and kind of cell, with the clock trees, in `build/power/breakdown.txt` |
 | `make -f tb/bench.mk bench` | the top-level bench on the RTL |
 
 The test command is `make ci`, which `.ci/run` calls after installing the Debian packages that the scripts
