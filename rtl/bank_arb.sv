@@ -73,10 +73,12 @@ module bank_arb (
     end
   end
 
-  // the write data loads with a key write and is qualified by A_WEN
+  // Every gate here is open while the reset is asserted, so that the reset also reaches the
+  // registers behind it at a clock edge, as it does in a simulation whose reset starts low.
+  // The write data loads with a key write and is qualified by A_WEN.
   clk_gate u_din_gate (
     .clk(clk),
-    .enable(we),
+    .enable(we | !rst_n),
     .test_en(test_en),
     .gclk(din_clk)
   );

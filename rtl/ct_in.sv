@@ -57,9 +57,11 @@ module ct_in (
   // the data port register loads only with a beat at the port
   assign port_beat = ct_tvalid & ct_tready;
 
+  // Every gate here is open while the reset is asserted, so that the reset also reaches the
+  // registers behind it at a clock edge, as it does in a simulation whose reset starts low.
   clk_gate u_port_gate (
     .clk(clk),
-    .enable(port_beat),
+    .enable(port_beat | !rst_n),
     .test_en(test_en),
     .gclk(port_clk)
   );
@@ -128,7 +130,7 @@ module ct_in (
   // the write data loads with buf_wen
   clk_gate u_write_gate (
     .clk(clk),
-    .enable(keep),
+    .enable(keep | !rst_n),
     .test_en(test_en),
     .gclk(write_clk)
   );

@@ -38,9 +38,11 @@ module horner_cell (
     end
   end
 
+  // Every gate here is open while the reset is asserted, so that the reset also reaches the
+  // registers behind it at a clock edge, as it does in a simulation whose reset starts low.
   clk_gate u_gate (
     .clk(clk),
-    .enable(run),
+    .enable(run | !rst_n),
     .test_en(test_en),
     .gclk(gclk)
   );

@@ -44,9 +44,11 @@ module key_loader (
   // the data port register loads only with a beat at the port
   assign port_beat = key_tvalid & key_tready;
 
+  // Every gate here is open while the reset is asserted, so that the reset also reaches the
+  // registers behind it at a clock edge, as it does in a simulation whose reset starts low.
   clk_gate u_port_gate (
     .clk(clk),
-    .enable(port_beat),
+    .enable(port_beat | !rst_n),
     .test_en(test_en),
     .gclk(port_clk)
   );
@@ -96,7 +98,7 @@ module key_loader (
   // the data register loads with we
   clk_gate u_write_gate (
     .clk(clk),
-    .enable(keep),
+    .enable(keep | !rst_n),
     .test_en(test_en),
     .gclk(write_clk)
   );

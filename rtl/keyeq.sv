@@ -200,9 +200,11 @@ module keyeq (
     end
   end
 
+  // Every gate here is open while the reset is asserted, so that the reset also reaches the
+  // registers behind it at a clock edge, as it does in a simulation whose reset starts low.
   clk_gate u_control_gate (
     .clk(clk),
-    .enable(control_enable),
+    .enable(control_enable | !rst_n),
     .test_en(test_en),
     .gclk(control_clk)
   );
@@ -210,7 +212,7 @@ module keyeq (
   for (genvar k = 0; k < 4; k++) begin : g_token_gate
     clk_gate u_gate (
       .clk(clk),
-      .enable(token_enable[k]),
+      .enable(token_enable[k] | !rst_n),
       .test_en(test_en),
       .gclk(token_clk[k])
     );
@@ -351,28 +353,28 @@ module keyeq (
 
   clk_gate u_ring_gate (
     .clk(clk),
-    .enable(ring_enable),
+    .enable(ring_enable | !rst_n),
     .test_en(test_en),
     .gclk(ring_clk)
   );
 
   clk_gate u_g_gate (
     .clk(clk),
-    .enable(g_enable),
+    .enable(g_enable | !rst_n),
     .test_en(test_en),
     .gclk(g_clk)
   );
 
   clk_gate u_r_gate (
     .clk(clk),
-    .enable(r_enable),
+    .enable(r_enable | !rst_n),
     .test_en(test_en),
     .gclk(r_clk)
   );
 
   clk_gate u_coef_gate (
     .clk(clk),
-    .enable(coef_enable),
+    .enable(coef_enable | !rst_n),
     .test_en(test_en),
     .gclk(coef_clk)
   );
@@ -714,7 +716,7 @@ module keyeq (
 
   clk_gate u_capture_gate (
     .clk(clk),
-    .enable(capture_enable),
+    .enable(capture_enable | !rst_n),
     .test_en(test_en),
     .gclk(capture_clk)
   );

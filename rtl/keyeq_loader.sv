@@ -54,9 +54,11 @@ module keyeq_loader (
   for (genvar k = 0; k < 2; k++) begin : g_buffer
     logic [191:0] held;
 
+    // Every gate here is open while the reset is asserted, so that the reset also reaches the
+    // registers behind it at a clock edge, as it does in a simulation whose reset starts low.
     clk_gate u_gate (
       .clk(clk),
-      .enable(buffer_enable[k]),
+      .enable(buffer_enable[k] | !rst_n),
       .test_en(test_en),
       .gclk(buffer_clk[k])
     );

@@ -71,9 +71,11 @@ module loc_store #(
     end
   end
 
+  // Every gate here is open while the reset is asserted, so that the reset also reaches the
+  // registers behind it at a clock edge, as it does in a simulation whose reset starts low.
   clk_gate u_gate (
     .clk(clk),
-    .enable(start | busy),
+    .enable((start | busy) | !rst_n),
     .test_en(test_en),
     .gclk(gclk)
   );
@@ -93,7 +95,7 @@ module loc_store #(
 
   clk_gate u_store_gate (
     .clk(clk),
-    .enable(write),
+    .enable(write | !rst_n),
     .test_en(test_en),
     .gclk(store_gclk)
   );

@@ -200,9 +200,11 @@ module out_stage #(
   // the frame being read, and its stages are read only with pipe_valid[2].
   assign pipe_busy = sending || pipe_valid != 3'd0;
 
+  // Every gate here is open while the reset is asserted, so that the reset also reaches the
+  // registers behind it at a clock edge, as it does in a simulation whose reset starts low.
   clk_gate u_pipe_gate (
     .clk(clk),
-    .enable(pipe_busy),
+    .enable(pipe_busy | !rst_n),
     .test_en(test_en),
     .gclk(pipe_clk)
   );
@@ -294,13 +296,12 @@ module out_stage #(
   // The rest of the output register runs on a clock gated by out_free. err_tready then reaches
   // the gate and a few control registers, not 67 register enables behind a 3.9 ns input delay.
   // The gate also waits for a beat in the staging register, since the output register already
-  // holds the last one. It is kept open in reset, because a reset that starts low has no edge and
-  // reaches a register only at its next clock in simulation.
-  assign out_load = out_free && (hold_valid || !rst_n);
+  // holds the last one.
+  assign out_load = out_free && hold_valid;
 
   clk_gate u_out_gate (
     .clk(clk),
-    .enable(out_load),
+    .enable(out_load | !rst_n),
     .test_en(test_en),
     .gclk(out_clk)
   );

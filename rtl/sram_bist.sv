@@ -61,9 +61,11 @@ module sram_bist (
   logic [6:0]  odd_any;
   logic [6:0]  mismatch;
 
+  // Every gate here is open while the reset is asserted, so that the reset also reaches the
+  // registers behind it at a clock edge, as it does in a simulation whose reset starts low.
   clk_gate u_gate (
     .clk(clk),
-    .enable(start | busy),
+    .enable((start | busy) | !rst_n),
     .test_en(test_en),
     .gclk(gclk)
   );

@@ -190,9 +190,11 @@ module syn_array (
     end
   end
 
+  // Every gate here is open while the reset is asserted, so that the reset also reaches the
+  // registers behind it at a clock edge, as it does in a simulation whose reset starts low.
   clk_gate u_cell_gate (
     .clk(clk),
-    .enable(start | busy),
+    .enable((start | busy) | !rst_n),
     .test_en(test_en),
     .gclk(cell_clk)
   );
@@ -200,7 +202,7 @@ module syn_array (
   // the accumulator turns only while batches are being folded, so its gate is its enable
   clk_gate u_acc_gate (
     .clk(clk),
-    .enable(accumulate),
+    .enable(accumulate | !rst_n),
     .test_en(test_en),
     .gclk(acc_clk)
   );
