@@ -145,8 +145,8 @@ is 0 while the core clock is 1``. The testbench without these monitors passed bo
 Broadcast fanout
 ----------------
 
-``scripts/check_fanout.py`` selects registers by the name patterns listed at its top, which cover the root of
-the coefficient ring and its phase controls in the locator store, the evaluation array's own phase copies,
+``scripts/check_fanout.py`` selects registers by the name patterns listed at its top, which cover the read
+token, load strobes, output pair and phase controls of the locator store, the evaluation array's own phase copies,
 the per-cell copies of the coefficient pair and phase controls, and in the key-equation unit the
 per-multiplier copies of the pass constants, the swap and extra terms, the mux selects and the beat tokens.
 A pattern that matches no register fails the check, so that a renamed register cannot drop out unseen.

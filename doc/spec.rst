@@ -232,7 +232,8 @@ Memories
 
 Each macro sits in a wrapper that captures its read data in a register at the macro's pins, with no logic in
 between, because the clock-to-output times are 6.4 ns (512x64), 5.2 ns (64x64) and 5.0 ns (256x16) at the slow
-corner. All macro inputs come straight from registers. A_DLY is tied high, and A_BIST_CLK takes core_clk.
+corner. The capture register is clocked only in the cycle after a read, through a clock gate of the
+wrapper, since the macro's output changes only then. All macro inputs come straight from registers. A_DLY is tied high, and A_BIST_CLK takes core_clk.
 The hold times of A_DIN and A_BM (1.05 ns slow, 0.41 ns fast) exceed that of A_ADDR (0.85 ns), so the clock
 lead of the macros and any hold buffers are sized from the data and mask pins.
 
@@ -264,7 +265,8 @@ synchronously to hclk by the fabric, as AHB requires, and the register interface
 recovery and removal timed against hclk. A reset of one domain alone leaves the other running. Counters and
 sticky status bits live in the core domain and are read and cleared over four-phase request and acknowledge
 handshakes, idle low on both sides after either reset. Static control levels cross through two-flop
-synchronizers. Every synchronizer, clock gate and SRAM sits behind a wrapper module. What a reset of each domain
+synchronizers. Every synchronizer, clock gate and SRAM sits behind a wrapper module, except the clock gates
+that synthesis infers for shared register enables (section Clock gating). What a reset of each domain
 does alone, and each reset's minimum length, are given in the interface description (mineola-dec interface,
 section Resets).
 
@@ -299,6 +301,62 @@ hold checks there. A buffer chain at the root of the hclk tree brings its mean i
 core registers, and hold is repaired in the func and shift modes together. In the second whole sign-off run
 the hclk and core_clk registers arrive within 0.09 ns of each other at every corner.
 
+Clock gating
+------------
+
+Power is judged at the typical corner on the sustained workload run of the top-level testbench, with a goal
+of at most 40 mW. In release 1.0 the flip-flops took 31.7 of 46.2 mW, almost all of it on their clock pins,
+and the clock tree 11.0 mW, while most units work only in their phase of the schedule (run record Power of
+release 1.0). Every register group is therefore clocked only in the cycles in which it loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Clock runs
+   * - Syndrome cells and accumulators, Horner cells, BIST
+     - While the unit works on a frame or runs the March test
+   * - Key-equation rings F and V
+     - While the unit runs
+   * - Key-equation ring R
+     - While the unit runs, except the 16 conversion passes. R holds its 1 there and is not read, and its loop
+       of 31 slots and two stages is exactly one pass, so it resumes where the turning ring would be.
+   * - Key-equation ring G and its sums
+     - While the unit runs, except the scaling pass, where G holds zeros
+   * - Key-equation pass constants, selects and beat tokens
+     - At the pass boundary, and for a token while the beat passes through its group of eight
+   * - Key-equation captured values (stage terms, delta, constants)
+     - In their capture windows
+   * - Locator store
+     - The store, in the one cycle per frame that writes sigma into it. The read token, while the evaluation runs.
+   * - SRAM capture registers
+     - In the cycle after a read
+   * - Input port registers of both streams
+     - With an accepted beat
+   * - Write data of the ciphertext buffer and the key banks
+     - With the write
+   * - Output stage
+     - The read pipeline while a frame is read, the output registers when a held word moves on
+   * - Other registers with an enable shared by four bits or more
+     - With their enable, through a gate that synthesis infers
+
+The locator store keeps sigma's 33 coefficient pairs in place and reads one pair per cycle through an and-or
+tree selected by a one-hot token, one copy of the token for each 12-bit half, so that each token bit drives 13
+loads. It gives the same pairs in the same cycles as the ring of release 1.0, which turned every cycle.
+
+Every gate is the kit's sg13g2_slgcp_1. Its enable comes from a register or from short logic timed like any
+data path, and arrives before the rising edge at the gate, which sits earlier in the tree than its registers.
+Every gate in front of registers with a reset is also open while the core reset is asserted, so that the
+reset reaches those registers at a clock edge too. In a simulation whose reset starts low, an asynchronous
+reset has no edge, and registers behind a closed gate would keep their random start values. The test enable
+of every gate is scan_en or test_mode, so scan shift clocks every flop. Synthesis ties the
+test enable of the gates that it infers low, and the scan step of the layout connects it.
+
+The ports behave cycle for cycle as in release 1.0, with scan_en and test_mode low. In a capture cycle with
+test_mode high, a gate that is open there lets its registers load where release 1.0 would have held or turned
+them, so ring R and the locator store can differ from release 1.0 in test mode.
+
 Broadcasts
 ----------
 
@@ -317,7 +375,8 @@ Floorplan
 ---------
 
 The die is a rectangle near 2:1, long axis west to east, sized so that cells and macros fill 52% of the core at
-the first synthesis. The macros take 0.71 mm2 (four banks of 784.48 x 191.34 um, the ciphertext buffer of
+the synthesis of release 1.0. Release 1.1 keeps that outline, and its netlist fills 51.2% of the core.
+The macros take 0.71 mm2 (four banks of 784.48 x 191.34 um, the ciphertext buffer of
 784.48 x 64.36 um and two error buffers of 236.8 x 118.78 um).
 
 The four key banks stand in two rows of two. Banks 0 and 1 lie along the north edge with their pins facing
@@ -354,16 +413,16 @@ narrower than 20 um are removed, and the 30 um slot between the two banks of a r
    Placed cells of the final layout by unit, with the SRAM macros, their pin edges and the port groups.
 
 The placement picture is generated by ``scripts/unit_png`` (``make floorplan-picture``) from the final layout of
-the second whole sign-off run (commit 3ebd89f). Data enters at the west edge, where the input streams sit around
-the west end of the ciphertext buffer, and moves east through the band. The read registers line the pin edge of
-each key bank. The eight Horner cells of the evaluation array (6,491 cells) fill the west half of the band north
-of the ciphertext buffer, under banks 0 and 1, and the syndrome array (5,367 cells) fills it south of the buffer,
-facing the buffer's pin edge and banks 2 and 3. The key-equation unit (10,426 cells) takes the east half of the
-band and the area beside bank 3, with the locator store (2,689 cells) wrapped around its east end. The output
-stage (1,013 cells) lies around the two error buffers next to the error stream's pins, and the register interface
-sits in the north-east corner under the AHB-Lite pins. The floorplan fixes only the macros, pins and blockages,
-and the placer chose the unit positions. The BIST logic is spread across the middle of the band, near the
-macros it drives.
+release 1.1. Data enters at the west edge, where the input streams sit around the west end of the ciphertext
+buffer, and moves east through the band. The read registers line the pin edge of each key bank, and each
+capture register sits at its macro's output pin. The eight Horner cells of the evaluation array (6,071 cells)
+fill the west half of the band north of the ciphertext buffer, under banks 0 and 1, and the syndrome array
+(4,561 cells) fills it south of the buffer, facing banks 2 and 3. The key-equation unit (9,706 cells) takes the
+east half of the band and the area beside bank 3, with the locator store (1,650 cells) spread through its
+north and east parts. The output stage (706 cells) lies around the two error buffers next to the error stream's
+pins, and the register interface sits in the north-east corner under the AHB-Lite pins. The floorplan fixes
+only the macros, pins and blockages, and the placer chose the unit positions. The BIST logic is spread across
+the middle of the band, near the macros it drives.
 
 The west and east pins are spread along the band between the bank rows. The north and south pins lie east of
 the bank rows, over the register interface and the scan and BIST logic. Pin positions and layers are given in
@@ -372,9 +431,10 @@ the integration notes (mineola-dec integration, section Outline and pins).
 Derived sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan script derives every size below from the synthesized netlist and the macros' LEF sizes. The
-outline was frozen with the RTL at commit e70b3ed, and the figures are those of the layout of commit 3ebd89f,
-which the whole sign-off runs read.
+The sizes below were derived from the synthesized netlist of release 1.0 and the macros' LEF sizes. The
+outline was frozen with that RTL at commit e70b3ed, and the floorplan script now gives it as fixed figures, so
+that release 1.1 keeps the macros, pins and grid in place. The other figures are those of the layout of commit
+3ebd89f, the layout of release 1.0.
 
 The synthesized cells take 0.660 mm2 and the macros 0.707 mm2, 1.367 mm2 together. At 52% they need a core of
 2.629 mm2, which at an aspect ratio of 0.5 is 2,293.0 x 1,146.5 um. A margin of 15 um on each side gives the die

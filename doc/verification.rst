@@ -216,7 +216,8 @@ Equivalence
 -----------
 
 The equivalence check proves a gate-level netlist equal to the RTL, with both resets asserted at the start and
-scan_en held at 0 (Tools, section Equivalence). Continuous integration runs it on the netlist of global
+scan_en and test_mode held at 0, since either opens the clock gates that synthesis infers (Tools, section
+Equivalence). Continuous integration runs it on the netlist of global
 placement. A proof that ends without an answer counts as a failure. Clock-domain crossings are outside this
 check and are covered by sign-off's crossing check and by the testbenches.
 
@@ -233,48 +234,61 @@ every check from a clean checkout.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Five of the 30 drawn mutants survive every run of the top-level testbench. Each was worked through against the
-inputs that the interface allows, since the testbench sees only the ports.
+The mutants of release 1.1 were drawn from its RTL. The testbench runs catch 26 of the 30 drawn over all
+modules (bar 26) and 15 of the 20 in control logic (bar 14). Each survivor was worked through against the
+inputs that the interface allows, since the testbench sees only the ports. Survivors 1, 100 and 101 lie in
+the clock gating of release 1.1. They change which cycles a register is clocked in, or its reset, but never
+the value that any reader takes, so no test at the ports can catch them, and no further bench was added.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 64
+   :widths: 7 30 63
 
    * - No.
      - Change
      - Why no legal input shows it
    * - 1
+     - The slot numbers of the output stage's read pipeline lose their reset
+     - A slot number is read only together with its valid bit, which keeps its reset, and every slot number
+       enters the pipeline with its own valid bit.
+   * - 4
      - The second flop of the synchronizer that brings the core reset state into hclk loses its reset
      - While hresetn is low every hclk edge loads the flop from the first stage, which the reset holds at 0, and
        every register that reads it is itself in reset. hresetn must last 4 hclk cycles, so the flop is 0 before
        any output can see it. Only a pulse shorter than one hclk cycle would show the old value.
-   * - 13
-     - The locator ring stops when the extra first pulse has been counted, two cycles before phase 3
-     - The Horner cells take their last point on the gated clock edge two cycles after that pulse, and with
-       the mutant the gate still passes exactly that edge. The hits are then held, so the error vector is
-       the same. A core reset clears both versions alike.
    * - 23
      - The ciphertext buffer's A_BIST_CLK is inverted
      - March C- then runs on the falling edge, half a cycle earlier, with the same addresses and data, and
        still passes on a fault-free macro. The buffer ends the BIST all zero either way, and every word that a
        decapsulation reads is written by its own frame first.
-   * - 25
-     - Bit 0 of A_BIST_ADDR is inverted at key bank 3
-     - The march visits the addresses in pairs swapped, which March C- does not notice on a fault-free macro.
-       The BIST clears key validity, so the bank is written again by a key frame before it is read. The
-       command's set-aside rule names this case (one address bit inverted at every access), but its
-       analysis ended undecided.
    * - 26
      - The test enable of Horner cell 0's clock gate is stuck at 0
-     - In the RTL the gates only save power: a cell clocked while idle loads values that the next first pulse
-       overwrites. The difference shows only while scan_en or test_mode is high, which the sign-off
-       configuration holds at 0, and the set-aside rule names this case too. Its analysis ended undecided.
+     - The difference shows only while scan_en or test_mode is high, which the sign-off configuration holds
+       at 0. The scan shift check fails on a netlist in which that gate's test enable is tied low (Own checks,
+       section Scan shift).
+   * - 97
+     - The evaluation array keeps issuing key reads after its last batch
+     - The credit count stops the reads within a few cycles, and the extra support elements fill staging slots
+       that no Horner cell takes. The extra reads win the arbiter over a syndrome read of the next frame, but no
+       run of the testbench shows a change in latency or data, and no run that would was found. It stays a
+       survivor.
+   * - 100, 101
+     - The capture register of the ciphertext buffer or of key bank 0 is clocked in every cycle
+     - The macro output changes only after a read, so a capture in any other cycle loads the value that the
+       register already holds. This is release 1.0's behaviour, at release 1.0's power.
+   * - 107
+     - Bit 16 of the decapsulation counter is stuck at 0
+     - The bit is first set by the 65,536th decapsulation, about 8 s of operation at the specified rate,
+       beyond the runs of the testbench.
+   * - 110
+     - The error buffer select of a write always takes the held copy of the previous cycle
+     - With 8 Horner cells no batch straddles two words, so the held copy is only the select one cycle late.
+       The select is set when a frame's evaluation starts, at least 15 cycles before its first write, so the
+       late copy equals it at every write.
 
-The rules behind survivors 23, 25 and 26 are held where they can be seen. The BIST unit testbench checks the
-March C- order and A_BIST_CLK at every macro's BIST pins, and the scan shift check fails on a netlist in which
-that clock gate's test enable is tied low (Own checks, sections SRAM BIST pins and Scan shift). The command's
-own analysis was tried in the second whole run, in a run with ``patience = 8`` and in the closure run, and ended
-undecided each time at the prover's CPU limit.
+The first whole run of release 1.1 drew no mutants. Its run without any mutant failed from one random start,
+because a core reset that starts low in simulation never reached the registers behind closed clock gates. The
+gates are open in reset since then (mineola-dec specification, section Clock gating).
 
 Status
 ------

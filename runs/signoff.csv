@@ -4,18 +4,18 @@ mineola_dec,bench_decap_interval_cycles,14415
 mineola_dec,bench_latency_cycles,28229
 mineola_dec,bench_steady_end_ns,392279
 mineola_dec,bench_steady_start_ns,141458
-mineola_dec,cell_area_um2,869402
+mineola_dec,cell_area_um2,842032
 mineola_dec,core_area_um2,2.62567e+06
 mineola_dec,decaps_per_s,7973.81
-mineola_dec,die_area_um2,2.73298e+06
-mineola_dec,excepted_endpoints,8256
+mineola_dec,die_area_um2,2.73301e+06
+mineola_dec,excepted_endpoints,8340
 mineola_dec,exceptions,12
-mineola_dec,hold_slack_ns,0.059267
+mineola_dec,hold_slack_ns,0.060133
 mineola_dec,latency_spread_cycles,0
 mineola_dec,max_delays_ns,8.7
 mineola_dec,period_ns,8.7
-mineola_dec,power_mw,46.1893
-mineola_dec,setup_slack_ns,1.7541
-mineola_dec,synth_cells,32050
-mineola_dec,timed_endpoints,46191
-mineola_dec,wire_length_um,2.43036e+06
+mineola_dec,power_mw,27.2151
+mineola_dec,setup_slack_ns,2.00763
+mineola_dec,synth_cells,28039
+mineola_dec,timed_endpoints,46941
+mineola_dec,wire_length_um,2.41034e+06
