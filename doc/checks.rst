@@ -116,11 +116,13 @@ the first shifted bit and 498 wrong bits), and on a log without chain lines.
 
 Clock gates take scan_en or test_mode on their test-enable pin, so every register behind a gate must shift in
 the shift mode. ``make scan-shift-bad`` copies the final netlist to ``build/checks/scan-bad``, ties the SCE pin
-of the clock gate of Horner cell 0 (``u_eval.g_cell[0].u_cell.u_gate.u_cell``) to 0, and runs the scan shift on
-the copy. The target passes only when exactly one pin was changed and the run fails with wrong or early bits. In
-the final netlist of the second whole sign-off run this gate clocks 82 scan flops, 78 on chain 0 and 4 on chain
-1. On the copy, all 1,142 compared bits of chains 0 and 1 were wrong, and the other six chains shifted
-correctly.
+of one clock gate to 0, by default that of Horner cell 0 (``u_eval.g_cell[0].u_cell.u_gate.u_cell``), and runs
+the scan shift on the copy. ``SCAN_BAD_GATE`` names another gate. The target passes only when exactly one pin
+was changed and the run fails with wrong or early bits. In the final netlist of release 1.0 the Horner cell's
+gate clocked 82 scan flops, and all 1,142 compared bits of chains 0 and 1 were wrong on the copy. On the final
+netlist of release 1.1, tying the gate of the key-equation unit's ring R (``u_keyeq.u_r_gate.u_cell``) made
+chains 3 to 7 fail with 1,145 or more wrong bits each, and tying a gate that synthesis inferred (``u_syn.clockgate$_1``) made chain 0 fail with 1,145
+wrong bits.
 
 SRAM BIST pins
 --------------
@@ -293,9 +295,14 @@ output than the layout gives, can hide a miss at the chip. It may differ by 5 ps
 model's tables and their extrapolation below the first load. A pessimistic value costs the chip margin only and
 may differ by 50 ps, the hold uncertainty. The models are written by the router's timer, which on some paths
 gives earlier early and later late delays than OpenSTA for the same parasitics. On the final layout this makes a
-few inputs pessimistic by up to 35 ps. The check also prints the median and the largest difference of all
+few inputs pessimistic by up to 35 ps (10.5 ps on the layout of release 1.1). The check also prints the median and the largest difference of all
 functional figures of each corner. The pulse-width and clock-tree arcs of the clock pins, pin capacitances,
 transition limits and the LEF's antenna figures are not compared.
+
+On the layout of release 1.1 (closure run of release 1.1), every item passed as well. The SPEF of both corners
+equalled the check's own extraction on all 36,762 nets. Over the 1,138 functional figures of each corner the
+median difference was 0.6 ps at the slow corner and 0.1 ps at the fast corner, the largest 10.5 ps and 6.9 ps,
+both pessimistic (setup of haddr[11] against hclk), and no figure was optimistic by more than 1.6 ps.
 
 On the layout of release 1.0, every item passed. The SPEF of both corners equalled the check's own extraction on
 all 41,000 nets, with no difference in capacitance or resistance. The figures below are the largest differences

@@ -208,11 +208,11 @@ TopVia2 cuts and the chip's TopMetal2 are outside the model, so their drop belon
      - VDD
      - VSS
    * - Worst static drop in the block
-     - 0.622 mV (0.052%)
-     - 0.627 mV (0.052%)
+     - 0.555 mV (0.046%)
+     - 0.595 mV (0.050%)
    * - Where (um)
-     - 2,226.5, 570.3 (core_clk tree buffer)
-     - 1,850.1, 937.7 (clock tree buffer in the evaluation array)
+     - 860.9, 577.8 (core_clk tree buffer)
+     - 860.9, 574.9 (the same buffer)
    * - Limit of the specification
      - 30 mV (2.5%)
      - 30 mV (2.5%)
@@ -221,9 +221,10 @@ TopVia2 cuts and the chip's TopMetal2 are outside the model, so their drop belon
      - 29.4 mV (2.45%)
 
 The drop was computed at the typical corner (1.2 V) with the power of the top-level testbench's workload run on
-the final netlist and its parasitics, 46.2 mW. That is about 38.5 mA in each net, or 0.4 mA a feed point on
-average, against the technology LEF's limit of 10 mA for each TopVia2 cut. Inside the block the worst grid wire
-carries 15% of its DC current limit and the worst via 1.2% (grid current check).
+the final netlist and its parasitics, 27.2 mW in release 1.1. That is about 22.7 mA in each net, or 0.24 mA a
+feed point on average, against the technology LEF's limit of 10 mA for each TopVia2 cut. Inside the block the
+worst grid wire carries 15.6% of its DC current limit and the worst via 1.2% (grid current check). The figures
+come from the closure run of release 1.1.
 
 A chip grid with a wider pitch, or one that leaves straps of the block unjoined, moves the feeds apart and
 raises the block's share above these figures. The block's drop must then be computed again with that grid's
@@ -315,9 +316,9 @@ Shift mode
 ~~~~~~~~~~
 
 In the shift mode the tester drives core_clk and hclk from one 25 MHz source, and they must arrive at the two
-pins in phase. Inside, the mean arrivals of the two trees lie within 0.071 ns of each other at every corner, and
+pins in phase. Inside, the mean arrivals of the two trees lie within 0.049 ns of each other at every corner, and
 the paths between the clocks are timed for hold with 0.05 ns of uncertainty. Any skew between the two pins beyond
-that uncertainty comes off the hold slack of those paths, which is at least +0.059 ns at the fast corner, the
+that uncertainty comes off the hold slack of those paths, which is at least +0.060 ns at the fast corner, the
 worst hold slack of any shift path.
 
 Resets
@@ -388,14 +389,14 @@ core_rst_n during a shift clears them.
      - Length
      - Clock
    * - 0 to 6
-     - 1,125 registers each
+     - 1,128 registers each
      - core_clk
    * - 7
-     - 1,124 registers and the lockup latch scan_lockup_7
+     - 1,121 registers and the lockup latch scan_lockup_7
      - hclk, then core_clk after the latch
 
 The chains are stitched by location after the first global placement, so their lengths follow from the layout.
-Those above add up to the 8,999 registers of the block, and the scan shift check moved a pattern through each
+Those above add up to the 9,017 registers of the block, and the scan shift check moved a pattern through each
 chain in exactly its length. The lockup latch (sg13g2_dllrq_1) is transparent while its clock is low, so it
 passes its bit within the same shift cycle and adds no cycle to chain 7.
 

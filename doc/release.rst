@@ -1,13 +1,115 @@
-mineola-dec release 1.0
-=======================
+mineola-dec releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``mineola_dec`` is the block built from commit 8f5912e, with the RTL frozen at commit 830893a.
+It brings the power on the workload from 46.2 mW to 27.2 mW at the typical corner by clock gating, against the
+goal of at most 40.0 mW, and holds every other target of release 1.0. Release 1.0 stays buildable from its own
+commit, 0259ff6.
+
+Status
+~~~~~~
+
+**The block is signed off.** ``signoff run --release`` on the build of the closure run of release 1.1 gave
+SIGNOFF PASS with 30 checks passed and nothing open. ``make signoff`` from a clean checkout of commit 8f5912e,
+with ``build/`` linked to an empty folder, gave SIGNOFF PASS with the same 30 checks, and the project's own
+checks all passed in the same run (run record Closure run of release 1.1).
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every register group is clocked only in the cycles in which it loads (mineola-dec specification, section
+  Clock gating). Synthesis infers a clock gate for every enable shared by four register bits or more, and the
+  RTL gates the SRAM capture registers, the port and write data registers, the output stage and the passes of
+  the key-equation unit in which rings R and G neither change nor are read.
+* The locator store keeps sigma in place and reads it through a rotating one-hot token, instead of turning a
+  ring of 792 flops every cycle.
+* Every clock gate is open while the core reset is asserted.
+* Leaf clusters of the clock trees are filled to the fanout limit with a higher slew aim, and the tree has
+  1,864 buffers instead of 2,040.
+* SRAM capture registers are placed at their macro's output pins, and a scan chain no longer passes from a
+  synchronizer into the lockup latch.
+* The outline is fixed at that of release 1.0 (2,323.0 x 1,176.5 um).
+* The hand-off SPEF comes from OpenRCX with the kit's rules at each corner, and the views check holds the
+  models to timing on that extraction. The views of release 1.0 came from the router's extraction, with a tenth
+  of the LEF's via resistance, and their input hold figures were up to 128 ps optimistic against sign-off's
+  parasitics (run record Hand-off parasitics from OpenRCX).
+
+The ports behave cycle for cycle as in release 1.0 with scan_en and test_mode low. With test_mode high in a
+capture cycle, the registers behind a gate that test_mode opens load where release 1.0 would have held or
+turned them.
+
+Signed-off figures
+~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from the closure run of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Check
+     - Result
+   * - Setup, func, slow / typical / fast
+     - +2.008 / +3.106 / +3.679 ns at 8.70 ns
+   * - Setup, shift, slow / typical / fast
+     - +2.821 / +5.130 / +6.365 ns at 40.0 ns
+   * - Hold, func and shift, slow / typical / fast
+     - +0.198 / +0.114 / +0.060 ns
+   * - Latency and rate (bench)
+     - 28,229 cycles for every frame, 7,974 decapsulations per second
+   * - Bench, gate-level simulation, equivalence, RTL match
+     - Passed
+   * - Coverage
+     - 99.7% of lines, 99.6% of branches
+   * - Mutants
+     - 26 of 30 caught (bar 26), 15 of 20 in control logic (bar 14)
+   * - Crossings, structure, constraints and exceptions
+     - Passed
+   * - DRC (main and extra rules), LVS, antennas, router
+     - 0, clean, 0, 0
+   * - Power and static IR drop
+     - 27.2 mW at typical (goal at most 40.0), 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid
+   * - Size and die area
+     - 28,039 cells after synthesis (limit 48,000), 2,733,010 um2 (goal at most 2,740,000)
+
+Views
+~~~~~
+
+``make views`` wrote the views into ``build/views`` with the manifest below, and ``make check-views`` held them
+to the layout. The GDS records its write time, so its checksum changes with every build, while the other views
+rebuild bit for bit.
+
+::
+
+    # mineola_dec views of commit 8f5912e23e9820dc92268601522d4a36edc35f0d
+    c0a1f6a6d9800a21524abb539d7028af817f833ff156a633f594bd1164bde788  mineola_dec.gds
+    32cf08c92ea5225331012b1a2306978e891e5f5c860722c5c007f8df2cc0c8ff  mineola_dec.lef
+    aed21dd2b2cdb00a8e7a585ff2c0243b45165e9c54ddd4a6fc2ca9903bb1307a  mineola_dec.v
+    cda9a699f9a622e6df1f7f7730d0e865aa2d25d434ece5c6347eb897a9badfa0  mineola_dec.sdc
+    37b5ae1bf8c76f8779862f14b5c8666d7106e3a8ece227eba85e9e97ec518950  mineola_dec_slow.lib
+    dabe620dc2b54eaaa586ee53b9a921f4b3560037ccc3248da3beca0feacf5c64  mineola_dec_fast.lib
+    b88308c29cc877deb5fe4f25b29298955f295c9f5529aa6913d5b93fba908a51  mineola_dec_slow.spef
+    2f27028b0e325640c00a7bc3a449a23768d28fccddee9b53de3e923a405ffa9d  mineola_dec_fast.spef
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The README lists what is not checked or rests on a model, such as the IR-drop feed model, the density rules
+left to the chip and the few timing arcs that the models give more pessimistically than the sign-off timer.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``mineola_dec`` is the block built from commit 0259ff6, with the RTL frozen at commit e70b3ed.
 Its routed layout is bit for bit that of commit 3ebd89f, on which the earlier whole sign-off runs were made.
 
 Status
-------
+~~~~~~
 
-**The block is not signed off.** ``signoff run --release`` on the build of the closure run gave
+**Release 1.0 was not signed off.** ``signoff run --release`` on the build of its closure run gave
 SIGNOFF FAIL with 29 checks passed, because the mutant check catches 25 of 30 mutants against a bar of 26 and a
 release allows no open item. Release 1.0 is therefore handed over as the best routed layout, not as a signed-off
 block.
@@ -17,7 +119,7 @@ SIGNOFF OPEN with 29 checks passed and the mutant check open (run record "Closur
 checks all passed in the same run.
 
 Signed-off figures
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Every figure below comes from the closure run.
 
@@ -49,7 +151,7 @@ Every figure below comes from the closure run.
      - 32,050 cells after synthesis (limit 48,000), 2,732,980 um2 (goal at most 2,740,000)
 
 Open items
-----------
+~~~~~~~~~~
 
 ``tb/pending`` holds the one open item.
 
@@ -70,7 +172,7 @@ Open items
        no output under inputs that the interface allows.
 
 Views
------
+~~~~~
 
 ``make views`` wrote the views into ``build/views`` with the manifest below, and ``make check-views`` held them
 to the layout. The GDS records its write time, so its checksum changes with every build, while the other views
@@ -93,14 +195,14 @@ at 1.32 V and -55 C, the nearest that the kit provides. The integration notes (m
 to use them and what they leave out.
 
 Tools
------
+~~~~~
 
 The versions of the tools that synthesize, lay out, simulate and check equivalence are listed in
 ``tools/README.rst``. The open tools of this release were OpenROAD 26Q2, KLayout 0.30.8 and Verilator 5.046,
 and the sign-off command was version 1.6d.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 The README lists what is not checked or rests on a model, such as the IR-drop feed model, the density rules
 left to the chip and the extraction that the views share with the router.

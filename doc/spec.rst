@@ -307,7 +307,8 @@ Clock gating
 Power is judged at the typical corner on the sustained workload run of the top-level testbench, with a goal
 of at most 40 mW. In release 1.0 the flip-flops took 31.7 of 46.2 mW, almost all of it on their clock pins,
 and the clock tree 11.0 mW, while most units work only in their phase of the schedule (run record Power of
-release 1.0). Every register group is therefore clocked only in the cycles in which it loads.
+release 1.0). Every register group is therefore clocked only in the cycles in which it loads, and release 1.1
+draws 27.2 mW on the same run (run record Power reduction of release 1.1).
 
 .. list-table::
    :header-rows: 1

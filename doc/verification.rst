@@ -293,9 +293,9 @@ gates are open in reset since then (mineola-dec specification, section Clock gat
 Status
 ------
 
-The figures below come from the closure run, ``make signoff`` from a clean checkout of commit 0259ff6 with
-the RTL of commit e70b3ed, which rebuilt the layout of commit 3ebd89f bit for bit and ran ``make checks`` on it.
-The reference model tests and the unit testbenches come from continuous integration on the same commit.
+The figures below come from the closure run of release 1.1, ``make signoff`` from a clean checkout of commit
+8f5912e with the RTL of commit 830893a, which ran ``make checks`` on its layout, and from continuous integration
+on the same commit for the reference model tests and the unit testbenches.
 
 .. list-table::
    :header-rows: 1
@@ -320,14 +320,11 @@ The reference model tests and the unit testbenches come from continuous integrat
      - Passed
      - 99.7% of lines and 99.6% of branches
    * - Mutants
-     - Missed by one
-     - 25 of 30 caught against a bar of 26, and 17 of 20 in control logic against 14. Two survivors fall under
-       the command's set-aside rule, but its analysis of both ended undecided. The other three change no output
-       under the inputs that the interface allows. The miss is listed as open, and the BIST pin monitors and
-       ``make scan-shift-bad`` stand in for the two undecided cases.
+     - Passed
+     - 26 of 30 caught against a bar of 26, and 15 of 20 in control logic against 14
    * - Views check
      - Passed
-     - Every view agrees with the layout, the models within 1.1 ps optimistic and 34.1 ps pessimistic
+     - Every view agrees with the layout, the models within 1.6 ps optimistic and 10.5 ps pessimistic
    * - Equivalence and RTL match of the final netlist
      - Passed
      - Sign-off's equiv and rtl checks
@@ -336,10 +333,17 @@ The reference model tests and the unit testbenches come from continuous integrat
      - RTL, synthesized and final netlists: 16 control output bits known in 573 samples over 400 core cycles
    * - Scan shift
      - Passed
-     - Eight chains of 1,124 and 1,125 flops, 8,999 in all, at 25 MHz
+     - Eight chains of 1,121 to 1,128 flops, 9,017 in all, at 25 MHz
    * - Broadcast fanout, clock latency, grid current, TopMetal2
      - Passed
-     - Worst broadcast register at 15 loads, worst grid wire at 15% of its DC limit, no TopMetal2 shape
+     - Worst broadcast register at 15 loads, worst grid wire at 15.6% of its DC limit, no TopMetal2 shape
 
 The top-level testbench sets scan_en low throughout, and test_mode high only in one reset pulse of the
 ``reset_core`` run. Shift mode is exercised by the scan shift check alone.
+
+The ports of release 1.1 were compared with those of release 1.0 while the clock gating was written, before the
+gates were also opened in reset. Side-by-side simulations of the old and new RTL of each changed unit, and of the
+whole block under the testbench's runs, compared every output in every cycle from zero and random starts and
+found no difference with scan_en and test_mode low. A k-induction proof (SBY on smtbmc with z3, with invariants
+that tie the ring to the store and token) showed the locator store's outputs equal to those of the ring for 1, 2
+and 436 batches. These harnesses read the release 1.0 RTL from the repository's history and are not kept.

@@ -5,8 +5,9 @@ Each row is one run of the flow or of sign-off. WNS and TNS are setup at the slo
 the worst hold slack of the corners that the run timed, and overflow is the global router's. Slack before the
 clock tree is with ideal clocks. The records below the table give the runs that decided something.
 
-The RTL is frozen at commit e70b3ed, the RTL of the second whole sign-off run. Later RTL changes need a reason
-from a report, a review or a failing test.
+The RTL of release 1.0 was frozen at commit e70b3ed, the RTL of the second whole sign-off run. The RTL of
+release 1.1 is frozen at commit 830893a, after the clock gating that the power breakdown of release 1.0 called
+for (runs power_1_0 and power_1_1). Later RTL changes need a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +116,35 @@ from a report, a review or a failing test.
      -
      -
      -
+   * - gating_trial
+     - e70b3ed
+     - synthesis clock gating alone, layout to sign-off's timing and power checks; 40.02 mW
+     - +1.855
+     - 0
+     - +0.056 fast
+     -
+     - 0 router
+     - 28,919 cells after synthesis
+   * - layout_1_1_first
+     - eecb53c
+     - whole sign-off on the first layout with all the clock gating; 27.14 mW. Failed crossings (a chain
+       through a synchronizer into the lockup latch), electrical (95.8 fF on a ciphertext buffer output) and
+       the mutant check's run without mutants
+     - +1.187
+     - 0
+     - +0.052 fast
+     - 0
+     - 0 router, 0 KLayout
+     - 1,549,033 (59%)
+   * - closure_1_1
+     - 830893a
+     - make signoff from a clean clone of 8f5912e, SIGNOFF PASS; then a release run, SIGNOFF PASS
+     - +2.008
+     - 0
+     - +0.060 fast, both modes
+     - 0
+     - 0 router, 0 KLayout
+     - 1,549,185 (59%)
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -132,3 +162,5 @@ Records
 * Closure run
 * Power breakdown of release 1.0
 * Hand-off parasitics from OpenRCX
+* Power reduction of release 1.1
+* Closure run of release 1.1

@@ -4,56 +4,56 @@ mineola-dec is the Classic McEliece decapsulation decoder of a post-quantum hard
 mceliece348864 ciphertexts (n = 3,488, t = 64, GF(2^12)) with Patterson's algorithm in a fixed number of cycles,
 takes the expanded private key and the ciphertexts from the key store on two 64-bit AXI4-Stream inputs, and
 sends the error vector and an implicit-rejection flag to the hash engine. It is one flat block in IHP SG13G2 at a
-115 MHz core clock, with seven SRAM macros, eight Horner cells and about 31,000 logic cells, with an AHB-Lite
-register interface on a 50 MHz fabric clock.
+115 MHz core clock, with seven SRAM macros, eight Horner cells and about 28,000 logic cells, with an AHB-Lite
+register interface on a 50 MHz fabric clock. Release 1.1, built from commit 8f5912e, is signed off.
 
 ![Placed cells by unit](doc/layout.png)
 
-The picture shows the placed block (2,323 x 1,176 um) with its standard cells coloured by unit. The four key banks
-lie along the north and south edges and the ciphertext buffer in the west of the band between them, with the
-Horner cells of the evaluation array north of it and the syndrome array south of it. The key-equation unit takes
-the east half of the band, and the output stage lies around the two error buffers at the east end. It was drawn
-by `scripts/unit_png` (`make picture`) from the final layout of commit 3ebd89f, which the closure run rebuilt bit for bit, and
-`doc/placement.png` is a larger version that names the instance prefixes of each unit.
+The picture shows the placed block of release 1.1 (2,323 x 1,176 um) with its standard cells coloured by unit.
+The four key banks lie along the north and south edges and the ciphertext buffer in the west of the band
+between them, with the Horner cells of the evaluation array north of it and the syndrome array south of it.
+The key-equation unit takes the east half of the band, with the locator store in its north and east parts, and
+the output stage lies around the two error buffers at the east end. It was drawn by `scripts/unit_png`
+(`make picture`) from the final layout of commit 8f5912e, which the closure run of release 1.1 rebuilt bit for
+bit, and `doc/placement.png` is a larger version that names the instance prefixes of each unit.
 
 ## Targets and results
 
-The block is **not signed off**. The closure run, `make signoff` from a clean checkout of commit 0259ff6 with the
-RTL frozen at commit e70b3ed, ends in SIGNOFF OPEN. 29 checks pass, among them setup and hold in both modes at all
-three corners, DRC with the main and extra rules, LVS, equivalence, gate-level simulation, coverage, power, IR
-drop, the size limit of 1.5 times 32,000 planned cells and the die-area goal. The one failure is the mutant check,
-25 of 30 mutants caught against a bar of 26. Two survivors are cases that the command's own set-aside rule names,
-but its analysis of both ended undecided, and the other three change no output under the inputs that the
-interface allows. The miss stands in `tb/pending` with its argument, and own checks stand in for the two
-undecided cases. `signoff run --release` on the same build gives SIGNOFF FAIL for the same reason, since a
-release allows no open item. The routed layout is bit for bit that of commit 3ebd89f. Later RTL changes need a
-reason from a report, a review or a failing test.
+The block is **signed off** at release 1.1. `signoff run --release` on the build of the closure run gives
+SIGNOFF PASS with 30 checks passed and nothing open. The closure run itself, `make signoff` from a clean
+checkout of commit 8f5912e with the RTL frozen at commit 830893a, gives SIGNOFF PASS with the same 30 checks,
+and the project's own checks all pass on its layout. Release 1.1 brings the power on the workload from 46.2 mW
+(release 1.0, commit 0259ff6, not signed off because of one mutant) to 27.2 mW by clock gating, against the goal
+of at most 40.0 mW, and holds every other target (`doc/release.rst`). Later RTL changes need a reason from a
+report, a review or a failing test.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +1.754 ns in func (+4.978 ns in shift at 40 ns) | closure |
-| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.206 / +0.118 / +0.059 ns in func and shift | closure |
-| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | closure |
-| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | closure (bench) |
-| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | closure (bench) |
-| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | closure |
-| Modes | func, and shift at 25 MHz with eight chains | both timed, and eight chains of 1,124 and 1,125 flops shift correctly | closure, `make checks` |
-| Outline | near 2:1, long axis west to east, 52% at start | 2,323.0 x 1,176.5 um (1.97:1), 52% at the floorplan, 60.0% routed | closure |
-| Die area (goal of the sign-off limits, the outline frozen with the RTL) | at most 2,740,000 um2 | 2,732,980 um2 | closure |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +2.008 ns in func (+2.821 ns in shift at 40 ns) | closure 1.1 |
+| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.198 / +0.114 / +0.060 ns in func and shift | closure 1.1 |
+| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | closure 1.1 |
+| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | closure 1.1 (bench) |
+| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | closure 1.1 (bench) |
+| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.2 mW (46.2 mW in release 1.0) | closure 1.1 |
+| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | closure 1.1 |
+| Modes | func, and shift at 25 MHz with eight chains | both timed, and eight chains of 1,121 to 1,128 flops shift correctly | closure 1.1, `make checks` |
+| Outline | near 2:1, long axis west to east, 52% at start | 2,323.0 x 1,176.5 um (1.97:1), the outline of release 1.0, 51.2% at the floorplan, 59.0% routed | closure 1.1 |
+| Die area (goal of the sign-off limits, the outline frozen with the RTL) | at most 2,740,000 um2 | 2,733,010 um2 | closure 1.1 |
 | Edges | west streams, east error stream, north AHB, south scan and BIST | as specified | floorplan check |
-| Layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified, no TopMetal2 shape | closure, `make checks` |
-| Static IR drop per rail | 2.5% | 0.05% (0.63 mV) with feeds at a modelled 300 um chip grid | closure |
-| Grid current density | technology LEF DC limits | worst wire at 15% of its limit, worst via at 1.2% | `make checks` |
+| Layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified, no TopMetal2 shape | closure 1.1, `make checks` |
+| Static IR drop per rail | 2.5% | 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid | closure 1.1 |
+| Grid current density | technology LEF DC limits | worst wire at 15.6% of its limit, worst via at 1.2% | `make checks` |
 | Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most (scan input counted) | `make checks` |
-| Size | about 32,000 cells (sign-off allows 1.5 times), 8 Horner cells planned (6 to 12) | 32,050 cells after synthesis, 8 Horner cells | closure |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | closure |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (missed), 17 of 20 | closure |
-| Coverage | 90% of lines and branches | 99.7% and 99.6% | closure |
+| Size | about 32,000 cells (sign-off allows 1.5 times), 8 Horner cells planned (6 to 12) | 28,039 cells after synthesis, 8 Horner cells | closure 1.1 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | closure 1.1 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | closure 1.1 |
+| Coverage | 90% of lines and branches | 99.7% and 99.6% | closure 1.1 |
 
-The run "closure" is the closure run at commit 0259ff6 (record in `runs/closure.rst`), with `make checks` on
-the same layout. The sign-off limits plan 32,000 cells, and the size check allows 1.5 times that. Fewer than 8 Horner cells
-would have come nearer 32,000 cells but misses the rate (see the run record "First full synthesis and the number
-of Horner cells").
+The run "closure 1.1" is the closure run of release 1.1 at commit 8f5912e (record in `runs/closure_1_1.rst`),
+with `make checks` on the same layout; the power reduction is recorded in `runs/power_1_1.rst`. Release 1.0 is
+recorded in `runs/closure.rst` and stays buildable from commit 0259ff6. The sign-off limits plan 32,000 cells,
+and the size check allows 1.5 times that. Fewer than 8 Horner cells would have come nearer 32,000 cells but
+misses the rate (see the run record "First full synthesis and the number of Horner cells").
 
 ## Using the repository
 
@@ -83,23 +83,30 @@ and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and
 * `doc/integration.rst`: notes for chip integration
 * `doc/verification.rst`: what is verified, how, and what is not
 * `doc/checks.rst`: the project's own checks
-* `doc/release.rst`: the release notes of release 1.0
+* `doc/release.rst`: the release notes of releases 1.1 and 1.0
 * `runs/`: the run table and the records of the runs that decided something
-* `tb/pending`: the misses that stand open, with their figures
+* `tb/pending`: the misses that stand open, with their figures (none in release 1.1)
 
 ## Known weaknesses
 
-* The mutant check misses its bar by one mutant, as described above.
 * `make signoff` exits with status 0 on SIGNOFF OPEN, as the command does. Only its last line says whether the
   block is signed off.
 * The IR-drop figure rests on a model of the chip's grid (TopMetal2 straps every 300 um meeting the block's
   TopMetal1 straps), and on the typical-corner power of the bench's workload.
+* Power leaves out glitches, since the workload is simulated without cell delays, in sign-off and in
+  `make power` alike.
 * The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the nearest that the kit provides.
 * KLayout's density rules were not run, since fill is the chip's.
 * The views' SPEF is sign-off's extraction, but the timing models are written by the router's timer, which
-  gives a few input hold values up to 35 ps more pessimistic than OpenSTA on the same parasitics. Resistance is
-  nominal at both corners, in sign-off and in the views.
+  gives a few input setup values up to 10.5 ps more pessimistic than OpenSTA on the same parasitics. Resistance
+  is nominal at both corners, in sign-off and in the views.
 * The top-level bench drives test_mode high only in one reset pulse, and never scan_en. Shift mode is
-  exercised by the scan shift check alone.
+  exercised by the scan shift check alone. With test_mode high in a capture cycle, the registers behind a gate
+  that test_mode opens load where release 1.0 would have held them.
+* The nine surviving mutants of release 1.1 are argued in the verification notes. Two of them (97 and 107) stand
+  on an argument alone, with no run that shows them.
+* The side-by-side runs of the new RTL against that of release 1.0, and the k-induction proof of the locator
+  store, were run while the clock gating was written and are not kept in the repository; the locked top bench,
+  the unit benches and the equivalence check are what stand.
 * The ECO stage (`make eco`) was exercised on earlier layouts. The signed-off layout needed no ECO, so the flow
   hands off the routed layout.
