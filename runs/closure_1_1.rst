@@ -35,6 +35,11 @@ The own checks all passed::
     current: 526018 segments of VDD VSS, worst wire 15.6% of its limit ..., worst via 1.2% ...: pass
     check_views: 0 failed
 
+.. figure:: ../doc/layout.png
+   :width: 100%
+
+   The final layout of this run, placed cells by unit (``make picture``).
+
 Worst paths
 -----------
 
