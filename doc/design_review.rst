@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the plan. Each finding below came with a concrete failing case, and each was fixed in the plan before the RTL
 was written. A second reading of the plan against the requirements raised cases C1 to C3, which were settled
 in the specification and the reference model. Case C4 came from the reference model's own tests and changed
-the reject rule. No case has been added since. The last column gives the result of each covering test in the
+the reject rule. The clock gating of release 1.1 was reviewed the same way (section Review of the clock gating). The last column gives the result of each covering test in the
 closure run, ``make signoff`` from a clean checkout of commit 0259ff6 (run record "Closure run").
 
 .. list-table::
@@ -154,3 +154,71 @@ closure run, ``make signoff`` from a clean checkout of commit 0259ff6 (run recor
      - Model test of short error vectors; bench run ``basic`` (record 13 of the first case file); the
        evaluation-array and output-stage unit benches.
      - Passed (bench run ``basic``; the model tests and unit benches in CI).
+
+Review of the clock gating
+--------------------------
+
+The clock gating of release 1.1 was reviewed by a reviewer who had no part in it and saw only the requirements,
+the specification and the interface description, not the RTL. Each finding came with a failing case worked from
+the plan's text. None of them showed a fault in the RTL, which already did what each fix asks, but each showed a
+rule that the plan did not state, and the specification now states it (section Clock gating). The last column
+gives the result of each covering test in the closure run of release 1.1 (commit 8f5912e).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Closure run
+   * - G1
+     - The plan clocked the input port registers only with an accepted beat, and the BIST only while it runs.
+       Read so, a key offer while key_tready is low is never registered and the block deadlocks, a TLAST beat
+       is seen again in every later cycle, and no BIST request is taken.
+     - High
+     - Only tdata is gated. The valid and last flags stay on the free clock, and the BIST request, its
+       pending flag and status live in the control unit and the register interface on the free clock.
+     - Bench runs ``keyload``, ``malformed``, ``stall`` and ``bist``.
+     - Passed (bench on the RTL and both netlists).
+   * - G2
+     - The plan opened every gate in front of registers with a reset while the core reset is asserted. Read
+       so, IRQ_MASK behind an inferred hclk gate would load hwdata during a core reset, and the core reset
+       would reach hclk gates without a synchronizer.
+     - Medium
+     - Only the RTL's gates in the core domain open in reset, on the synchronized core reset. Inferred gates,
+       those of the hclk domain among them, take their enables as written.
+     - Bench runs ``reset_core``, ``reset_ahb`` and ``reset_both`` from random starts; gate-level simulation
+       from three random starts and all ones.
+     - Passed (bench, gatesim).
+   * - G3
+     - The plan did not say where ring R gets its 1 or the read token its start. Stopped through the
+       conversion and idle between frames, either would carry the previous frame's state into the next.
+     - Medium
+     - R is written in the load pass that opens every run, and its two stages are gated with it. The token
+       is set by the store's write in every frame.
+     - Bench run ``workload`` (back-to-back frames, checked bit-exact against the model's vectors).
+     - Passed (bench run ``workload``).
+   * - G4
+     - The plan did not say that BIST reads open the capture gate. Without them, March C- compares stale data.
+     - Medium
+     - The capture gate opens after a read on either port.
+     - BIST unit bench and bench run ``bist``.
+     - Passed (bench run ``bist``, unit bench in CI).
+   * - G5
+     - The output registers were clocked "when a held word moves on", which never loads the first word.
+     - Low
+     - They are clocked when free (err_tvalid low or the beat taken) and a word is waiting.
+     - Every bench run that sends a frame.
+     - Passed.
+   * - G6
+     - The hclk root delay and its match to the core registers were sized on release 1.0's tree, and the scan
+       test enable opens every gate in capture, so scan tests no gate enable.
+     - Low
+     - The match is measured again on every layout (0.049 ns in the closure run of release 1.1). Untested gate
+       enables and latches are stated in the specification.
+     - Sign-off clocks and slack checks in the shift mode.
+     - Passed (clocks, slack).
+

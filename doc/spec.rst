@@ -298,8 +298,8 @@ after the macros' clock-to-output.
 
 In shift mode the tester drives both clocks in phase, so the paths between core_clk and hclk registers have
 hold checks there. A buffer chain at the root of the hclk tree brings its mean insertion delay to that of the
-core registers, and hold is repaired in the func and shift modes together. In the second whole sign-off run
-the hclk and core_clk registers arrive within 0.09 ns of each other at every corner.
+core registers, and hold is repaired in the func and shift modes together. In the closure run of release 1.1
+the mean arrivals of the hclk and core_clk registers lie within 0.049 ns of each other at every corner.
 
 Clock gating
 ------------
@@ -317,12 +317,14 @@ draws 27.2 mW on the same run (run record Power reduction of release 1.1).
    * - Registers
      - Clock runs
    * - Syndrome cells and accumulators, Horner cells, BIST
-     - While the unit works on a frame or runs the March test
+     - While the unit works on a frame or runs the March test. The BIST request, its pending flag, bist_done and
+       bist_fail live in the control unit and the register interface on the free clock.
    * - Key-equation rings F and V
      - While the unit runs
-   * - Key-equation ring R
-     - While the unit runs, except the 16 conversion passes. R holds its 1 there and is not read, and its loop
-       of 31 slots and two stages is exactly one pass, so it resumes where the turning ring would be.
+   * - Key-equation ring R and its two stages
+     - While the unit runs, except the 16 conversion passes. R is written with its 1 in the load pass that opens
+       every run, holds it through the conversion without being read, and its loop of 31 slots and two stages
+       is exactly one pass, so it resumes where the turning ring would be.
    * - Key-equation ring G and its sums
      - While the unit runs, except the scaling pass, where G holds zeros
    * - Key-equation pass constants, selects and beat tokens
@@ -330,15 +332,18 @@ draws 27.2 mW on the same run (run record Power reduction of release 1.1).
    * - Key-equation captured values (stage terms, delta, constants)
      - In their capture windows
    * - Locator store
-     - The store, in the one cycle per frame that writes sigma into it. The read token, while the evaluation runs.
+     - The store, in the one cycle per frame that writes sigma into it. The read token, while the evaluation runs,
+       and it is set to its start position by that write.
    * - SRAM capture registers
-     - In the cycle after a read
-   * - Input port registers of both streams
-     - With an accepted beat
+     - In the cycle after a read on the functional or the BIST port
+   * - Input data registers of both streams (tdata)
+     - With an accepted beat. The valid and last flags of the port registers stay on the free clock, because the
+       control reads them while ready is low.
    * - Write data of the ciphertext buffer and the key banks
      - With the write
    * - Output stage
-     - The read pipeline while a frame is read, the output registers when a held word moves on
+     - The read pipeline while a frame is read, the output registers when they are free (err_tvalid low or the
+       beat taken) and a word is waiting in the staging register
    * - Other registers with an enable shared by four bits or more
      - With their enable, through a gate that synthesis infers
 
@@ -348,9 +353,12 @@ loads. It gives the same pairs in the same cycles as the ring of release 1.0, wh
 
 Every gate is the kit's sg13g2_slgcp_1. Its enable comes from a register or from short logic timed like any
 data path, and arrives before the rising edge at the gate, which sits earlier in the tree than its registers.
-Every gate in front of registers with a reset is also open while the core reset is asserted, so that the
-reset reaches those registers at a clock edge too. In a simulation whose reset starts low, an asynchronous
-reset has no edge, and registers behind a closed gate would keep their random start values. The test enable
+Every gate that the RTL places in the core domain is also open while the synchronized core reset is asserted,
+so that the reset reaches the registers behind it at a clock edge too. In a simulation whose reset starts low,
+an asynchronous reset has no edge, and registers behind a closed gate would keep their random start values. The
+gates that synthesis infers take their enables as written, in both clock domains, and the hclk domain has no
+gate of the RTL. Because the test enable opens every gate in scan capture as well as in shift, scan tests
+neither the gate enables nor the gate latches. The test enable
 of every gate is scan_en or test_mode, so scan shift clocks every flop. Synthesis ties the
 test enable of the gates that it infers low, and the scan step of the layout connects it.
 

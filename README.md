@@ -103,6 +103,10 @@ and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and
 * The top-level bench drives test_mode high only in one reset pulse, and never scan_en. Shift mode is
   exercised by the scan shift check alone. With test_mode high in a capture cycle, the registers behind a gate
   that test_mode opens load where release 1.0 would have held them.
+* The clock gates that synthesis infers are not opened in reset, as the RTL's are, so in a simulation whose reset
+  starts low their registers keep their start values until the enable rises. The gate-level runs of sign-off
+  pass from three random starts and from all ones. Scan tests neither the gate enables nor the gate latches,
+  since the test enable opens every gate in capture.
 * The nine surviving mutants of release 1.1 are argued in the verification notes. Two of them (97 and 107) stand
   on an argument alone, with no run that shows them.
 * The side-by-side runs of the new RTL against that of release 1.0, and the k-induction proof of the locator
