@@ -172,8 +172,9 @@ unit-regif:
 	$(call UNIT_ENV,regif) bash tests/unit/run_reg_if_tb.sh
 unit: unit-control unit-keyeq unit-datapath unit-regif
 
-# continuous integration: reference model, unit benches, bench, coverage and mutants, the flow through global
-# placement, the equivalence of the placed netlist with the RTL, and the early sign-off check of the placed design
+# continuous integration: reference model, unit benches, bench, coverage and mutants, the bench on the ECO's
+# patched RTL, the flow through global placement, the equivalence of the placed netlist with the RTL, and the
+# early sign-off check of the placed design
 SIGNOFF_CI_DIR ?= build/signoff-ci
 
 .PHONY: ci model-test bench-check equivalence-placed
@@ -190,7 +191,7 @@ equivalence-placed: $(RESULTS_DIR)/2_place.def
 ci-early: $(RESULTS_DIR)/2_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $< --out $(SIGNOFF_CI_DIR)/early
 
-CI_STEPS := tools-present model-test unit bench-check ci-flow equivalence-placed ci-early
+CI_STEPS := tools-present model-test unit bench-check eco-bench-check ci-flow equivalence-placed ci-early
 
 # every step runs, and the last line counts them
 ci:
@@ -234,12 +235,17 @@ $(POWER_DIR)/breakdown.txt: $(POWER_DIR)/instances.tsv scripts/power_breakdown.p
 	cat $@
 
 # own checks of the final layout, for what sign-off does not measure
-.PHONY: checks scan-shift check-fanout check-clock check-clock-slow check-clock-fast check-tm2 check-current \
+.PHONY: checks checks-base scan-shift check-fanout check-clock check-clock-slow check-clock-fast check-tm2 check-current \
   check-views check-views-bad
-checks: xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current check-views
+CHECKS := xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current check-views
+checks: checks-base checks-eco
+checks-base: $(CHECKS)
+
+# the log of the stage that stitched the chains, which the ECO leaves as they are
+SCAN_REPORT ?= $(LOG_DIR)/2_place.log
 
 scan-shift: $(FINAL_NETLIST) scripts/scan_shift tests/scan/scan_shift_tb.sv flow/settings.tcl
-	scripts/scan_shift --netlist $(FINAL_NETLIST) --report $(LOG_DIR)/2_place.log --settings flow/settings.tcl \
+	scripts/scan_shift --netlist $(FINAL_NETLIST) --report $(SCAN_REPORT) --settings flow/settings.tcl \
 	  --build $(CHECKS_DIR)/scan --simulator "$(SIMULATE) scan_shift_tb" $(GATE_MODELS)
 
 # The scan shift must fail on a copy of the netlist in which the clock gate of Horner cell 0 has SCE tied low,
@@ -252,7 +258,7 @@ scan-shift-bad: $(FINAL_NETLIST) scripts/scan_shift tests/scan/scan_shift_tb.sv 
 	mkdir -p $(SCAN_BAD_DIR)
 	sed "/$(SCAN_BAD_GATE)/,/;/ s/[.]SCE([^)]*)/.SCE(1'b0)/" $(FINAL_NETLIST) > $(SCAN_BAD_DIR)/5_final.v
 	test "$$(diff $(FINAL_NETLIST) $(SCAN_BAD_DIR)/5_final.v | grep -c '^> .*SCE(1.b0)')" -eq 1
-	@scripts/scan_shift --netlist $(SCAN_BAD_DIR)/5_final.v --report $(LOG_DIR)/2_place.log --settings flow/settings.tcl \
+	@scripts/scan_shift --netlist $(SCAN_BAD_DIR)/5_final.v --report $(SCAN_REPORT) --settings flow/settings.tcl \
 	  --build $(SCAN_BAD_DIR) --simulator "$(SIMULATE) scan_shift_tb" $(GATE_MODELS) > $(SCAN_BAD_DIR)/summary.txt; \
 	status=$$?; cat $(SCAN_BAD_DIR)/summary.txt; \
 	if test $$status -ne 0 && grep -q '^chain [0-9]*: .* wrong bits' $(SCAN_BAD_DIR)/summary.txt; then \
@@ -310,14 +316,67 @@ check-current: $(FINAL_DEF) scripts/check_current.py
 	python3 scripts/check_current.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --def $(FINAL_DEF) \
 	  $(SIGNOFF_IR)/VDD.current.csv $(SIGNOFF_IR)/VSS.current.csv
 
-# sign-off from a clean checkout: every stage to GDS, the views, the whole sign-off run, then the own checks
+# sign-off from a clean checkout: every stage to GDS, the views and the whole sign-off run of release 1.1, the
+# same for the ECO of release 1.2, then the own checks of both
 .PHONY: signoff signoff-run
 signoff-run: final views
 	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES)
 
-# both parts run; either one failing fails the target
+# Release 1.2 is a functional ECO on the routed layout of release 1.1, which the stages above still build.
+# The patches in eco/ go onto a copy of the RTL, whose synthesis serves only as the reference of the ECO's
+# equivalence check. The ECO's layout, views and checks reuse the rules above with its own folders.
+ECO_DIR := build/eco
+ECO_NAME := $(DESIGN_NAME)_eco
+ECO_PATCHES := eco/test_enable.patch
+ECO_RESULTS := $(ECO_DIR)/flow
+ECO_VARS = ECO_LEVEL=1 RESULTS_DIR=$(ECO_RESULTS) FINAL_STAGE=5_eco VIEWS_DIR=$(ECO_DIR)/views \
+  CHECKS_DIR=$(ECO_DIR)/checks XPROP_BUILD=$(ECO_DIR)/checks/xprop SIGNOFF_DIR=build/signoff/$(ECO_NAME) \
+  SCAN_REPORT=$(LOG_DIR)/2_place.log SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)"
+
+ifndef ECO_LEVEL
+ECO_RTL_FILES := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+
+$(eval $(call stamp,eco_rtl,$(RTL_FILES) design.json $(ECO_PATCHES)))
+$(eval $(call stamp,eco_layout,$(RESULTS_DIR)/5_final.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/eco_test_enable.tcl,$(RCX_RULES)))
+
+$(ECO_RTL_FILES) $(ECO_DIR)/design.json &: $(STAMP_DIR)/eco_rtl.sha256
+	rm -rf $(ECO_DIR)/rtl
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -p1 -d $(ECO_DIR) < $$patch || exit 1; done
+	sed 's|"rtl/|"$(ECO_DIR)/rtl/|' design.json > $(ECO_DIR)/design.json
+
+$(ECO_RESULTS)/5_eco.def: $(STAMP_DIR)/eco_layout.sha256
+	mkdir -p $(ECO_RESULTS)/logs
+	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports ECO_BASE_DB=$(RESULTS_DIR)/5_final.odb \
+	  $(PNR) $(ECO_RESULTS)/logs/5_eco.log flow/eco_test_enable.tcl
+
+.PHONY: eco-rtl eco-synth eco-final eco-views eco-signoff-run checks-eco eco-bench-check
+eco-rtl: $(ECO_RTL_FILES) $(ECO_DIR)/design.json
+
+eco-synth: eco-rtl
+	$(MAKE) --no-print-directory synth $(ECO_VARS)
+
+eco-final: $(ECO_RESULTS)/5_eco.def
+	$(MAKE) --no-print-directory final $(ECO_VARS)
+
+eco-views: eco-final
+	$(MAKE) --no-print-directory views $(ECO_VARS)
+
+eco-signoff-run: eco-synth eco-views
+	signoff run signoff/$(ECO_NAME).toml -j $(NUM_CORES)
+
+checks-eco: eco-synth eco-views
+	$(MAKE) --no-print-directory -k $(CHECKS) scan-shift-bad $(ECO_VARS)
+
+eco-bench-check: eco-rtl
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/eco-bench
+endif
+
+# every part runs; any one failing fails the target
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
