@@ -267,6 +267,8 @@ scan-shift-bad: $(FINAL_NETLIST) scripts/scan_shift tests/scan/scan_shift_tb.sv 
 	  echo "scan shift bad: FAIL, the run did not fail on its chains (status $$status)"; false; \
 	fi
 
+include tests/scan/scan_capture.mk
+
 check-fanout: $(FINAL_DEF) scripts/check_fanout.py
 	python3 scripts/check_fanout.py --def $(FINAL_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
@@ -367,7 +369,8 @@ eco-signoff-run: eco-synth eco-views
 	signoff run signoff/$(ECO_NAME).toml -j $(NUM_CORES)
 
 checks-eco: eco-synth eco-views
-	$(MAKE) --no-print-directory -k $(CHECKS) scan-shift-bad $(ECO_VARS)
+	$(MAKE) --no-print-directory -k $(CHECKS) scan-shift-bad scan-capture scan-capture-bad $(ECO_VARS) \
+	  SCAN_CAPTURE_BAD_NETLIST=$(RESULTS_DIR)/5_final.v
 
 eco-bench-check: eco-rtl
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/eco-bench
