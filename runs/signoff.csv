@@ -19,3 +19,23 @@ mineola_dec,setup_slack_ns,2.00763
 mineola_dec,synth_cells,28039
 mineola_dec,timed_endpoints,46941
 mineola_dec,wire_length_um,2.41034e+06
+mineola_dec_eco,bench_cycles,73440
+mineola_dec_eco,bench_decap_interval_cycles,14415
+mineola_dec_eco,bench_latency_cycles,28229
+mineola_dec_eco,bench_steady_end_ns,392279
+mineola_dec_eco,bench_steady_start_ns,141458
+mineola_dec_eco,cell_area_um2,842032
+mineola_dec_eco,core_area_um2,2.62567e+06
+mineola_dec_eco,decaps_per_s,7973.81
+mineola_dec_eco,die_area_um2,2.73301e+06
+mineola_dec_eco,excepted_endpoints,8340
+mineola_dec_eco,exceptions,12
+mineola_dec_eco,hold_slack_ns,0.060133
+mineola_dec_eco,latency_spread_cycles,0
+mineola_dec_eco,max_delays_ns,8.7
+mineola_dec_eco,period_ns,8.7
+mineola_dec_eco,power_mw,27.2154
+mineola_dec_eco,setup_slack_ns,2.00763
+mineola_dec_eco,synth_cells,28015
+mineola_dec_eco,timed_endpoints,46941
+mineola_dec_eco,wire_length_um,2.41047e+06
