@@ -13,8 +13,13 @@ block's own checks on that layout (``make checks``, described in Own checks), un
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into one folder of the build area. They are not kept in the
-repository, and a clean checkout rebuilds them with the whole flow.
+The views of release 1.2 come from the ECO database, the routed layout of release 1.1 with the metal-only
+change of the test enable (run record ECO of release 1.2). ``make eco-views`` writes them to ``build/eco/views``,
+and ``make views`` writes those of release 1.1 to ``build/views``. The ECO changes no cell, pin or placement, so
+the LEF equals that of release 1.1. The netlist, the parasitics, the timing models and the constraints are
+written anew from the ECO database, and the views check holds them to it. Release 1.2 behaves as release 1.1
+except in the scan test's capture cycle (section Scan). The views are not kept in the repository, and a clean
+checkout rebuilds them with the whole flow.
 
 The manifest ``MANIFEST.sha256`` in the same folder gives the commit that built the views, the voltage and
 temperature of each corner's libraries, and the SHA-256 checksum of each view, and ``sha256sum -c`` reads it.
@@ -376,10 +381,14 @@ Scan
        core_rst_n held high. Eight chains shift from scan_in[i] to scan_out[i], one register per clock edge.
        scan_in and scan_out have budgets of 10.0 ns against the 40.0 ns clock, and the other ports keep their
        functional budgets.
+   * - Capture
+     - Not a timed mode. test_mode held at 1 and the clocks as in shift, scan_en brought low at least 20 ns
+       before the capture edge and raised again no sooner than 10 ns after it.
 
-scan_en selects the scan input of every scan flop. scan_en and test_mode both open every clock gate through its
-test-enable pin. test_mode also passes core_rst_n around its synchronizer to the core registers, so a low
-core_rst_n during a shift clears them.
+scan_en selects the scan input of every scan flop and opens every clock gate through its test-enable pin, so in
+capture each gate follows its own enable. test_mode passes core_rst_n around its synchronizer to the core
+registers, so a low core_rst_n during a shift clears them. In release 1.1 test_mode opened every gate as well,
+and a capture cycle loaded every register.
 
 .. list-table::
    :header-rows: 1

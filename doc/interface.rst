@@ -540,8 +540,13 @@ Scan
 ----
 
 In the shift mode scan_en and test_mode are held at 1, both clocks run from one 25 MHz source, and each of the
-eight chains shifts from scan_in[i] to scan_out[i] by one register per clock edge. With test_mode high every
-clock gate is open and core_rst_n clears the core registers without its synchronizer, so core_rst_n must stay
-high during the shift. A chain stays in one clock domain, except the last, which starts in the hclk domain and
-changes to core_clk once through a lockup latch. Chain lengths follow from the layout and are written to the
-placement log. In functional operation scan_out follows the last register of its chain.
+eight chains shifts from scan_in[i] to scan_out[i] by one register per clock edge. With scan_en high every clock
+gate is open, and with test_mode high core_rst_n clears the core registers without its synchronizer, so core_rst_n
+must stay high during the shift. A chain stays in one clock domain, except the last, which starts in the hclk
+domain and changes to core_clk once through a lockup latch. Chain lengths follow from the layout and are written
+to the placement log. In functional operation scan_out follows the last register of its chain.
+
+A capture cycle keeps test_mode high and brings scan_en low at least 20 ns before the capture edge, and raises it
+no sooner than 10 ns after. At that edge each register behind a clock gate loads from its functional input if
+the gate's enable is high and keeps its value if it is low, and a register on a free clock always loads. In
+release 1.1 every gate was open in capture, because test_mode also opened it.

@@ -284,8 +284,16 @@ section Resets).
      - scan_en = 1, test_mode = 1
 
 Eight scan chains are stitched by location after the first global placement. A chain stays in one clock domain
-or changes domain once through a lockup latch. Clock gates take scan_en or test_mode on their test-enable pin,
-and in test_mode the reset synchronizer passes the reset port through.
+or changes domain once through a lockup latch. Every clock gate takes scan_en on its test-enable pin (release
+1.1 gave it scan_en or test_mode), and in test_mode the reset synchronizer passes the reset port through.
+
+Scan capture is not a timed mode of this block, whose timed modes are the two in the table. In capture the
+tester holds test_mode high for the whole test and runs both clocks at the shift period. It brings scan_en low
+at least half a shift period (20 ns) before the capture edge, and raises it again no sooner than 10 ns after
+that edge. scan_en reaches the last clock gate or scan flop 8.9 ns after the port at the slow corner (ECO layout
+of release 1.2), so it has settled before the edge at which they sample it. Neither timed mode has to time its
+change, since func holds it at 0 and shift at 1. The capture edge itself loads each flop from the functional
+logic at 25 MHz, a quarter of the core clock's rate.
 
 Clock trees
 -----------
@@ -357,14 +365,16 @@ Every gate that the RTL places in the core domain is also open while the synchro
 so that the reset reaches the registers behind it at a clock edge too. In a simulation whose reset starts low,
 an asynchronous reset has no edge, and registers behind a closed gate would keep their random start values. The
 gates that synthesis infers take their enables as written, in both clock domains, and the hclk domain has no
-gate of the RTL. Because the test enable opens every gate in scan capture as well as in shift, scan tests
-neither the gate enables nor the gate latches. The test enable
-of every gate is scan_en or test_mode, so scan shift clocks every flop. Synthesis ties the
-test enable of the gates that it infers low, and the scan step of the layout connects it.
+gate of the RTL. The test enable of every gate is scan_en, so scan shift clocks every flop, and in a capture
+cycle each gate follows its own enable, which scan then tests together with the gate's latch. Synthesis ties the
+test enable of the gates that it infers low, and the scan step of the layout connects it to that of the RTL's
+gates.
 
-The ports behave cycle for cycle as in release 1.0, with scan_en and test_mode low. In a capture cycle with
-test_mode high, a gate that is open there lets its registers load where release 1.0 would have held or turned
-them, so ring R and the locator store can differ from release 1.0 in test mode.
+In release 1.1 the test enable was scan_en or test_mode, which opened every gate in capture as well as in
+shift. Scan then tested neither the enables nor the latches of the gates in front of 95% of the flops, and
+those registers loaded in capture where release 1.0 held them. Release 1.2 changes this as an ECO on the
+routed layout of release 1.1 (run record ECO of release 1.2). The ports behave cycle for cycle as in release
+1.0, with scan_en and test_mode low.
 
 Broadcasts
 ----------
