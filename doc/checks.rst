@@ -3,9 +3,10 @@ Own checks
 
 The sign-off command judges timing, power, layout and the testbench. A few targets of the specification are
 outside what it measures, and these are covered by the block's own checks. They run on the final layout and
-its netlist, after the flow, and ``make checks`` runs them all. Each prints one summary line with its figure,
-and exits non-zero on a miss and on any input that it cannot read or parse. A missing file, section or
-report line is a failure, never a pass. Their files are written to ``build/checks``.
+its netlist, after the flow. ``make checks`` runs them all on the layout of release 1.1, with their files in
+``build/checks``, and again on the ECO layout of release 1.2, with the scan capture check added and their files
+in ``build/eco/checks``. Each prints one summary line with its figure, and exits non-zero on a miss and on any
+input that it cannot read or parse. A missing file, section or report line is a failure, never a pass.
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +24,10 @@ report line is a failure, never a pass. Their files are written to ``build/check
      - Scan shift
      - Final netlist, the stitcher's chain lengths, ``flow/settings.tcl``
      - Every chain shifts a pattern in exactly its length
+   * - ``scan-capture``
+     - Scan capture (ECO layout)
+     - Final netlist, the stitcher's chain lengths, ``flow/settings.tcl``
+     - Every flop behind a closed clock gate holds in capture, every other flop loads
    * - ``check-fanout``
      - Broadcast fanout
      - Final DEF, cell and macro LEFs
@@ -114,15 +119,89 @@ delays, like the start-up check.
 The check was seen to fail on a copy of the netlist with one SCD pin tied low (chain 1: 343 known bits before
 the first shifted bit and 498 wrong bits), and on a log without chain lines.
 
-Clock gates take scan_en or test_mode on their test-enable pin, so every register behind a gate must shift in
-the shift mode. ``make scan-shift-bad`` copies the final netlist to ``build/checks/scan-bad``, ties the SCE pin
+Every clock gate takes scan_en on its test-enable pin (release 1.1: scan_en or test_mode), so every register
+behind a gate must shift in the shift mode. ``make scan-shift-bad`` copies the final netlist to ``build/checks/scan-bad``, ties the SCE pin
 of one clock gate to 0, by default that of Horner cell 0 (``u_eval.g_cell[0].u_cell.u_gate.u_cell``), and runs
 the scan shift on the copy. ``SCAN_BAD_GATE`` names another gate. The target passes only when exactly one pin
 was changed and the run fails with wrong or early bits. In the final netlist of release 1.0 the Horner cell's
 gate clocked 82 scan flops, and all 1,142 compared bits of chains 0 and 1 were wrong on the copy. On the final
 netlist of release 1.1, tying the gate of the key-equation unit's ring R (``u_keyeq.u_r_gate.u_cell``) made
-chains 3 to 7 fail with 1,145 or more wrong bits each, and tying a gate that synthesis inferred (``u_syn.clockgate$_1``) made chain 0 fail with 1,145
-wrong bits.
+chains 3 to 7 fail with 1,145 or more wrong bits each, and tying a gate that synthesis inferred
+(``u_syn.clockgate$_1``) made chain 0 fail with 1,145 wrong bits. On the ECO layout of release 1.2 the target
+runs as part of ``make checks`` (figures in the run record ECO of release 1.2).
+
+Scan capture
+------------
+
+``scripts/scan_capture`` gives one capture edge with test_mode high between two full shifts and checks every
+scan flop against the clock gates in front of it. From release 1.2 the test enable of every gate is scan_en,
+so in capture a gate is open only while its GATE input is 1.
+
+The script takes the chain order from the netlist. From each scan_in it follows the scan path through buffers,
+delay cells, inverters and the lockup latch to scan_out, and the flops found must give the chain lengths of
+the placement log, with every scan flop on a chain. From each flop's clock pin it follows the clock back to
+core_clk or hclk and lists the gates on the way, up to two in cascade. A gate named ``u_cell`` is one of the
+RTL's clock gate wrappers, and one named ``clockgate$N`` was inferred by synthesis. Any other cell on a clock
+path, an inverted clock or a gate of neither kind fails the check. The chain order and the pins to be read are
+written to an include in the build folder.
+
+The testbench ``tests/scan/scan_capture_tb.sv`` drives both clocks from one 25 MHz clock, holds test_mode high
+and both resets inactive, and shifts a random pattern into every chain. scan_en falls a quarter period after
+the last shift edge. An eighth of a period before the capture edge the testbench reads every D, Q and GATE pin
+and checks that each flop holds its shifted bit. scan_en rises a quarter period after the capture edge, and
+the chains are shifted out. A flop behind a gate whose GATE is 0 must keep its shifted bit, and every other
+flop must load the D read before the edge. A flop is observable when its D is known and differs from the
+shifted bit. A flop that must load an unknown D (behind an SRAM output) is counted and not compared.
+
+The check fails on any wrong flop, on a shifted bit not in place before the capture edge, on an unknown GATE
+that decides a flop, and when the run has no observable flop behind a closed RTL gate, behind a closed inferred
+gate or behind an open gate. A missing file, a chain length that differs from the log, a simulator that exits
+non-zero or runs past 300 s, and output without the testbench's summary lines fail it too. A run takes about
+7 s. The figures below are those of seed 1 on the ECO netlist (run record ECO of release 1.2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Flops
+     - Observable
+     - Unknown D
+     - Wrong, release 1.2
+     - Wrong, release 1.1
+   * - Closed RTL gate
+     - 2,175
+     - 1,013
+     - 85
+     - 0
+     - 1,098
+   * - Closed inferred gate
+     - 957
+     - 440
+     - 0
+     - 0
+     - 440
+   * - Open gate
+     - 5,408
+     - 2,579
+     - 64
+     - 0
+     - 0
+   * - No gate
+     - 477
+     - 153
+     - 0
+     - 0
+     - 0
+
+``make scan-capture-bad`` runs the check on the final netlist of release 1.1 (``build/flow/5_final.v``), whose
+gates are all open in capture, and passes only when the run fails and every wrong flop is a held flop that
+loaded (1,538 of them). The check was also seen to fail on a copy of the ECO netlist with the SCE pins of the
+bank arbiter's 117 flops tied high (63 flops wrong), on a placement log with one chain a cell short, on a
+missing netlist, on a simulator that did not start and on a run cut off after 2 s.
+
+The expectations come from the netlist's own GATE values, so the check tests the test enable and the gate
+latches in capture, not whether each enable is the right function. The simulation has no delays and says
+nothing about capture timing.
 
 SRAM BIST pins
 --------------

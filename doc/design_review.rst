@@ -217,8 +217,10 @@ gives the result of each covering test in the closure run of release 1.1 (commit
      - The hclk root delay and its match to the core registers were sized on release 1.0's tree, and the scan
        test enable opens every gate in capture, so scan tests no gate enable.
      - Low
-     - The match is measured again on every layout (0.049 ns in the closure run of release 1.1). Untested gate
-       enables and latches are stated in the specification.
-     - Sign-off clocks and slack checks in the shift mode.
-     - Passed (clocks, slack).
+     - The match is measured again on every layout (0.049 ns in the closure run of release 1.1). Release 1.2
+       gives every gate scan_en alone as its test enable, as an ECO on the layout of release 1.1, so in
+       capture each gate follows its own enable.
+     - Sign-off clocks and slack checks in the shift mode. The scan capture check on the ECO layout, and its
+       failing run on the netlist of release 1.1.
+     - Passed (clocks, slack). Closure run of release 1.2: scan capture passed with no wrong flop of 9,017.
 

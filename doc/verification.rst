@@ -209,16 +209,21 @@ Own checks
 The four-state start-up check simulates the RTL, the synthesized netlist and the final netlist from an unknown
 state with both resets held for their minimum length, and fails on any unknown sample of 16 control output
 bits. The scan shift check shifts a random pattern through each of the eight chains of the final netlist in
-the shift mode and proves each chain's length. Both are described with the block's other checks of the final
-layout in Own checks (sections Four-state start-up and Scan shift).
+the shift mode and proves each chain's length. The scan capture check, on the ECO layout of release 1.2,
+shifts a random pattern into every chain, gives one capture edge with test_mode high and scan_en low, and
+shifts it out. Each flop behind a closed clock gate must keep its shifted bit and every other flop must load
+its D, and the run must see both outcomes on flops whose D differs from the shifted bit. All three are
+described with the block's other checks of the final layout in Own checks (sections Four-state start-up, Scan
+shift and Scan capture).
 
 Equivalence
 -----------
 
 The equivalence check proves a gate-level netlist equal to the RTL, with both resets asserted at the start and
 scan_en and test_mode held at 0, since either opens the clock gates that synthesis infers (Tools, section
-Equivalence). Continuous integration runs it on the netlist of global
-placement. A proof that ends without an answer counts as a failure. Clock-domain crossings are outside this
+Equivalence). Continuous integration runs it on the netlist of global placement. For the ECO of release
+1.2, sign-off's equivalence check compares the ECO's final netlist with the synthesized netlist of the patched
+RTL, with the same two inputs held at 0, so the ECO's change itself is shown by the scan capture check. A proof that ends without an answer counts as a failure. Clock-domain crossings are outside this
 check and are covered by sign-off's crossing check and by the testbenches.
 
 Sign-off
@@ -286,6 +291,11 @@ the value that any reader takes, so no test at the ports can catch them, and no 
        The select is set when a frame's evaluation starts, at least 15 cycles before its first write, so the
        late copy equals it at every write.
 
+The mutants of release 1.2 are drawn from the patched RTL. The draw is that of release 1.1 except one: the line
+that the patch changes no longer yields survivor 26, and a bit of a field multiplier's product is drawn in its
+place and caught. The runs catch 27 of 30 over all modules and 15 of 20 in control logic, and the other eight
+survivors are those above.
+
 The first whole run of release 1.1 drew no mutants. Its run without any mutant failed from one random start,
 because a core reset that starts low in simulation never reached the registers behind closed clock gates. The
 gates are open in reset since then (mineola-dec specification, section Clock gating).
@@ -293,9 +303,10 @@ gates are open in reset since then (mineola-dec specification, section Clock gat
 Status
 ------
 
-The figures below come from the closure run of release 1.1, ``make signoff`` from a clean checkout of commit
-8f5912e with the RTL of commit 830893a, which ran ``make checks`` on its layout, and from continuous integration
-on the same commit for the reference model tests and the unit testbenches.
+The figures below come from the closure run of release 1.2, ``make signoff`` from a clean checkout of commit
+69cfb9c, whose ECO configuration ran the sign-off checks on the patched RTL and the ECO layout and which ran
+``make checks`` on both layouts, and from continuous integration on the same commit for the reference model
+tests and the unit testbenches. Release 1.1's figures in the same run equal those of its own closure run.
 
 .. list-table::
    :header-rows: 1
@@ -318,10 +329,11 @@ on the same commit for the reference model tests and the unit testbenches.
      - Every run from three random starts and from all ones (sign-off's gatesim)
    * - Coverage
      - Passed
-     - 99.7% of lines and 99.6% of branches
+     - 99.7% of lines and 99.4% of branches. The BIST's idle branch without a start is reached only in a
+       capture cycle, which the bench does not run.
    * - Mutants
      - Passed
-     - 26 of 30 caught against a bar of 26, and 15 of 20 in control logic against 14
+     - 27 of 30 caught against a bar of 26, and 15 of 20 in control logic against 14
    * - Views check
      - Passed
      - Every view agrees with the layout, the models within 1.6 ps optimistic and 10.5 ps pessimistic
@@ -334,12 +346,17 @@ on the same commit for the reference model tests and the unit testbenches.
    * - Scan shift
      - Passed
      - Eight chains of 1,121 to 1,128 flops, 9,017 in all, at 25 MHz
+   * - Scan capture
+     - Passed
+     - 9,017 flops, none wrong. 1,453 flops behind closed gates and 2,732 loaded flops were observable. Fails
+       on the netlist of release 1.1 with 1,538 held flops that loaded
    * - Broadcast fanout, clock latency, grid current, TopMetal2
      - Passed
      - Worst broadcast register at 15 loads, worst grid wire at 15.6% of its DC limit, no TopMetal2 shape
 
 The top-level testbench sets scan_en low throughout, and test_mode high only in one reset pulse of the
-``reset_core`` run. Shift mode is exercised by the scan shift check alone.
+``reset_core`` run. Shift mode is exercised by the scan shift check, and one capture cycle by the scan capture
+check.
 
 The ports of release 1.1 were compared with those of release 1.0 while the clock gating was written, before the
 gates were also opened in reset. Side-by-side simulations of the old and new RTL of each changed unit, and of the
