@@ -1,6 +1,94 @@
 mineola-dec releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``mineola_dec`` is the routed layout of release 1.1 with one functional ECO, built from commit
+69cfb9c. Every clock gate takes scan_en alone as its test enable, so that in a scan capture cycle each gate
+follows its own enable, and scan tests the gate enables and latches that release 1.1 left untested (design
+review case G6). The RTL of release 1.1 (commit 830893a) stays frozen, and the change is a patch in ``eco/``
+that make applies to a copy of it.
+
+Status
+~~~~~~
+
+**The block is signed off.** ``make signoff`` from a clean checkout of commit 69cfb9c, with ``build/`` linked
+to an empty folder, rebuilt release 1.1 with the same synthesized netlist and routed DEF as its own closure
+run and gave SIGNOFF PASS for it, then gave SIGNOFF PASS for the ECO's configuration, and the project's own
+checks all passed on both layouts. ``signoff run --release`` on the ECO's configuration gave SIGNOFF PASS with
+nothing open (run record ECO of release 1.2).
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The test enable of all 356 clock gates, the RTL's and those that synthesis inferred, is scan_en instead of
+  scan_en or test_mode (``eco/test_enable.patch``).
+* In the layout this is a metal-only change. One input of the OR that feeds every gate's SCE moves from
+  test_mode to the tie-low cell that the layout already had, and the two nets whose pins change are routed
+  again. No cell is added, removed, resized or moved, and the base layers are those of release 1.1.
+* In a capture cycle (test_mode high, scan_en low) the registers behind a closed gate now hold, as in release
+  1.0. The tester's conditions for capture are given in the specification (section Clocks, resets and modes).
+* The scan capture check shows every flop behind a closed gate holding and every other flop loading, and fails
+  on the netlist of release 1.1.
+
+The ports behave cycle for cycle as in releases 1.0 and 1.1 with scan_en and test_mode low. The hand-off views
+are written from the ECO database, and their LEF equals that of release 1.1.
+
+Signed-off figures
+~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from the ECO's configuration in the closure run of release 1.2. Each equals that of
+release 1.1 unless the second column gives the old value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Check
+     - Result
+     - Release 1.1
+   * - Frozen layout (ports, pins, pin order, outline, clock tree, placement, base layers)
+     - No change. 0 cells added, removed, resized or moved (target 0), 2 nets rerouted (target at most 2)
+     -
+   * - Setup, func, slow / typical / fast
+     - +2.008 / +3.105 / +3.679 ns at 8.70 ns
+     - typical +3.106
+   * - Setup, shift, slow / typical / fast
+     - +2.821 / +5.130 / +6.365 ns at 40.0 ns
+     -
+   * - Hold, func and shift, slow / typical / fast
+     - +0.198 / +0.114 / +0.060 ns
+     -
+   * - Latency and rate (bench on the patched RTL)
+     - 28,229 cycles for every frame, 7,974 decapsulations per second
+     -
+   * - Bench, gate-level simulation, equivalence with the patched RTL, RTL match
+     - Passed
+     -
+   * - Coverage
+     - 99.7% of lines, 99.4% of branches
+     - 99.6% of branches
+   * - Mutants
+     - 27 of 30 caught (bar 26), 15 of 20 in control logic (bar 14)
+     - 26 of 30
+   * - Crossings, structure, constraints and exceptions
+     - Passed
+     -
+   * - DRC (main and extra rules), LVS, antennas, router
+     - 0, clean, 0, 0
+     -
+   * - Power and static IR drop
+     - 27.2 mW at typical (goal at most 40.0), 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid
+     -
+   * - Die area
+     - 2,733,010 um2 (goal at most 2,740,000)
+     -
+   * - Scan shift, scan capture (own checks)
+     - Eight chains of 1,121 to 1,128 flops shift correctly. In capture, 3,132 flops behind closed gates hold
+       and 5,885 load, none wrong
+     - capture not tested
+
 Release 1.1
 -----------
 

@@ -7,7 +7,9 @@ clock tree is with ideal clocks. The records below the table give the runs that 
 
 The RTL of release 1.0 was frozen at commit e70b3ed, the RTL of the second whole sign-off run. The RTL of
 release 1.1 is frozen at commit 830893a, after the clock gating that the power breakdown of release 1.0 called
-for (runs power_1_0 and power_1_1). Later RTL changes need a reason from a report, a review or a failing test.
+for (runs power_1_0 and power_1_1). Release 1.2 keeps that RTL and layout and changes them by an ECO, whose RTL
+change is a patch in ``eco/`` (run eco_1_2). Later RTL changes need a reason from a report, a review or a failing
+test.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +147,26 @@ for (runs power_1_0 and power_1_1). Later RTL changes need a reason from a repor
      - 0
      - 0 router, 0 KLayout
      - 1,549,185 (59%)
+   * - eco_1_2_first
+     - 830893a and ``eco/test_enable.patch``
+     - ECO stage on the routed layout of release 1.1, whole sign-off of the ECO configuration at commit baf6433.
+       Every check passed but record, which had no rows for the configuration yet
+     - +2.008
+     - 0
+     - +0.060 fast, both modes
+     - 0 (2 nets routed again)
+     - 0 router, 0 KLayout
+     - 1,549,185 (59%)
+   * - closure_1_2
+     - 830893a and ``eco/test_enable.patch``
+     - make signoff from a clean clone of 69cfb9c: release 1.1 and the ECO, SIGNOFF PASS for both; then a
+       release run of the ECO, SIGNOFF PASS
+     - +2.008
+     - 0
+     - +0.060 fast, both modes
+     - 0 (2 nets routed again)
+     - 0 router, 0 KLayout
+     - 1,549,185 (59%)
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -164,3 +186,4 @@ Records
 * Hand-off parasitics from OpenRCX
 * Power reduction of release 1.1
 * Closure run of release 1.1
+* ECO of release 1.2

@@ -5,63 +5,70 @@ mceliece348864 ciphertexts (n = 3,488, t = 64, GF(2^12)) with Patterson's algori
 takes the expanded private key and the ciphertexts from the key store on two 64-bit AXI4-Stream inputs, and
 sends the error vector and an implicit-rejection flag to the hash engine. It is one flat block in IHP SG13G2 at a
 115 MHz core clock, with seven SRAM macros, eight Horner cells and about 28,000 logic cells, with an AHB-Lite
-register interface on a 50 MHz fabric clock. Release 1.1, built from commit 8f5912e, is signed off.
+register interface on a 50 MHz fabric clock. Release 1.2, built from commit 69cfb9c, is signed off. It is
+release 1.1 with a metal-only ECO that gives every clock gate scan_en alone as its test enable.
 
 ![Placed cells by unit](doc/layout.png)
 
-The picture shows the placed block of release 1.1 (2,323 x 1,176 um) with its standard cells coloured by unit.
-The four key banks lie along the north and south edges and the ciphertext buffer in the west of the band
-between them, with the Horner cells of the evaluation array north of it and the syndrome array south of it.
-The key-equation unit takes the east half of the band, with the locator store in its north and east parts, and
-the output stage lies around the two error buffers at the east end. It was drawn by `scripts/unit_png`
-(`make picture`) from the final layout of commit 8f5912e, which the closure run of release 1.1 rebuilt bit for
-bit, and `doc/placement.png` is a larger version that names the instance prefixes of each unit.
+The picture shows the placed block of release 1.2 (2,323 x 1,176 um) with its standard cells coloured by unit. The
+four key banks lie along the north and south edges and the ciphertext buffer in the west of the band between them,
+with the Horner cells of the evaluation array north of it and the syndrome array south of it. The key-equation
+unit takes the east half of the band, with the locator store in its north and east parts, and the output stage
+lies around the two error buffers at the east end. It was drawn by `scripts/unit_png` (`make picture
+RESULTS_DIR=build/eco/flow FINAL_STAGE=5_eco ECO_LEVEL=1`) from the ECO layout of the closure run of release 1.2
+(commit 69cfb9c). The ECO moved no cell, so the picture equals that of release 1.1 bit for bit, and
+`doc/placement.png` is a larger version that names the instance prefixes of each unit.
 
 ## Targets and results
 
-The block is **signed off** at release 1.1. `signoff run --release` on the build of the closure run gives
-SIGNOFF PASS with 30 checks passed and nothing open. The closure run itself, `make signoff` from a clean
-checkout of commit 8f5912e with the RTL frozen at commit 830893a, gives SIGNOFF PASS with the same 30 checks,
-and the project's own checks all pass on its layout. Release 1.1 brings the power on the workload from 46.2 mW
-(release 1.0, commit 0259ff6, not signed off because of one mutant) to 27.2 mW by clock gating, against the goal
-of at most 40.0 mW, and holds every other target (`doc/release.rst`). Later RTL changes need a reason from a
-report, a review or a failing test.
+The block is **signed off** at release 1.2. The closure run of release 1.2, `make signoff` from a clean checkout
+of commit 69cfb9c, rebuilds release 1.1 with the same netlists and routed DEF, gives SIGNOFF PASS for it (30
+checks), applies the ECO to its routed layout and gives SIGNOFF PASS for the ECO's configuration (31 checks, with
+its frozen check and its targets of no cell changed and two nets rerouted), and the project's own checks all pass
+on both layouts. `signoff run --release` on the ECO's configuration gives SIGNOFF PASS with nothing open. Release
+1.1 (commit 8f5912e) brought the power on the workload from 46.2 mW (release 1.0, commit 0259ff6, not signed off
+because of one mutant) to 27.2 mW by clock gating, against the goal of at most 40.0 mW. Release 1.2 holds every
+target of release 1.1, and a scan capture cycle now tests the gate enables (`doc/release.rst`). The RTL of release
+1.1 stays frozen, and later changes go in as ECOs with their patches in `eco/`.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +2.008 ns in func (+2.821 ns in shift at 40 ns) | closure 1.1 |
-| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.198 / +0.114 / +0.060 ns in func and shift | closure 1.1 |
-| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | closure 1.1 |
-| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | closure 1.1 (bench) |
-| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | closure 1.1 (bench) |
-| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.2 mW (46.2 mW in release 1.0) | closure 1.1 |
-| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | closure 1.1 |
-| Modes | func, and shift at 25 MHz with eight chains | both timed, and eight chains of 1,121 to 1,128 flops shift correctly | closure 1.1, `make checks` |
-| Outline | near 2:1, long axis west to east, 52% at start | 2,323.0 x 1,176.5 um (1.97:1), the outline of release 1.0, 51.2% at the floorplan, 59.0% routed | closure 1.1 |
-| Die area (goal of the sign-off limits, the outline frozen with the RTL) | at most 2,740,000 um2 | 2,733,010 um2 | closure 1.1 |
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +2.008 ns in func (+2.821 ns in shift at 40 ns) | closure 1.2 |
+| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.198 / +0.114 / +0.060 ns in func and shift | closure 1.2 |
+| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | closure 1.2 |
+| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | closure 1.2 (bench) |
+| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | closure 1.2 (bench) |
+| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.2 mW (46.2 mW in release 1.0) | closure 1.2 |
+| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | closure 1.2 |
+| Modes | func, and shift at 25 MHz with eight chains | both timed, and eight chains of 1,121 to 1,128 flops shift correctly. In a capture cycle every flop behind a closed gate holds and every other flop loads | closure 1.2, `make checks` |
+| Outline | near 2:1, long axis west to east, 52% at start | 2,323.0 x 1,176.5 um (1.97:1), the outline of release 1.0, 51.2% at the floorplan, 59.0% routed | closure 1.2 |
+| Die area (goal of the sign-off limits, the outline frozen with the RTL) | at most 2,740,000 um2 | 2,733,010 um2 | closure 1.2 |
 | Edges | west streams, east error stream, north AHB, south scan and BIST | as specified | floorplan check |
-| Layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified, no TopMetal2 shape | closure 1.1, `make checks` |
-| Static IR drop per rail | 2.5% | 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid | closure 1.1 |
+| Layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified, no TopMetal2 shape | closure 1.2, `make checks` |
+| Static IR drop per rail | 2.5% | 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid | closure 1.2 |
 | Grid current density | technology LEF DC limits | worst wire at 15.6% of its limit, worst via at 1.2% | `make checks` |
 | Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most (scan input counted) | `make checks` |
-| Size | about 32,000 cells (sign-off allows 1.5 times), 8 Horner cells planned (6 to 12) | 28,039 cells after synthesis, 8 Horner cells | closure 1.1 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | closure 1.1 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | closure 1.1 |
-| Coverage | 90% of lines and branches | 99.7% and 99.6% | closure 1.1 |
+| Size | about 32,000 cells (sign-off allows 1.5 times), 8 Horner cells planned (6 to 12) | 28,039 cells after synthesis of release 1.1, whose netlist the ECO keeps (28,015 for the patched reference), 8 Horner cells | closure 1.2 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | closure 1.2 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | closure 1.2 |
+| Coverage | 90% of lines and branches | 99.7% and 99.4% | closure 1.2 |
 
-The run "closure 1.1" is the closure run of release 1.1 at commit 8f5912e (record in `runs/closure_1_1.rst`),
-with `make checks` on the same layout; the power reduction is recorded in `runs/power_1_1.rst`. Release 1.0 is
-recorded in `runs/closure.rst` and stays buildable from commit 0259ff6. The sign-off limits plan 32,000 cells,
-and the size check allows 1.5 times that. Fewer than 8 Horner cells would have come nearer 32,000 cells but
-misses the rate (see the run record "First full synthesis and the number of Horner cells").
+The run "closure 1.2" is the closure run of release 1.2 at commit 69cfb9c, with `make checks` on both layouts, and
+every figure in the table is that of its ECO layout (record in `runs/eco_1_2.rst`, which compares each figure with
+release 1.1). Release 1.1 is recorded in `runs/closure_1_1.rst` and its power reduction in `runs/power_1_1.rst`.
+Release 1.0 is recorded in `runs/closure.rst` and stays buildable from commit 0259ff6. The sign-off limits plan
+32,000 cells, and the size check allows 1.5 times that. Fewer than 8 Horner cells would have come nearer 32,000
+cells but misses the rate (see the run record "First full synthesis and the number of Horner cells").
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | CI: model tests, the unit benches, the bench, coverage and mutant checks of sign-off, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and the early sign-off check |
+| `make ci` | CI: model tests, the unit benches, the bench, coverage and mutant checks of sign-off, the bench on the ECO's patched RTL, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and the early sign-off check |
 | `make final views` | synthesis, floorplan, placement, clock tree, routing and GDS, then the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC) and their manifest in `build/views/` |
-| `make signoff` | everything to GDS and views, the whole sign-off run, then the project's own checks, the views check among them |
+| `make eco-final eco-views` | release 1.2: the ECO stage on the routed layout of release 1.1, which it builds first, the ECO's GDS, and its hand-off views in `build/eco/views` |
+| `make eco-synth` | the patched copy of the RTL in `build/eco/rtl` and its synthesis, the reference of the ECO's equivalence check |
+| `make signoff` | release 1.1 to GDS and views with its whole sign-off run, the same for the ECO of release 1.2, then the project's own checks on both layouts, the views and scan capture checks among them |
 | `make picture floorplan-picture` | the placement pictures by unit, from the final layout |
 | `make unit` | the unit benches of the blocks, each from zeros and from random starts |
 | `make power` | power of the final layout at the typical corner over the bench's workload run, by unit and kind of cell, with the clock trees, in `build/power/breakdown.txt` |
@@ -83,9 +90,10 @@ and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and
 * `doc/integration.rst`: notes for chip integration
 * `doc/verification.rst`: what is verified, how, and what is not
 * `doc/checks.rst`: the project's own checks
-* `doc/release.rst`: the release notes of releases 1.1 and 1.0
+* `doc/release.rst`: the release notes of releases 1.2, 1.1 and 1.0
+* `eco/`: the RTL patches of release 1.2
 * `runs/`: the run table and the records of the runs that decided something
-* `tb/pending`: the misses that stand open, with their figures (none in release 1.1)
+* `tb/pending`: the misses that stand open, with their figures (none in release 1.2)
 
 ## Known weaknesses
 
@@ -101,16 +109,20 @@ and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and
   gives a few input setup values up to 10.5 ps more pessimistic than OpenSTA on the same parasitics. Resistance
   is nominal at both corners, in sign-off and in the views.
 * The top-level bench drives test_mode high only in one reset pulse, and never scan_en. Shift mode is
-  exercised by the scan shift check alone. With test_mode high in a capture cycle, the registers behind a gate
-  that test_mode opens load where release 1.0 would have held them.
+  exercised by the scan shift check and one capture cycle by the scan capture check, both without delays.
+  Capture is not a timed mode, and the specification gives the tester's conditions for it.
+* The scan capture check takes each gate's enable from the netlist and tests that the gate and its registers
+  follow it. Whether each enable is the right function is tested by the bench in functional mode only.
+* Sign-off's equivalence check holds scan_en and test_mode at 0 in both configurations, so it does not see the
+  ECO's change. The ECO stage's own trace of every gate's test enable and the scan capture check do.
 * The clock gates that synthesis infers are not opened in reset, as the RTL's are, so in a simulation whose reset
   starts low their registers keep their start values until the enable rises. The gate-level runs of sign-off
-  pass from three random starts and from all ones. Scan tests neither the gate enables nor the gate latches,
-  since the test enable opens every gate in capture.
-* The nine surviving mutants of release 1.1 are argued in the verification notes. Two of them (97 and 107) stand
-  on an argument alone, with no run that shows them.
+  pass from three random starts and from all ones.
+* The eight surviving mutants of release 1.2 are argued in the verification notes. Two of them (97 and 107)
+  stand on an argument alone, with no run that shows them.
 * The side-by-side runs of the new RTL against that of release 1.0, and the k-induction proof of the locator
   store, were run while the clock gating was written and are not kept in the repository; the locked top bench,
   the unit benches and the equivalence check are what stand.
-* The ECO stage (`make eco`) was exercised on earlier layouts. The signed-off layout needed no ECO, so the flow
-  hands off the routed layout.
+* The timing repair stage on a routed layout (`make eco`, `flow/eco.tcl`) was exercised on earlier layouts and
+  is not used by either release. The functional ECO of release 1.2 is a stage of its own
+  (`flow/eco_test_enable.tcl`).
