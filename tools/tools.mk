@@ -19,7 +19,7 @@ SLOW_LIBERTY = $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SYNTH_STAMP = $(SYNTH_DIR)/inputs.sha256
 $(SYNTH_STAMP): FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@{ sha256sum tools/gatesyn.tcl scripts/count_cells.tcl $(RTL_FILES) $(SYNTH_SDC) && echo "$(TOP) $(HORNER_CELLS)"; } \
+	@{ sha256sum tools/gatesyn.tcl scripts/count_cells.tcl $(RTL_FILES) $(SYNTH_SDC) && echo "$(TOP) $(HORNER_CELLS)$(if $(CORE_PERIOD), period $(CORE_PERIOD))"; } \
 	    | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@ && echo "synthesis: inputs changed"; fi
 
