@@ -1,5 +1,13 @@
+# The core clock's period: 8.70 ns in the 115 MHz releases. A speed grade gives its own in the environment
+# variable CORE_PERIOD, which its sign-off configuration sets for each mode and its flow for every stage.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 8.70
+}
+
 # clocks
-create_clock -name core_clk -period 8.70 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -79,7 +87,7 @@ set_input_delay {*}$fabric_edge -min 0.0 [get_ports hresetn]
 
 # core_rst_n has no clock outside the block. It only reaches the reset synchronizer and the
 # synchronizer of the core reset status, so its delay is bounded to one core_clk period.
-set_max_delay 8.7 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Removal at those synchronizers is resolved by their second stage, not by timing.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -87,9 +95,9 @@ set_false_path -hold -from [get_ports core_rst_n]
 # Every path between the clocks ends in a two-flop synchronizer or on handshake data that is held
 # until its synchronized request is seen. Bounding each direction to one core_clk period keeps
 # the bits of a word within one sampling cycle of each other.
-set_max_delay 8.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # Same bound for the hclk to core_clk direction.
-set_max_delay 8.7 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # The clocks have no phase relation, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 # Same for the hclk to core_clk direction.

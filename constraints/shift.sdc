@@ -1,3 +1,11 @@
+# The core clock's functional period, which bounds core_rst_n below: 8.70 ns in the 115 MHz releases. A speed grade gives its own in the environment
+# variable CORE_PERIOD, which its sign-off configuration sets for each mode and its flow for every stage.
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 8.70
+}
+
 # clocks
 # The tester drives both clocks from one 25 MHz source in phase, so paths between them are timed
 # as synchronous. This includes a chain that changes domain through its lockup latch.
@@ -75,6 +83,6 @@ set_input_delay {*}$fabric_edge -min 0.0 [get_ports hresetn]
 
 # With test_mode high core_rst_n bypasses its synchronizer and clears the core registers directly.
 # The tester keeps it released during the shift, so it stays bounded as an asynchronous input.
-set_max_delay 8.7 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # Its release is not timed against either clock in this mode.
 set_false_path -hold -from [get_ports core_rst_n]

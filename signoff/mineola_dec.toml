@@ -5,3 +5,12 @@ design = "design.json"
 synth = "build/synth/mineola_dec.v"
 def = "build/flow/5_final.def"
 gds = "build/flow/5_final.gds"
+
+# modes, each with the constraints of release 1.1 and the period of 115 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

@@ -8,6 +8,15 @@ synth = "build/eco/synth/mineola_dec.v"
 def = "build/eco/flow/5_final.def"
 gds = "build/eco/flow/5_final.gds"
 
+# modes, each with the constraints of release 1.1 and the period of 115 MHz
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [frozen]
 start = "build/flow/5_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
