@@ -23,6 +23,14 @@ include tools/pnr.mk
 export SYNTH_NETLIST_FILES ?= $(SYNTH_NETLIST)
 export SDC_FILE ?= constraints/func.sdc
 export SHIFT_SDC_FILE ?= constraints/shift.sdc
+# A speed grade's core clock period, which the constraints read, and its flow settings by stage; the
+# 115 MHz releases set neither.
+ifdef CORE_PERIOD
+export CORE_PERIOD
+endif
+ifdef FLOW_GRADE_SETTINGS
+export FLOW_GRADE_SETTINGS
+endif
 export RESULTS_DIR ?= build/flow
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 export SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
@@ -41,14 +49,14 @@ FINAL_STAGE ?= 4_route
 define stamp
 $(STAMP_DIR)/$(1).sha256: $(2) FORCE
 	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $(2) && echo "$(3)"; } | sha256sum > $$@.new
+	@{ sha256sum $(2) && echo "$(3)$(if $(CORE_PERIOD), period $(CORE_PERIOD))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@ && echo "$(1): inputs changed"; fi
 endef
 
 FORCE:
 
 LIBRARIES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SDC_FILE)
+FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_GRADE_SETTINGS)
 
 $(eval $(call stamp,1_floorplan,$(SYNTH_NETLIST_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/scan.tcl flow/pdn.tcl,$(LIBRARIES)))
@@ -75,21 +83,21 @@ final: $(RESULTS_DIR)/5_final.gds
 
 $(RESULTS_DIR)/1_floorplan.def: $(STAMP_DIR)/1_floorplan.sha256
 	mkdir -p $(LOG_DIR)
-	$(PNR) $(LOG_DIR)/1_floorplan.log flow/floorplan.tcl
+	FLOW_STAGE=1_floorplan $(PNR) $(LOG_DIR)/1_floorplan.log flow/floorplan.tcl
 	@$(call sdc_matched,$(LOG_DIR)/1_floorplan.log)
 
 $(RESULTS_DIR)/2_place.def: $(STAMP_DIR)/2_place.sha256
-	$(PNR) $(LOG_DIR)/2_place.log flow/place.tcl
+	FLOW_STAGE=2_place $(PNR) $(LOG_DIR)/2_place.log flow/place.tcl
 	@$(call sdc_matched,$(LOG_DIR)/2_place.log)
 
 $(RESULTS_DIR)/3_cts.def: $(STAMP_DIR)/3_cts.sha256
-	$(PNR) $(LOG_DIR)/3_cts.log flow/cts.tcl
+	FLOW_STAGE=3_cts $(PNR) $(LOG_DIR)/3_cts.log flow/cts.tcl
 
 $(RESULTS_DIR)/4_route.def: $(STAMP_DIR)/4_route.sha256
-	$(PNR) $(LOG_DIR)/4_route.log flow/route.tcl
+	FLOW_STAGE=4_route $(PNR) $(LOG_DIR)/4_route.log flow/route.tcl
 
 $(RESULTS_DIR)/4_eco.def: $(STAMP_DIR)/4_eco.sha256
-	$(PNR) $(LOG_DIR)/4_eco.log flow/eco.tcl
+	FLOW_STAGE=4_eco $(PNR) $(LOG_DIR)/4_eco.log flow/eco.tcl
 
 $(RESULTS_DIR)/5_final.def: $(STAMP_DIR)/5_final.sha256
 	cp $(RESULTS_DIR)/$(FINAL_STAGE).odb $(RESULTS_DIR)/5_final.odb
@@ -113,8 +121,11 @@ check-route: $(RESULTS_DIR)/5_final.def
 # continuous integration: synthesis through global placement, with the checks of the placed design
 ci-flow: $(RESULTS_DIR)/2_place.def check-floorplan
 
+# the sign-off configuration of the level that the variables select
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+
 early: $(RESULTS_DIR)/2_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # hand-off views; each corner's Liberty comes from a session that has only that corner loaded
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
@@ -129,16 +140,16 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/5_final.gds
 # extraction by OpenRCX, which reads the layout as DEF
 $(VIEWS_SPEF) &: $(STAMP_DIR)/views.sha256
 	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	VIEWS_CORNER=parasitics openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl \
+	FLOW_STAGE=views VIEWS_CORNER=parasitics openroad -exit -no_splash -threads $(NUM_CORES) flow/views.tcl \
 	  > $(VIEWS_LOG)_parasitics.log 2>&1 || { tail -n 20 $(VIEWS_LOG)_parasitics.log; exit 1; }
 
 $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v .sdc) &: $(STAMP_DIR)/views.sha256 $(VIEWS_SPEF)
 	mkdir -p $(VIEWS_DIR) $(LOG_DIR)
-	VIEWS_CORNER=all $(PNR) $(VIEWS_LOG).log flow/views.tcl
+	FLOW_STAGE=views VIEWS_CORNER=all $(PNR) $(VIEWS_LOG).log flow/views.tcl
 	@$(call sdc_matched,$(VIEWS_LOG).log)
 
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef
-	VIEWS_CORNER=$* $(PNR) $(VIEWS_LOG)_$*.log flow/views.tcl
+	FLOW_STAGE=views VIEWS_CORNER=$* $(PNR) $(VIEWS_LOG)_$*.log flow/views.tcl
 	@$(call sdc_matched,$(VIEWS_LOG)_$*.log)
 
 # checksums, the commit (marked -dirty with uncommitted changes) and each corner's conditions
@@ -184,12 +195,13 @@ model-test:
 bench-check:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_DIR)/bench
 
+EQ_PLACED_DIR ?= build/equivalence-placed
 equivalence-placed: $(RESULTS_DIR)/2_place.def
-	$(MAKE) equivalence EQ_NETLIST=$(RESULTS_DIR)/2_place.v EQ_DIR=build/equivalence-placed
+	$(MAKE) equivalence EQ_NETLIST=$(RESULTS_DIR)/2_place.v EQ_DIR=$(EQ_PLACED_DIR)
 
 .PHONY: ci-early
 ci-early: $(RESULTS_DIR)/2_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $< --out $(SIGNOFF_CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_CI_DIR)/early
 
 CI_STEPS := tools-present model-test unit bench-check eco-bench-check ci-flow equivalence-placed ci-early
 
@@ -350,7 +362,7 @@ $(ECO_RTL_FILES) $(ECO_DIR)/design.json &: $(STAMP_DIR)/eco_rtl.sha256
 
 $(ECO_RESULTS)/5_eco.def: $(STAMP_DIR)/eco_layout.sha256
 	mkdir -p $(ECO_RESULTS)/logs
-	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports ECO_BASE_DB=$(RESULTS_DIR)/5_final.odb \
+	FLOW_STAGE=5_eco RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports ECO_BASE_DB=$(RESULTS_DIR)/5_final.odb \
 	  $(PNR) $(ECO_RESULTS)/logs/5_eco.log flow/eco_test_enable.tcl
 
 .PHONY: eco-rtl eco-synth eco-final eco-views eco-signoff-run checks-eco eco-bench-check
@@ -374,6 +386,91 @@ checks-eco: eco-synth eco-views
 
 eco-bench-check: eco-rtl
 	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/eco-bench
+endif
+
+# Release 2.0: the 150 MHz speed grade. It implements the RTL of release 1.2 (rtl/ with the patches of eco/) again
+# with core_clk at 6.667 ns, through the same stage scripts with the grade's settings (flow/grade_150.tcl) and
+# period, in build/g150. The 115 MHz releases' stamps, folders and results are left as they were.
+G150_DIR := build/g150
+G150_NAME := $(DESIGN_NAME)_150
+G150_PERIOD := 6.667
+G150_PATCHES := $(ECO_PATCHES)
+# the routed layout that becomes the grade's 5_final: the timing ECO round on the routed database
+G150_FINAL_STAGE := 4_eco
+G150_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 CORE_PERIOD=$(G150_PERIOD) FLOW_GRADE_SETTINGS=flow/grade_150.tcl \
+  RESULTS_DIR=$(G150_DIR)/flow VIEWS_DIR=$(G150_DIR)/views CHECKS_DIR=$(G150_DIR)/checks \
+  XPROP_BUILD=$(G150_DIR)/checks/xprop SIGNOFF_DIR=build/signoff/$(G150_NAME) SYNTH_DIR=$(G150_DIR)/synth \
+  RTL_FILES="$(G150_RTL_FILES)" POWER_DIR=$(G150_DIR)/power POWER_PERIOD_NS=$(G150_PERIOD) \
+  SIGNOFF_CI_DIR=$(SIGNOFF_CI_DIR)/g150 SIGNOFF_CONFIG=signoff/$(G150_NAME).toml FINAL_STAGE=$(G150_FINAL_STAGE)
+
+ifndef GRADE_LEVEL
+G150_RTL_FILES := $(addprefix $(G150_DIR)/,$(RTL_FILES))
+
+$(eval $(call stamp,g150_rtl,$(RTL_FILES) design.json scripts/grade_design.py $(G150_PATCHES)))
+
+$(G150_RTL_FILES) $(G150_DIR)/design.json &: $(STAMP_DIR)/g150_rtl.sha256
+	rm -rf $(G150_DIR)/rtl
+	mkdir -p $(G150_DIR)
+	cp -r rtl $(G150_DIR)/
+	for patch in $(G150_PATCHES); do patch --no-backup-if-mismatch -p1 -d $(G150_DIR) < $$patch || exit 1; done
+	python3 scripts/grade_design.py design.json --period $(G150_PERIOD) --rtl-root $(G150_DIR) > $(G150_DIR)/design.json
+
+.PHONY: g150-rtl g150-synth g150-% g150-signoff-run checks-g150 g150-bench-check g150-ci-flow g150-equivalence-placed \
+  g150-early g150-lef
+g150-rtl: $(G150_RTL_FILES) $(G150_DIR)/design.json
+
+g150-synth: g150-rtl
+	$(MAKE) --no-print-directory synth $(G150_VARS)
+
+# any stage target of the flow, for the grade: g150-place, g150-final, g150-views, ...
+g150-floorplan g150-place g150-cts g150-route g150-final g150-views g150-check-floorplan g150-check-route \
+g150-picture g150-power: g150-%: g150-synth
+	$(MAKE) --no-print-directory $* $(G150_VARS)
+
+g150-signoff-run: g150-synth g150-views
+	signoff run signoff/$(G150_NAME).toml -j $(NUM_CORES)
+
+# The grade's LEF must equal release 1.2's, which is release 1.1's.
+g150-lef: g150-views eco-views
+	cmp $(ECO_DIR)/views/$(DESIGN_NAME).lef $(G150_DIR)/views/$(DESIGN_NAME).lef && \
+	  echo "LEF of the 150 MHz grade equals release 1.2's"
+
+checks-g150: g150-synth g150-views
+	$(MAKE) --no-print-directory -k $(CHECKS) scan-shift-bad scan-capture power $(G150_VARS)
+	$(MAKE) --no-print-directory g150-lef
+
+# Timing study: a routed layout re-timed at the grade's period, in each mode and corner in a session of its own,
+# with sign-off's parasitics of that layout; endpoint slack by path class. By default the layout of release 1.2.
+STUDY_DEF ?= $(ECO_DIR)/flow/5_final.def
+STUDY_PARASITICS ?= build/signoff/$(ECO_NAME)/parasitics
+STUDY_DIR ?= $(G150_DIR)/study
+STUDY_SPEF_slow := slow_1p08V_125C.spef
+STUDY_SPEF_fast := fast_1p32V_m40C.spef
+STUDY_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+.PHONY: g150-study
+g150-study: $(addprefix $(STUDY_DIR)/,$(addsuffix .txt,$(STUDY_RUNS)))
+	cat $^ | grep '^study:'
+
+$(STUDY_DIR)/%.txt: $(STUDY_DEF) scripts/timing_study.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	mkdir -p $(STUDY_DIR)
+	CORE_PERIOD=$(G150_PERIOD) STUDY_LIBERTY="$(CLOCK_LIBERTY_$(lastword $(subst _, ,$*)))" STUDY_DEF=$(STUDY_DEF) \
+	  STUDY_SPEF=$(STUDY_PARASITICS)/$(STUDY_SPEF_$(lastword $(subst _, ,$*))) \
+	  STUDY_SDC=constraints/$(firstword $(subst _, ,$*)).sdc STUDY_MODE=$(firstword $(subst _, ,$*)) \
+	  STUDY_CORNER=$(lastword $(subst _, ,$*)) STUDY_OUT=$(STUDY_DIR) openroad -exit -no_splash -threads 4 scripts/timing_study.tcl \
+	  > $(STUDY_DIR)/$*.log 2>&1; status=$$?; grep '^study:' $(STUDY_DIR)/$*.log > $@; test $$status -eq 0 || \
+	  { tail -n 5 $(STUDY_DIR)/$*.log; rm -f $@; exit 1; }
+
+g150-bench-check: g150-rtl
+	signoff run signoff/$(G150_NAME).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/g150-bench
+
+g150-ci-flow: g150-synth
+	$(MAKE) --no-print-directory ci-flow $(G150_VARS)
+
+g150-equivalence-placed: g150-synth
+	$(MAKE) --no-print-directory equivalence-placed $(G150_VARS) EQ_PLACED_DIR=$(G150_DIR)/equivalence-placed
+
+g150-early: g150-synth
+	$(MAKE) --no-print-directory ci-early $(G150_VARS)
 endif
 
 # every part runs; any one failing fails the target

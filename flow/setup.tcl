@@ -1,5 +1,20 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+
+# A speed grade's settings replace the defaults that a stage script set before it sourced this file. The file
+# that FLOW_GRADE_SETTINGS names fills the dictionary grade_settings, keyed by the stage that FLOW_STAGE names.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  if {![info exists ::env(FLOW_STAGE)]} {
+    error "FLOW_STAGE is not set, so the grade's settings cannot be chosen"
+  }
+  source $::env(FLOW_GRADE_SETTINGS)
+  if {[dict exists $grade_settings $::env(FLOW_STAGE)]} {
+    dict for {name value} [dict get $grade_settings $::env(FLOW_STAGE)] {
+      puts "grade: $::env(FLOW_STAGE) $name = $value"
+      set ::$name $value
+    }
+  }
+}
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $results $reports

@@ -167,6 +167,16 @@ test.
      - 0 (2 nets routed again)
      - 0 router, 0 KLayout
      - 1,549,185 (59%)
+   * - g150_study
+     - 830893a and ``eco/test_enable.patch``
+     - no layout: the routed layout of release 1.2 timed at 6.667 ns with the sign-off constraints and
+       parasitics of closure_1_2, by path class. 64 key bank reads fail, every other class passes
+     - -0.025
+     - -1.067
+     - +0.060 fast, both modes
+     - 0 (release 1.2)
+     - 0 router, 0 KLayout (release 1.2)
+     - 1,549,185 (59%)
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -187,3 +197,4 @@ Records
 * Power reduction of release 1.1
 * Closure run of release 1.1
 * ECO of release 1.2
+* Timing study of release 1.2 at 6.667 ns
