@@ -185,7 +185,8 @@ unit: unit-control unit-keyeq unit-datapath unit-regif
 
 # continuous integration: reference model, unit benches, bench, coverage and mutants, the bench on the ECO's
 # patched RTL, the flow through global placement, the equivalence of the placed netlist with the RTL, and the
-# early sign-off check of the placed design
+# early sign-off check of the placed design; then the 150 MHz grade's bench at its period, its flow through
+# global placement with the floorplan check, the equivalence of its placed netlist and its early check
 SIGNOFF_CI_DIR ?= build/signoff-ci
 
 .PHONY: ci model-test bench-check equivalence-placed
@@ -203,7 +204,8 @@ equivalence-placed: $(RESULTS_DIR)/2_place.def
 ci-early: $(RESULTS_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_CI_DIR)/early
 
-CI_STEPS := tools-present model-test unit bench-check eco-bench-check ci-flow equivalence-placed ci-early
+CI_STEPS := tools-present model-test unit bench-check eco-bench-check ci-flow equivalence-placed ci-early \
+  g150-bench-check g150-ci-flow g150-equivalence-placed g150-early
 
 # every step runs, and the last line counts them
 ci:
@@ -415,16 +417,15 @@ $(G150_RTL_FILES) $(G150_DIR)/design.json &: $(STAMP_DIR)/g150_rtl.sha256
 	for patch in $(G150_PATCHES); do patch --no-backup-if-mismatch -p1 -d $(G150_DIR) < $$patch || exit 1; done
 	python3 scripts/grade_design.py design.json --period $(G150_PERIOD) --rtl-root $(G150_DIR) > $(G150_DIR)/design.json
 
-.PHONY: g150-rtl g150-synth g150-% g150-signoff-run checks-g150 g150-bench-check g150-ci-flow g150-equivalence-placed \
+.PHONY: g150-rtl g150-synth g150-signoff-run checks-g150 g150-bench-check g150-ci-flow g150-equivalence-placed \
   g150-early g150-lef
 g150-rtl: $(G150_RTL_FILES) $(G150_DIR)/design.json
 
 g150-synth: g150-rtl
 	$(MAKE) --no-print-directory synth $(G150_VARS)
 
-# any stage target of the flow, for the grade: g150-place, g150-final, g150-views, ...
-g150-floorplan g150-place g150-cts g150-route g150-final g150-views g150-check-floorplan g150-check-route \
-g150-picture g150-power: g150-%: g150-synth
+# any other target of the flow or the checks, for the grade: g150-place, g150-final, g150-views, g150-check-clock, ...
+g150-%: g150-synth
 	$(MAKE) --no-print-directory $* $(G150_VARS)
 
 g150-signoff-run: g150-synth g150-views

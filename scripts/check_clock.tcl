@@ -85,6 +85,8 @@ foreach clock {core_clk hclk} {
   }
   set lowest ""
   set highest ""
+  set register_latencies {}
+  set macro_latencies {}
   foreach pin $pins {
     set name [get_full_name $pin]
     set arrivals {}
@@ -99,11 +101,24 @@ foreach clock {core_clk hclk} {
     }
     set latency [tcl::mathfunc::min {*}$arrivals]
     puts $stream "$clock\t$name\t[format %.4f $latency]"
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend macro_latencies $name $latency
+    } else {
+      lappend register_latencies $latency
+    }
     if {$lowest eq "" || $latency < [lindex $lowest 0]} {
       set lowest [list $latency $name]
     }
     if {$highest eq "" || $latency > [lindex $highest 0]} {
       set highest [list $latency $name]
+    }
+  }
+  # the SRAM clock lead: how far each macro clock pin is ahead of the mean of the register clock pins
+  if {$macro_latencies ne {} && $register_latencies ne {}} {
+    set mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+    foreach {name latency} $macro_latencies {
+      puts [format "%s (%s): macro clock pin %s at %.3f ns, %.3f ns ahead of the register mean %.3f ns" $clock $corner \
+        $name $latency [expr {$mean - $latency}] $mean]
     }
   }
   puts "$clock ($corner): [llength $pins] clock pins, shortest [format %.3f [lindex $lowest 0]] ns at [lindex $lowest 1],\
