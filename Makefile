@@ -252,7 +252,7 @@ $(POWER_DIR)/breakdown.txt: $(POWER_DIR)/instances.tsv scripts/power_breakdown.p
 .PHONY: checks checks-base scan-shift check-fanout check-clock check-clock-slow check-clock-fast check-tm2 check-current \
   check-views check-views-bad
 CHECKS := xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current check-views
-checks: checks-base checks-eco
+checks: checks-base checks-eco checks-g150
 checks-base: $(CHECKS)
 
 # the log of the stage that stitched the chains, which the ECO leaves as they are
@@ -286,6 +286,10 @@ include tests/scan/scan_capture.mk
 check-fanout: $(FINAL_DEF) scripts/check_fanout.py
 	python3 scripts/check_fanout.py --def $(FINAL_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
+# SRAM clock lead floors of the clock check, as pairs of an instance pattern and a lead in ns (none at 115 MHz)
+CLOCK_LEAD_MIN_slow ?=
+CLOCK_LEAD_MIN_fast ?=
+
 CLOCK_LIBERTY_slow = $(SLOW_LIB_FILES)
 CLOCK_LIBERTY_fast = $(FAST_LIB_FILES)
 
@@ -293,6 +297,7 @@ check-clock: check-clock-slow check-clock-fast
 check-clock-slow check-clock-fast: check-clock-%: $(FINAL_DEF) $(FINAL_SPEF) scripts/check_clock.tcl
 	mkdir -p $(CHECKS_DIR)/clock
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* \
+	  $(if $(CLOCK_LEAD_MIN_$*),CHECK_LEAD_MIN="$(CLOCK_LEAD_MIN_$*)") \
 	  CHECK_LIBERTY="$(CLOCK_LIBERTY_$*)" CHECK_REPORT=$(CHECKS_DIR)/clock/latency_$*.tsv \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clock.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1; \
 	  status=$$?; grep -E '^(clock|core_clk|hclk)' $(CHECKS_DIR)/clock/$*.log; test $$status -eq 0
@@ -399,9 +404,16 @@ G150_PERIOD := 6.667
 G150_PATCHES := $(ECO_PATCHES)
 # the routed layout that becomes the grade's 5_final: the timing ECO round on the routed database
 G150_FINAL_STAGE := 4_eco
+# Floors of the SRAM clock lead in the clock check, which times without derates: the key banks' read needs
+# 0.99 ns at the slow corner with the 5 % derate (0.94 ns without), and the macros' input hold 0.34 ns at the
+# fast corner (specification, section Speed grade of 150 MHz).
+G150_LEAD_MIN_slow := u_key_bank*.u_macro/A_CLK 0.94
+G150_LEAD_MIN_fast := *.u_macro/A_CLK 0.34
 G150_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 CORE_PERIOD=$(G150_PERIOD) FLOW_GRADE_SETTINGS=flow/grade_150.tcl \
   RESULTS_DIR=$(G150_DIR)/flow VIEWS_DIR=$(G150_DIR)/views CHECKS_DIR=$(G150_DIR)/checks \
   XPROP_BUILD=$(G150_DIR)/checks/xprop SIGNOFF_DIR=build/signoff/$(G150_NAME) SYNTH_DIR=$(G150_DIR)/synth \
+  SYNTH_NETLIST_FILES=$(G150_DIR)/synth/$(TOP).v CLOCK_LEAD_MIN_slow="$(G150_LEAD_MIN_slow)" \
+  CLOCK_LEAD_MIN_fast="$(G150_LEAD_MIN_fast)" \
   RTL_FILES="$(G150_RTL_FILES)" POWER_DIR=$(G150_DIR)/power POWER_PERIOD_NS=$(G150_PERIOD) \
   SIGNOFF_CI_DIR=$(SIGNOFF_CI_DIR)/g150 SIGNOFF_CONFIG=signoff/$(G150_NAME).toml FINAL_STAGE=$(G150_FINAL_STAGE)
 
@@ -474,10 +486,18 @@ g150-early: g150-synth
 	$(MAKE) --no-print-directory ci-early $(G150_VARS)
 endif
 
-# every part runs; any one failing fails the target
+# Sign-off of release 2.0 from a clean checkout: release 1.1, the ECO of release 1.2 and the 150 MHz grade, each
+# built and signed off in turn, then the own checks of the three layouts. Every part runs; any one failing fails
+# the target.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory g150-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
+
+# the release bars of the 150 MHz grade, on the layout that make signoff built
+.PHONY: g150-release
+g150-release:
+	signoff run signoff/$(G150_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-g150

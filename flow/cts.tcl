@@ -13,6 +13,9 @@ set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 set SRAM_CLOCK_LEAD 0.8
 set SRAM_CLOCK_BUFFER sg13g2_buf_4
 set SRAM_CLOCK_BUFFER_DELAY 0.15
+# nearest: the tap whose arrival is nearest to the aim; early: the latest tap that arrives early enough, for a
+# lead that a later stage trims to the aim with delay buffers
+set SRAM_CLOCK_TAP nearest
 set HOLD_SLACK_MARGIN 0.1
 set SETUP_SLACK_MARGIN 0.0
 set SLEW_MARGIN 20
@@ -98,7 +101,14 @@ foreach {iterm net} $sram_clock_pins {
     lassign [$driver getAvgXY] found driver_x driver_y
     set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
     set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-    set cost [expr {abs($register_latency - $SRAM_CLOCK_LEAD - $SRAM_CLOCK_BUFFER_DELAY - $arrival) + $distance * 0.0001}]
+    set target [expr {$register_latency - $SRAM_CLOCK_LEAD - $SRAM_CLOCK_BUFFER_DELAY}]
+    if {$SRAM_CLOCK_TAP eq "nearest"} {
+      set cost [expr {abs($target - $arrival) + $distance * 0.0001}]
+    } elseif {$arrival <= $target} {
+      set cost [expr {$target - $arrival + $distance * 0.0001}]
+    } else {
+      continue
+    }
     if {$best eq "" || $cost < $best_cost} {
       set best $candidate
       set best_cost $cost

@@ -113,12 +113,19 @@ foreach clock {core_clk hclk} {
       set highest [list $latency $name]
     }
   }
-  # the SRAM clock lead: how far each macro clock pin is ahead of the mean of the register clock pins
-  if {$macro_latencies ne {} && $register_latencies ne {}} {
-    set mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
-    foreach {name latency} $macro_latencies {
-      puts [format "%s (%s): macro clock pin %s at %.3f ns, %.3f ns ahead of the register mean %.3f ns" $clock $corner \
-        $name $latency [expr {$mean - $latency}] $mean]
+  # the SRAM clock lead: how far each macro clock pin is ahead of the mean of the register clock pins, against
+  # the floors that CHECK_LEAD_MIN gives as pairs of an instance pattern and a lead in ns
+  set mean($clock) [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+  foreach {name latency} $macro_latencies {
+    set lead [expr {$mean($clock) - $latency}]
+    puts [format "%s (%s): macro clock pin %s at %.3f ns, %.3f ns ahead of the register mean %.3f ns" $clock $corner \
+      $name $latency $lead $mean($clock)]
+    if {[info exists ::env(CHECK_LEAD_MIN)]} {
+      foreach {pattern floor} $::env(CHECK_LEAD_MIN) {
+        if {[string match $pattern $name] && $lead < $floor} {
+          lappend short_leads [format "%s %.3f ns under %.3f ns" $name $lead $floor]
+        }
+      }
     }
   }
   puts "$clock ($corner): [llength $pins] clock pins, shortest [format %.3f [lindex $lowest 0]] ns at [lindex $lowest 1],\
@@ -130,4 +137,9 @@ close $stream
 
 puts [format "clock (%s): utilization %.1f%% (macros %.1f%%), %s" $corner $utilization \
   [expr {100.0 * $macro_area / $core_area}] [join $summary ", "]]
+puts [format "clock (%s): register means core_clk %.3f ns, hclk %.3f ns, hclk minus core_clk %+.3f ns" $corner \
+  $mean(core_clk) $mean(hclk) [expr {$mean(hclk) - $mean(core_clk)}]]
+if {[info exists short_leads]} {
+  fail "SRAM clock lead under its floor: [join $short_leads {, }]"
+}
 exit 0
