@@ -14,3 +14,7 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# power on the bench's workload run
+[power]
+workload = "test=workload"

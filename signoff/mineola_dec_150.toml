@@ -19,6 +19,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CORE_PERIOD = "6.667" }
 
+# power on the bench's workload run at the grade's period
+[power]
+workload = "test=workload,period_ns=6.667"
+
 # The chip takes either grade with one LEF, so the grade keeps the ports, pin shapes and order, and outline of
 # release 1.2, whose routed layout is release 1.1's.
 [frozen]

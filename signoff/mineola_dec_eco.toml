@@ -17,6 +17,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# power on the bench's workload run
+[power]
+workload = "test=workload"
+
 [frozen]
 start = "build/flow/5_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
