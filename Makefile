@@ -31,6 +31,10 @@ endif
 ifdef FLOW_GRADE_SETTINGS
 export FLOW_GRADE_SETTINGS
 endif
+# the floorplan DEF whose pins a grade keeps (unset: the pin placer places them)
+ifdef PIN_PLACEMENT_DEF
+export PIN_PLACEMENT_DEF
+endif
 export RESULTS_DIR ?= build/flow
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 export SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
@@ -59,7 +63,7 @@ LIBRARIES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_L
 FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_GRADE_SETTINGS)
 
 $(eval $(call stamp,1_floorplan,$(SYNTH_NETLIST_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/scan.tcl flow/pdn.tcl,$(LIBRARIES)))
+  flow/pins.tcl flow/scan.tcl flow/pdn.tcl $(PIN_PLACEMENT_DEF),$(LIBRARIES)))
 $(eval $(call stamp,2_place,$(RESULTS_DIR)/1_floorplan.def $(FLOW_SETUP) flow/place.tcl flow/scan.tcl))
 $(eval $(call stamp,3_cts,$(RESULTS_DIR)/2_place.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/cts.tcl,$(CTS_ARGS)))
 $(eval $(call stamp,4_route,$(RESULTS_DIR)/3_cts.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/route.tcl,$(RCX_RULES)))
@@ -412,7 +416,8 @@ G150_LEAD_MIN_fast := *.u_macro/A_CLK 0.34
 G150_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 CORE_PERIOD=$(G150_PERIOD) FLOW_GRADE_SETTINGS=flow/grade_150.tcl \
   RESULTS_DIR=$(G150_DIR)/flow VIEWS_DIR=$(G150_DIR)/views CHECKS_DIR=$(G150_DIR)/checks \
   XPROP_BUILD=$(G150_DIR)/checks/xprop SIGNOFF_DIR=build/signoff/$(G150_NAME) SYNTH_DIR=$(G150_DIR)/synth \
-  SYNTH_NETLIST_FILES=$(G150_DIR)/synth/$(TOP).v CLOCK_LEAD_MIN_slow="$(G150_LEAD_MIN_slow)" \
+  SYNTH_NETLIST_FILES=$(G150_DIR)/synth/$(TOP).v PIN_PLACEMENT_DEF=$(RESULTS_DIR)/1_floorplan.def \
+  CLOCK_LEAD_MIN_slow="$(G150_LEAD_MIN_slow)" \
   CLOCK_LEAD_MIN_fast="$(G150_LEAD_MIN_fast)" \
   RTL_FILES="$(G150_RTL_FILES)" POWER_DIR=$(G150_DIR)/power POWER_PERIOD_NS=$(G150_PERIOD) \
   SIGNOFF_CI_DIR=$(SIGNOFF_CI_DIR)/g150 SIGNOFF_CONFIG=signoff/$(G150_NAME).toml FINAL_STAGE=$(G150_FINAL_STAGE)
@@ -437,10 +442,10 @@ g150-synth: g150-rtl
 	$(MAKE) --no-print-directory synth $(G150_VARS)
 
 # any other target of the flow or the checks, for the grade: g150-place, g150-final, g150-views, g150-check-clock, ...
-g150-%: g150-synth
+g150-%: g150-synth $(RESULTS_DIR)/1_floorplan.def
 	$(MAKE) --no-print-directory $* $(G150_VARS)
 
-g150-signoff-run: g150-synth g150-views
+g150-signoff-run: g150-synth g150-views $(RESULTS_DIR)/5_final.def
 	signoff run signoff/$(G150_NAME).toml -j $(NUM_CORES)
 
 # The grade's LEF must equal release 1.2's, which is release 1.1's.
@@ -476,13 +481,13 @@ $(STUDY_DIR)/%.txt: $(STUDY_DEF) scripts/timing_study.tcl constraints/func.sdc c
 g150-bench-check: g150-rtl
 	signoff run signoff/$(G150_NAME).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/g150-bench
 
-g150-ci-flow: g150-synth
+g150-ci-flow: g150-synth $(RESULTS_DIR)/1_floorplan.def
 	$(MAKE) --no-print-directory ci-flow $(G150_VARS)
 
-g150-equivalence-placed: g150-synth
+g150-equivalence-placed: g150-synth $(RESULTS_DIR)/1_floorplan.def
 	$(MAKE) --no-print-directory equivalence-placed $(G150_VARS) EQ_PLACED_DIR=$(G150_DIR)/equivalence-placed
 
-g150-early: g150-synth
+g150-early: g150-synth $(RESULTS_DIR)/1_floorplan.def
 	$(MAKE) --no-print-directory ci-early $(G150_VARS)
 endif
 

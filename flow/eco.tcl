@@ -149,51 +149,79 @@ repair_design -slew_margin $SLEW_MARGIN
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 
-# only new and resized cells move in legalisation
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before inst $name] && [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# wires of the nets whose pins changed, or whose cells were added, resized or moved, are routed anew
-set after [layout_state]
-set touched {}
-dict for {name pins} [dict get $after net] {
-  if {![dict exists $before net $name] || [dict get $before net $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-dict for {name place} [dict get $after inst] {
-  if {[dict exists $before inst $name] && [dict get $before inst $name] eq $place} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+# Only new and resized cells move in legalisation, and the wires of the nets whose pins changed, or whose cells
+# were added, resized or moved, are routed anew.
+proc route_changes {before} {
+  global reports ANTENNA_ROUNDS
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before inst $name] && [lindex [dict get $before inst $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-}
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: [dict size $touched] nets routed anew"
-global_route -end_incremental
 
-detailed_route -output_drc $reports/4_eco_drc.rpt -droute_end_iter 64
-set antennas [clear_antennas $reports/4_eco_antenna.rpt $ANTENNA_ROUNDS]
+  set after [layout_state]
+  set touched {}
+  dict for {name pins} [dict get $after net] {
+    if {![dict exists $before net $name] || [dict get $before net $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name place} [dict get $after inst] {
+    if {[dict exists $before inst $name] && [dict get $before inst $name] eq $place} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed anew"
+  global_route -end_incremental
+
+  detailed_route -output_drc $reports/4_eco_drc.rpt -droute_end_iter 64
+  return [clear_antennas $reports/4_eco_antenna.rpt $ANTENNA_ROUNDS]
+}
+set antennas [route_changes $before]
+
+# A net routed anew can come out longer than its global route, around a macro. Each further round repairs
+# slew and load on the extracted wires and routes what it changed, until nothing is left to repair.
+set ECO_ROUNDS 3
+for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/4_eco_round.spef
+  read_spef $results/4_eco_round.spef
+  set before [layout_state]
+  global_route -start_incremental
+  repair_design -slew_margin $SLEW_MARGIN
+  if {[layout_state] eq $before} {
+    global_route -end_incremental
+    puts "eco: round $round left the extracted wires as they were"
+    break
+  }
+  puts "eco: round $round repairs slew or load on the extracted wires"
+  set antennas [route_changes $before]
+}
+if {$round > $ECO_ROUNDS} {
+  error "slew or load still repaired after $ECO_ROUNDS rounds on the extracted wires"
+}
+
 filler_placement $FILL_CELLS
 global_connect
 check_placement

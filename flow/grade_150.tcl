@@ -3,7 +3,8 @@
 # every stage take the period from CORE_PERIOD, which the grade's make variables set.
 set grade_settings [dict create]
 
-# 1_floorplan: outline, macros, pins and grid of release 1.2 (the same script and settings)
+# 1_floorplan: outline, macros and grid of release 1.2 (the same script and settings), and its pins, copied from
+# the floorplan of the 115 MHz build (PIN_PLACEMENT_DEF, which make sets, since the pin placer follows the netlist)
 
 # 3_cts: clock tree plan
 # The key banks' read path binds: the 512x64 macro's clock-to-output of 6.44 ns, derated by 5 %, and the capture
