@@ -448,10 +448,19 @@ g150-%: g150-synth $(RESULTS_DIR)/1_floorplan.def
 g150-signoff-run: g150-synth g150-views $(RESULTS_DIR)/5_final.def
 	signoff run signoff/$(G150_NAME).toml -j $(NUM_CORES)
 
-# The grade's LEF must equal release 1.2's, which is release 1.1's.
+# The grade's LEF must equal release 1.2's, which is release 1.1's, in all but the antenna data of its pins (the
+# metal and diode area that each pin reaches inside the block), which follow each layout's own routing.
+G150_LEF_REFERENCE ?= $(ECO_DIR)/views/$(DESIGN_NAME).lef
 g150-lef: g150-views eco-views
-	cmp $(ECO_DIR)/views/$(DESIGN_NAME).lef $(G150_DIR)/views/$(DESIGN_NAME).lef && \
-	  echo "LEF of the 150 MHz grade equals release 1.2's"
+	mkdir -p $(G150_DIR)/checks
+	grep -v ANTENNA $(G150_LEF_REFERENCE) > $(G150_DIR)/checks/lef_reference.txt
+	grep -v ANTENNA $(G150_DIR)/views/$(DESIGN_NAME).lef > $(G150_DIR)/checks/lef_grade.txt
+	@if cmp -s $(G150_DIR)/checks/lef_reference.txt $(G150_DIR)/checks/lef_grade.txt; then \
+	  echo "LEF of the 150 MHz grade equals $(G150_LEF_REFERENCE) but for the pins' antenna data"; \
+	else \
+	  diff $(G150_DIR)/checks/lef_reference.txt $(G150_DIR)/checks/lef_grade.txt | head -n 20; \
+	  echo "LEF of the 150 MHz grade differs from $(G150_LEF_REFERENCE)"; false; \
+	fi
 
 checks-g150: g150-synth g150-views
 	$(MAKE) --no-print-directory -k $(CHECKS) scan-shift-bad scan-capture power $(G150_VARS)

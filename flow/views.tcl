@@ -119,13 +119,16 @@ if {$corner eq "all"} {
     lappend substitutions "{*}\$$variable" "-clock $clock -reference_pin \[get_pins {$pin}\]"
   }
   set text [string map $substitutions $text]
+  # the period that the constraints take from CORE_PERIOD is written out as a number
+  set text [regsub {# The core clock's period[^\n]*\n(#[^\n]*\n)*if \{\[info exists ::env\(CORE_PERIOD\)\]\} \{\n[^\n]*\n\} else \{\n[^\n]*\n\}\n} $text ""]
+  set text [string map [list {$core_period} $::core_period] $text]
   set text [regsub -all -line {^\s*source\s+\S+/sdc\.tcl\s*$} $text ""]
   set text [regsub -all -line {^\s*set\s+\w+\s+\[at_mean_arrival\s+\w+\]\s*$} $text ""]
   set propagated {if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }}
   set text [string map [list $propagated {set_propagated_clock [all_clocks]}] $text]
-  foreach word {source at_mean_arrival mean_clock_arrival clock_tree_built} {
+  foreach word {source at_mean_arrival mean_clock_arrival clock_tree_built core_period CORE_PERIOD} {
     if {[regexp -line "^\[^#\]*\\m$word\\M" $text]} {
       error "the constraints still need $word"
     }
