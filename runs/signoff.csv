@@ -19,6 +19,26 @@ mineola_dec,setup_slack_ns,2.00763
 mineola_dec,synth_cells,28039
 mineola_dec,timed_endpoints,46941
 mineola_dec,wire_length_um,2.41034e+06
+mineola_dec_150,bench_cycles,73471
+mineola_dec_150,bench_decap_interval_cycles,14415
+mineola_dec_150,bench_latency_cycles,28229
+mineola_dec_150,bench_steady_end_ns,300751
+mineola_dec_150,bench_steady_start_ns,108512
+mineola_dec_150,cell_area_um2,847495
+mineola_dec_150,core_area_um2,2.62567e+06
+mineola_dec_150,decaps_per_s,10405.3
+mineola_dec_150,die_area_um2,2.73301e+06
+mineola_dec_150,excepted_endpoints,8340
+mineola_dec_150,exceptions,12
+mineola_dec_150,hold_slack_ns,0.079701
+mineola_dec_150,latency_spread_cycles,0
+mineola_dec_150,max_delays_ns,6.667
+mineola_dec_150,period_ns,6.667
+mineola_dec_150,power_mw,35.3126
+mineola_dec_150,setup_slack_ns,0.091332
+mineola_dec_150,synth_cells,28012
+mineola_dec_150,timed_endpoints,46941
+mineola_dec_150,wire_length_um,2.36633e+06
 mineola_dec_eco,bench_cycles,73440
 mineola_dec_eco,bench_decap_interval_cycles,14415
 mineola_dec_eco,bench_latency_cycles,28229
