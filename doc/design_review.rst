@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the plan. Each finding below came with a concrete failing case, and each was fixed in the plan before the RTL
 was written. A second reading of the plan against the requirements raised cases C1 to C3, which were settled
 in the specification and the reference model. Case C4 came from the reference model's own tests and changed
-the reject rule. The clock gating of release 1.1 was reviewed the same way (section Review of the clock gating). The last column gives the result of each covering test in the
+the reject rule. The clock gating of release 1.1 and the 150 MHz grade were reviewed the same way (sections Review of the clock gating and Review of the 150 MHz grade). The last column gives the result of each covering test in the
 closure run, ``make signoff`` from a clean checkout of commit 0259ff6 (run record "Closure run").
 
 .. list-table::
@@ -224,3 +224,91 @@ gives the result of each covering test in the closure run of release 1.1 (commit
        failing run on the netlist of release 1.1.
      - Passed (clocks, slack). Closure run of release 1.2: scan capture passed with no wrong flop of 9,017.
 
+
+Review of the 150 MHz grade
+---------------------------
+
+The budgets of the 150 MHz grade (timing, power and latency) were worked from the Liberty tables and the records
+of release 1.2 by a reviewer who had no part in the plan, before the grade was laid out (cases S1 to S3). Once
+the grade's clock plan was written and its first layout signed off, a second reviewer who had no part in either
+took the plan, the clock tree and ECO stages and the sign-off reports of that layout, and worked each finding
+from the Liberty tables and those reports (cases G150-R1 to G150-R4). The specification's section Speed grade of
+150 MHz states each fix. The last column gives the result in the grade's whole sign-off run g150_signoff (run
+record Layouts of the 150 MHz grade).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - A lead of the SRAM clocks smaller than release 1.2's 0.8 ns leaves the key bank read failing at
+       6.667 ns: the 512x64 macro's 6.44 ns clock-to-output, derated by 5 %, with 0.34 ns of setup and 0.26 ns
+       of uncertainty, is 0.69 ns longer than the period, and release 1.2's own read re-timed at 6.667 ns fails
+       by 0.025 ns.
+     - High
+     - The grade's lead aims at 1.1 ns and stops under 0.99 ns, derived from derated Liberty values. It is a
+       setting of the grade, so the 115 MHz releases keep 0.8 ns.
+     - Timing study g150_study; sign-off setup on the key bank reads and hold on every macro pin at both
+       corners; the clock check's lead floors.
+     - Passed. Key bank reads +0.216 ns at slow, macro input hold +0.170 ns at fast and +0.454 ns at slow.
+   * - S2
+     - A two-cycle read of the key banks breaks where reads come in consecutive cycles: the evaluation start
+       and the arbiter's regrant after a collision. With all four banks on one address, A_DOUT changes 2.2 ns
+       after the second edge at the fast corner, before a two-cycle capture.
+     - Medium
+     - No multicycle path: the read stays in one cycle, closed by the lead, and the Horner loop stays in one
+       cycle.
+     - Sign-off's exceptions check (the constraints hold no multicycle path), and the bench.
+     - Passed (exceptions, bench at 6.667 ns).
+   * - S3
+     - A need of 10,400 decapsulations per second leaves 7 cycles of interval at 6.667 ns.
+     - Low
+     - The need is at least 10,000 per second, the locked goal, which allows an interval of up to 14,999
+       cycles.
+     - The bench's decap_interval_cycles against the goal decaps_per_s.
+     - Passed. 10,405 per second (interval 14,415 cycles), latency 28,229 cycles with no spread.
+   * - G150-R1
+     - All seven SRAM buffers hang on the register tree's trunk. Their wires made the core registers 0.146 ns
+       later than the estimate that sized the hclk chain, so hclk ended 0.145 ns early at slow and 0.106 ns at
+       fast (0.049 ns in release 1.1), and the grade's worst path lost 0.15 ns.
+     - Medium
+     - The ECO stage matches hclk to the core registers on the extracted layout with delay buffers at the
+       hclk root. One trunk buffer for all SRAMs was tried and dropped, since it drove seven long branches and
+       the leads fell to 0.60 ns.
+     - Sign-off's clock arrivals and shift-mode hold at every corner; the clock check's register means.
+     - Passed. hclk minus core_clk -0.054, -0.064 and -0.048 ns at slow, typical and fast; shift hold +0.080 ns
+       at fast.
+   * - G150-R2
+     - The taps near the aim lie 0.23 and 0.37 ns apart, so the lead depended on which tap the estimate fell
+       nearest to, and nothing checked it. A register mean 0.17 ns later would have moved every SRAM to the
+       later tap and left the key bank read at -0.015 ns.
+     - Medium
+     - Each SRAM takes the latest tap that is early enough, and the ECO stage trims each lead on the extracted
+       layout to at most 0.05 ns above 1.1 ns, and stops under 0.99 ns. The clock check fails a key bank lead
+       under 0.94 ns (slow, without derates) or any macro's under 0.34 ns (fast); it was seen to fail with a
+       floor of 1.05 ns.
+     - The ECO stage's lead report; the clock check in ``make checks``; sign-off setup on the key bank reads.
+     - Passed. Leads 1.065 to 1.149 ns in the ECO stage; the clock check reads 1.010 to 1.092 ns at slow and
+       0.464 to 0.537 ns at fast.
+   * - G150-R3
+     - At the fast corner A_ADDR, not A_DIN or A_BM, holds longest on the 256x16 error buffers (0.317 ns
+       against 0.255 ns), and it was the worst hold pin of five macros.
+     - Low
+     - The specification sizes each macro's floor from its largest input hold.
+     - Sign-off hold on every macro pin at both corners.
+     - Passed (macro input hold +0.170 ns at fast).
+   * - G150-R4
+     - The grade's worst setup path is scan_in[7] into the first flop of chain 7, an hclk synchronizer, idle in
+       func mode: its 3.9 ns budget counts from the core registers' mean arrival, and the crossing bound of
+       6.667 ns ignores the capture latency.
+     - Low
+     - The project's budget of 3.9 ns for scan_in stays, as the port budgets do in every grade. The
+       integration notes give the margin that is left on the chip.
+     - Sign-off setup in func mode on the path delay group.
+     - Passed, +0.091 ns, the grade's worst setup slack.

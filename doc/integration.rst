@@ -10,6 +10,75 @@ specified in the interface description (mineola-dec interface), and its design i
 The figures below come from the second whole sign-off run, on the layout of commit 3ebd89f, and from the
 block's own checks on that layout (``make checks``, described in Own checks), unless another run is named.
 
+150 MHz grade
+-------------
+
+Release 2.0 adds a second grade of the block, ``mineola_dec_150``, with core_clk at 6.667 ns (150 MHz). It has
+the same function, ports, registers and cycle counts, and the same outline, pins, macro placement and power grid
+as release 1.2, so the chip can place either grade in the same site. Its views come from ``make g150-views``
+in ``build/g150/views``, with the same file names as those of release 1.2. For the chip the grades differ in
+these points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.2 (115 MHz)
+     - Release 2.0 grade (150 MHz)
+   * - core_clk in func mode
+     - 8.70 ns
+     - 6.667 ns, with the same uncertainties (0.26 ns setup, 0.05 ns hold)
+   * - Bound of the crossings and of core_rst_n
+     - 8.7 ns
+     - 6.667 ns
+   * - hclk, shift mode, port budgets
+     - 20.0 ns, 40.0 ns, budgets of the interface description
+     - the same, in nanoseconds
+   * - SDC view
+     - ``create_clock -period 8.70``
+     - ``create_clock -period 6.667``, otherwise the same constraints with the grade's reference pins
+   * - Liberty views
+     - the grade's own arcs at the slow and fast corners
+     - the grade's own arcs, written from its layout in the same way
+   * - LEF
+     - outline, pins, obstructions and supply pins of release 1.1
+     - the same, line for line, apart from the pins' antenna data (``make g150-lef``)
+   * - GDS, netlist, SPEF
+     - release 1.2's
+     - the grade's own
+   * - Mean clock arrival at the core_clk registers, slow / typical / fast
+     - 1.733 / 1.114 / 0.758 ns
+     - 1.914 / 1.230 / 0.842 ns
+   * - Mean clock arrival at the hclk registers, slow / typical / fast
+     - 1.669 / 1.043 / 0.706 ns
+     - 1.860 / 1.166 / 0.794 ns
+   * - Largest distance of a port register from its clock's mean, core_clk / hclk, slow
+     - 0.108 / 0.007 ns
+     - 0.076 / 0.017 ns
+   * - Power on the workload at the typical corner
+     - 27.2 mW at 8.70 ns
+     - 35.3 mW at 6.667 ns
+   * - Decapsulations per second
+     - 7,974
+     - 10,405
+
+The antenna data of a pin (the metal area that it reaches inside the block and the diode area behind it) follow
+each layout's own routing, so a chip's antenna check must read the LEF of the grade that it places. Every other
+line of the two LEFs is the same, so pins, blockages and the hookup of the supplies do not change with the grade.
+
+The grade's port budgets are those of the 115 MHz releases, so at 6.667 ns they leave less time to the chip: a
+west-stream input budget of 3.9 ns counts from the core registers' mean arrival, as before. The tightest port path
+inside the grade is scan_in[7] into the first flop of chain 7, an hclk synchronizer, which is idle in func mode;
+it meets the 6.667 ns crossing bound with 0.091 ns to spare, so in func mode the chip must not take more than the
+3.9 ns budget on scan_in[7] either.
+
+These figures of the grade rest on a model rather than on the layout alone: power and IR drop use the typical
+corner and a workload simulated without cell delays; the SRAM macros' timing, power and pins come from the kit's
+abstract views (Liberty and LEF, no internal paths), whose fast views are at -55 C; the IR drop rests on a
+modelled chip grid (section Feed model and IR-drop budget); and the Liberty views are abstracts of the block
+whose arcs were checked against the layout's own timing (Own checks, section Views check).
+
 Hand-off views
 --------------
 
@@ -257,7 +326,8 @@ Clocks
 
 The uncertainties are those of the block's constraints, and the clock at each pin must keep its jitter within
 them. In the functional mode the two clocks need no relation, because every path between them inside the block
-ends in a synchronizer or on handshake data and is bounded to 8.7 ns. Every input, the clocks included, was
+ends in a synchronizer or on handshake data and is bounded to one core_clk period (8.7 ns, or 6.667 ns in the
+150 MHz grade). Every input, the clocks included, was
 signed off as driven by an sg13g2_buf_2, and the Liberty models give the arcs at other transitions.
 
 Insertion delay
@@ -482,7 +552,8 @@ Limits of the models and analyses
 * The models leave out path exceptions given with -through or -to. In the block's constraints only the bounds
   between the two clocks use -to, and they hold paths inside the block, so no port arc depends on them.
 * core_rst_n has no arcs, since its release is not timed against either clock, and its path inside is bounded
-  to 8.7 ns. hresetn has recovery and removal arcs against hclk.
+  to one core_clk period (8.7 ns, or 6.667 ns in the 150 MHz grade). hresetn has recovery and removal arcs
+  against hclk.
 * The clock-to-output arcs leave out the block's 5% OCV derate, so the chip's own cell derate applies to them.
   The setup, hold, recovery and removal values hold it.
 * No model of the shift mode is handed off. scan_en and test_mode carry no arcs, because the models hold them at

@@ -181,18 +181,21 @@ analysis every input is driven by an sg13g2_buf_2 and every output is loaded wit
    * - core_rst_n
      - none
      - bounded
-     - 8.7 ns
-     - 8.7 ns
+     - one core_clk period
+     - one core_clk period
    * - scan_en, test_mode
      - none
      - held
      - 0
      - 1
 
-In the functional mode (func) core_clk has a period of 8.70 ns and hclk of 20.0 ns. In the shift mode both
-clocks come from one 25 MHz source (40.0 ns) in phase. core_rst_n has no clock outside the block. Its path to
-the two synchronizers that it feeds is bounded to 8.7 ns, and its release is not timed against either clock.
-hresetn is timed like an AHB input, so its recovery and removal are checked against hclk.
+In the functional mode (func) core_clk has a period of 8.70 ns in the 115 MHz releases and 6.667 ns in the
+150 MHz grade (release 2.0), and hclk has 20.0 ns in both. In the shift mode both clocks come from one 25 MHz
+source (40.0 ns) in phase. The port budgets are the same in both grades, in nanoseconds. core_rst_n has no clock
+outside the block. Its path to the two synchronizers that it feeds is bounded to one core_clk period (8.7 ns or
+6.667 ns), and its release is not timed against either clock. hresetn is timed like an AHB input, so its
+recovery and removal are checked against hclk. Cycle counts, latency and the register interface are the same
+in both grades.
 
 Streams
 -------

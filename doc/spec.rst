@@ -234,8 +234,9 @@ Each macro sits in a wrapper that captures its read data in a register at the ma
 between, because the clock-to-output times are 6.4 ns (512x64), 5.2 ns (64x64) and 5.0 ns (256x16) at the slow
 corner. The capture register is clocked only in the cycle after a read, through a clock gate of the
 wrapper, since the macro's output changes only then. All macro inputs come straight from registers. A_DLY is tied high, and A_BIST_CLK takes core_clk.
-The hold times of A_DIN and A_BM (1.05 ns slow, 0.41 ns fast) exceed that of A_ADDR (0.85 ns), so the clock
-lead of the macros and any hold buffers are sized from the data and mask pins.
+On the 512x64 and 64x64 macros the hold times of A_DIN and A_BM (1.05 ns slow, 0.41 ns fast) exceed that of
+A_ADDR (0.85 ns), so the clock lead of the macros and any hold buffers are sized from the data and mask pins. On
+the 256x16 error buffers A_ADDR holds longest (0.86 ns slow, 0.32 ns fast), and their floor comes from it.
 
 Clocks, resets and modes
 ------------------------
@@ -308,6 +309,102 @@ In shift mode the tester drives both clocks in phase, so the paths between core_
 hold checks there. A buffer chain at the root of the hclk tree brings its mean insertion delay to that of the
 core registers, and hold is repaired in the func and shift modes together. In the closure run of release 1.1
 the mean arrivals of the hclk and core_clk registers lie within 0.049 ns of each other at every corner.
+
+Speed grade of 150 MHz
+----------------------
+
+A second grade, ``mineola_dec_150`` (release 2.0), implements the RTL of release 1.2 with core_clk at 6.667 ns
+(150 MHz), for parts that need at least 10,000 decapsulations per second. Everything else in this specification
+holds for it unchanged: hclk at 20.0 ns, shift at 40.0 ns with eight chains, the uncertainties, the port budgets
+in nanoseconds (they are the neighbours' delays, which do not shrink with the period), the cycle counts, and the
+outline, pins, macro placement and power grid of release 1.2, so that the chip takes either grade with one LEF.
+The bound on the crossings and on core_rst_n is one core period, 6.667 ns. The constraints read the period from
+``CORE_PERIOD``; the flow settings in which the grade differs stand in ``flow/grade_150.tcl``, by stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - func
+     - core_clk 6.667 ns, hclk 20.0 ns
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - core_clk and hclk 40.0 ns (25 MHz)
+     - scan_en = 1, test_mode = 1
+
+The key banks' read path binds the grade. At the slow corner, with the SRAM clock pin and the capture register's
+clock pin at the same time, the read is short by 0.69 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Term (slow corner, 1.08 V, 125 C)
+     - ns
+   * - core_clk period
+     - +6.667
+   * - setup uncertainty
+     - -0.26
+   * - RM_IHPSG13_1P_512x64 A_CLK to A_DOUT, 6.44 ns at the capture register's load, derated late by 5 %
+     - -6.76
+   * - setup of the capture register (sg13g2_sdfrbpq_1, D)
+     - -0.34
+   * - left, with no lead
+     - -0.69
+
+The SRAM clock lead L is the time by which an SRAM clock pin leads the mean arrival of the core registers'
+clock pins at the slow corner, both taken late with the 5 % derate, as sign-off times them. The capture
+registers sit near that mean, and the early derate on their clock path takes back about 5 % of what the lead
+gives, so the read's slack is about 0.95 L - 0.69 ns. The flow's extraction and sign-off's differ by up to
+0.15 ns on this path, and the lead is trimmed to within 0.05 ns of its aim (below), so m = 0.2 ns is kept for
+both, and L >= (0.69 + 0.2) / 0.95 = 0.94 ns. The grade aims at 1.1 ns and stops below 0.99 ns (release 1.2
+and the 115 MHz releases keep 0.8 ns).
+
+The register tree branches late, so the tree nets that could feed an SRAM lie 0.23 to 0.37 ns apart, and the
+placement's estimate of the long SRAM branches differs from the routed wires by up to 0.26 ns. The lead is
+therefore built in two steps, both by query:
+
+#. The clock tree stage takes each SRAM's tap as the latest tree net that arrives early enough for the aim, less
+   the SRAM buffer's delay of 0.3 ns (measured on release 1.2, where a long wire reaches the buffer from its
+   tap), and places the SRAM's own buffer 20 um from its pins. The lead can then only come out too long.
+#. The ECO stage times the extracted layout and adds sg13g2_buf_2 delay buffers behind each SRAM buffer until
+   its lead is at most 0.05 ns above the aim, and at the hclk root until the hclk registers' mean is within
+   0.05 ns of the core registers'. It stops if a lead is under 0.99 ns.
+
+The settings are ``SRAM_CLOCK_LEAD``, ``SRAM_CLOCK_TAP`` and ``SRAM_CLOCK_BUFFER_DELAY`` of the clock tree stage,
+and ``CLOCK_TUNE``, ``SRAM_CLOCK_LEAD`` and ``SRAM_CLOCK_LEAD_MIN`` of the ECO stage, in ``flow/grade_150.tcl``.
+Without derates, as the clock check measures it, 0.99 ns is 0.94 ns, the floor of that check for the key banks.
+
+What the lead costs, and where it is checked:
+
+* Paths into the macros (address, data, mask and enables, from registers beside them) lose L. Release 1.2 at
+  6.667 ns kept +2.118 ns on them with its lead of 0.8 ns, so up to about 2.8 ns of lead would still meet
+  setup. Sign-off setup at the slow corner, on every macro pin.
+* Hold of the macros' inputs gains L. The largest input hold of each macro sets the floor: A_DIN and A_BM on
+  the 512x64 and 64x64 macros (1.05 ns slow, 0.41 ns fast), and A_ADDR on the 256x16 error buffers (0.86 ns
+  slow, 0.32 ns fast at this layout's slews). Less a scan flop's clock-to-output at a light load (0.39 and
+  0.17 ns) and with 0.1 ns of margin, a lead above 0.76 ns (slow) and 0.34 ns (fast) meets them all. Sign-off
+  hold at both corners on every macro pin, and the clock check's floor of 0.34 ns at the fast corner.
+* Hold at the capture registers after the macros loses L: the read data changes after the macros' shortest
+  clock-to-output. Release 1.2 kept +1.42 ns there at the fast corner (error buffers), and the longer lead
+  takes about 0.3 ns of it. Sign-off hold at both corners.
+* Port registers stay on the register tree, so their clock-pin skew is not changed by the lead. Sign-off's
+  port skew figure.
+* Shift mode uses the same tree at 40 ns; the lead shifts setup and hold of the macros' pins by the same amount
+  as in func mode. Sign-off setup and hold in shift mode at both corners.
+
+A two-cycle read of the key banks is not the fallback. On an evaluation start the array issues key reads in
+consecutive cycles, and the bank arbiter regrants a read that lost a collision in the next cycle, so a read
+launched at one edge is followed by another at the next, and with all four banks on one address A_DOUT changes
+2.2 ns after that edge at the fast corner, before a two-cycle capture. It would need an idle cycle after every
+grant, proven formally, and longer return pipelines counted in the latency and the interval. The Horner loop
+stays in one cycle.
+
+At 6.667 ns the decapsulation interval of 14,415 cycles gives 10,406 per second (at least 10,000 are needed,
+which allows an interval of up to 14,999 cycles), and the latency stays 28,229 cycles with no spread. The power
+budget stays at 40 mW on the workload run at 6.667 ns.
 
 Clock gating
 ------------
