@@ -4,8 +4,9 @@ Own checks
 The sign-off command judges timing, power, layout and the testbench. A few targets of the specification are
 outside what it measures, and these are covered by the block's own checks. They run on the final layout and
 its netlist, after the flow. ``make checks`` runs them all on the layout of release 1.1, with their files in
-``build/checks``, and again on the ECO layout of release 1.2, with the scan capture check added and their files
-in ``build/eco/checks``. Each prints one summary line with its figure, and exits non-zero on a miss and on any
+``build/checks``, again on the ECO layout of release 1.2, with the scan capture check added and their files
+in ``build/eco/checks``, and on the layout of the 150 MHz grade, with the scan capture check, the power
+breakdown at 6.667 ns and the comparison of its LEF with release 1.2's, and their files in ``build/g150/checks``. Each prints one summary line with its figure, and exits non-zero on a miss and on any
 input that it cannot read or parse. A missing file, section or report line is a failure, never a pass.
 
 .. list-table::
@@ -35,7 +36,12 @@ input that it cannot read or parse. A missing file, section or report line is a 
    * - ``check-clock``
      - Utilization and clock latency
      - Final DEF and SPEF, Liberty at slow and fast
-     - Reported only, and fails when a clock reaches no register
+     - Reported only, and fails when a clock reaches no register. For the 150 MHz grade, SRAM clock leads of at
+       least 0.94 ns (key banks, slow) and 0.34 ns (every macro, fast)
+   * - ``g150-lef``
+     - LEF of the 150 MHz grade
+     - The grade's and release 1.2's LEF views
+     - Equal line for line, apart from the pins' antenna data
    * - ``check-current``
      - Grid current density
      - Segment currents of the sign-off run, final DEF, LEFs
@@ -250,9 +256,32 @@ core_clk and hclk (flops, latches and SRAM clock pins) the latency is the earlie
 arrivals. The check reports the shortest and longest latency with their pins, and the skew between them,
 and writes every pin's latency to ``build/checks/clock/latency_CORNER.tsv``.
 
-There is no limit. The check fails when a clock is missing from the constraints, when it reaches no register
-clock pin, or when a pin has no arrival. It was seen to fail with constraints that define core_clk alone,
-and on a missing DEF.
+The check also reports each SRAM clock pin's lead over the mean latency of the core registers' clock pins, and
+the two clocks' register means and their difference. A floor for the lead applies where make gives one
+(``CLOCK_LEAD_MIN_slow`` and ``CLOCK_LEAD_MIN_fast``, as pairs of an instance pattern and a lead in ns). The
+150 MHz grade sets 0.94 ns for the key banks at the slow corner, the 0.99 ns of its read path without the 5 %
+derate, and 0.34 ns for every macro at the fast corner, from the macros' input hold (specification, section
+Speed grade of 150 MHz). The 115 MHz releases set none.
+
+There is no limit on the latency. The check fails when a clock is missing from the constraints, when it reaches
+no register clock pin, when a pin has no arrival, or when a lead is under its floor. It was seen to fail with
+constraints that define core_clk alone, on a missing DEF, and on the grade's layout with a key bank floor of
+1.05 ns::
+
+    clock: FAIL, SRAM clock lead under its floor: u_key_bank1.u_macro/A_CLK 1.048 ns under 1.050 ns, ...
+
+LEF of the 150 MHz grade
+------------------------
+
+``make g150-lef`` compares the grade's LEF view with release 1.2's, line for line, without the lines of the
+pins' antenna data (ANTENNAPARTIALMETALAREA and the like), which describe the metal and diodes that each pin
+reaches inside the block and so follow each layout's routing. Outline, pins, their shapes and layers,
+obstructions and supply pins must be the same, so that the chip can place either grade. It was seen to fail on
+a copy of release 1.2's LEF with the pin bist_done moved by 10 um::
+
+    < RECT  1687.5 0 1687.7 0.72 ;
+    > RECT  1677.5 0 1677.7 0.72 ;
+    LEF of the 150 MHz grade differs from /tmp/lefbad/mineola_dec.lef
 
 Grid current density
 --------------------

@@ -237,7 +237,8 @@ being sent.
    * - One SRAM BIST run, from its start to bist_done
      - 52,484
 
-At 8.70 ns the back-to-back spacing gives about 7,974 decapsulations per second.
+At 8.70 ns the back-to-back spacing gives about 7,974 decapsulations per second, and at 6.667 ns (the 150 MHz
+grade) about 10,405.
 
 Admission
 ---------

@@ -1,6 +1,95 @@
 mineola-dec releases
 ====================
 
+Release 2.0
+-----------
+
+Release 2.0 adds a speed grade, ``mineola_dec_150``, which runs core_clk at 6.667 ns (150 MHz) for parts that
+need at least 10,000 decapsulations per second. It implements the RTL of release 1.2 (the RTL of release 1.1
+with the patch in ``eco/``) again, in the outline, pins, macro placement and power grid of release 1.2, so that
+the chip can take either grade in one site. Releases 1.1 and 1.2 stay as they were and are built and signed off
+from the same checkout.
+
+.. image:: layout_150.png
+   :width: 100%
+
+Status
+~~~~~~
+
+**Releases 1.1, 1.2 and the 150 MHz grade are signed off.** ``make signoff`` from a clean checkout of commit
+92e88e0, with ``build/`` linked to an empty folder, rebuilt release 1.1 and the ECO of release 1.2 with the same
+synthesized netlists and routed DEFs as their closure runs and gave SIGNOFF PASS for both, built the grade and
+gave SIGNOFF PASS for it, and the project's own checks passed on the three layouts. ``signoff run --release`` on
+the grade's configuration gave SIGNOFF PASS with nothing open (run record Layouts of the 150 MHz grade).
+
+Changes for the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+* The constraints take the core clock period from ``CORE_PERIOD`` (8.70 ns unless it is set), and so do the
+  bounds of the crossings and of core_rst_n. The hand-off SDC states the period as a number.
+* Synthesis targets 6.667 ns, and the grade's flow settings stand in ``flow/grade_150.tcl`` by stage. The 115 MHz
+  stages run with their own settings and give the same results as before.
+* The SRAM clocks lead the core registers by 1.1 ns at the slow corner instead of 0.8 ns, built from the tree's
+  taps and trimmed on the extracted layout by the ECO stage, which also matches the hclk tree to the core tree.
+  The specification derives the lead (section Speed grade of 150 MHz).
+* The pins are copied from the 115 MHz floorplan, and the LEF equals release 1.2's apart from the antenna data of
+  the pins.
+* The grade's layout ends with the timing ECO stage on its routed database, which repairs again on its own
+  extracted wires until nothing is left.
+
+What differs for the chip (period, Liberty, SDC, LEF) is listed in the integration notes (section 150 MHz
+grade).
+
+Signed-off figures of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from the grade's sign-off run g150_signoff and ``make checks-g150`` on its layout,
+which the closure run of release 2.0 repeated with the same routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Check
+     - Result
+     - Release 1.2
+   * - Setup, func, slow / typical / fast
+     - +0.091 / +1.048 / +1.599 ns at 6.667 ns
+     - +2.008 / +3.105 / +3.679 ns at 8.70 ns
+   * - Setup, shift, slow / typical / fast
+     - +1.175 / +3.229 / +4.355 ns at 40.0 ns
+     - +2.821 / +5.130 / +6.365 ns
+   * - Hold, func and shift, slow / typical / fast
+     - +0.297 / +0.168 / +0.080 ns
+     - +0.198 / +0.114 / +0.060 ns
+   * - Latency and rate (bench at 6.667 ns)
+     - 28,229 cycles for every frame, 10,405 decapsulations per second
+     - 7,974 per second at 8.70 ns
+   * - Bench, gate-level simulation, equivalence with the patched RTL, RTL match
+     - Passed
+     - Passed
+   * - Coverage, mutants
+     - 99.7% of lines, 99.4% of branches; 27 of 30 caught, 15 of 20 in control logic
+     - the same
+   * - Frozen abstract (ports, pins, pin order, outline against release 1.2)
+     - No change
+     -
+   * - DRC (main and extra rules), LVS, antennas, router
+     - 0, clean, 0, 0
+     - the same
+   * - Power and static IR drop
+     - 35.3 mW at typical on the workload at 6.667 ns (goal at most 40.0), 0.06% (0.68 mV)
+     - 27.2 mW, 0.05%
+   * - Port skew, clock slew
+     - 0.076 ns, 82 ps
+     - 0.130 ns, 83 ps
+   * - Cells after synthesis, die area, utilization routed
+     - 28,012 cells, 2,733,010 um2, 59.2%
+     - 28,039, 2,733,010 um2, 59.0%
+   * - Scan shift, scan capture, four-state, fanout, TopMetal2, grid current, views (own checks)
+     - Passed. 15 loads at most, worst wire at 17.7% of its current limit, views 0 failed
+     - Passed
+
 Release 1.2
 -----------
 

@@ -6,6 +6,8 @@ ciphertexts of parameter set mceliece348864 with Patterson's algorithm and hands
 engine. It is one flat block, ``mineola_dec``, in IHP SG13G2 at a 115 MHz core clock, with seven SRAM macros and
 about 32,000 standard cells. The key store lies to the west, the hash engine to the east.
 
+A second grade runs the same RTL at 150 MHz in the same outline (section Speed grade of 150 MHz).
+
 Every decapsulation takes the same number of core cycles, whatever the ciphertext, to leave no timing side
 channel. Ports, registers and their timing are given in the interface description (mineola-dec interface).
 

@@ -236,6 +236,15 @@ catch 26 of 30 drawn over all modules and 14 of 20 more in control logic. Contin
 bench, the mutants and, since the RTL freeze, the coverage check on every landing, and ``make signoff`` runs
 every check from a clean checkout.
 
+The 150 MHz grade is verified the same way on its own configuration. Its design description, which make writes
+from ``design.json`` into ``build/g150/design.json``, names the RTL of release 1.2 (the copy with the patches of
+``eco/``) and adds +period_ns=6.667 to every bench run, so the bench, the gate-level runs, coverage and mutants
+run on the grade's RTL and netlists at the grade's period, and the workload for power runs at 6.667 ns. The RTL
+is that of release 1.2 with no change of its own, so the coverage and mutant figures equal release 1.2's.
+Continuous integration runs the grade's bench, its flow through global placement, the equivalence of that netlist
+and its early sign-off check. The four-state checks run their own bench at 8.70 ns for both grades, without
+delays.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -306,7 +315,10 @@ Status
 The figures below come from the closure run of release 1.2, ``make signoff`` from a clean checkout of commit
 69cfb9c, whose ECO configuration ran the sign-off checks on the patched RTL and the ECO layout and which ran
 ``make checks`` on both layouts, and from continuous integration on the same commit for the reference model
-tests and the unit testbenches. Release 1.1's figures in the same run equal those of its own closure run.
+tests and the unit testbenches. Release 1.1's figures in the same run equal those of its own closure run. The
+150 MHz grade's sign-off run g150_signoff gave the same bench, coverage and mutant figures at 6.667 ns, gate-level
+runs, equivalence and RTL match passed, and its views check passed with the models within 0.4 ps optimistic and
+10.0 ps pessimistic. The closure run of release 2.0 repeated all three.
 
 .. list-table::
    :header-rows: 1

@@ -177,6 +177,36 @@ test.
      - 0 (release 1.2)
      - 0 router, 0 KLayout (release 1.2)
      - 1,549,185 (59%)
+   * - g150_first
+     - 830893a and ``eco/test_enable.patch`` (built from release 1.1's netlist by mistake)
+     - whole sign-off of the grade's first layout, SRAM clock lead 1.1 ns, timing ECO round. 27 passed; power,
+       IR and goals could not run on the shared workload name, and the record had no row
+     - +0.142
+     - 0
+     - +0.100 fast, both modes
+     - 0 (14 nets routed again by the ECO)
+     - 0 router, 0 KLayout
+     - 1,550,740 (59%)
+   * - g150_clock
+     - 830893a and ``eco/test_enable.patch``
+     - grade's netlist, taps early enough and clock tuning in the ECO stage; sign-off timing only. The pins had
+       moved (found in the next run)
+     - +0.061
+     - 0
+     - +0.100 fast, both modes
+     - 0 (85 nets routed again by the ECO)
+     - 0 router
+     - not measured
+   * - g150_signoff
+     - 830893a and ``eco/test_enable.patch``
+     - pins copied from release 1.2, ECO rounds on its own extraction; whole sign-off with ``--record`` at commit
+       dd2f816, SIGNOFF PASS (record committed in 3e833b9), and every own check of the grade
+     - +0.091
+     - 0
+     - +0.080 fast, both modes
+     - 0 (74 nets routed again by the ECO)
+     - 0 router, 0 KLayout
+     - 1,554,648 (59%)
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -198,3 +228,4 @@ Records
 * Closure run of release 1.1
 * ECO of release 1.2
 * Timing study of release 1.2 at 6.667 ns
+* Layouts of the 150 MHz grade

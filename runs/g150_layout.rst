@@ -99,3 +99,77 @@ The worst path of both is scan_in[7] into the first flop of chain 7, a synchroni
 port's budget of 3.9 ns counts from the core registers' mean arrival (about 2.0 ns), and the path is bounded by
 the crossing's 6.667 ns with no capture latency, so its slack falls as the core tree's latency rises. It is idle
 in func mode. The budget is the project's own and stays as it is (design review, case G150-R4).
+
+Fourth layout: the pins of release 1.2, and repair on the ECO's own wires
+--------------------------------------------------------------------------
+
+The third layout was the first built from the grade's own netlist, and sign-off's frozen check then failed on it:
+
+::
+
+   fail pins: 277 changes: bist_done (was Metal2 1677.5 0.0 1677.7 0.72, is Metal2 1676.54 0.0 1676.74 0.72), ...
+   fail pin_order: 260 changes: bist_done (was bottom edge after scan_en, is bottom edge after test_mode), ...
+
+The pin placer orders pins within their edge ranges by the netlist's connections, so a new netlist moves them.
+The floorplan stage now copies each signal pin's shape from the floorplan DEF of the 115 MHz build when make
+names one (PIN_PLACEMENT_DEF), and checks that every signal port got its shape; the 115 MHz releases still use
+the pin placer, with the same result as before. The same sign-off run also failed the electrical check on one
+pin:
+
+::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_ct_buf.u_macro/A_BIST_EN 1.022 ns (at most 1)
+
+Its net (from load_slew10823) had 25 fF of wire after routing and 200 fF after the ECO stage had routed it again
+around the ciphertext buffer, after its own repair. The ECO stage now extracts its result and repairs slew and
+load on those wires, routing what it changes, until a round changes nothing (two rounds here, three nets).
+
+Run g150_signoff, on the layout of the flow at commit dd2f816: ``signoff run signoff/mineola_dec_150.toml
+--record`` gave SIGNOFF PASS with 30 checks passed (its record row committed in 3e833b9), and ``make checks-g150``
+at commit 388b905, whose hand-off SDC states the period as a number, passed every own check of the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class (sign-off parasitics, ``make g150-study`` on this layout)
+     - Release 1.2 at 6.667 ns (g150_study)
+     - Grade (g150_signoff)
+   * - Key bank reads, setup at slow
+     - -0.025 ns (64 failing)
+     - +0.216 ns
+   * - Other macro reads, setup at slow
+     - +0.909 ns
+     - +1.448 ns
+   * - Into the macros, setup at slow
+     - +2.118 ns
+     - +1.432 ns
+   * - Into the macros, hold at slow / fast
+     - +0.198 / +0.060 ns
+     - +0.454 / +0.170 ns
+   * - Capture registers after the macros, hold at fast (key banks / others)
+     - +1.865 / +1.420 ns
+     - +1.694 / +1.224 ns
+   * - Horner loop, setup at slow
+     - +1.135 ns
+     - +1.470 ns
+   * - Key equation, setup at slow
+     - +0.460 ns
+     - +0.961 ns
+   * - Port paths, setup at slow
+     - +0.425 ns
+     - +0.415 ns
+   * - Crossings (scan_in[7] into the hclk chain's first flop), setup at slow
+     - +0.075 ns
+     - +0.091 ns
+   * - Shift mode, setup at slow / hold at fast
+     - +0.788 / +0.060 ns
+     - +1.175 / +0.080 ns
+   * - Port registers' distance from their clock's mean (core_clk, slow)
+     - 0.130 ns
+     - 0.076 ns
+
+The SRAM clock leads of this layout are 1.065 to 1.149 ns in the ECO stage (with derates) and 1.010 to 1.092 ns
+at slow and 0.464 to 0.537 ns at fast in the clock check (without). hclk's mean lies 0.054, 0.064 and 0.048 ns
+before the core registers' at slow, typical and fast (sign-off's clock arrivals).
+
+Not run on this layout: glitch power, dynamic IR drop and the density rules, as in the 115 MHz releases.

@@ -5,8 +5,10 @@ mceliece348864 ciphertexts (n = 3,488, t = 64, GF(2^12)) with Patterson's algori
 takes the expanded private key and the ciphertexts from the key store on two 64-bit AXI4-Stream inputs, and
 sends the error vector and an implicit-rejection flag to the hash engine. It is one flat block in IHP SG13G2 at a
 115 MHz core clock, with seven SRAM macros, eight Horner cells and about 28,000 logic cells, with an AHB-Lite
-register interface on a 50 MHz fabric clock. Release 1.2, built from commit 69cfb9c, is signed off. It is
-release 1.1 with a metal-only ECO that gives every clock gate scan_en alone as its test enable.
+register interface on a 50 MHz fabric clock. Release 1.2 is release 1.1 with a metal-only ECO that gives every
+clock gate scan_en alone as its test enable. Release 2.0 adds a 150 MHz grade of release 1.2's RTL,
+`mineola_dec_150`, laid out again in the same outline, with the same pins, macros, power grid and LEF geometry,
+for parts that need 10,000 decapsulations per second. Releases 1.1, 1.2 and 2.0 are signed off.
 
 ![Placed cells by unit](doc/layout.png)
 
@@ -17,58 +19,64 @@ unit takes the east half of the band, with the locator store in its north and ea
 lies around the two error buffers at the east end. It was drawn by `scripts/unit_png` (`make picture
 RESULTS_DIR=build/eco/flow FINAL_STAGE=5_eco ECO_LEVEL=1`) from the ECO layout of the closure run of release 1.2
 (commit 69cfb9c). The ECO moved no cell, so the picture equals that of release 1.1 bit for bit, and
-`doc/placement.png` is a larger version that names the instance prefixes of each unit.
+`doc/placement.png` is a larger version that names the instance prefixes of each unit. The 150 MHz grade is
+placed anew in the same outline (`doc/layout_150.png`, `make g150-picture`).
 
 ## Targets and results
 
-The block is **signed off** at release 1.2. The closure run of release 1.2, `make signoff` from a clean checkout
-of commit 69cfb9c, rebuilds release 1.1 with the same netlists and routed DEF, gives SIGNOFF PASS for it (30
-checks), applies the ECO to its routed layout and gives SIGNOFF PASS for the ECO's configuration (31 checks, with
-its frozen check and its targets of no cell changed and two nets rerouted), and the project's own checks all pass
-on both layouts. `signoff run --release` on the ECO's configuration gives SIGNOFF PASS with nothing open. Release
-1.1 (commit 8f5912e) brought the power on the workload from 46.2 mW (release 1.0, commit 0259ff6, not signed off
-because of one mutant) to 27.2 mW by clock gating, against the goal of at most 40.0 mW. Release 1.2 holds every
-target of release 1.1, and a scan capture cycle now tests the gate enables (`doc/release.rst`). The RTL of release
-1.1 stays frozen, and later changes go in as ECOs with their patches in `eco/`.
+The block is **signed off** at release 2.0. The closure run of release 2.0, `make signoff` from a clean checkout
+of commit 92e88e0, rebuilds release 1.1 and the ECO of release 1.2 with the netlists and routed DEFs of their own
+closure runs and gives SIGNOFF PASS for both, builds the 150 MHz grade and gives SIGNOFF PASS for it, and the
+project's own checks pass on all three layouts. `signoff run --release` on the grade's configuration gives
+SIGNOFF PASS with nothing open. Release 1.1 (commit 8f5912e) brought the power on the workload from 46.2 mW
+(release 1.0, commit 0259ff6, not signed off because of one mutant) to 27.2 mW by clock gating. Release 1.2 holds
+every target of release 1.1, and a scan capture cycle tests the gate enables. The RTL of release 1.1 stays
+frozen; release 1.2's change and the grade's RTL are the patch in `eco/` (`doc/release.rst`).
 
-| Target (specification) | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +2.008 ns in func (+2.821 ns in shift at 40 ns) | closure 1.2 |
-| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.198 / +0.114 / +0.060 ns in func and shift | closure 1.2 |
-| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | closure 1.2 |
-| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | closure 1.2 (bench) |
-| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | closure 1.2 (bench) |
-| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.2 mW (46.2 mW in release 1.0) | closure 1.2 |
-| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | closure 1.2 |
-| Modes | func, and shift at 25 MHz with eight chains | both timed, and eight chains of 1,121 to 1,128 flops shift correctly. In a capture cycle every flop behind a closed gate holds and every other flop loads | closure 1.2, `make checks` |
-| Outline | near 2:1, long axis west to east, 52% at start | 2,323.0 x 1,176.5 um (1.97:1), the outline of release 1.0, 51.2% at the floorplan, 59.0% routed | closure 1.2 |
-| Die area (goal of the sign-off limits, the outline frozen with the RTL) | at most 2,740,000 um2 | 2,733,010 um2 | closure 1.2 |
-| Edges | west streams, east error stream, north AHB, south scan and BIST | as specified | floorplan check |
-| Layers | Metal1 to TopMetal1, grid on Metal5 and TopMetal1, nothing on TopMetal2 | as specified, no TopMetal2 shape | closure 1.2, `make checks` |
-| Static IR drop per rail | 2.5% | 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid | closure 1.2 |
-| Grid current density | technology LEF DC limits | worst wire at 15.6% of its limit, worst via at 1.2% | `make checks` |
-| Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most (scan input counted) | `make checks` |
-| Size | about 32,000 cells (sign-off allows 1.5 times), 8 Horner cells planned (6 to 12) | 28,039 cells after synthesis of release 1.1, whose netlist the ECO keeps (28,015 for the patched reference), 8 Horner cells | closure 1.2 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | closure 1.2 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | closure 1.2 |
-| Coverage | 90% of lines and branches | 99.7% and 99.4% | closure 1.2 |
+| Target (specification) | Limit, 115 MHz | Release 1.2 | Limit, 150 MHz grade | 150 MHz grade |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +2.008 ns in func (+2.821 ns in shift at 40 ns) | 6.667 ns | +0.091 ns in func (+1.175 ns in shift at 40 ns) |
+| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.198 / +0.114 / +0.060 ns in func and shift | 0 ns | +0.297 / +0.168 / +0.080 ns in func and shift |
+| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | 20.0 ns, crossings at most 6.667 ns | met, crossings bounded to 6.667 ns |
+| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | the same | 28,229 cycles, spread 0 (bench at 6.667 ns) |
+| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | at least 10,000 per second | 10,405 per second (interval 14,415 cycles) |
+| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.2 mW at 8.70 ns | at most 40.0 mW | 35.3 mW at 6.667 ns |
+| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | the same, in ns | met |
+| Modes | func, and shift at 25 MHz with eight chains | both timed; eight chains of 1,121 to 1,128 flops shift; in capture every flop behind a closed gate holds and every other flop loads | the same | the same, on the grade's own chains (`make checks`) |
+| Outline and abstract | near 2:1, long axis west to east | 2,323.0 x 1,176.5 um (1.97:1), 59.0% routed | release 1.2's outline, pins, macros and grid | the same outline and pins (sign-off frozen check); LEF equal to release 1.2's but for the pins' antenna data; 59.2% routed |
+| Die area (goal of the sign-off limits) | at most 2,740,000 um2 | 2,733,010 um2 | at most 2,740,000 um2 | 2,733,010 um2 |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | as specified | the same | as specified |
+| Static IR drop per rail | 2.5% | 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid | 2.5% | 0.06% (0.68 mV), the same model |
+| Grid current density | technology LEF DC limits | worst wire 15.6% of its limit, worst via 1.2% | the same | worst wire 17.7%, worst via 1.5% |
+| Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most | 16 loads | 15 loads at most |
+| Clock-tree slew | kit and sign-off limits at each corner and mode | 83 ps at typical, clocks check passed | the same | 82 ps at typical, clocks check passed |
+| Size | about 32,000 cells (sign-off allows 1.5 times) | 28,039 cells after synthesis of release 1.1 | the same | 28,012 cells after synthesis at 6.667 ns |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | clean | 0, clean, 0, 0 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | the same | 27 of 30, 15 of 20 |
+| Coverage | 90% of lines and branches | 99.7% and 99.4% | the same | 99.7% and 99.4% |
 
-The run "closure 1.2" is the closure run of release 1.2 at commit 69cfb9c, with `make checks` on both layouts, and
-every figure in the table is that of its ECO layout (record in `runs/eco_1_2.rst`, which compares each figure with
-release 1.1). Release 1.1 is recorded in `runs/closure_1_1.rst` and its power reduction in `runs/power_1_1.rst`.
-Release 1.0 is recorded in `runs/closure.rst` and stays buildable from commit 0259ff6. The sign-off limits plan
-32,000 cells, and the size check allows 1.5 times that. Fewer than 8 Horner cells would have come nearer 32,000
-cells but misses the rate (see the run record "First full synthesis and the number of Horner cells").
+Every figure of release 1.2 comes from its closure run (record `runs/eco_1_2.rst`), which the closure run of
+release 2.0 repeats with the same routed DEF. Every figure of the grade comes from its sign-off run g150_signoff
+and `make checks-g150` on that layout (record `runs/g150_layout.rst`), which the closure run of release 2.0
+repeats with the same routed DEF. The grade's clock plan and its study of release 1.2 at 6.667 ns are in
+`runs/g150_study.rst` and the specification (section Speed grade of 150 MHz). Release 1.1 is recorded in
+`runs/closure_1_1.rst` and its power reduction in `runs/power_1_1.rst`. Release 1.0 is recorded in
+`runs/closure.rst` and stays buildable from commit 0259ff6. Fewer than 8 Horner cells would have come nearer
+32,000 cells but misses the rate (see the run record "First full synthesis and the number of Horner cells").
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | CI: model tests, the unit benches, the bench, coverage and mutant checks of sign-off, the bench on the ECO's patched RTL, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and the early sign-off check |
+| `make ci` | CI: model tests, the unit benches, the bench, coverage and mutant checks of sign-off, the bench on the ECO's patched RTL, synthesis through global placement with the floorplan check, equivalence of the placed netlist, and the early sign-off check; then the 150 MHz grade's bench at 6.667 ns, flow through global placement with the floorplan check, equivalence and early check |
 | `make final views` | synthesis, floorplan, placement, clock tree, routing and GDS, then the hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC) and their manifest in `build/views/` |
 | `make eco-final eco-views` | release 1.2: the ECO stage on the routed layout of release 1.1, which it builds first, the ECO's GDS, and its hand-off views in `build/eco/views` |
 | `make eco-synth` | the patched copy of the RTL in `build/eco/rtl` and its synthesis, the reference of the ECO's equivalence check |
-| `make signoff` | release 1.1 to GDS and views with its whole sign-off run, the same for the ECO of release 1.2, then the project's own checks on both layouts, the views and scan capture checks among them |
+| `make g150-final g150-views` | the 150 MHz grade: the patched RTL in `build/g150/rtl`, its synthesis at 6.667 ns, the layout with the grade's settings (`flow/grade_150.tcl`) through the timing and clock ECO stage, and its hand-off views in `build/g150/views` |
+| `make g150-study` | the timing study: a routed layout (release 1.2's by default) timed at 6.667 ns with sign-off's parasitics, endpoint slack by path class |
+| `make checks-g150` | the own checks on the grade's layout, with its power breakdown at 6.667 ns and the comparison of its LEF with release 1.2's |
+| `make signoff` | release 1.1 to GDS and views with its whole sign-off run, the same for the ECO of release 1.2 and for the 150 MHz grade, then the project's own checks on the three layouts |
+| `make g150-release` | the release bars on the grade's configuration |
 | `make picture floorplan-picture` | the placement pictures by unit, from the final layout |
 | `make unit` | the unit benches of the blocks, each from zeros and from random starts |
 | `make power` | power of the final layout at the typical corner over the bench's workload run, by unit and kind of cell, with the clock trees, in `build/power/breakdown.txt` |
@@ -90,10 +98,11 @@ and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and
 * `doc/integration.rst`: notes for chip integration
 * `doc/verification.rst`: what is verified, how, and what is not
 * `doc/checks.rst`: the project's own checks
-* `doc/release.rst`: the release notes of releases 1.2, 1.1 and 1.0
-* `eco/`: the RTL patches of release 1.2
+* `doc/release.rst`: the release notes of releases 2.0, 1.2, 1.1 and 1.0
+* `eco/`: the RTL patches of release 1.2, which the 150 MHz grade's RTL also carries
+* `flow/grade_150.tcl`: the flow settings of the 150 MHz grade, by stage
 * `runs/`: the run table and the records of the runs that decided something
-* `tb/pending`: the misses that stand open, with their figures (none in release 1.2)
+* `tb/pending`: the misses that stand open, with their figures (none in release 2.0)
 
 ## Known weaknesses
 
@@ -123,6 +132,19 @@ and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and
 * The side-by-side runs of the new RTL against that of release 1.0, and the k-induction proof of the locator
   store, were run while the clock gating was written and are not kept in the repository; the locked top bench,
   the unit benches and the equivalence check are what stand.
-* The timing repair stage on a routed layout (`make eco`, `flow/eco.tcl`) was exercised on earlier layouts and
-  is not used by either release. The functional ECO of release 1.2 is a stage of its own
+* The timing repair stage on a routed layout (`flow/eco.tcl`) is used by the 150 MHz grade only, with its clock
+  tuning; the 115 MHz releases end at routing. The functional ECO of release 1.2 is a stage of its own
   (`flow/eco_test_enable.tcl`).
+* The grade's worst setup path, +0.091 ns, is scan_in[7] into the first flop of chain 7, an hclk synchronizer
+  that is idle in func mode. Its 3.9 ns budget counts from the core registers' mean arrival, and it is bounded by
+  the 6.667 ns crossing limit, so its slack follows the core tree's latency.
+* The grade's first layout was built from release 1.1's netlist through an inherited make variable, and
+  sign-off's equivalence and RTL checks passed on it, since both hold scan_en and test_mode at 0, where the
+  netlists of releases 1.1 and 1.2 agree. The grade's make variables now name its own netlist; the scan capture
+  check is what tells the two apart.
+* The grade's LEF differs from release 1.2's in the antenna data of its pins, which follow each layout's own
+  routing. A chip's antenna check must read the LEF of the grade that it places.
+* The clock tuning of the grade's ECO stage matches hclk to the core registers at the slow corner. At the fast
+  corner hclk is 0.048 ns early at sign-off and 0.100 ns in the clock check, which leaves out the derates.
+* The four-state checks run their bench at 8.70 ns for both grades. They run without delays, so the period does
+  not change what they show.
