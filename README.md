@@ -33,31 +33,31 @@ SIGNOFF PASS with nothing open. Release 1.1 (commit 8f5912e) brought the power o
 every target of release 1.1, and a scan capture cycle tests the gate enables. The RTL of release 1.1 stays
 frozen; release 1.2's change and the grade's RTL are the patch in `eco/` (`doc/release.rst`).
 
-| Target (specification) | Limit, 115 MHz | Release 1.2 | Limit, 150 MHz grade | 150 MHz grade |
-|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +2.008 ns in func (+2.821 ns in shift at 40 ns) | 6.667 ns | +0.091 ns in func (+1.175 ns in shift at 40 ns) |
-| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.198 / +0.114 / +0.060 ns in func and shift | 0 ns | +0.297 / +0.168 / +0.080 ns in func and shift |
-| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | 20.0 ns, crossings at most 6.667 ns | met, crossings bounded to 6.667 ns |
-| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | the same | 28,229 cycles, spread 0 (bench at 6.667 ns) |
-| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | at least 10,000 per second | 10,405 per second (interval 14,415 cycles) |
-| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.2 mW at 8.70 ns | at most 40.0 mW | 35.3 mW at 6.667 ns |
-| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | the same, in ns | met |
-| Modes | func, and shift at 25 MHz with eight chains | both timed; eight chains of 1,121 to 1,128 flops shift; in capture every flop behind a closed gate holds and every other flop loads | the same | the same, on the grade's own chains (`make checks`) |
-| Outline and abstract | near 2:1, long axis west to east | 2,323.0 x 1,176.5 um (1.97:1), 59.0% routed | release 1.2's outline, pins, macros and grid | the same outline and pins (sign-off frozen check); LEF equal to release 1.2's but for the pins' antenna data; 59.2% routed |
-| Die area (goal of the sign-off limits) | at most 2,740,000 um2 | 2,733,010 um2 | at most 2,740,000 um2 | 2,733,010 um2 |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | as specified | the same | as specified |
-| Static IR drop per rail | 2.5% | 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid | 2.5% | 0.06% (0.68 mV), the same model |
-| Grid current density | technology LEF DC limits | worst wire 15.6% of its limit, worst via 1.2% | the same | worst wire 17.7%, worst via 1.5% |
-| Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most | 16 loads | 15 loads at most |
-| Clock-tree slew | kit and sign-off limits at each corner and mode | 83 ps at typical, clocks check passed | the same | 82 ps at typical, clocks check passed |
-| Size | about 32,000 cells (sign-off allows 1.5 times) | 28,039 cells after synthesis of release 1.1 | the same | 28,012 cells after synthesis at 6.667 ns |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | clean | 0, clean, 0, 0 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | the same | 27 of 30, 15 of 20 |
-| Coverage | 90% of lines and branches | 99.7% and 99.4% | the same | 99.7% and 99.4% |
+| Target (specification) | Limit, 115 MHz | Release 1.2 | Limit, 150 MHz grade | 150 MHz grade | Run (release 1.2 / grade) |
+|---|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns | setup slack +2.008 ns in func (+2.821 ns in shift at 40 ns) | 6.667 ns | +0.091 ns in func (+1.175 ns in shift at 40 ns) | closure 1.2 / g150_signoff |
+| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.198 / +0.114 / +0.060 ns in func and shift | 0 ns | +0.297 / +0.168 / +0.080 ns in func and shift | closure 1.2 / g150_signoff |
+| Fabric clock hclk, asynchronous | 20.0 ns | met, crossings bounded to 8.7 ns | 20.0 ns, crossings at most 6.667 ns | met, crossings bounded to 6.667 ns | closure 1.2 / g150_signoff |
+| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | the same | 28,229 cycles, spread 0 (bench at 6.667 ns) | closure 1.2 (bench) / g150_signoff (bench) |
+| Decapsulation rate | at least 7,600 per second | 7,974 per second (interval 14,415 cycles) | at least 10,000 per second | 10,405 per second (interval 14,415 cycles) | closure 1.2 (bench) / g150_signoff (bench) |
+| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.2 mW at 8.70 ns | at most 40.0 mW | 35.3 mW at 6.667 ns | closure 1.2 / g150_signoff |
+| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, sign-off sdc and slack checks | the same, in ns | met | closure 1.2 / g150_signoff |
+| Modes | func, and shift at 25 MHz with eight chains | both timed; eight chains of 1,121 to 1,128 flops shift; in capture every flop behind a closed gate holds and every other flop loads | the same | the same, on the grade's own chains (`make checks`) | closure 1.2 and `make checks` / g150_signoff and `make checks-g150` |
+| Outline and abstract | near 2:1, long axis west to east | 2,323.0 x 1,176.5 um (1.97:1), 59.0% routed | release 1.2's outline, pins, macros and grid | the same outline and pins (sign-off frozen check); LEF equal to release 1.2's but for the pins' antenna data; 59.2% routed | closure 1.2 / g150_signoff, `make g150-lef` |
+| Die area (goal of the sign-off limits) | at most 2,740,000 um2 | 2,733,010 um2 | at most 2,740,000 um2 | 2,733,010 um2 | closure 1.2 / g150_signoff |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | as specified | the same | as specified | closure 1.2 and `make checks` / g150_signoff and `make checks-g150` |
+| Static IR drop per rail | 2.5% | 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid | 2.5% | 0.06% (0.68 mV), the same model | closure 1.2 / g150_signoff |
+| Grid current density | technology LEF DC limits | worst wire 15.6% of its limit, worst via 1.2% | the same | worst wire 17.7%, worst via 1.5% | `make checks` / `make checks-g150` |
+| Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most | 16 loads | 15 loads at most | `make checks` / `make checks-g150` |
+| Clock-tree slew | kit and sign-off limits at each corner and mode | 83 ps at typical, clocks check passed | the same | 82 ps at typical, clocks check passed | closure 1.2 / g150_signoff |
+| Size | about 32,000 cells (sign-off allows 1.5 times) | 28,039 cells after synthesis of release 1.1 | the same | 28,012 cells after synthesis at 6.667 ns | closure 1.2 / g150_signoff |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | clean | 0, clean, 0, 0 | closure 1.2 / g150_signoff |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | the same | 27 of 30, 15 of 20 | closure 1.2 / g150_signoff |
+| Coverage | 90% of lines and branches | 99.7% and 99.4% | the same | 99.7% and 99.4% | closure 1.2 / g150_signoff |
 
-Every figure of release 1.2 comes from its closure run (record `runs/eco_1_2.rst`), which the closure run of
-release 2.0 repeats with the same routed DEF. Every figure of the grade comes from its sign-off run g150_signoff
-and `make checks-g150` on that layout (record `runs/g150_layout.rst`), which the closure run of release 2.0
+The run "closure 1.2" is the closure run of release 1.2 (record `runs/eco_1_2.rst`), which the closure run of
+release 2.0 repeats with the same routed DEF. The run "g150_signoff" is the grade's whole sign-off run, with
+`make checks-g150` on the same layout (record `runs/g150_layout.rst`), which the closure run of release 2.0
 repeats with the same routed DEF. The grade's clock plan and its study of release 1.2 at 6.667 ns are in
 `runs/g150_study.rst` and the specification (section Speed grade of 150 MHz). Release 1.1 is recorded in
 `runs/closure_1_1.rst` and its power reduction in `runs/power_1_1.rst`. Release 1.0 is recorded in
