@@ -253,7 +253,8 @@ $(POWER_DIR)/breakdown.txt: $(POWER_DIR)/instances.tsv scripts/power_breakdown.p
 	cat $@
 
 # own checks of the final layout, for what sign-off does not measure
-.PHONY: checks checks-base scan-shift check-fanout check-clock check-clock-slow check-clock-fast check-tm2 check-current \
+.PHONY: checks checks-base scan-shift check-fanout check-clock check-clock-slow check-clock-fast check-clock-slow-shift \
+  check-clock-fast-shift check-tm2 check-current \
   check-views check-views-bad
 CHECKS := xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current check-views
 checks: checks-base checks-eco checks-g150
@@ -290,6 +291,9 @@ include tests/scan/scan_capture.mk
 check-fanout: $(FINAL_DEF) scripts/check_fanout.py
 	python3 scripts/check_fanout.py --def $(FINAL_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
+# Slew limit of the clock check at every register and macro clock pin, at each corner and in both modes: sign-off's
+# limit, which it applies at the typical corner only
+CLOCK_SLEW_MAX ?= 0.150
 # SRAM clock lead floors of the clock check, as pairs of an instance pattern and a lead in ns (none at 115 MHz)
 CLOCK_LEAD_MIN_slow ?=
 CLOCK_LEAD_MIN_fast ?=
@@ -297,14 +301,24 @@ CLOCK_LEAD_MIN_fast ?=
 CLOCK_LIBERTY_slow = $(SLOW_LIB_FILES)
 CLOCK_LIBERTY_fast = $(FAST_LIB_FILES)
 
-check-clock: check-clock-slow check-clock-fast
+check-clock: check-clock-slow check-clock-fast check-clock-slow-shift check-clock-fast-shift
 check-clock-slow check-clock-fast: check-clock-%: $(FINAL_DEF) $(FINAL_SPEF) scripts/check_clock.tcl
 	mkdir -p $(CHECKS_DIR)/clock
-	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* \
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* CHECK_MODE=func \
+	  $(if $(CLOCK_SLEW_MAX),CHECK_CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX)) \
 	  $(if $(CLOCK_LEAD_MIN_$*),CHECK_LEAD_MIN="$(CLOCK_LEAD_MIN_$*)") \
 	  CHECK_LIBERTY="$(CLOCK_LIBERTY_$*)" CHECK_REPORT=$(CHECKS_DIR)/clock/latency_$*.tsv \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clock.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1; \
 	  status=$$?; grep -E '^(clock|core_clk|hclk)' $(CHECKS_DIR)/clock/$*.log; test $$status -eq 0
+
+# the same in shift mode, for the clock slew at each corner in both modes
+check-clock-slow-shift check-clock-fast-shift: check-clock-%-shift: $(FINAL_DEF) $(FINAL_SPEF) scripts/check_clock.tcl
+	mkdir -p $(CHECKS_DIR)/clock
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(SHIFT_SDC_FILE) CHECK_CORNER=$* CHECK_MODE=shift \
+	  $(if $(CLOCK_SLEW_MAX),CHECK_CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX)) \
+	  CHECK_LIBERTY="$(CLOCK_LIBERTY_$*)" CHECK_REPORT=$(CHECKS_DIR)/clock/latency_$*_shift.tsv \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clock.tcl > $(CHECKS_DIR)/clock/$*_shift.log 2>&1; \
+	  status=$$?; grep -E '^clock \($*, shift\)|FAIL' $(CHECKS_DIR)/clock/$*_shift.log; test $$status -eq 0
 
 check-tm2: $(FINAL_GDS) scripts/check_tm2.py
 	$(PYTHON_EXE) scripts/check_tm2.py --gds $(FINAL_GDS) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN_NAME)

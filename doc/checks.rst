@@ -36,8 +36,9 @@ input that it cannot read or parse. A missing file, section or report line is a 
    * - ``check-clock``
      - Utilization and clock latency
      - Final DEF and SPEF, Liberty at slow and fast
-     - Reported only, and fails when a clock reaches no register. For the 150 MHz grade, SRAM clock leads of at
-       least 0.94 ns (key banks, slow) and 0.34 ns (every macro, fast)
+     - Clock slew of at most 150 ps at every register and macro clock pin, at the slow and fast corners in func
+       and shift mode. For the 150 MHz grade, SRAM clock leads of at least 0.94 ns (key banks, slow) and
+       0.34 ns (every macro, fast)
    * - ``g150-lef``
      - LEF of the 150 MHz grade
      - The grade's and release 1.2's LEF views
@@ -269,6 +270,17 @@ constraints that define core_clk alone, on a missing DEF, and on the grade's lay
 1.05 ns::
 
     clock: FAIL, SRAM clock lead under its floor: u_key_bank1.u_macro/A_CLK 1.048 ns under 1.050 ns, ...
+
+The check runs at the slow and fast corners in func mode, and again with the shift constraints, and reports
+in each the worst slew at the 9,025 register and macro clock pins and at every pin of the clock nets (tree
+buffers, clock gates, SRAM clock buffers). The clock pins must stay within 150 ps, sign-off's limit, which
+sign-off applies at the typical corner only. The pins inside the tree have no limit of their own beyond the
+kit's, which sign-off's electrical check applies. On the layouts of releases 1.1 and 1.2 the clock pins reach
+128.0 ps at slow and 57.6 ps at fast, and on the 150 MHz grade 130.3 and 58.4 ps; the worst pin inside the tree
+is an SRAM clock buffer's input at 227.9 ps (slow) in release 1.2, and clkbuf_leaf_60_core_clk's input at
+448.5 ps (slow) in the grade, behind an sg13g2_buf_2 of the tree. The slew limit was seen to fail at 120 ps::
+
+    clock: FAIL, clock slew 130.3 ps at u_eval.g_cell[3].u_cell.a2[0]$_DFFE_PP0P_/CLK, over 120.0 ps
 
 LEF of the 150 MHz grade
 ------------------------

@@ -139,6 +139,43 @@ puts [format "clock (%s): utilization %.1f%% (macros %.1f%%), %s" $corner $utili
   [expr {100.0 * $macro_area / $core_area}] [join $summary ", "]]
 puts [format "clock (%s): register means core_clk %.3f ns, hclk %.3f ns, hclk minus core_clk %+.3f ns" $corner \
   $mean(core_clk) $mean(hclk) [expr {$mean(hclk) - $mean(core_clk)}]]
+
+# Slew at every register and macro clock pin, against CHECK_CLOCK_SLEW_MAX in ns where it is given, and the
+# worst slew of any pin on a clock net (tree buffers, clock gates, SRAM clock buffers), which is reported only.
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+proc worst_slew {pins} {
+  set worst {0.0 none}
+  foreach pin $pins {
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value] && $value > [lindex $worst 0]} {
+        set worst [list $value [get_full_name $pin]]
+      }
+    }
+  }
+  return $worst
+}
+set sinks [all_registers -clock_pins]
+set net_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      lappend net_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+if {[llength $sinks] == 0 || [llength $net_pins] == 0} {
+  fail "no clock pins to measure the slew at"
+}
+set sink_worst [worst_slew $sinks]
+set net_worst [worst_slew $net_pins]
+puts [format "clock (%s, %s): slew at %d clock pins, worst %.1f ps at %s; at %d pins of clock nets, worst %.1f ps at %s" \
+  $corner $mode [llength $sinks] [expr {[lindex $sink_worst 0] * 1000}] [lindex $sink_worst 1] [llength $net_pins] \
+  [expr {[lindex $net_worst 0] * 1000}] [lindex $net_worst 1]]
+if {[info exists ::env(CHECK_CLOCK_SLEW_MAX)] && [lindex $sink_worst 0] > $::env(CHECK_CLOCK_SLEW_MAX)} {
+  fail [format "clock slew %.1f ps at %s, over %.1f ps" [expr {[lindex $sink_worst 0] * 1000}] \
+    [lindex $sink_worst 1] [expr {$::env(CHECK_CLOCK_SLEW_MAX) * 1000}]]
+}
 if {[info exists short_leads]} {
   fail "SRAM clock lead under its floor: [join $short_leads {, }]"
 }

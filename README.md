@@ -49,7 +49,7 @@ frozen; release 1.2's change and the grade's RTL are the patch in `eco/` (`doc/r
 | Static IR drop per rail | 2.5% | 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid | 2.5% | 0.06% (0.68 mV), the same model | closure 1.2 / g150_signoff |
 | Grid current density | technology LEF DC limits | worst wire 15.6% of its limit, worst via 1.2% | the same | worst wire 17.7%, worst via 1.5% | `make checks` / `make checks-g150` |
 | Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most | 16 loads | 15 loads at most | `make checks` / `make checks-g150` |
-| Clock-tree slew | kit and sign-off limits at each corner and mode | 83 ps at typical, clocks check passed | the same | 82 ps at typical, clocks check passed | closure 1.2 / g150_signoff |
+| Clock-tree slew | 150 ps at every clock pin, at each corner and mode | 83 ps at typical (sign-off), 128.0 ps at slow (clock check) | the same | 82 ps at typical, 130.3 ps at slow | closure 1.2 and `make checks` / g150_signoff and `make checks-g150` |
 | Size | about 32,000 cells (sign-off allows 1.5 times) | 28,039 cells after synthesis of release 1.1 | the same | 28,012 cells after synthesis at 6.667 ns | closure 1.2 / g150_signoff |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | clean | 0, clean, 0, 0 | closure 1.2 / g150_signoff |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | the same | 27 of 30, 15 of 20 | closure 1.2 / g150_signoff |
@@ -146,5 +146,7 @@ and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, Magic and
   routing. A chip's antenna check must read the LEF of the grade that it places.
 * The clock tuning of the grade's ECO stage matches hclk to the core registers at the slow corner. At the fast
   corner hclk is 0.048 ns early at sign-off and 0.100 ns in the clock check, which leaves out the derates.
+* Inside the grade's clock tree, an sg13g2_buf_2 of the tree drives clkbuf_leaf_60_core_clk with 448.5 ps of
+  slew at the slow corner. Only the clock pins have a slew limit of their own (150 ps), which they meet.
 * The four-state checks run their bench at 8.70 ns for both grades. They run without delays, so the period does
   not change what they show.
