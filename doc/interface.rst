@@ -195,7 +195,8 @@ source (40.0 ns) in phase. The port budgets are the same in both grades, in nano
 outside the block. Its path to the two synchronizers that it feeds is bounded to one core_clk period (8.7 ns or
 6.667 ns), and its release is not timed against either clock. hresetn is timed like an AHB input, so its
 recovery and removal are checked against hclk. Cycle counts, latency and the register interface are the same
-in both grades.
+in both grades. Inside the block the SRAM clocks lead the core registers by 0.8 ns (115 MHz) or 1.1 ns
+(150 MHz) at the slow corner; the lead is internal and changes neither the budgets nor the clock pins' timing.
 
 Streams
 -------

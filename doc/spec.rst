@@ -404,9 +404,14 @@ launched at one edge is followed by another at the next, and with all four banks
 grant, proven formally, and longer return pipelines counted in the latency and the interval. The Horner loop
 stays in one cycle.
 
-At 6.667 ns the decapsulation interval of 14,415 cycles gives 10,406 per second (at least 10,000 are needed,
+At 6.667 ns the decapsulation interval of 14,415 cycles gives 10,405 per second (at least 10,000 are needed,
 which allows an interval of up to 14,999 cycles), and the latency stays 28,229 cycles with no spread. The power
 budget stays at 40 mW on the workload run at 6.667 ns.
+
+The grade's timing rests on the kit's Liberty views of the cells and of the SRAM macros, which are abstracts
+with no paths inside the macros, and whose fast SRAM views are at -55 C against the cells' -40 C. Its power and
+IR drop rest on the typical corner alone and on a workload simulated without cell delays, and its IR drop also
+on a modelled chip grid (section Power grid).
 
 Clock gating
 ------------
