@@ -17,7 +17,7 @@ Status
 ~~~~~~
 
 **Releases 1.1, 1.2 and the 150 MHz grade are signed off.** ``make signoff`` from a clean checkout of commit
-92e88e0, with ``build/`` linked to an empty folder, rebuilt release 1.1 and the ECO of release 1.2 with the same
+db98735, with ``build/`` linked to an empty folder, rebuilt release 1.1 and the ECO of release 1.2 with the same
 synthesized netlists and routed DEFs as their closure runs and gave SIGNOFF PASS for both, built the grade and
 gave SIGNOFF PASS for it, and the project's own checks passed on the three layouts. ``signoff run --release`` on
 the grade's configuration gave SIGNOFF PASS with nothing open (run record Layouts of the 150 MHz grade).

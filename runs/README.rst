@@ -207,6 +207,17 @@ test.
      - 0 (74 nets routed again by the ECO)
      - 0 router, 0 KLayout
      - 1,554,648 (59%)
+   * - closure_2_0
+     - 830893a and ``eco/test_enable.patch``
+     - make signoff from a clean clone of db98735: releases 1.1 and 1.2 with the hashes of their closure runs and
+       the 150 MHz grade with those of g150_signoff, SIGNOFF PASS for all three and every own check; then a
+       release run of the grade, SIGNOFF PASS
+     - +0.091 (grade)
+     - 0
+     - +0.080 fast (grade)
+     - 0
+     - 0 router, 0 KLayout
+     - 1,554,648 (59%, grade)
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -229,3 +240,4 @@ Records
 * ECO of release 1.2
 * Timing study of release 1.2 at 6.667 ns
 * Layouts of the 150 MHz grade
+* Closure run of release 2.0

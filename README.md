@@ -25,7 +25,7 @@ placed anew in the same outline (`doc/layout_150.png`, `make g150-picture`).
 ## Targets and results
 
 The block is **signed off** at release 2.0. The closure run of release 2.0, `make signoff` from a clean checkout
-of commit 92e88e0, rebuilds release 1.1 and the ECO of release 1.2 with the netlists and routed DEFs of their own
+of commit db98735, rebuilds release 1.1 and the ECO of release 1.2 with the netlists and routed DEFs of their own
 closure runs and gives SIGNOFF PASS for both, builds the 150 MHz grade and gives SIGNOFF PASS for it, and the
 project's own checks pass on all three layouts. `signoff run --release` on the grade's configuration gives
 SIGNOFF PASS with nothing open. Release 1.1 (commit 8f5912e) brought the power on the workload from 46.2 mW
