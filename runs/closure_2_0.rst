@@ -113,6 +113,6 @@ check again failed on release 1.1's netlist, as it must (1,538 held flops loaded
    SIGNOFF PASS mineola_dec_150: 31 passed; not applicable: rebuilt, levels, faults
 
 Continuous integration (``.ci/run`` in a fresh clone with an empty HOME) passed at commit e8d04ca, whose code is
-that of db98735: 12 passed, 0 failed, in 7 min 8 s.
+that of db98735: 12 passed, 0 failed, in 7 min 8 s, and again at commit e1185a8 in 8 min 0 s.
 
 Not run: glitch power, dynamic IR drop and the density rules, as in the earlier releases.
