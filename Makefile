@@ -35,6 +35,10 @@ endif
 ifdef PIN_PLACEMENT_DEF
 export PIN_PLACEMENT_DEF
 endif
+# the floorplan DEF whose pin sides and order a derivative in another outline keeps
+ifdef PIN_ORDER_DEF
+export PIN_ORDER_DEF
+endif
 export RESULTS_DIR ?= build/flow
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 export SIGNOFF_DIR ?= build/signoff/$(DESIGN_NAME)
@@ -63,8 +67,8 @@ LIBRARIES := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES) $(FAST_L
 FLOW_SETUP := flow/setup.tcl flow/settings.tcl $(SDC_FILE) $(FLOW_GRADE_SETTINGS)
 
 $(eval $(call stamp,1_floorplan,$(SYNTH_NETLIST_FILES) $(FLOW_SETUP) flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/scan.tcl flow/pdn.tcl $(PIN_PLACEMENT_DEF),$(LIBRARIES)))
-$(eval $(call stamp,2_place,$(RESULTS_DIR)/1_floorplan.def $(FLOW_SETUP) flow/place.tcl flow/scan.tcl))
+  flow/pins.tcl flow/scan.tcl flow/pdn.tcl $(PIN_PLACEMENT_DEF) $(PIN_ORDER_DEF),$(LIBRARIES)))
+$(eval $(call stamp,2_place,$(RESULTS_DIR)/1_floorplan.def $(FLOW_SETUP) flow/place.tcl flow/scan.tcl flow/route_study.tcl))
 $(eval $(call stamp,3_cts,$(RESULTS_DIR)/2_place.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/cts.tcl,$(CTS_ARGS)))
 $(eval $(call stamp,4_route,$(RESULTS_DIR)/3_cts.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/route.tcl,$(RCX_RULES)))
 $(eval $(call stamp,4_eco,$(RESULTS_DIR)/4_route.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/eco.tcl \
@@ -512,6 +516,81 @@ g150-equivalence-placed: g150-synth $(RESULTS_DIR)/1_floorplan.def
 
 g150-early: g150-synth $(RESULTS_DIR)/1_floorplan.def
 	$(MAKE) --no-print-directory ci-early $(G150_VARS)
+endif
+
+# Release 3.0: the compact derivative. It implements the RTL of release 1.2 (rtl/ with the patches of eco/) again at
+# 115 MHz in an outline sized for 65% starting utilization, through the same stage scripts with the derivative's
+# settings (flow/compact.tcl), in build/compact. The other releases' stamps, folders and results are left as they
+# were.
+COMPACT_DIR := build/compact
+COMPACT_NAME := $(DESIGN_NAME)_compact
+COMPACT_PATCHES := $(ECO_PATCHES)
+COMPACT_SETTINGS ?= flow/compact.tcl
+# the routed layout that becomes the derivative's 5_final: the timing ECO round on the routed database
+COMPACT_FINAL_STAGE := 4_eco
+COMPACT_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS) \
+  RESULTS_DIR=$(COMPACT_DIR)/flow VIEWS_DIR=$(COMPACT_DIR)/views CHECKS_DIR=$(COMPACT_DIR)/checks \
+  XPROP_BUILD=$(COMPACT_DIR)/checks/xprop SIGNOFF_DIR=build/signoff/$(COMPACT_NAME) SYNTH_DIR=$(COMPACT_DIR)/synth \
+  SYNTH_NETLIST_FILES=$(COMPACT_DIR)/synth/$(TOP).v PIN_ORDER_DEF=$(RESULTS_DIR)/1_floorplan.def \
+  RTL_FILES="$(COMPACT_RTL_FILES)" POWER_DIR=$(COMPACT_DIR)/power \
+  SIGNOFF_CI_DIR=$(SIGNOFF_CI_DIR)/compact SIGNOFF_CONFIG=signoff/$(COMPACT_NAME).toml \
+  FINAL_STAGE=$(COMPACT_FINAL_STAGE)
+
+ifndef GRADE_LEVEL
+COMPACT_RTL_FILES := $(addprefix $(COMPACT_DIR)/,$(RTL_FILES))
+
+$(eval $(call stamp,compact_rtl,$(RTL_FILES) design.json $(COMPACT_PATCHES)))
+
+$(COMPACT_RTL_FILES) $(COMPACT_DIR)/design.json &: $(STAMP_DIR)/compact_rtl.sha256
+	rm -rf $(COMPACT_DIR)/rtl
+	mkdir -p $(COMPACT_DIR)
+	cp -r rtl $(COMPACT_DIR)/
+	for patch in $(COMPACT_PATCHES); do patch --no-backup-if-mismatch -p1 -d $(COMPACT_DIR) < $$patch || exit 1; done
+	sed 's|"rtl/|"$(COMPACT_DIR)/rtl/|' design.json > $(COMPACT_DIR)/design.json
+
+.PHONY: compact-rtl compact-synth compact-signoff-run checks-compact compact-bench-check compact-ci-flow \
+  compact-equivalence-placed compact-early compact-release
+compact-rtl: $(COMPACT_RTL_FILES) $(COMPACT_DIR)/design.json
+
+compact-synth: compact-rtl
+	$(MAKE) --no-print-directory synth $(COMPACT_VARS)
+
+# any other target of the flow or the checks, for the derivative: compact-place, compact-final, compact-views,
+# compact-picture, compact-check-clock, ...
+compact-%: compact-synth $(RESULTS_DIR)/1_floorplan.def
+	$(MAKE) --no-print-directory $* $(COMPACT_VARS)
+
+compact-signoff-run: compact-synth compact-views
+	signoff run signoff/$(COMPACT_NAME).toml -j $(NUM_CORES)
+
+checks-compact: compact-synth compact-views
+	$(MAKE) --no-print-directory -k $(CHECKS) scan-shift-bad scan-capture power check-floorplan check-route $(COMPACT_VARS)
+
+compact-bench-check: compact-rtl
+	signoff run signoff/$(COMPACT_NAME).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/compact-bench
+
+compact-ci-flow: compact-synth $(RESULTS_DIR)/1_floorplan.def
+	$(MAKE) --no-print-directory ci-flow $(COMPACT_VARS)
+
+compact-equivalence-placed: compact-synth $(RESULTS_DIR)/1_floorplan.def
+	$(MAKE) --no-print-directory equivalence-placed $(COMPACT_VARS) EQ_PLACED_DIR=$(COMPACT_DIR)/equivalence-placed
+
+compact-early: compact-synth $(RESULTS_DIR)/1_floorplan.def
+	$(MAKE) --no-print-directory ci-early $(COMPACT_VARS)
+
+# Power sources of each outline's sign-off: where a chip grid of TopMetal2 straps every 300 um, on lines from
+# y = 140 um up, would drop onto the block's TopMetal1 straps, so that the block's share of the drop is not
+# understated by feeding every strap along its whole length. The files are generated and committed.
+.PHONY: power-sources
+power-sources: $(RESULTS_DIR)/1_floorplan.def $(COMPACT_DIR)/flow/1_floorplan.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(RESULTS_DIR)/1_floorplan.def --lines 140 440 740 1040 > signoff/$(DESIGN_NAME).sources.toml
+	python3 scripts/power_sources.py $(COMPACT_DIR)/flow/1_floorplan.def --lines 140 440 740 > signoff/$(COMPACT_NAME).sources.toml
+
+$(COMPACT_DIR)/flow/1_floorplan.def: compact-floorplan
+
+# the release bars of the derivative, on the layout that make signoff built
+compact-release:
+	signoff run signoff/$(COMPACT_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-compact
 endif
 
 # Sign-off of release 2.0 from a clean checkout: release 1.1, the ECO of release 1.2 and the 150 MHz grade, each

@@ -2,13 +2,32 @@
 set PLACE_DENSITY 0.62
 set UTILIZATION_MAX 65
 set SLEW_MARGIN 20
+# Cell padding in sites, as pairs of an instance pattern and a padding on each side, for global and detailed
+# placement (none in the 115 MHz releases)
+set PLACE_PADDING {}
+# 1: a global route right after the first global placement, whose overflow and congestion map judge the floorplan
+# before any detailed routing (reports/2_place_congestion.*); its routes are dropped
+set PLACE_GLOBAL_ROUTE 0
 
 set input_db $::env(RESULTS_DIR)/1_floorplan.odb
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/scan.tcl
 
+foreach {pattern sites} $PLACE_PADDING {
+  set padded [get_cells -hierarchical $pattern]
+  if {$padded eq {}} {
+    error "no cells match the padding pattern $pattern"
+  }
+  set_placement_padding -instances $padded -left $sites -right $sites
+  puts "place: [llength $padded] cells matching $pattern padded by $sites sites on each side"
+}
+
 # first placement, timing driven against the tree still to come
 global_placement -timing_driven -virtual_cts -density $PLACE_DENSITY
+if {$PLACE_GLOBAL_ROUTE} {
+  source $flow_dir/route_study.tcl
+  route_study 2_place
+}
 
 # chains by location, then settle their nets
 scan_stitch_chains

@@ -1,5 +1,4 @@
 # routing
-set ROUTING_LAYER_ADJUSTMENT {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set HOLD_SLACK_MARGIN 0.1
 set SLEW_MARGIN 30
 set ANTENNA_MARGIN 30

@@ -12,6 +12,8 @@ set SCAN_CHAIN_END_AVOID {*sync*}
 # routing
 set MIN_ROUTING_LAYER Metal1
 set MAX_ROUTING_LAYER TopMetal1
+# share of each layer's tracks that global routing keeps free for the detailed router
+set ROUTING_LAYER_ADJUSTMENT {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set DONT_USE_CELLS {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set TIE_CELLS {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 # fill without decap cells, whose Metal1 breaks the kit's spacing rule M1.b

@@ -51,12 +51,6 @@ scheme = "qualified"
 from = ["u_reg_if.u_hs_ack.rdata"]
 reason = "read data is held while the acknowledge is high, and the register interface takes it on the synchronized acknowledge"
 
-[power]
-# Feeds where a chip-level TopMetal2 grid of 300 um pitch would drop onto the block's TopMetal1 straps,
-# rather than along the whole length of every strap, so that the block's share of the drop is not understated.
-sources.VDD = [["TopMetal1", 35.36, 140.0], ["TopMetal1", 133.64, 140.0], ["TopMetal1", 231.92, 140.0], ["TopMetal1", 330.20, 140.0], ["TopMetal1", 428.48, 140.0], ["TopMetal1", 526.76, 140.0], ["TopMetal1", 625.04, 140.0], ["TopMetal1", 723.32, 140.0], ["TopMetal1", 821.60, 140.0], ["TopMetal1", 919.88, 140.0], ["TopMetal1", 1018.16, 140.0], ["TopMetal1", 1116.44, 140.0], ["TopMetal1", 1214.72, 140.0], ["TopMetal1", 1313.00, 140.0], ["TopMetal1", 1411.28, 140.0], ["TopMetal1", 1509.56, 140.0], ["TopMetal1", 1607.84, 140.0], ["TopMetal1", 1706.12, 140.0], ["TopMetal1", 1804.40, 140.0], ["TopMetal1", 1902.68, 140.0], ["TopMetal1", 2000.96, 140.0], ["TopMetal1", 2099.24, 140.0], ["TopMetal1", 2197.52, 140.0], ["TopMetal1", 2295.80, 140.0], ["TopMetal1", 35.36, 440.0], ["TopMetal1", 133.64, 440.0], ["TopMetal1", 231.92, 440.0], ["TopMetal1", 330.20, 440.0], ["TopMetal1", 428.48, 440.0], ["TopMetal1", 526.76, 440.0], ["TopMetal1", 625.04, 440.0], ["TopMetal1", 723.32, 440.0], ["TopMetal1", 821.60, 440.0], ["TopMetal1", 919.88, 440.0], ["TopMetal1", 1018.16, 440.0], ["TopMetal1", 1116.44, 440.0], ["TopMetal1", 1214.72, 440.0], ["TopMetal1", 1313.00, 440.0], ["TopMetal1", 1411.28, 440.0], ["TopMetal1", 1509.56, 440.0], ["TopMetal1", 1607.84, 440.0], ["TopMetal1", 1706.12, 440.0], ["TopMetal1", 1804.40, 440.0], ["TopMetal1", 1902.68, 440.0], ["TopMetal1", 2000.96, 440.0], ["TopMetal1", 2099.24, 440.0], ["TopMetal1", 2197.52, 440.0], ["TopMetal1", 2295.80, 440.0], ["TopMetal1", 35.36, 740.0], ["TopMetal1", 133.64, 740.0], ["TopMetal1", 231.92, 740.0], ["TopMetal1", 330.20, 740.0], ["TopMetal1", 428.48, 740.0], ["TopMetal1", 526.76, 740.0], ["TopMetal1", 625.04, 740.0], ["TopMetal1", 723.32, 740.0], ["TopMetal1", 821.60, 740.0], ["TopMetal1", 919.88, 740.0], ["TopMetal1", 1018.16, 740.0], ["TopMetal1", 1116.44, 740.0], ["TopMetal1", 1214.72, 740.0], ["TopMetal1", 1313.00, 740.0], ["TopMetal1", 1411.28, 740.0], ["TopMetal1", 1509.56, 740.0], ["TopMetal1", 1607.84, 740.0], ["TopMetal1", 1706.12, 740.0], ["TopMetal1", 1804.40, 740.0], ["TopMetal1", 1902.68, 740.0], ["TopMetal1", 2000.96, 740.0], ["TopMetal1", 2099.24, 740.0], ["TopMetal1", 2197.52, 740.0], ["TopMetal1", 2295.80, 740.0], ["TopMetal1", 35.36, 1040.0], ["TopMetal1", 133.64, 1040.0], ["TopMetal1", 231.92, 1040.0], ["TopMetal1", 330.20, 1040.0], ["TopMetal1", 428.48, 1040.0], ["TopMetal1", 526.76, 1040.0], ["TopMetal1", 625.04, 1040.0], ["TopMetal1", 723.32, 1040.0], ["TopMetal1", 821.60, 1040.0], ["TopMetal1", 919.88, 1040.0], ["TopMetal1", 1018.16, 1040.0], ["TopMetal1", 1116.44, 1040.0], ["TopMetal1", 1214.72, 1040.0], ["TopMetal1", 1313.00, 1040.0], ["TopMetal1", 1411.28, 1040.0], ["TopMetal1", 1509.56, 1040.0], ["TopMetal1", 1607.84, 1040.0], ["TopMetal1", 1706.12, 1040.0], ["TopMetal1", 1804.40, 1040.0], ["TopMetal1", 1902.68, 1040.0], ["TopMetal1", 2000.96, 1040.0], ["TopMetal1", 2099.24, 1040.0], ["TopMetal1", 2197.52, 1040.0], ["TopMetal1", 2295.80, 1040.0]]
-sources.VSS = [["TopMetal1", 27.36, 140.0], ["TopMetal1", 125.64, 140.0], ["TopMetal1", 223.92, 140.0], ["TopMetal1", 322.20, 140.0], ["TopMetal1", 420.48, 140.0], ["TopMetal1", 518.76, 140.0], ["TopMetal1", 617.04, 140.0], ["TopMetal1", 715.32, 140.0], ["TopMetal1", 813.60, 140.0], ["TopMetal1", 911.88, 140.0], ["TopMetal1", 1010.16, 140.0], ["TopMetal1", 1108.44, 140.0], ["TopMetal1", 1206.72, 140.0], ["TopMetal1", 1305.00, 140.0], ["TopMetal1", 1403.28, 140.0], ["TopMetal1", 1501.56, 140.0], ["TopMetal1", 1599.84, 140.0], ["TopMetal1", 1698.12, 140.0], ["TopMetal1", 1796.40, 140.0], ["TopMetal1", 1894.68, 140.0], ["TopMetal1", 1992.96, 140.0], ["TopMetal1", 2091.24, 140.0], ["TopMetal1", 2189.52, 140.0], ["TopMetal1", 2287.80, 140.0], ["TopMetal1", 27.36, 440.0], ["TopMetal1", 125.64, 440.0], ["TopMetal1", 223.92, 440.0], ["TopMetal1", 322.20, 440.0], ["TopMetal1", 420.48, 440.0], ["TopMetal1", 518.76, 440.0], ["TopMetal1", 617.04, 440.0], ["TopMetal1", 715.32, 440.0], ["TopMetal1", 813.60, 440.0], ["TopMetal1", 911.88, 440.0], ["TopMetal1", 1010.16, 440.0], ["TopMetal1", 1108.44, 440.0], ["TopMetal1", 1206.72, 440.0], ["TopMetal1", 1305.00, 440.0], ["TopMetal1", 1403.28, 440.0], ["TopMetal1", 1501.56, 440.0], ["TopMetal1", 1599.84, 440.0], ["TopMetal1", 1698.12, 440.0], ["TopMetal1", 1796.40, 440.0], ["TopMetal1", 1894.68, 440.0], ["TopMetal1", 1992.96, 440.0], ["TopMetal1", 2091.24, 440.0], ["TopMetal1", 2189.52, 440.0], ["TopMetal1", 2287.80, 440.0], ["TopMetal1", 27.36, 740.0], ["TopMetal1", 125.64, 740.0], ["TopMetal1", 223.92, 740.0], ["TopMetal1", 322.20, 740.0], ["TopMetal1", 420.48, 740.0], ["TopMetal1", 518.76, 740.0], ["TopMetal1", 617.04, 740.0], ["TopMetal1", 715.32, 740.0], ["TopMetal1", 813.60, 740.0], ["TopMetal1", 911.88, 740.0], ["TopMetal1", 1010.16, 740.0], ["TopMetal1", 1108.44, 740.0], ["TopMetal1", 1206.72, 740.0], ["TopMetal1", 1305.00, 740.0], ["TopMetal1", 1403.28, 740.0], ["TopMetal1", 1501.56, 740.0], ["TopMetal1", 1599.84, 740.0], ["TopMetal1", 1698.12, 740.0], ["TopMetal1", 1796.40, 740.0], ["TopMetal1", 1894.68, 740.0], ["TopMetal1", 1992.96, 740.0], ["TopMetal1", 2091.24, 740.0], ["TopMetal1", 2189.52, 740.0], ["TopMetal1", 2287.80, 740.0], ["TopMetal1", 27.36, 1040.0], ["TopMetal1", 125.64, 1040.0], ["TopMetal1", 223.92, 1040.0], ["TopMetal1", 322.20, 1040.0], ["TopMetal1", 420.48, 1040.0], ["TopMetal1", 518.76, 1040.0], ["TopMetal1", 617.04, 1040.0], ["TopMetal1", 715.32, 1040.0], ["TopMetal1", 813.60, 1040.0], ["TopMetal1", 911.88, 1040.0], ["TopMetal1", 1010.16, 1040.0], ["TopMetal1", 1108.44, 1040.0], ["TopMetal1", 1206.72, 1040.0], ["TopMetal1", 1305.00, 1040.0], ["TopMetal1", 1403.28, 1040.0], ["TopMetal1", 1501.56, 1040.0], ["TopMetal1", 1599.84, 1040.0], ["TopMetal1", 1698.12, 1040.0], ["TopMetal1", 1796.40, 1040.0], ["TopMetal1", 1894.68, 1040.0], ["TopMetal1", 1992.96, 1040.0], ["TopMetal1", 2091.24, 1040.0], ["TopMetal1", 2189.52, 1040.0], ["TopMetal1", 2287.80, 1040.0]]
-
 # budgets of the ports that the specification's targets leave open, as the interface description gives them
 [[timing.port]]
 name = ["err_tready", "bist_start", "scan_in"]

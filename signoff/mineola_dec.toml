@@ -1,4 +1,4 @@
-include = ["signoff/mineola_dec.limits.toml", "signoff/mineola_dec.common.toml"]
+include = ["signoff/mineola_dec.limits.toml", "signoff/mineola_dec.common.toml", "signoff/mineola_dec.sources.toml"]
 design = "design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Release 2.0: the 150 MHz speed grade. The RTL of release 1.2 (rtl/ with the patches of eco/), implemented again
 # with core_clk at 6.667 ns in the outline, pins, macro placement and grid of release 1.2.
-include = ["signoff/mineola_dec_150.limits.toml", "signoff/mineola_dec.common.toml"]
+include = ["signoff/mineola_dec_150.limits.toml", "signoff/mineola_dec.common.toml", "signoff/mineola_dec.sources.toml"]
 design = "build/g150/design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Release 1.2: the functional ECO on the routed layout of release 1.1, which gives every clock gate scan_en alone
 # as its test enable. Its reference is the synthesized RTL with the patches of eco/ applied.
-include = ["signoff/mineola_dec.limits.toml", "signoff/mineola_dec.common.toml"]
+include = ["signoff/mineola_dec.limits.toml", "signoff/mineola_dec.common.toml", "signoff/mineola_dec.sources.toml"]
 design = "build/eco/design.json"
 
 [files]
