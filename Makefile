@@ -117,14 +117,37 @@ $(RESULTS_DIR)/%.gds: $(STAMP_DIR)/%_gds.sha256
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(GDS_VIEWS)" -r scripts/def2gds.py
 
 # floorplan, macros, pins, grid and chains of the placed design
+# options of a derivative's own figures (unset for the releases and the 150 MHz grade)
+CHECK_FLOORPLAN_EXTRA ?=
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --settings flow/settings.tcl flow/floorplan.tcl flow/place.tcl \
-  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(CHECK_FLOORPLAN_EXTRA)
 
 check-floorplan: $(RESULTS_DIR)/2_place.def
 	$(CHECK_FLOORPLAN) --def $< --stage placed
 
 check-route: $(RESULTS_DIR)/5_final.def
 	$(CHECK_FLOORPLAN) --def $< --stage routed
+
+# The floorplan check must fail on a copy of the placed layout in which the two lowest key_tdata pins on the west
+# edge trade places, with the west edge's pin order as its only failure. The check reads the order from the DEF
+# that --pin-order-def names in CHECK_FLOORPLAN_EXTRA, as the compact derivative sets it.
+FLOORPLAN_BAD := $(CHECKS_DIR)/floorplan-bad
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(RESULTS_DIR)/2_place.def
+	mkdir -p $(FLOORPLAN_BAD)
+	perl -0777 -pe '%at = /- (key_tdata\[\d+\]) \+ NET [^;]*PLACED \( (-?\d+ -?\d+) \)/g;' \
+	  -e '($$first, $$second) = sort { (split " ", $$at{$$a})[1] <=> (split " ", $$at{$$b})[1] } keys %at;' \
+	  -e 's/(- (\Q$$first\E|\Q$$second\E) \+ NET [^;]*PLACED \( )(-?\d+ -?\d+)/$$1 . $$at{$$2 eq $$first ? $$second : $$first}/ge;' \
+	  -e 'print STDERR "floorplan bad: $$first and $$second trade places\n";' $< > $(FLOORPLAN_BAD)/2_place.def
+	test "$$(diff $< $(FLOORPLAN_BAD)/2_place.def | grep -c '^> .*PLACED')" -eq 2
+	@$(CHECK_FLOORPLAN) --def $(FLOORPLAN_BAD)/2_place.def --stage placed > $(FLOORPLAN_BAD)/check.log; \
+	status=$$?; grep '^FAIL' $(FLOORPLAN_BAD)/check.log; \
+	if test $$status -eq 1 && test "$$(grep -c '^FAIL' $(FLOORPLAN_BAD)/check.log)" -eq 1 && \
+	  grep -q '^FAIL west edge: .*first out of order' $(FLOORPLAN_BAD)/check.log; then \
+	  echo "floorplan bad: pass, the check failed on the west edge's pin order alone"; \
+	else \
+	  echo "floorplan bad: FAIL, the check did not fail on the west edge's pin order alone (status $$status)"; false; \
+	fi
 
 # continuous integration: synthesis through global placement, with the checks of the placed design
 ci-flow: $(RESULTS_DIR)/2_place.def check-floorplan
@@ -194,7 +217,8 @@ unit: unit-control unit-keyeq unit-datapath unit-regif
 # continuous integration: reference model, unit benches, bench, coverage and mutants, the bench on the ECO's
 # patched RTL, the flow through global placement, the equivalence of the placed netlist with the RTL, and the
 # early sign-off check of the placed design; then the 150 MHz grade's bench at its period, its flow through
-# global placement with the floorplan check, the equivalence of its placed netlist and its early check
+# global placement with the floorplan check, the equivalence of its placed netlist and its early check; and the
+# same three for the compact derivative
 SIGNOFF_CI_DIR ?= build/signoff-ci
 
 .PHONY: ci model-test bench-check equivalence-placed
@@ -213,7 +237,8 @@ ci-early: $(RESULTS_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_CI_DIR)/early
 
 CI_STEPS := tools-present model-test unit bench-check eco-bench-check ci-flow equivalence-placed ci-early \
-  g150-bench-check g150-ci-flow g150-equivalence-placed g150-early
+  g150-bench-check g150-ci-flow g150-equivalence-placed g150-early compact-ci-flow compact-equivalence-placed \
+  compact-early
 
 # every step runs, and the last line counts them
 ci:
@@ -261,7 +286,7 @@ $(POWER_DIR)/breakdown.txt: $(POWER_DIR)/instances.tsv scripts/power_breakdown.p
   check-clock-fast-shift check-tm2 check-current \
   check-views check-views-bad
 CHECKS := xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current check-views
-checks: checks-base checks-eco checks-g150
+checks: checks-base checks-eco checks-g150 checks-compact check-clock-tree-bad
 checks-base: $(CHECKS)
 
 # the log of the stage that stitched the chains, which the ECO leaves as they are
@@ -298,6 +323,8 @@ check-fanout: $(FINAL_DEF) scripts/check_fanout.py
 # Slew limit of the clock check at every register and macro clock pin, at each corner and in both modes: sign-off's
 # limit, which it applies at the typical corner only
 CLOCK_SLEW_MAX ?= 0.150
+# 1 to hold every pin of the clock tree to that limit as well, not only the clock pins
+CLOCK_TREE_SLEW ?=
 # SRAM clock lead floors of the clock check, as pairs of an instance pattern and a lead in ns (none at 115 MHz)
 CLOCK_LEAD_MIN_slow ?=
 CLOCK_LEAD_MIN_fast ?=
@@ -310,6 +337,7 @@ check-clock-slow check-clock-fast: check-clock-%: $(FINAL_DEF) $(FINAL_SPEF) scr
 	mkdir -p $(CHECKS_DIR)/clock
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* CHECK_MODE=func \
 	  $(if $(CLOCK_SLEW_MAX),CHECK_CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX)) \
+	  $(if $(CLOCK_TREE_SLEW),CHECK_CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW)) \
 	  $(if $(CLOCK_LEAD_MIN_$*),CHECK_LEAD_MIN="$(CLOCK_LEAD_MIN_$*)") \
 	  CHECK_LIBERTY="$(CLOCK_LIBERTY_$*)" CHECK_REPORT=$(CHECKS_DIR)/clock/latency_$*.tsv \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clock.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1; \
@@ -320,6 +348,7 @@ check-clock-slow-shift check-clock-fast-shift: check-clock-%-shift: $(FINAL_DEF)
 	mkdir -p $(CHECKS_DIR)/clock
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(SHIFT_SDC_FILE) CHECK_CORNER=$* CHECK_MODE=shift \
 	  $(if $(CLOCK_SLEW_MAX),CHECK_CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX)) \
+	  $(if $(CLOCK_TREE_SLEW),CHECK_CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW)) \
 	  CHECK_LIBERTY="$(CLOCK_LIBERTY_$*)" CHECK_REPORT=$(CHECKS_DIR)/clock/latency_$*_shift.tsv \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clock.tcl > $(CHECKS_DIR)/clock/$*_shift.log 2>&1; \
 	  status=$$?; grep -E '^clock \($*, shift\)|FAIL' $(CHECKS_DIR)/clock/$*_shift.log; test $$status -eq 0
@@ -484,6 +513,23 @@ checks-g150: g150-synth g150-views
 	$(MAKE) --no-print-directory -k $(CHECKS) scan-shift-bad scan-capture power $(G150_VARS)
 	$(MAKE) --no-print-directory g150-lef
 
+# The clock tree slew check must fail on the grade's final layout, in which the input of one leaf buffer
+# (sg13g2_buf_2) sees about 448.5 ps of slew at the slow corner in func mode.
+CLOCK_TREE_BAD := $(G150_DIR)/checks/clock-tree-bad
+.PHONY: check-clock-tree-bad
+check-clock-tree-bad: $(G150_DIR)/flow/5_final.def $(G150_DIR)/flow/4_eco.spef scripts/check_clock.tcl
+	mkdir -p $(CLOCK_TREE_BAD)
+	@CORE_PERIOD=$(G150_PERIOD) CHECK_DEF=$(G150_DIR)/flow/5_final.def CHECK_SPEF=$(G150_DIR)/flow/4_eco.spef \
+	  CHECK_SDC=constraints/func.sdc CHECK_CORNER=slow CHECK_MODE=func CHECK_CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX) \
+	  CHECK_CLOCK_TREE_SLEW=1 CHECK_LIBERTY="$(CLOCK_LIBERTY_slow)" CHECK_REPORT=$(CLOCK_TREE_BAD)/latency.tsv \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clock.tcl > $(CLOCK_TREE_BAD)/slow.log 2>&1; \
+	status=$$?; grep -E '^clock \(slow, func\)|FAIL' $(CLOCK_TREE_BAD)/slow.log; \
+	if test $$status -ne 0 && grep -q '^clock: FAIL, tree slew over ' $(CLOCK_TREE_BAD)/slow.log; then \
+	  echo "clock tree bad: pass, the check failed on the grade's tree slew"; \
+	else \
+	  echo "clock tree bad: FAIL, the check did not fail on the tree slew (status $$status)"; false; \
+	fi
+
 # Timing study: a routed layout re-timed at the grade's period, in each mode and corner in a session of its own,
 # with sign-off's parasitics of that layout; endpoint slack by path class. By default the layout of release 1.2.
 STUDY_DEF ?= $(ECO_DIR)/flow/5_final.def
@@ -528,13 +574,19 @@ COMPACT_PATCHES := $(ECO_PATCHES)
 COMPACT_SETTINGS ?= flow/compact.tcl
 # the routed layout that becomes the derivative's 5_final: the timing ECO round on the routed database
 COMPACT_FINAL_STAGE := 4_eco
+# starting utilization (%) and placement density that the floorplan check holds the derivative to
+COMPACT_START_UTILIZATION := 65
+COMPACT_PLACE_DENSITY := 0.76
 COMPACT_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS) \
   RESULTS_DIR=$(COMPACT_DIR)/flow VIEWS_DIR=$(COMPACT_DIR)/views CHECKS_DIR=$(COMPACT_DIR)/checks \
   XPROP_BUILD=$(COMPACT_DIR)/checks/xprop SIGNOFF_DIR=build/signoff/$(COMPACT_NAME) SYNTH_DIR=$(COMPACT_DIR)/synth \
   SYNTH_NETLIST_FILES=$(COMPACT_DIR)/synth/$(TOP).v PIN_ORDER_DEF=$(RESULTS_DIR)/1_floorplan.def \
   RTL_FILES="$(COMPACT_RTL_FILES)" POWER_DIR=$(COMPACT_DIR)/power \
   SIGNOFF_CI_DIR=$(SIGNOFF_CI_DIR)/compact SIGNOFF_CONFIG=signoff/$(COMPACT_NAME).toml \
-  FINAL_STAGE=$(COMPACT_FINAL_STAGE)
+  FINAL_STAGE=$(COMPACT_FINAL_STAGE) CLOCK_TREE_SLEW=1 \
+  CHECK_FLOORPLAN_EXTRA="--overrides $(COMPACT_SETTINGS) --synth-netlist $(COMPACT_DIR)/synth/$(TOP).v \
+  --start-utilization $(COMPACT_START_UTILIZATION) --place-density $(COMPACT_PLACE_DENSITY) \
+  --pin-order-def $(RESULTS_DIR)/1_floorplan.def"
 
 ifndef GRADE_LEVEL
 COMPACT_RTL_FILES := $(addprefix $(COMPACT_DIR)/,$(RTL_FILES))
@@ -564,7 +616,8 @@ compact-signoff-run: compact-synth compact-views
 	signoff run signoff/$(COMPACT_NAME).toml -j $(NUM_CORES)
 
 checks-compact: compact-synth compact-views
-	$(MAKE) --no-print-directory -k $(CHECKS) scan-shift-bad scan-capture power check-floorplan check-route $(COMPACT_VARS)
+	$(MAKE) --no-print-directory -k $(CHECKS) scan-shift-bad scan-capture power check-floorplan check-route \
+	  check-floorplan-bad $(COMPACT_VARS)
 
 compact-bench-check: compact-rtl
 	signoff run signoff/$(COMPACT_NAME).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/compact-bench
@@ -593,14 +646,26 @@ compact-release:
 	signoff run signoff/$(COMPACT_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-compact
 endif
 
-# Sign-off of release 2.0 from a clean checkout: release 1.1, the ECO of release 1.2 and the 150 MHz grade, each
-# built and signed off in turn, then the own checks of the three layouts. Every part runs; any one failing fails
-# the target.
+# Sign-off of release 3.0 from a clean checkout: the layouts and views of release 1.1, the ECO of release 1.2, the
+# 150 MHz grade and the compact derivative, built in turn; their four sign-off runs side by side, each with
+# SIGNOFF_JOBS threads and its output in build/signoff/NAME.log; then the own checks of the four layouts. Every
+# part runs; any one failing fails the target.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LEVELS := $(DESIGN_NAME) $(ECO_NAME) $(G150_NAME) $(COMPACT_NAME)
+
+.PHONY: signoff-layouts
+signoff-layouts: final views eco-synth eco-views g150-synth g150-views compact-synth compact-views
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory g150-signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+	mkdir -p build/signoff; \
+	pids=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -n 1 build/signoff/$$level.log)"; done; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -6,6 +6,7 @@ set HOLD_SLACK_MARGIN 0.03
 # The kit's extraction is nominal, and sign-off's slow corner has 12 % more capacitance.
 set SLEW_MARGIN 20
 set ANTENNA_ROUNDS 3
+set ECO_ROUNDS 3
 set SIGNOFF_CORNERS {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # Clock tuning on the extracted layout, off unless a grade asks for it: delay buffers at the hclk root bring the
 # hclk registers' mean to within the tolerance of the core registers', and delay buffers behind each SRAM clock
@@ -202,7 +203,6 @@ set antennas [route_changes $before]
 
 # A net routed anew can come out longer than its global route, around a macro. Each further round repairs
 # slew and load on the extracted wires and routes what it changed, until nothing is left to repair.
-set ECO_ROUNDS 3
 for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $results/4_eco_round.spef

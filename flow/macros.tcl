@@ -54,14 +54,15 @@ set band_yMin [expr {$south_y + $bank_height}]
 set band_yMax $north_y
 set band_centre [expr {($band_yMin + $band_yMax) / 2.0}]
 
-# ciphertext buffer flat across the west part of the band, pins facing south into the band
+# ciphertext buffer flat across the west part of the band, pins facing into the band
 set ct_buf [macros_of $CT_BUF_MASTER]
 lassign [macro_size $CT_BUF_MASTER] ct_width ct_height
 set ct_y [snap [expr {$band_centre - $ct_height / 2.0}] 0.42 $core_yMin down]
 if {$ct_y - $band_yMin < $CT_BUF_MIN_CHANNEL + [lindex $MACRO_PLACE_HALO 1]} {
   error "band too low for the ciphertext buffer channels"
 }
-place_macro -macro_name $ct_buf -location [list $bank_x0 $ct_y] -orientation R0 -exact
+set ct_x [snap [expr {$bank_x0 + $CT_BUF_WEST_SHIFT}] 0.48 $core_xMin up]
+place_macro -macro_name $ct_buf -location [list $ct_x $ct_y] -orientation $CT_BUF_ORIENT -exact
 
 # error buffers at the east end, pin edges facing each other across the output stage
 set err_bufs [macros_of $ERR_BUF_MASTER]

@@ -116,6 +116,7 @@ foreach clock {core_clk hclk} {
   # the SRAM clock lead: how far each macro clock pin is ahead of the mean of the register clock pins, against
   # the floors that CHECK_LEAD_MIN gives as pairs of an instance pattern and a lead in ns
   set mean($clock) [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+  set latencies($clock) $register_latencies
   foreach {name latency} $macro_latencies {
     set lead [expr {$mean($clock) - $latency}]
     puts [format "%s (%s): macro clock pin %s at %.3f ns, %.3f ns ahead of the register mean %.3f ns" $clock $corner \
@@ -172,6 +173,81 @@ set net_worst [worst_slew $net_pins]
 puts [format "clock (%s, %s): slew at %d clock pins, worst %.1f ps at %s; at %d pins of clock nets, worst %.1f ps at %s" \
   $corner $mode [llength $sinks] [expr {[lindex $sink_worst 0] * 1000}] [lindex $sink_worst 1] [llength $net_pins] \
   [expr {[lindex $net_worst 0] * 1000}] [lindex $net_worst 1]]
+
+# Opt-in with CHECK_CLOCK_TREE_SLEW=1: insertion delay and skew over the register clock pins (macros left out for
+# their intended lead), and CHECK_CLOCK_SLEW_MAX at every pin of the nets that each clock reaches from its source
+# through buffers, inverters and clock gates, as the timer traces them in this mode.
+set tree_check [expr {[info exists ::env(CHECK_CLOCK_TREE_SLEW)] ? $::env(CHECK_CLOCK_TREE_SLEW) : ""}]
+if {$tree_check ni {"" 0 1}} {
+  fail "CHECK_CLOCK_TREE_SLEW is $tree_check, not 1 or empty"
+}
+if {$tree_check eq "1"} {
+  foreach clock {core_clk hclk} {
+    set values [lsort -real $latencies($clock)]
+    set lowest [lindex $values 0]
+    set highest [lindex $values end]
+    puts [format "clock (%s, %s): %s insertion delay min %.3f ns, mean %.3f ns, max %.3f ns, skew %.3f ns at %d register\
+      clock pins" $corner $mode $clock $lowest $mean($clock) $highest [expr {$highest - $lowest}] [llength $values]]
+  }
+
+  set limit [require CHECK_CLOCK_SLEW_MAX]
+  if {![string is double -strict $limit] || $limit <= 0} {
+    fail "CHECK_CLOCK_SLEW_MAX is $limit, not a slew in ns"
+  }
+  set tree_nets {}
+  set tree_pins {}
+  foreach clock [all_clocks] {
+    set nets [sta::find_clk_nets $clock]
+    if {[llength $nets] == 0} {
+      fail "no clock net reached from the source of [get_name $clock]"
+    }
+    foreach net $nets {
+      dict set tree_nets [$net getName] {}
+      foreach iterm [$net getITerms] {
+        dict set tree_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {}
+      }
+    }
+  }
+  if {[dict size $tree_pins] == 0} {
+    fail "no pin on the clock nets"
+  }
+
+  set tree_slews {}
+  foreach name [dict keys $tree_pins] {
+    set slew ""
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property [get_pins $name] $property]
+      if {[string is double -strict $value] && abs($value) < 1e6 && ($slew eq "" || $value > $slew)} {
+        set slew $value
+      }
+    }
+    if {$slew eq ""} {
+      fail "no slew at clock tree pin $name"
+    }
+    lappend tree_slews [list $slew $name]
+  }
+  set tree_slews [lsort -real -decreasing -index 0 $tree_slews]
+  set over {}
+  foreach entry $tree_slews {
+    if {[lindex $entry 0] <= $limit} {
+      break
+    }
+    lappend over $entry
+  }
+  if {[llength $over] > 0} {
+    set worst {}
+    foreach entry [lrange $over 0 4] {
+      lappend worst [format "%s %.1f ps" [lindex $entry 1] [expr {[lindex $entry 0] * 1000}]]
+    }
+    fail [format "tree slew over %.1f ps (%s, %s) at %d of %d pins of %d clock nets, worst %s" [expr {$limit * 1000}] \
+      $corner $mode [llength $over] [llength $tree_slews] [dict size $tree_nets] [join $worst {, }]]
+  }
+  set worst [lindex $tree_slews 0]
+  puts [format "clock (%s, %s): tree slew PASS, %d pins of %d clock nets within %.1f ps, worst %.1f ps at %s" $corner \
+    $mode [llength $tree_slews] [dict size $tree_nets] [expr {$limit * 1000}] [expr {[lindex $worst 0] * 1000}] \
+    [lindex $worst 1]]
+}
+
 if {[info exists ::env(CHECK_CLOCK_SLEW_MAX)] && [lindex $sink_worst 0] > $::env(CHECK_CLOCK_SLEW_MAX)} {
   fail [format "clock slew %.1f ps at %s, over %.1f ps" [expr {[lindex $sink_worst 0] * 1000}] \
     [lindex $sink_worst 1] [expr {$::env(CHECK_CLOCK_SLEW_MAX) * 1000}]]

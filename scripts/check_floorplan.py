@@ -28,6 +28,34 @@ def read_settings(paths):
     return settings
 
 
+# Values replace the defaults as the flow's set-up applies a grade's settings, stage by stage. A name that two stages
+# set must have one value, since the check reads every stage's settings at once.
+def apply_overrides(path, settings, report):
+    stages, problems = {}, []
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#") or re.fullmatch(r"set\s+grade_settings\s+\[dict\s+create\]", line):
+            continue
+        match = re.fullmatch(r"dict\s+set\s+grade_settings\s+(\S+)\s+(\w+)\s+(.*?)", line)
+        if not match:
+            problems.append(f"line {number} not read")
+            continue
+        stage, name, value = match.groups()
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1]
+        stages.setdefault(name, {})[stage] = value
+    applied = []
+    for name, values in stages.items():
+        if len(set(values.values())) > 1:
+            problems.append(f"{name} differs between " + ", ".join(f"{s} {v}" for s, v in sorted(values.items())))
+            continue
+        settings[name] = next(iter(values.values()))
+        applied.append(f"{name} {settings[name]} ({', '.join(sorted(values))})")
+    report.check(bool(applied) and not problems, f"{len(applied)} settings from {path}: {', '.join(applied) or 'none'}"
+                 + ("; " + "; ".join(problems[:5]) if problems else ""))
+    return {name for name, values in stages.items() if len(set(values.values())) == 1}
+
+
 def read_lefs(paths):
     macros = {"manufacturing_grid": None}
     for path in paths:
@@ -172,6 +200,68 @@ def check_outline(layout, settings, macros, report):
     return core
 
 
+# every instance of a flat netlist, by name, with its master
+def read_netlist(path):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*|\(\*.*?\*\)", " ", open(path).read(), flags=re.S)
+    instances, problems = {}, []
+    for statement in text.split(";"):
+        statement = re.sub(r"^\s*endmodule\b", "", statement).strip()
+        if not statement or statement.split()[0] in ("module", "input", "output", "inout", "wire", "reg", "assign",
+                                                      "supply0", "supply1"):
+            continue
+        match = re.fullmatch(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(.*\)", statement, re.S)
+        if not match:
+            problems.append(f"not read: {' '.join(statement.split()[:4])}")
+        elif match.group(2) in instances:
+            problems.append(f"{match.group(2)} twice")
+        else:
+            instances[match.group(2)] = match.group(1)
+    return instances, problems
+
+
+def check_start_utilization(path, target, macros, core, report):
+    instances, problems = read_netlist(path)
+    cell_area = macro_area = 0.0
+    for name, master in instances.items():
+        lef = macros.get(master)
+        if not isinstance(lef, dict):
+            problems.append(f"no LEF for {master} ({name})")
+        elif lef["class"] == "BLOCK":
+            macro_area += lef["width"] * lef["height"]
+        else:
+            cell_area += lef["width"] * lef["height"]
+    if core is None:
+        problems.append("no rows for a core")
+    if not instances:
+        problems.append("no instances")
+    if problems:
+        report.check(False, f"starting utilization of {path}: " + ", ".join(problems[:6]))
+        return
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    report.check(abs(utilization - target) <= 0.5,
+                 f"starting utilization {utilization:.1f}% ({cell_area / 1e6:.3f} mm2 of cells and {macro_area / 1e6:.3f} mm2 "
+                 f"of macros in {len(instances)} instances of {path}, core {core_area / 1e6:.3f} mm2), {target:g}% within 0.5 points")
+
+
+def check_placement_settings(settings, overridden, density, padding, report):
+    value = settings.get("PLACE_DENSITY")
+    try:
+        ok = abs(float(value) - density) < 1e-9
+    except (TypeError, ValueError):
+        ok = False
+    pairs = settings.get("PLACE_PADDING", "").split()
+    shown = ", ".join(f"{p} {s} sites" for p, s in zip(pairs[0::2], pairs[1::2])) or "none"
+    origin = "override" if "PLACE_DENSITY" in overridden else "default"
+    report.check(ok, f"placement density {value} ({origin}), {density:g} expected; padding {shown}")
+    if len(pairs) % 2 or not all(s.isdigit() for s in pairs[1::2]):
+        report.check(False, f"placement padding {' '.join(pairs)} is not pairs of a pattern and sites")
+    elif padding is not None:
+        wanted = padding.split()
+        expected = ", ".join(f"{p} {s} sites" for p, s in zip(wanted[0::2], wanted[1::2])) or "none"
+        report.check(pairs == wanted, f"placement padding {shown}, {expected} expected")
+
+
 def check_macros(layout, settings, macros, core, report):
     components = layout["components"]
     halo_x, halo_y = (float(v) for v in settings["MACRO_PLACE_HALO"].split())
@@ -280,6 +370,40 @@ def check_pins(layout, settings, report):
             wrong.append(f"{name} on {pin['layer']}")
     count = sum(1 for p in layout["pins"].values() if p["use"] not in ("POWER", "GROUND"))
     report.check(not wrong, f"{count} signal pins on their edges{': ' + ', '.join(wrong[:8]) if wrong else ''}")
+
+
+# signal pins by the die edge nearest to each, in order along it
+def edge_order(layout):
+    die = layout["die"]
+    edges = {"west": [], "east": [], "north": [], "south": []}
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+            continue
+        distance = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+        side = min(distance, key=distance.get)
+        edges[side].append((pin["y"] if side in ("west", "east") else pin["x"], name))
+    return {side: [name for _, name in sorted(pins)] for side, pins in edges.items()}
+
+
+def check_pin_order(layout, path, report):
+    reference, placed = edge_order(read_def(path)), edge_order(layout)
+    for side in ("west", "east", "north", "south"):
+        wanted, found = reference[side], placed[side]
+        missing = [name for name in wanted if name not in set(found)]
+        extra = [name for name in found if name not in set(wanted)]
+        problem = None
+        if not wanted:
+            problem = f"no pins on this edge in {path}"
+        elif missing or extra:
+            parts = [f"{len(missing)} missing ({', '.join(missing[:4])})"] if missing else []
+            parts += [f"{len(extra)} from another edge ({', '.join(extra[:4])})"] if extra else []
+            problem = ", ".join(parts)
+        else:
+            index = next((i for i, (a, b) in enumerate(zip(found, wanted)) if a != b), None)
+            if index is not None:
+                problem = f"first out of order: {found[index]} is pin {index + 1} along the edge, where {path} has {wanted[index]}"
+        report.check(problem is None, f"{side} edge: {len(found)} signal pins in the order of {path}"
+                     + (f", {problem}" if problem else ""))
 
 
 def check_layers(layout, settings, report):
@@ -460,17 +584,34 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stage", choices=["floorplan", "placed", "routed"], default="placed")
+    parser.add_argument("--overrides")
+    parser.add_argument("--synth-netlist")
+    parser.add_argument("--start-utilization", type=float)
+    parser.add_argument("--place-density", type=float)
+    parser.add_argument("--place-padding")
+    parser.add_argument("--pin-order-def")
     args = parser.parse_args()
+    if (args.synth_netlist is None) != (args.start_utilization is None):
+        parser.error("--synth-netlist and --start-utilization go together")
+    if args.place_padding is not None and args.place_density is None:
+        parser.error("--place-padding needs --place-density")
 
     settings = read_settings(args.settings)
     macros = read_lefs(args.lef)
     layout = read_def(args.layout)
     report = Report()
+    overridden = apply_overrides(args.overrides, settings, report) if args.overrides else set()
     core = check_outline(layout, settings, macros, report)
+    if args.synth_netlist:
+        check_start_utilization(args.synth_netlist, args.start_utilization, macros, core, report)
     if core is not None:
         check_macros(layout, settings, macros, core, report)
         check_grid(layout, macros, core, report)
+    if args.place_density is not None:
+        check_placement_settings(settings, overridden, args.place_density, args.place_padding, report)
     check_pins(layout, settings, report)
+    if args.pin_order_def:
+        check_pin_order(layout, args.pin_order_def, report)
     check_layers(layout, settings, report)
     if args.stage == "routed":
         report.check(bool(layout["routed_layers"]), "signal nets routed")
