@@ -81,7 +81,8 @@ $(eval $(call stamp,views,$(RESULTS_DIR)/5_final.def $(SDC_FILE) flow/views.tcl 
 # constraints that name nothing leave a warning in every stage that reads them
 sdc_matched = ! grep -E 'STA-[0-9]+\] .*(not found|does nothing)' $(1) || { echo "$(1): constraints name objects that are not there"; exit 1; }
 
-.PHONY: floorplan place cts route eco final views check-floorplan check-route ci-flow early picture floorplan-picture clean-flow
+.PHONY: floorplan place cts route eco final views check-floorplan check-route ci-flow early picture floorplan-picture \
+  congestion-picture clean-flow
 floorplan: $(RESULTS_DIR)/1_floorplan.def
 place: $(RESULTS_DIR)/2_place.def
 cts: $(RESULTS_DIR)/3_cts.def
@@ -193,6 +194,12 @@ $(VIEWS_DIR)/MANIFEST.sha256: $(VIEWS)
 # placement pictures, cells coloured by unit
 picture: $(RESULTS_DIR)/5_final.def
 	scripts/unit_png $< $(RESULTS_DIR)/layout.png --width 1000 --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# usage of the gcell edges by the global route right after the first placement (PLACE_GLOBAL_ROUTE)
+congestion-picture: $(RESULTS_DIR)/2_place.def scripts/congestion_png
+	scripts/congestion_png --def $< --guides $(REPORTS_DIR)/2_place_guides.txt --out $(RESULTS_DIR)/congestion.png \
+	  --adjustment "$$(sed -n 's/^set ROUTING_LAYER_ADJUSTMENT {\(.*\)}$$/\1/p' flow/settings.tcl)" \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 floorplan-picture: $(RESULTS_DIR)/5_final.def
 	scripts/unit_png $< $(RESULTS_DIR)/placement.png --lef $(SC_LEF) $(ADDITIONAL_LEFS)

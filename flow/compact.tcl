@@ -27,7 +27,19 @@ dict set grade_settings 2_place PLACE_DENSITY 0.76
 dict set grade_settings 2_place UTILIZATION_MAX 75
 dict set grade_settings 2_place PLACE_GLOBAL_ROUTE 1
 
+# 3_cts: clock tree
+# Every pin of the tree must stay within 150 ps of slew at the slow and fast corners. The tree as built left the
+# trunk nets from the core_clk port (a buf_16 driving 300 um and more) and some leaf and gate inputs at 150 to
+# 245 ps on the routed layout, so drivers are sized up until the estimates meet 120 ps.
+dict set grade_settings 3_cts CLOCK_SLEW_TARGET 0.12
+
 # 4_eco: timing ECO round on the routed database, with the flow's own extraction
-# Nets that cross the macros on Metal5 and TopMetal1 need sharper edges than the global routes promised, and each
-# repair round reroutes a few of them; on the first routed layout three rounds left 3, 3 and 2 nets to repair.
-dict set grade_settings 4_eco ECO_ROUNDS 8
+# Nets into and over the macros need sharper edges than the global routes promised, and each repair round reroutes
+# a few of them. On the first routed layout the rounds went on with one to three nets each, through eight rounds,
+# while no net broke a slew, load or fanout limit on the extracted wires: the repairs stayed within the 20% margin.
+dict set grade_settings 4_eco ECO_ROUNDS 4
+# The scan enable's buffer tree spans the whole core through single-drive inverters. On the first routed layout
+# sign-off read 2.527 ns of slew into one of them at the slow corner against a limit of 2.507 ns, where the flow's
+# nominal extraction had read less than the 2.0 ns that a 20% margin repairs, so repairs keep 40% in hand.
+dict set grade_settings 4_eco SLEW_MARGIN 40
+dict set grade_settings 4_eco ECO_ROUNDS_MARGIN_ONLY 1

@@ -16,6 +16,14 @@ set SRAM_CLOCK_BUFFER_DELAY 0.15
 # nearest: the tap whose arrival is nearest to the aim; early: the latest tap that arrives early enough, for a
 # lead that a later stage trims to the aim with delay buffers
 set SRAM_CLOCK_TAP nearest
+# Slew aim for every pin of the clock network, at the slow corner on placement estimates, below the limit so that
+# routing leaves room; 0 keeps the tree as it was built
+set CLOCK_SLEW_TARGET 0.0
+set CLOCK_DRIVER_SIZES {
+  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+}
+set CLOCK_GATE_BUFFER sg13g2_buf_8
 set HOLD_SLACK_MARGIN 0.1
 set SETUP_SLACK_MARGIN 0.0
 set SLEW_MARGIN 20
@@ -161,6 +169,68 @@ puts [format "cts: hclk registers at %.3f ns behind %d buffers, core_clk registe
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Each clock net whose slowest pin misses the aim gets the next larger buffer or inverter as its driver, and a net
+# that a clock gate drives gets a buffer beside the gate, which has one size only. Fixed delay cells stay.
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+proc larger_size {master} {
+  foreach sizes $::CLOCK_DRIVER_SIZES {
+    set size [lsearch -exact $sizes $master]
+    if {$size >= 0 && $size < [llength $sizes] - 1} {
+      return [lindex $sizes [expr {$size + 1}]]
+    }
+  }
+  return ""
+}
+if {$CLOCK_SLEW_TARGET > 0} {
+  set gate_buffers 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set resized 0
+    set left {}
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [clock_net_slew $net] <= $CLOCK_SLEW_TARGET} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch]} {
+        lappend left [$net getName]
+      } elseif {[[$inst getMaster] isSequential] || [string match *gcp* $master]} {
+        set gate_location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+        set buffer [insert_buffer -buffer_cell $CLOCK_GATE_BUFFER -net [$net getName] -location $gate_location \
+          -buffer_name clock_gate_buffer -net_name clock_gate_net]
+        [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+        incr gate_buffers
+        incr resized
+      } elseif {[larger_size $master] ne ""} {
+        replace_cell [$inst getName] [larger_size $master]
+        incr resized
+      } else {
+        lappend left [$net getName]
+      }
+    }
+    puts "cts: round $round of clock driver sizing, $resized drivers larger or buffered, [llength $left] nets left"
+    if {$resized == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "cts: $gate_buffers clock gate buffers; clock nets over [format %.3f $CLOCK_SLEW_TARGET] ns left: $left"
+}
 puts [format "cts: register latency %.3f ns at the slow corner" $register_latency]
 foreach {iterm net} $sram_clock_pins {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

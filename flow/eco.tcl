@@ -7,6 +7,8 @@ set HOLD_SLACK_MARGIN 0.03
 set SLEW_MARGIN 20
 set ANTENNA_ROUNDS 3
 set ECO_ROUNDS 3
+# 1: rounds that go on repairing only within the slew margin may end the stage once no limit is broken
+set ECO_ROUNDS_MARGIN_ONLY 0
 set SIGNOFF_CORNERS {slow slow_1p08V_125C fast fast_1p32V_m40C}
 # Clock tuning on the extracted layout, off unless a grade asks for it: delay buffers at the hclk root bring the
 # hclk registers' mean to within the tolerance of the core registers', and delay buffers behind each SRAM clock
@@ -219,7 +221,15 @@ for {set round 1} {$round <= $ECO_ROUNDS} {incr round} {
   set antennas [route_changes $before]
 }
 if {$round > $ECO_ROUNDS} {
-  error "slew or load still repaired after $ECO_ROUNDS rounds on the extracted wires"
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/4_eco_round.spef
+  read_spef $results/4_eco_round.spef
+  set broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  if {!$ECO_ROUNDS_MARGIN_ONLY || $broken > 0} {
+    error "slew or load still repaired after $ECO_ROUNDS rounds on the extracted wires, $broken limits broken"
+  }
+  puts "eco: after $ECO_ROUNDS rounds the repairs stay within the slew margin, and no limit is broken"
 }
 
 filler_placement $FILL_CELLS
