@@ -14,10 +14,8 @@ dict set grade_settings 1_floorplan DIE_AREA {0.0 0.0 2063.65 1046.95}
 # sides and order, mapped onto the shorter edges (PIN_ORDER_DEF, which make sets).
 # The first global route overflowed around both ends of the ciphertext buffer, where the input streams from the
 # west pins and the traffic between the halves of the band squeeze past it. The buffer moves 100 um east of the
-# bank rows' start, which widens the west channel from 35 to 135 um of rows, and turns its pins north, towards the
-# syndrome array that reads it, which the placer puts under banks 0 and 1, whose entries it also reads.
+# bank rows' start, which widens the west channel from 35 to 135 um of rows.
 dict set grade_settings 1_floorplan CT_BUF_WEST_SHIFT 100.0
-dict set grade_settings 1_floorplan CT_BUF_ORIENT MX
 
 # 2_place: placement density and padding
 # The cells at global placement fill about 63% of the core outside the macros and their halos (release 1.2: 44%),
@@ -28,10 +26,11 @@ dict set grade_settings 2_place UTILIZATION_MAX 75
 dict set grade_settings 2_place PLACE_GLOBAL_ROUTE 1
 
 # 3_cts: clock tree
-# Every pin of the tree must stay within 150 ps of slew at the slow and fast corners. The tree as built left the
-# trunk nets from the core_clk port (a buf_16 driving 300 um and more) and some leaf and gate inputs at 150 to
-# 245 ps on the routed layout, so drivers are sized up until the estimates meet 120 ps.
-dict set grade_settings 3_cts CLOCK_SLEW_TARGET 0.12
+# Every pin of the tree must stay within 150 ps of slew at the slow and fast corners. The tree as built left some
+# leaf, clock gate and SRAM buffer inputs at 150 to 245 ps on the routed layout. Drivers are therefore sized up, and
+# clock gates buffered, once the SRAM and hclk buffers are in, until the estimates meet 110 ps, since the routed
+# wires gave up to 35 ps more than the estimates on the same tree.
+dict set grade_settings 3_cts CLOCK_SLEW_TARGET 0.11
 
 # 4_eco: timing ECO round on the routed database, with the flow's own extraction
 # Nets into and over the macros need sharper edges than the global routes promised, and each repair round reroutes

@@ -55,6 +55,72 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 3
 
+# Each clock net whose slowest pin misses the aim gets the next larger buffer or inverter as its driver, and a net
+# that a clock gate drives gets a buffer beside the gate, which has one size only. Fixed delay cells and the
+# largest buffers stay, and their nets are listed.
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+proc larger_size {master} {
+  foreach sizes $::CLOCK_DRIVER_SIZES {
+    set size [lsearch -exact $sizes $master]
+    if {$size >= 0 && $size < [llength $sizes] - 1} {
+      return [lindex $sizes [expr {$size + 1}]]
+    }
+  }
+  return ""
+}
+proc size_clock_drivers {stage} {
+  global CLOCK_SLEW_TARGET CLOCK_GATE_BUFFER
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gate_buffers 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set resized 0
+    set left {}
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [clock_net_slew $net] <= $CLOCK_SLEW_TARGET} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch]} {
+        lappend left [$net getName]
+      } elseif {[[$inst getMaster] isSequential] || [string match *gcp* $master]} {
+        set gate_location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+        set buffer [insert_buffer -buffer_cell $CLOCK_GATE_BUFFER -net [$net getName] -location $gate_location \
+          -buffer_name clock_gate_buffer -net_name clock_gate_net]
+        [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+        incr gate_buffers
+        incr resized
+      } elseif {[larger_size $master] ne ""} {
+        replace_cell [$inst getName] [larger_size $master]
+        incr resized
+      } else {
+        lappend left [$net getName]
+      }
+    }
+    puts "cts: $stage, round $round of clock driver sizing, $resized drivers larger or buffered, [llength $left] nets left"
+    if {$resized == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "cts: $stage, $gate_buffers clock gate buffers; clock nets over [format %.3f $CLOCK_SLEW_TARGET] ns left: $left"
+}
+
 # nets of the tree below a net, through the buffers that the tree builder added
 proc tree_nets {net} {
   set found [list $net]
@@ -170,66 +236,8 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Each clock net whose slowest pin misses the aim gets the next larger buffer or inverter as its driver, and a net
-# that a clock gate drives gets a buffer beside the gate, which has one size only. Fixed delay cells stay.
-proc clock_net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    foreach property {slew_max_rise slew_max_fall} {
-      set worst [expr {max($worst, [get_property $pin $property])}]
-    }
-  }
-  return $worst
-}
-proc larger_size {master} {
-  foreach sizes $::CLOCK_DRIVER_SIZES {
-    set size [lsearch -exact $sizes $master]
-    if {$size >= 0 && $size < [llength $sizes] - 1} {
-      return [lindex $sizes [expr {$size + 1}]]
-    }
-  }
-  return ""
-}
 if {$CLOCK_SLEW_TARGET > 0} {
-  set gate_buffers 0
-  for {set round 1} {$round <= 6} {incr round} {
-    set resized 0
-    set left {}
-    foreach net [$block getNets] {
-      set driver [$net getFirstOutput]
-      if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [clock_net_slew $net] <= $CLOCK_SLEW_TARGET} {
-        continue
-      }
-      set inst [$driver getInst]
-      set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch]} {
-        lappend left [$net getName]
-      } elseif {[[$inst getMaster] isSequential] || [string match *gcp* $master]} {
-        set gate_location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
-        set buffer [insert_buffer -buffer_cell $CLOCK_GATE_BUFFER -net [$net getName] -location $gate_location \
-          -buffer_name clock_gate_buffer -net_name clock_gate_net]
-        [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
-        incr gate_buffers
-        incr resized
-      } elseif {[larger_size $master] ne ""} {
-        replace_cell [$inst getName] [larger_size $master]
-        incr resized
-      } else {
-        lappend left [$net getName]
-      }
-    }
-    puts "cts: round $round of clock driver sizing, $resized drivers larger or buffered, [llength $left] nets left"
-    if {$resized == 0} {
-      break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  puts "cts: $gate_buffers clock gate buffers; clock nets over [format %.3f $CLOCK_SLEW_TARGET] ns left: $left"
+  size_clock_drivers "whole tree"
 }
 puts [format "cts: register latency %.3f ns at the slow corner" $register_latency]
 foreach {iterm net} $sram_clock_pins {
