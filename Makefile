@@ -592,7 +592,7 @@ COMPACT_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 FLOW_GRADE_SETTINGS=$(COMPACT_SETTINGS)
   SIGNOFF_CI_DIR=$(SIGNOFF_CI_DIR)/compact SIGNOFF_CONFIG=signoff/$(COMPACT_NAME).toml \
   FINAL_STAGE=$(COMPACT_FINAL_STAGE) CLOCK_TREE_SLEW=1 \
   CHECK_FLOORPLAN_EXTRA="--overrides $(COMPACT_SETTINGS) --synth-netlist $(COMPACT_DIR)/synth/$(TOP).v \
-  --start-utilization $(COMPACT_START_UTILIZATION) --place-density $(COMPACT_PLACE_DENSITY) \
+  --start-utilization $(COMPACT_START_UTILIZATION) --place-density $(COMPACT_PLACE_DENSITY) --place-padding '' \
   --pin-order-def $(RESULTS_DIR)/1_floorplan.def"
 
 ifndef GRADE_LEVEL

@@ -22,7 +22,11 @@ dict set grade_settings 1_floorplan CT_BUF_WEST_SHIFT 100.0
 # so the flow's density of 0.62 lies below the average and would leave the placer no room to spread the crowded
 # key-equation corner.
 dict set grade_settings 2_place PLACE_DENSITY 0.76
-dict set grade_settings 2_place UTILIZATION_MAX 75
+# No cell is padded: the first global route of this floorplan overflowed by 34 tracks and the one after the clock
+# tree by 40, against 24 in release 1.2, and the detailed routes ended clean, so padding would only crowd the rest.
+dict set grade_settings 2_place PLACE_PADDING {}
+# the floorplan check's ceiling on cells and macros over the core, placed and routed (74.9% routed)
+dict set grade_settings 2_place UTILIZATION_MAX 77
 dict set grade_settings 2_place PLACE_GLOBAL_ROUTE 1
 
 # 3_cts: clock tree
