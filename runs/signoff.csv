@@ -39,6 +39,26 @@ mineola_dec_150,setup_slack_ns,0.091332
 mineola_dec_150,synth_cells,28012
 mineola_dec_150,timed_endpoints,46941
 mineola_dec_150,wire_length_um,2.36633e+06
+mineola_dec_compact,bench_cycles,73440
+mineola_dec_compact,bench_decap_interval_cycles,14415
+mineola_dec_compact,bench_latency_cycles,28229
+mineola_dec_compact,bench_steady_end_ns,392279
+mineola_dec_compact,bench_steady_start_ns,141458
+mineola_dec_compact,cell_area_um2,841432
+mineola_dec_compact,core_area_um2,2.06748e+06
+mineola_dec_compact,decaps_per_s,7973.81
+mineola_dec_compact,die_area_um2,2.16054e+06
+mineola_dec_compact,excepted_endpoints,8340
+mineola_dec_compact,exceptions,12
+mineola_dec_compact,hold_slack_ns,0.06326
+mineola_dec_compact,latency_spread_cycles,0
+mineola_dec_compact,max_delays_ns,8.7
+mineola_dec_compact,period_ns,8.7
+mineola_dec_compact,power_mw,27.2515
+mineola_dec_compact,setup_slack_ns,1.76771
+mineola_dec_compact,synth_cells,28015
+mineola_dec_compact,timed_endpoints,46941
+mineola_dec_compact,wire_length_um,2.3196e+06
 mineola_dec_eco,bench_cycles,73440
 mineola_dec_eco,bench_decap_interval_cycles,14415
 mineola_dec_eco,bench_latency_cycles,28229
