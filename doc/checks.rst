@@ -6,8 +6,13 @@ outside what it measures, and these are covered by the block's own checks. They 
 its netlist, after the flow. ``make checks`` runs them all on the layout of release 1.1, with their files in
 ``build/checks``, again on the ECO layout of release 1.2, with the scan capture check added and their files
 in ``build/eco/checks``, and on the layout of the 150 MHz grade, with the scan capture check, the power
-breakdown at 6.667 ns and the comparison of its LEF with release 1.2's, and their files in ``build/g150/checks``. Each prints one summary line with its figure, and exits non-zero on a miss and on any
-input that it cannot read or parse. A missing file, section or report line is a failure, never a pass.
+breakdown at 6.667 ns and the comparison of its LEF with release 1.2's, and their files in
+``build/g150/checks``. On the layout of the compact derivative (``make checks-compact``) they run with the scan
+capture check, the power breakdown, the floorplan check of the placed and routed layouts with the derivative's
+own figures and its bad input, and the slew limit on the whole clock tree, with their files in
+``build/compact/checks``. ``make checks`` also runs the clock tree's bad input once, on the grade's layout. Each
+prints one summary line with its figure, and exits non-zero on a miss and on any input that it cannot read or
+parse. A missing file, section or report line is a failure, never a pass.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +43,7 @@ input that it cannot read or parse. A missing file, section or report line is a 
      - Final DEF and SPEF, Liberty at slow and fast
      - Clock slew of at most 150 ps at every register and macro clock pin, at the slow and fast corners in func
        and shift mode. For the 150 MHz grade, SRAM clock leads of at least 0.94 ns (key banks, slow) and
-       0.34 ns (every macro, fast)
+       0.34 ns (every macro, fast). For the compact derivative, 150 ps at every pin of the clock tree as well
    * - ``g150-lef``
      - LEF of the 150 MHz grade
      - The grade's and release 1.2's LEF views
@@ -53,8 +58,14 @@ input that it cannot read or parse. A missing file, section or report line is a 
      - No TopMetal2 shape, and rule TM2.bR
    * - ``check-floorplan``, ``check-route``
      - Floorplan and scan targets
-     - Placed or routed DEF, LEFs, the flow's settings
-     - Outline, utilization, macros, pin sides, layers and chains as the settings give them
+     - Placed or routed DEF, LEFs, the flow's settings. For the compact derivative also its settings file, its
+       synthesized netlist and release 1.2's floorplan
+     - Outline, utilization, macros, pin sides, layers and chains as the settings give them. For the compact
+       derivative also its starting utilization, placement density and padding, and each edge's pin order
+   * - ``congestion-picture``
+     - Congestion picture (compact derivative)
+     - Placed DEF, route guides of the first global route, LEFs, the flow's settings
+     - None. Figures and a picture only
 
 Floorplan and scan targets
 --------------------------
@@ -72,6 +83,61 @@ On a copy of the placed DEF of the second sign-off run with key bank 1 turned to
 (``u_key_bank1.u_macro unrotated (R90)`` and its pin side) and exited 1. Earlier it was also seen to fail on a
 ciphertext buffer pushed against a bank row, a pin moved to the wrong edge, a cut chain and a broken lockup
 latch.
+
+For the compact derivative, make gives the check the derivative's own figures (``CHECK_FLOORPLAN_EXTRA``), in CI
+(``make compact-ci-flow``) and in ``make checks-compact``, which runs it on the placed and the routed layout. The
+115 MHz releases and the 150 MHz grade leave these options unset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Option
+     - Item
+   * - ``--overrides flow/compact.tcl``
+     - The values of the derivative's settings file take the place of the defaults before any other item is
+       checked, as the flow applies them stage by stage. A line that cannot be read, or a setting that two
+       stages give different values, fails. The outline and the utilization ceiling (``UTILIZATION_MAX``, 77%
+       instead of 65%) are then the derivative's.
+   * - ``--synth-netlist``, ``--start-utilization 65``
+     - The cells and macros of the derivative's synthesized netlist, at their LEF sizes, fill 65% of the placed
+       DEF's core, within 0.5 points
+   * - ``--place-density 0.76``, ``--place-padding ''``
+     - ``PLACE_DENSITY`` is 0.76 after the overrides, and ``PLACE_PADDING`` pads no cell
+   * - ``--pin-order-def``
+     - The signal pins of each edge, in their order along it, are those of release 1.2's floorplan
+       (``build/flow/1_floorplan.def``, which release 1.2 shares with release 1.1). A missing pin, a pin from
+       another edge and the first pin out of order are named.
+
+On the derivative's placed layout (run compact_signoff) the starting utilization was 65.0% (0.637 mm2 of cells and
+0.707 mm2 of macros over a core of 2.067 mm2), the placed cells and macros filled 73.4% of the core, and the
+west, east, north and south edges held 136, 68, 89 and 27 pins in release 1.2's order.
+
+``make compact-check-floorplan-bad`` copies the derivative's placed DEF to ``build/compact/checks/floorplan-bad``,
+lets the two southernmost key_tdata pins of the west edge trade places, and runs the check on the copy. The target
+passes only when exactly two pin positions changed and the check exits 1 with the west edge's pin order as its
+only failure. On the placed layout of run compact_signoff key_tdata[50] and key_tdata[37] traded places, and the
+check reported::
+
+    FAIL west edge: 136 signal pins in the order of build/flow/1_floorplan.def, first out of order: key_tdata[37] is pin 70 along the edge, where build/flow/1_floorplan.def has key_tdata[50]
+
+Congestion picture
+------------------
+
+A global route right after the first global placement (``PLACE_GLOBAL_ROUTE``, which only the compact derivative
+sets) writes its route guides to the placement reports. ``scripts/congestion_png`` reads them with the placed DEF
+and the LEFs (``make compact-congestion-picture``, which writes ``build/compact/flow/congestion.png``). For each
+routing layer it counts the nets whose guides cross each gcell edge in the layer's direction, and divides by the
+tracks that the edge keeps after the router's layer adjustment (``ROUTING_LAYER_ADJUSTMENT``) and after the
+tracks that a macro obstructs. Each core gcell outside the macros takes the colour of its most used edge on
+Metal2 to Metal5: white for 0, yellow for 0.5, red for 1.0 and magenta above 1.0. The macros and the box of the
+key-equation unit's cells are framed.
+
+The script prints the guides, tracks and demand of each layer, the share of core gcells above 90% and above 100%,
+the ten most used edges, and the mean usage in the key-equation unit's box and over the core. These figures
+judge a floorplan before any detailed routing and have no limit, so the picture is not a pass or fail check and
+no list of checks runs it. It exits non-zero only when an input cannot be read or leaves nothing to map. The run
+record Layouts of the compact derivative shows the pictures of runs compact_first and compact_signoff.
 
 Four-state start-up
 -------------------
@@ -274,13 +340,35 @@ constraints that define core_clk alone, on a missing DEF, and on the grade's lay
 The check runs at the slow and fast corners in func mode, and again with the shift constraints, and reports
 in each the worst slew at the 9,025 register and macro clock pins and at every pin of the clock nets (tree
 buffers, clock gates, SRAM clock buffers). The clock pins must stay within 150 ps, sign-off's limit, which
-sign-off applies at the typical corner only. The pins inside the tree have no limit of their own beyond the
-kit's, which sign-off's electrical check applies. On the layouts of releases 1.1 and 1.2 the clock pins reach
-128.0 ps at slow and 57.6 ps at fast, and on the 150 MHz grade 130.3 and 58.4 ps; the worst pin inside the tree
-is an SRAM clock buffer's input at 227.9 ps (slow) in release 1.2, and clkbuf_leaf_60_core_clk's input at
-448.5 ps (slow) in the grade, behind an sg13g2_buf_2 of the tree. The slew limit was seen to fail at 120 ps::
+sign-off applies at the typical corner only. On the layouts of releases 1.1 and 1.2 the clock pins reach
+128.0 ps at slow and 57.6 ps at fast, and on the 150 MHz grade 130.3 and 58.4 ps. The slew limit was seen to fail
+at 120 ps::
 
     clock: FAIL, clock slew 130.3 ps at u_eval.g_cell[3].u_cell.a2[0]$_DFFE_PP0P_/CLK, over 120.0 ps
+
+The 115 MHz releases and the 150 MHz grade keep this check of the clock pins only. The pins inside their trees
+have no limit of their own beyond the kit's, which sign-off's electrical check applies, and their slews stay known
+weaknesses of those layouts. At the slow corner 23 pins inside the tree of releases 1.1 and 1.2 exceed 150 ps, the
+worst sram_clock_buffer_0/A at 227.9 ps, and 35 inside the grade's tree, the worst clkbuf_leaf_60_core_clk/A at
+448.5 ps behind an sg13g2_buf_2 of the tree.
+
+The compact derivative holds every pin of its clock tree to the same 150 ps (``CLOCK_TREE_SLEW=1``, which make
+sets for the derivative alone). In each session the timer traces the nets that each clock reaches from its
+source through buffers, inverters and clock gates in the mode at hand, and every pin on those nets, drivers and
+loads alike, must stay within the limit. A clock that reaches no net and a pin without a slew fail the check. The
+option also prints each clock's insertion delay (shortest, mean and longest latency) and skew over its register
+clock pins, without the macros, whose clocks lead on purpose. On the derivative's layout (run compact_signoff) the
+13,296 pins of 2,134 clock nets passed in all four sessions, with the same figures in both modes::
+
+    clock (slow, func): core_clk insertion delay min 1.589 ns, mean 1.753 ns, max 1.941 ns, skew 0.351 ns at 8933 register clock pins
+    clock (slow, func): tree slew PASS, 13296 pins of 2134 clock nets within 150.0 ps, worst 125.1 ps at u_eval.clockgate$_3/CLK
+
+At the fast corner the worst pin was clkbuf_3_0_0_u_keyeq__00392_/A at 81.7 ps, and the core_clk skew 0.146 ns.
+
+``make check-clock-tree-bad`` runs the check with the tree slew on the final layout of the 150 MHz grade, at the
+slow corner in func mode with the grade's period and the parasitics of its ECO stage, and passes only when the
+check exits non-zero on the tree slew. ``make checks`` runs it once. On the grade's layout (run g150_signoff) it
+failed on 35 pins over 150 ps, the worst clkbuf_leaf_60_core_clk/A at 448.5 ps.
 
 LEF of the 150 MHz grade
 ------------------------

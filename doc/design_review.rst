@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the plan. Each finding below came with a concrete failing case, and each was fixed in the plan before the RTL
 was written. A second reading of the plan against the requirements raised cases C1 to C3, which were settled
 in the specification and the reference model. Case C4 came from the reference model's own tests and changed
-the reject rule. The clock gating of release 1.1 and the 150 MHz grade were reviewed the same way (sections Review of the clock gating and Review of the 150 MHz grade). The last column gives the result of each covering test in the
+the reject rule. The clock gating of release 1.1, the 150 MHz grade and the compact derivative were reviewed the same way
+(sections Review of the clock gating, Review of the 150 MHz grade and Review of the compact derivative). The last column gives the result of each covering test in the
 closure run, ``make signoff`` from a clean checkout of commit 0259ff6 (run record "Closure run").
 
 .. list-table::
@@ -312,3 +313,73 @@ record Layouts of the 150 MHz grade).
        integration notes give the margin that is left on the chip.
      - Sign-off setup in func mode on the path delay group.
      - Passed, +0.091 ns, the grade's worst setup slack.
+
+Review of the compact derivative
+--------------------------------
+
+The budgets of the compact derivative (area, density and routing, hold, clock and grid) were worked from the
+macros' LEF files, the Liberty tables and the records of release 1.2 by a reviewer who had no part in the plan,
+before the derivative was laid out (cases K1 to K4). The specification's section Compact derivative states each
+fix. The last column gives the result in the derivative's whole sign-off run compact_signoff and its own checks
+(run record Layouts of the compact derivative).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - K1
+     - The cells at global placement fill about 62% of the core left outside the macros and their halos
+       (68% after the clock tree), against 44% in release 1.2, while the flow places at a density of 0.62. The
+       placer then leaves no room to spread the crowded key-equation region, and routing demand per track of
+       Metal2 to Metal4 rises by about 17%. The die goal allows no larger outline at 2:1.
+     - High
+     - The derivative places at a density of 0.76 with no cell padding, set in its settings file, and runs a
+       global route right after the first global placement. The first such route overflowed by 205 tracks,
+       most of them at the ends of the ciphertext buffer, which then moved 100 um east to widen the west
+       channel. The derivative's floorplan check holds the density and the padding.
+     - The derivative's flow through global placement with its floorplan check in CI; the overflow of the
+       first global route and its congestion picture in the run record.
+     - Passed. 60.1% of the free area at global placement, 65.5% after the clock tree; overflow 34 tracks after
+       the first placement and 40 after the clock tree (release 1.2 24); detailed route with 0 violations.
+   * - K2
+     - Hold into A_DIN and A_BM needs 1.05 ns plus 0.05 ns of uncertainty at the slow corner, more than the
+       0.8 ns SRAM clock lead. Release 1.2 makes up the rest with about 0.5 ns of register clock-to-output and
+       wire, which shorter wires and sharper clock edges shrink, and a new tree sets a new lead at the fast
+       corner.
+     - High
+     - Hold into the macros is budgeted at the fast corner from the derivative's own tree. The lead keeps the
+       aim of 0.8 ns, and the hold repairs of the clock tree and routing stages make up the rest with buffers
+       in the strips along the pin edges, which the density counts.
+     - Sign-off hold at every corner on every macro address, data, mask and enable pin; the clock check's
+       leads at slow and fast.
+     - Passed. Worst hold of the block +0.063 ns at fast, into A_ADDR[2] of the ciphertext buffer (release 1.2
+       +0.060 ns), +0.123 ns at typical and +0.225 ns at slow; leads 0.657 to 0.816 ns at slow and 0.282 to
+       0.360 ns at fast.
+   * - K3
+     - Entries of the key banks reach the units that read them across or around the ciphertext buffer, which
+       blocks Metal1 to Metal4, and the plan did not state it.
+     - Low
+     - Stated in the specification. In the derivative the Horner cells lie east of the buffer and take the
+       entries of banks 2 and 3 beside them, and the syndrome array, south of the buffer, takes the entries of
+       banks 0 and 1 around its ends or over it on Metal5 and TopMetal1.
+     - Sign-off setup on the key bank reads; the congestion picture around the buffer.
+     - Passed. Setup +1.768 ns at slow, the block's worst, on the read of key bank 0; the tightest area of the
+       first global route lies over the buffer at 113% of what detailed routing can fill, with 0.0% of the die
+       over 100%.
+   * - K4
+     - The derivative takes the 115 MHz block's targets, and the project's floorplan check holds the 52%
+       starting utilization of release 1.2's outline.
+     - Low
+     - The derivative's floorplan check holds 65% within 0.5 points, from its own synthesized netlist and its
+       core. The lock carries no utilization.
+     - The derivative's floorplan check in CI.
+     - Passed. 65.0% (0.637 mm2 of cells and 0.707 mm2 of macros in a core of 2.067 mm2).
+
+The reviewer did not count IR drop as a fault: with the grid's pitches kept, the current per unit area rises by
+about a quarter. The derivative's drop is 0.054% on VSS and 0.052% on VDD at sign-off, against a limit of 2.5%.

@@ -1,23 +1,26 @@
 mineola-dec integration
 =======================
 
-``mineola_dec`` is a hard block of 2,322.985 x 1,176.495 um in IHP SG13G2, with one supply domain and two
+``mineola_dec`` is a hard block of 2,323.0 x 1,176.5 um in IHP SG13G2, with one supply domain and two
 asynchronous clocks. It is placed between the key store to the west and the hash engine to the east, with the
 fabric's AHB-Lite to the north and the test controller to the south. Its ports, registers and resets are
 specified in the interface description (mineola-dec interface), and its design in the specification
 (mineola-dec specification).
 
-The figures below come from the second whole sign-off run, on the layout of commit 3ebd89f, and from the
-block's own checks on that layout (``make checks``, described in Own checks), unless another run is named.
+Figures that name no run come from the second whole sign-off run, on the layout of release 1.0 (commit
+3ebd89f), and from the block's own checks on that layout (``make checks``, described in Own checks). Releases
+1.1 and 1.2 keep that outline, pins and grid, and the figures of later layouts name their runs.
 
 150 MHz grade
 -------------
 
 Release 2.0 adds a second grade of the block, ``mineola_dec_150``, with core_clk at 6.667 ns (150 MHz). It has
 the same function, ports, registers and cycle counts, and the same outline, pins, macro placement and power grid
-as release 1.2, so the chip can place either grade in the same site. Its views come from ``make g150-views``
-in ``build/g150/views``, with the same file names as those of release 1.2. For the chip the grades differ in
-these points:
+as release 1.2, so the chip can place either grade in the same site. Release 3.0 adds a compact derivative,
+``mineola_dec_compact``, which needs a smaller site and its own LEF (section Compact derivative). The grade's
+views come from ``make g150-views`` in ``build/g150/views``, with the same file names as those of release 1.2.
+For the chip the grades differ in these points, with the figures of the closure run of release 1.2 and of run
+g150_signoff:
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +51,13 @@ these points:
      - release 1.2's
      - the grade's own
    * - Mean clock arrival at the core_clk registers, slow / typical / fast
-     - 1.733 / 1.114 / 0.758 ns
+     - 1.854 / 1.176 / 0.784 ns
      - 1.914 / 1.230 / 0.842 ns
    * - Mean clock arrival at the hclk registers, slow / typical / fast
-     - 1.669 / 1.043 / 0.706 ns
+     - 1.903 / 1.191 / 0.808 ns
      - 1.860 / 1.166 / 0.794 ns
    * - Largest distance of a port register from its clock's mean, core_clk / hclk, slow
-     - 0.108 / 0.007 ns
+     - 0.130 / 0.013 ns
      - 0.076 / 0.017 ns
    * - Power on the workload at the typical corner
      - 27.2 mW at 8.70 ns
@@ -78,6 +81,213 @@ corner and a workload simulated without cell delays; the SRAM macros' timing, po
 abstract views (Liberty and LEF, no internal paths), whose fast views are at -55 C; the IR drop rests on a
 modelled chip grid (section Feed model and IR-drop budget); and the Liberty views are abstracts of the block
 whose arcs were checked against the layout's own timing (Own checks, section Views check).
+
+Compact derivative
+------------------
+
+``mineola_dec_compact`` (release 3.0) is a derivative of the block for chips that are short of area. It
+implements the RTL of release 1.2 at 115 MHz with release 1.2's clocks, modes, ports, SRAM macros and
+constraints, in a die of 2,063.65 x 1,046.95 um. That is 2,160,538 um2, or 20.9% less than the 2,733,010 um2 of
+release 1.2. The core is 2,033.28 x 1,016.82 um with its lower-left corner at (15.36, 15.12) um. The sizes are
+derived in the specification (mineola-dec specification, section Compact derivative). The derivative's figures
+below come from its sign-off run compact_signoff and from its views, unless another source is named.
+
+``make compact-views`` writes the derivative's views to ``build/compact/views``, with the file names and the
+manifest (``MANIFEST.sha256``) described in section Hand-off views. Every view is the derivative's own, written
+from its layout: the GDS, the LEF, the slow and fast Liberty models, the netlist, the SPEF of both corners and the
+SDC. The SDC view holds the constraints of release 1.2 and differs from release 1.2's view only in the register
+clock pin to which each clock's port delays refer. The views of release 1.2 stay in ``build/eco/views``. Both
+sets name the macro ``mineola_dec``, so the chip must take every view of the derivative from its own folder and
+none from that of release 1.2.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must place the derivative's own LEF (``build/compact/views/mineola_dec.lef``), not that of release 1.2.
+The macro name is the same, but the outline (``SIZE 2063.65 BY 1046.95`` against ``SIZE 2323 BY 1176.5``) and
+the pin positions differ. The ports, the pin layers, the pin shapes of 0.2 x 0.72 um and the order of the pins
+along each edge are those of release 1.2, and no pin changes edge. The pins are spread over the shorter edges,
+each mapped from its region in release 1.2's floorplan (mineola-dec specification, section Compact derivative),
+and neighbouring pins keep at least 0.84 um on Metal3 and 0.96 um on Metal2. The spans below are those of the pin
+centres in the two LEFs, in um from the lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 32 32
+
+   * - Edge
+     - Pins
+     - Layer
+     - Release 1.2
+     - Compact derivative
+   * - West
+     - 136
+     - Metal3
+     - y 365.82 to 692.58
+     - y 338.94 to 619.92
+   * - East
+     - 68
+     - Metal3
+     - y 427.98 to 734.58
+     - y 390.60 to 645.54
+   * - North
+     - 89
+     - Metal2
+     - x 1,669.92 to 2,292.00
+     - x 1,669.44 to 2,033.28
+   * - South
+     - 27
+     - Metal2
+     - x 1,669.92 to 2,292.00
+     - x 1,669.44 to 2,033.28
+
+Sign-off's frozen check holds the ports and the order of the pins along each edge to release 1.2's layout
+(``keep = ["ports", "pin_order"]`` in ``signoff/mineola_dec_compact.toml``), and the floorplan check holds each
+edge's order as well (``scripts/check_floorplan.py --pin-order-def``). The LEF obstructs Metal1 to TopMetal1
+over the whole outline and holds nothing on TopMetal2, as in release 1.2 (section Keep-outs).
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the layers, the widths and the Metal5 pitch of section Power, and only the TopMetal1 pitch changes
+with the narrower core. Each net has 21 TopMetal1 straps at a pitch of 100.06 um instead of 24 at 98.28 um.
+The positions below are the centre lines of the VDD and VSS pin shapes in the derivative's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 9 13 33 25
+
+   * - Layer
+     - Net
+     - Width (um)
+     - Direction
+     - Positions (um)
+     - Extent (um)
+   * - TopMetal1
+     - VSS
+     - 4.0
+     - north to south
+     - x = 27.36 + 100.06 k, k = 0 to 20
+     - y 14.90 to 1,032.16 at least
+   * - TopMetal1
+     - VDD
+     - 4.0
+     - north to south
+     - x = 35.36 + 100.06 k, k = 0 to 20
+     - y 14.90 to 1,032.16 at least
+
+The chip joins the grid from its TopMetal2 straps as in section Hookup from TopMetal2, and each TopMetal2 strap
+that crosses the derivative should join all 21 TopMetal1 straps of its net.
+
+Sign-off feeds the derivative's grid at the crossings of the 21 straps of each net with three west-to-east lines
+at y = 140, 440 and 740 um, 63 points a net. The points stand in ``signoff/mineola_dec_compact.sources.toml``,
+which ``scripts/power_sources.py`` writes from the floorplan. The fourth line of release 1.2, at 1,040 um, lies
+above the derivative's core (which ends at y 1,031.94 um), so the straps north of 740 um are fed from the south
+only. Both worst drops lie in that part of the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - VDD
+     - VSS
+   * - Worst static drop in the derivative
+     - 0.618 mV (0.0515%)
+     - 0.649 mV (0.0541%)
+   * - Where (um)
+     - 1,679.57, 911.47 (u_reg_if.u_sync_status.meta[2])
+     - 1,692.55, 930.10 (hold10322)
+   * - Release 1.1, for comparison
+     - 0.555 mV (0.046%)
+     - 0.595 mV (0.050%)
+   * - Limit of the specification
+     - 30 mV (2.5%)
+     - 30 mV (2.5%)
+   * - Left for the chip's grid and TopVia2 cuts
+     - 29.4 mV (2.45%)
+     - 29.4 mV (2.45%)
+
+The derivative draws 27.25 mW on the workload at the typical corner, about 22.7 mA in each net, or 0.36 mA a
+feed point on average. A chip grid that does not reach the three lines, or that leaves straps of the derivative
+unjoined, needs the drop computed again with its own crossings as the sources.
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, periods and uncertainties are those of section Clocks. The core_clk pin lies on the west edge at
+y 338.94 um and the hclk pin on the north edge at x 1,701.12 um. The derivative builds its own clock trees, so
+its insertion delay differs from that of release 1.2, and chip timing must use the derivative's Liberty models,
+whose clock tree path arcs hold it. The table gives the arrivals at the registers from the clock latency check,
+without the constraints' derates, in run compact_signoff for the derivative and as in section Insertion delay for
+release 1.2. The last row is sign-off's, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Figure (ns)
+     - Release 1.2
+     - Compact derivative
+   * - core_clk registers, slow, minimum to maximum (mean)
+     - 1.708 to 1.975 (1.826)
+     - 1.589 to 1.941 (1.753)
+   * - core_clk registers, fast, minimum to maximum (mean)
+     - 0.771 to 0.925 (0.833)
+     - 0.732 to 0.878 (0.802)
+   * - hclk registers, slow, minimum to maximum (mean)
+     - 1.895 to 1.916 (1.902)
+     - 1.825 to 1.971 (1.868)
+   * - hclk registers, fast, minimum to maximum (mean)
+     - 0.814 to 0.823 (0.819)
+     - 0.775 to 0.844 (0.798)
+   * - hclk mean less core_clk mean, slow / fast
+     - +0.075 / -0.015
+     - +0.115 / -0.004
+   * - Largest distance of a port register from its clock's mean, core_clk / hclk
+     - 0.130 / 0.013
+     - 0.135 / 0.103
+
+In the derivative the hclk registers lie 0.115 ns behind the core_clk registers at the slow corner, further than
+the 0.075 ns of release 1.2 in the same check. The clock latency check holds every pin of the derivative's clock
+trees, buffers and clock gates included, to 150 ps of slew in both modes. The worst pin reads 125.1 ps at the slow
+corner and 81.7 ps at the fast corner, where release 1.2 has an SRAM clock buffer's input at 227.9 ps (slow) inside
+its tree (Own checks, section Utilization and clock latency).
+
+Models behind the figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Several of the derivative's figures rest on models rather than on its layout alone, as those of release 1.2 and
+of the 150 MHz grade do. The SRAM macros are black boxes in LVS, and placement, routing and timing see only the
+kit's abstract views of them (LEF and Liberty, with no paths inside the macros and with fast views at -55 C).
+Power and IR drop are computed at the typical corner alone, with the activity of the workload simulated without
+cell delays, so glitch power is left out. The IR drop also rests on the modelled chip grid of the three feed
+lines above. The Liberty views are abstracts of the derivative, and the views check holds their arcs to its
+layout's timing.
+
+Views check of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-check-views`` ran the views check (Own checks, section Views check) on the derivative's views in
+``build/compact/views`` and ended with ``check_views: 0 failed``. The SPEF of both corners equalled the check's
+own extraction on all 36,325 nets. Over the 1,138 functional figures of each corner the median difference between
+model and layout was 0.2 ps at the slow corner and 0.1 ps at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Most optimistic figure
+     - Most pessimistic figure
+   * - Slow
+     - 0.9 ps, input hold of scan_in[0] (fall)
+     - 21.6 ps, input setup of haddr[9] against hclk (rise)
+   * - Fast
+     - 0.7 ps, early clock to output of scan_out[0] (rise)
+     - 13.3 ps, input setup of haddr[9] against hclk (rise)
+
+Every figure lies within the check's limits of 5 ps optimistic and 50 ps pessimistic.
 
 Hand-off views
 --------------
@@ -144,7 +354,8 @@ Outline and pins
 
 The edges below are those of the block placed unrotated (R0). Every signal pin is a shape of 0.2 x 0.72 um
 that touches the outline, on Metal3 on the west and east edges and on Metal2 on the north and south edges. The
-spans are those of the pin centres in the final layout, and the LEF gives every position.
+spans are those of the pin centres in the final layout of release 1.1, which release 1.2 keeps, and the LEF gives
+every position.
 
 .. list-table::
    :header-rows: 1
@@ -158,12 +369,12 @@ spans are those of the pin centres in the final layout, and the LEF gives every 
    * - West
      - key and ciphertext streams, core_clk, core_rst_n
      - 136
-     - y 342.30 to 833.70
+     - y 365.82 to 692.58
      - Metal3
    * - East
      - err_tdata, err_tvalid, err_tlast, err_tready, err_reject
      - 68
-     - y 396.06 to 790.02
+     - y 427.98 to 734.58
      - Metal3
    * - North
      - AHB-Lite, irq, hclk, hresetn
@@ -316,11 +527,11 @@ Clocks
      - Functional mode
      - Shift mode
    * - core_clk
-     - West, Metal3, y 568.26 um
+     - West, Metal3, y 365.82 um
      - 8.70 ns (115 MHz), setup uncertainty 0.26 ns, hold uncertainty 0.05 ns
      - 40.0 ns (25 MHz) in phase with hclk, setup uncertainty 0.6 ns, hold uncertainty 0.05 ns
    * - hclk
-     - North, Metal2, x 1,727.52 um
+     - North, Metal2, x 1,701.60 um
      - 20.0 ns (50 MHz), asynchronous to core_clk, setup uncertainty 0.6 ns, hold uncertainty 0.05 ns
      - 40.0 ns (25 MHz) in phase with core_clk, setup uncertainty 0.6 ns, hold uncertainty 0.05 ns
 
@@ -337,11 +548,12 @@ The block builds its own clock trees. The hclk tree starts behind a chain of buf
 to the mean arrival of the core_clk registers, and the SRAM clock pins are fed ahead of the registers
 (specification, section Clock trees). The port budgets of the interface description count from the mean clock
 arrival at the block's registers, not from the clock pin, so chip timing must use the Liberty models, whose
-minimum and maximum clock tree path arcs hold that insertion delay.
+minimum and maximum clock tree path arcs hold that insertion delay. The sign-off figures below come from the
+closure run of release 1.2, and those of the clock latency check from ``make checks`` in the same run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 12 12 12 18
+   :widths: 36 20 8 20 16
 
    * - Figure (ns)
      - Slow
@@ -349,52 +561,54 @@ minimum and maximum clock tree path arcs hold that insertion delay.
      - Fast
      - Source
    * - Mean arrival at the core_clk registers
-     - 1.733
-     - 1.114
-     - 0.758
+     - 1.854
+     - 1.176
+     - 0.784
      - Sign-off
    * - Mean arrival at the hclk registers
-     - 1.669
-     - 1.043
-     - 0.706
+     - 1.903
+     - 1.191
+     - 0.808
      - Sign-off
    * - Largest distance of a core_clk port register from the mean
-     - 0.108
-     - 0.054
-     - 0.034
+     - 0.130
+     - 0.094
+     - 0.080
      - Sign-off
    * - Largest distance of an hclk port register from the mean
+     - 0.013
      - 0.007
      - 0.004
-     - 0.003
      - Sign-off
-   * - Tree delay to the core_clk registers
-     - 1.56 to 1.82
+   * - Tree delay to the core_clk registers (mean)
+     - 1.708 to 1.975 (1.826)
      -
-     - 0.69 to 0.79
+     - 0.771 to 0.925 (0.833)
      - Clock latency check
    * - Tree delay to the SRAM clock pins
-     - 0.91 to 1.13
+     - 1.025 to 1.203
      -
-     - 0.41 to 0.50
+     - 0.483 to 0.589
      - Clock latency check
-   * - Tree delay to the hclk registers
-     - 1.66 to 1.67
+   * - Tree delay to the hclk registers (mean)
+     - 1.895 to 1.916 (1.902)
      -
-     - 0.71
+     - 0.814 to 0.823 (0.819)
      - Clock latency check
 
-The sign-off means include the constraints' 5% derates, which the clock latency check removes, so they lie about
-5% above the check's figures.
+The clock latency check removes the constraints' 5% derates and takes the earlier of the rise and fall arrivals
+at each pin, so its figures do not compare directly with sign-off's. In the check the hclk registers' mean lies
+0.075 ns after that of the core_clk registers at the slow corner and 0.015 ns before it at the fast corner.
 
 Shift mode
 ~~~~~~~~~~
 
 In the shift mode the tester drives core_clk and hclk from one 25 MHz source, and they must arrive at the two
-pins in phase. Inside, the mean arrivals of the two trees lie within 0.049 ns of each other at every corner, and
-the paths between the clocks are timed for hold with 0.05 ns of uncertainty. Any skew between the two pins beyond
-that uncertainty comes off the hold slack of those paths, which is at least +0.060 ns at the fast corner, the
-worst hold slack of any shift path.
+pins in phase. Inside, sign-off's mean arrivals of the two trees lie within 0.049 ns of each other at every
+corner, with hclk the later (table above), and the paths between the clocks are timed for hold with 0.05 ns of
+uncertainty. Any skew between the two pins beyond that uncertainty comes off the hold slack of those paths, which
+is at least +0.060 ns at the fast corner, the worst hold slack of any shift path in the closure run of release
+1.2.
 
 Resets
 ------

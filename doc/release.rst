@@ -1,6 +1,153 @@
 mineola-dec releases
 ====================
 
+Release 3.0
+-----------
+
+Release 3.0 adds a compact derivative, ``mineola_dec_compact``, for chips that are short of area. It implements
+the RTL of release 1.2 (the RTL of release 1.1 with the patch in ``eco/``) again at 115 MHz, with release 1.2's
+clocks, modes, ports, macros and targets, in a die of 2,063.65 x 1,046.95 um. That is 2,160,538 um2, 20.9% less
+than release 1.2's 2,733,010 um2, against a goal of at most 2,200,000 um2. The outline is sized for a starting
+utilization of 65% instead of 52% (mineola-dec specification, section Compact derivative). Releases 1.1 and 1.2
+and the 150 MHz grade stay as they were and are built and signed off from the same checkout.
+
+.. image:: layout_compact.png
+   :width: 100%
+
+Status
+~~~~~~
+
+The closure run of release 3.0 is recorded in the run record Closure run of release 3.0.
+
+Building
+~~~~~~~~
+
+``make compact-final`` builds the derivative's layout in ``build/compact``: a copy of the patched RTL, its
+synthesis, and the stage scripts of the 115 MHz releases with the settings of ``flow/compact.tcl``, through the
+timing ECO stage on the routed database. ``make compact-views`` writes its hand-off views to
+``build/compact/views``, and ``make checks-compact`` runs the own checks on its layout. ``make signoff`` builds
+all four layouts (release 1.1, the ECO of release 1.2, the 150 MHz grade and the derivative) with their views,
+runs their four sign-off runs side by side and then the own checks of all four. ``make compact-release`` applies
+the release bars to the derivative's configuration.
+
+Changes for the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The core has 269 rows of 4,236 sites, and the macros keep release 1.2's arrangement and offsets in it. The
+  ciphertext buffer starts 100 um east of the bank rows, which widens the channel at its west end for the input
+  streams.
+* Cells are placed at a density of 0.76 with no padding, and a global route right after the first placement
+  judges the floorplan. The floorplan check holds the starting utilization, the density, the padding and a
+  ceiling of 77% on cells and macros over the core.
+* Once the whole clock tree is in, the clock tree stage sizes drivers up and buffers clock gates until every
+  clock net's estimated slew meets 110 ps. The clock check holds every pin of the tree to 150 ps.
+* The timing ECO stage runs up to four rounds, may end while only margin repairs are left, and keeps 40% of each
+  slew limit in hand.
+* Each edge keeps release 1.2's ports in release 1.2's order, spread over the shorter edges. The grid has 21
+  TopMetal1 straps a net instead of 24, and sign-off feeds it at 63 points a net.
+
+The chip places the derivative through its own LEF and views (mineola-dec integration, section Compact
+derivative).
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure below comes from the derivative's whole sign-off run compact_signoff, on the layout of commit
+e2ec53b, which commit 7bd30a9 leaves unchanged, and from ``make checks-compact`` on that layout. The run gave
+SIGNOFF FAIL only because the run table (``runs/signoff.csv``) held no row of the derivative yet, and the other
+30 checks passed. The limits are those of the specification and of ``signoff/mineola_dec_compact.limits.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 36 20
+
+   * - Check
+     - Limit
+     - Result
+     - Release 1.2
+   * - Setup, func, slow
+     - 0 ns
+     - +1.768 ns at 8.70 ns, on the read of key bank 0
+     - +2.008 ns
+   * - Hold, func and shift, fast
+     - 0 ns
+     - +0.063 ns in both modes, in func from u_ct_in.buf_addr[2] into A_ADDR[2] of the ciphertext buffer
+     - +0.060 ns
+   * - Latency and spread (bench)
+     - 36,000 cycles, spread 0
+     - 28,229 cycles for every frame, spread 0
+     - the same
+   * - Decapsulations per second
+     - at least 7,600
+     - 7,973.8
+     - 7,974
+   * - Bench, gate-level simulation, equivalence with the patched RTL, RTL match
+     - Pass
+     - Passed
+     - Passed
+   * - Coverage
+     - 90% of lines and of branches
+     - 99.7% of lines, 99.4% of branches
+     - the same
+   * - Mutants
+     - 26 of 30, 14 of 20 in control logic
+     - 27 of 30 (90%), 15 of 20 (75%)
+     - the same
+   * - Ports and pin order against release 1.2
+     - No change
+     - No change
+     -
+   * - Power, typical corner, workload
+     - at most 40.0 mW
+     - 27.25 mW
+     - 27.2 mW
+   * - Static IR drop
+     - at most 2.5%
+     - 0.054% on VSS, 0.052% on VDD, with feeds at a modelled 300 um chip grid
+     - 0.05%
+   * - Die area
+     - at most 2,200,000 um2
+     - 2,160,538 um2
+     - 2,733,010 um2
+   * - Cells after synthesis
+     - at most 48,000
+     - 28,015, the same netlist as release 1.2's ECO reference (sha256 966185d3...)
+     - 28,039 (release 1.1's netlist)
+   * - Starting utilization (floorplan check)
+     - 65%, within 0.5 points
+     - 65.0%
+     - 52%
+   * - Cell area, utilization routed
+     - at most 77% (floorplan check)
+     - 841,432 um2 of cells, 74.9% of the core with the macros
+     - 59.0%
+   * - DRC, LVS, antennas, router
+     - 0, clean, 0, 0
+     - no violation of 862 KLayout rules, clean, 0, 0
+     - the same
+   * - Clock tree slew, worst pin (clock check)
+     - 150 ps at slow and fast
+     - 125.1 ps at slow, 81.7 ps at fast
+     - 227.9 ps at slow, not held
+
+Continuous integration (``.ci/run`` in a fresh clone with an empty home folder) gave 15 steps passed and 0 failed
+in 10 min 3 s at commit ca1023d.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The clock tree stage sizes drivers up and buffers clock gates after the tree builder has balanced the tree, so
+  nothing balances what they add. The core_clk register skew at the slow corner is 0.351 ns, against 0.268 and
+  0.292 ns with the tree builder's own options alone and 0.327 ns with drivers sized to 120 ps (run record Layouts
+  of the compact derivative, section Clock tree).
+* Hold into the macros, +0.063 ns at the fast corner, is the block's thinnest margin, as in release 1.2
+  (+0.060 ns).
+* Power and IR drop rest on the typical corner alone and on a workload simulated without cell delays, and the IR
+  drop also on a modelled chip grid.
+* Of the surviving mutants, 97 and 107 stand on an argument alone, with no run that shows them (mineola-dec
+  verification, section Surviving mutants).
+* The four-state checks run their bench without delays.
+
 Release 2.0
 -----------
 

@@ -6,7 +6,9 @@ ciphertexts of parameter set mceliece348864 with Patterson's algorithm and hands
 engine. It is one flat block, ``mineola_dec``, in IHP SG13G2 at a 115 MHz core clock, with seven SRAM macros and
 about 32,000 standard cells. The key store lies to the west, the hash engine to the east.
 
-A second grade runs the same RTL at 150 MHz in the same outline (section Speed grade of 150 MHz).
+A second grade runs the same RTL at 150 MHz in the same outline (section Speed grade of 150 MHz). A compact
+derivative, ``mineola_dec_compact``, runs the RTL of release 1.2 at 115 MHz in a die about a fifth smaller
+(section Compact derivative).
 
 Every decapsulation takes the same number of core cycles, whatever the ciphertext, to leave no timing side
 channel. Ports, registers and their timing are given in the interface description (mineola-dec interface).
@@ -412,6 +414,166 @@ The grade's timing rests on the kit's Liberty views of the cells and of the SRAM
 with no paths inside the macros, and whose fast SRAM views are at -55 C against the cells' -40 C. Its power and
 IR drop rest on the typical corner alone and on a workload simulated without cell delays, and its IR drop also
 on a modelled chip grid (section Power grid).
+
+Compact derivative
+------------------
+
+A third implementation, ``mineola_dec_compact`` (release 3.0), is meant for chips that are short of area. It
+implements the RTL of release 1.2 (``rtl/`` with the patches of ``eco/``) with the clocks, modes, ports, macros
+and targets of the 115 MHz block, in a die of at most 2,200,000 um2. Its outline is sized for a starting
+utilization of 65% instead of 52%, which the floorplan check holds together with the placement density. The
+settings in which the derivative differs stand in ``flow/compact.tcl``, by stage of the flow.
+
+The sizes are derived from the derivative's own synthesized netlist and the macros' LEF sizes, and the other
+figures are those of the layout of run compact_signoff, beside those of release 1.2. The synthesized cells take
+0.637 mm2 and the macros 0.707 mm2, 1.344 mm2 together, which at 65% need a core of 2.068 mm2. The largest core
+of aspect 0.5 whose die meets the goal with the same margins has 271 rows and 4,268 sites (2,048.64 x
+1,024.38 um, a die of 2.192 mm2) and would start at 64.0%, since 272 rows give a die of 2.208 mm2. The 65% is
+therefore a choice of this specification, not a bound of the goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Size
+     - Value
+     - Derivation
+   * - Core
+     - 2,033.28 x 1,016.82 um, 2.067 mm2
+     - 1.344 mm2 at 65%, aspect 0.5, 269 rows of 3.78 um and 4,236 sites of 0.48 um, the width rounded down so
+       that the utilization stays at 65.0%
+   * - Die
+     - 2,063.65 x 1,046.95 um, 2.161 mm2
+     - Core corner at 15.36, 15.12 um (15 um rounded up to the site and row grids), and at least 15 um beyond
+       the core on the other sides. The die is 20.9% smaller than release 1.2's 2.733 mm2.
+   * - Key bank rows
+     - South row 15.12 to 206.46 um, north row 840.42 to 1,031.76 um
+     - As in release 1.2, whose north row lies at 968.94 to 1,160.28 um
+   * - Band between the bank rows
+     - 633.96 um (release 1.2 762.48 um)
+     - Core height less two bank heights, rounded to rows
+   * - Ciphertext buffer
+     - 160.32 to 944.80 um by 490.98 to 555.34 um, unrotated (R0), pins facing south
+     - Centred in the band, 100 um east of the start of the bank rows
+   * - Ciphertext buffer channels
+     - 285.1 um north, 284.5 um south, 145.0 um west (release 1.2 349.3, 348.8 and 44.6 um)
+     - The west channel holds 135 um of rows outside the halo, against 35 um in release 1.2
+   * - Error buffers
+     - 90.4 um apart, 40.2 um from the east core edge
+     - As in release 1.2, centred on the band's middle line
+   * - East area beside the bank rows
+     - 389.6 um wide (release 1.2 648.8 um)
+     - From the east end of the bank rows (1,659.04 um) to the core edge
+   * - Free area for cells
+     - 1.276 mm2 (release 1.2 1.834 mm2)
+     - Core less the macros, their 10 um halos within the core and the blocked 30 um slot between the banks of
+       each row
+
+The standard cells (fill cells excluded) take about the same area in both layouts and fill this share of the
+free area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Point of the flow
+     - Release 1.2
+     - Compact derivative
+   * - Floorplan, scan flops in
+     - 0.768 mm2, 41.8%
+     - 0.767 mm2, 60.1%
+   * - After placement
+     - 0.813 mm2, 44.3%
+     - 0.811 mm2, 63.5%
+   * - After the clock tree
+     - 0.837 mm2, 45.6%
+     - 0.836 mm2, 65.5%
+   * - Routed
+     - 0.842 mm2, 45.9%
+     - 0.841 mm2, 65.9%
+
+The flow's placement density of 0.62 lies below the derivative's average and would leave the placer no room to
+spread a crowded region, so the derivative places at 0.76 (``PLACE_DENSITY``). The floorplan check accepts
+cells and macros up to 77% of the core (``UTILIZATION_MAX``, 65% in the 115 MHz releases), and they fill 71.3%
+at the floorplan, 74.7% after the clock tree and 74.9% routed. A global route right after the first global placement
+(``PLACE_GLOBAL_ROUTE``) judges the floorplan by its overflow and congestion map before any detailed routing.
+Since the goal fixes the outline, relief for a crowded region must come from the halos, the channels and cell
+padding (``PLACE_PADDING``). The chosen floorplan overflowed by 34 tracks after the first placement and by 40
+after the clock tree (release 1.2 24), and every detailed route ended clean, so no cell is padded. The timing ECO
+stage runs up to four repair rounds instead of three, since each round reroutes a few nets into and over the
+macros, and it may end with repairs still going on while no slew, load or fanout limit is broken
+(``ECO_ROUNDS_MARGIN_ONLY``). Its repairs keep 40% of each slew limit in hand instead of 20%, since the scan
+enable's inverter tree read 25% slower at sign-off than in the flow's nominal extraction.
+
+The floorplan keeps release 1.2's arrangement and offsets, tightened to the smaller core (section Floorplan),
+with one change. The ciphertext buffer starts 100 um east of the bank rows (``CT_BUF_WEST_SHIFT``), which widens
+the west channel for the input streams that enter from the west pins around its west end. Without the shift the
+first global route overflowed by 205 tracks, most of them at the buffer's two ends. Its pins face south as in
+release 1.2. Turned to face north (``CT_BUF_ORIENT``), it routed as well, but its clock tree needed far more
+repair to meet the slew limit (run record Layouts of the compact derivative).
+
+The floorplan fixes only the macros, pins and blockages, and the placer chose the unit positions. In run
+compact_signoff it put the key-equation unit across the band north of the buffer under banks 0 and 1, with the
+locator store east of it, the syndrome array south of the buffer facing banks 2 and 3, and the Horner cells at
+the east end beside bank 3 and under the error buffers. The cells of the syndrome array, the Horner cells and
+the key-equation unit average 906, 333 um, 1,745, 293 um and 784, 629 um after placement, against 749, 377 um,
+695, 811 um and 1,568, 479 um in release 1.2, whose Horner cells lie north of the buffer and whose key-equation
+unit takes the east half.
+
+Release 1.2's Horner cells take the entries of banks 2 and 3 across the ciphertext buffer. The derivative's lie
+east of its east end (944.80 um), so none of their entries pass it. The syndrome array still takes the entries
+of banks 0 and 1 and the buffer's read data past the buffer, around its ends or over it on Metal5 and
+TopMetal1, because the buffer blocks Metal1 to Metal4.
+
+Each edge keeps release 1.2's ports in release 1.2's order, with the same pin shapes and layers. Each pin is
+mapped linearly from its region in release 1.2's floorplan (the band on the west and east edges, the stretch
+east of the bank rows on the north and south edges) onto the same region of the derivative, snapped to the track
+grid and kept at least release 1.2's smallest pitch apart (0.84 um west and east, 0.96 um north and south). The
+chip takes the derivative through its own LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - Edge
+     - Pins
+     - Release 1.2 (um)
+     - Compact derivative (um)
+   * - West
+     - 136
+     - 365.82 to 692.58
+     - 338.94 to 619.92
+   * - East
+     - 68
+     - 427.98 to 734.58
+     - 390.60 to 645.54
+   * - North, south
+     - 89, 27
+     - 1,669.92 to 2,292.00
+     - 1,669.44 to 2,033.28
+
+The grid keeps the layers, widths and Metal5 pitch of section Power grid. The grid script derives the TopMetal1
+pitch again for the narrower core, whose 2,001.28 um between the outer pairs is split into 20 steps of
+100.06 um, so each net has 21 TopMetal1 straps instead of 24, each taking 4.3 mA of the net's 90 mA. Sign-off
+feeds the grid where these straps cross three west-to-east lines at y = 140, 440 and 740 um, 63 points a net,
+since the 115 MHz block's line at 1,040 um lies above this core. ``scripts/power_sources.py`` writes the points
+from the floorplan into ``signoff/mineola_dec_compact.sources.toml``.
+
+Hold into every address, data, mask and enable pin of the macros is budgeted at the fast corner from the
+derivative's own clock tree, and met by the SRAM clock lead or by hold buffers in the strips along the macros'
+pin edges. The derivative keeps release 1.2's lead of 0.8 ns as the aim, and its tree gives leads of 0.657 to
+0.816 ns at the slow corner and 0.282 to 0.360 ns at the fast one. The hold repairs of the clock tree and routing
+stages make up the rest.
+
+Every pin of the clock tree, buffers and clock gates included, stays within 150 ps of slew at the slow and fast
+corners in func and shift mode, which the clock check holds with ``CLOCK_TREE_SLEW``. The tree as built left the
+trunk from the core_clk port, the inputs of some clock gates, leaf buffers and SRAM clock buffers at up to 245 ps.
+Once the whole tree is in, the clock tree stage therefore gives each clock net whose estimated slew exceeds
+110 ps (``CLOCK_SLEW_TARGET``) the next larger buffer or inverter as its driver, and a buffer beside each clock
+gate whose net is slow, since the gate comes in one size. The routed wires give up to 35 ps more than the
+estimates. In run compact_signoff the worst tree pin reads 125.1 ps at the slow corner and 81.7 ps at the fast
+one, the core_clk registers are 1.589 to 1.941 ns behind the port at the slow corner, and hclk's registers are
+0.115 ns later than core_clk's on average.
 
 Clock gating
 ------------

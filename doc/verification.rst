@@ -245,6 +245,22 @@ Continuous integration runs the grade's bench, its flow through global placement
 and its early sign-off check. The four-state checks run their own bench at 8.70 ns for both grades, without
 delays.
 
+The compact derivative implements the RTL of release 1.2 at 8.70 ns, so its bench is release 1.2's. Make copies
+``rtl/`` with the patches of ``eco/`` into ``build/compact/rtl`` and writes a design description that names the
+copy (``build/compact/design.json``), so that the derivative's sign-off run takes its bench, its gate-level runs
+on the derivative's synthesized and final netlists, coverage and mutants from that copy. Continuous integration
+runs the derivative's flow through global placement with its floorplan check, the equivalence of its placed
+netlist with its copy of the RTL (``make compact-equivalence-placed``) and its early sign-off check.
+``make checks-compact`` runs the four-state start-up on the copy and on the derivative's synthesized and final
+netlists, and the scan shift and scan capture checks on its final netlist, whose chains are its own.
+
+As for the grade, the reference model tests and the unit testbenches run once, on the RTL, and the scan capture
+check's bad input (the netlist of release 1.1) runs with release 1.2's checks alone. Coverage and mutants of the
+patched RTL are measured by the sign-off runs only, and the four-state and scan checks run without delays. Unlike
+the grade's, the derivative's bench is not run in continuous integration, because the bench on release 1.2's
+patched RTL (``make eco-bench-check``) runs the same sources at the same period. ``make compact-bench-check``
+runs it on the derivative's copy.
+
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
@@ -319,6 +335,9 @@ tests and the unit testbenches. Release 1.1's figures in the same run equal thos
 150 MHz grade's sign-off run g150_signoff gave the same bench, coverage and mutant figures at 6.667 ns, gate-level
 runs, equivalence and RTL match passed, and its views check passed with the models within 0.4 ps optimistic and
 10.0 ps pessimistic. The closure run of release 2.0 repeated all three.
+The compact derivative's sign-off run compact_signoff gave release 1.2's bench, coverage and mutant figures at
+8.70 ns (28,229 cycles in every run that measured it, 7,973.8 decapsulations per second), and its gate-level
+runs, equivalence and RTL match passed.
 
 .. list-table::
    :header-rows: 1

@@ -218,6 +218,45 @@ test.
      - 0
      - 0 router, 0 KLayout
      - 1,554,648 (59%, grade)
+   * - compact_first
+     - 830893a and ``eco/test_enable.patch``
+     - the compact derivative at e68fef2 in release 1.2's arrangement, to the global route after the clock tree
+     - +1.604 (global route)
+     - 0
+     - +0.093
+     - 205 after the first placement, 661 after the tree
+     - (not routed)
+     - (not routed)
+   * - compact_shift
+     - 830893a and ``eco/test_enable.patch``
+     - ciphertext buffer 100 um east and mirrored; routed, ECO rounds that did not end, then a sign-off of slack,
+       electrical, clocks and frozen that failed on 2.527 ns of slew into the scan enable's inverter tree
+     - +1.165
+     - 0
+     - +0.089 fast
+     - 35 after the first placement, 22 after the tree
+     - 0 router
+     - (not recorded)
+   * - compact_clock
+     - 830893a and ``eco/test_enable.patch``
+     - eight clock tree variants routed at 0e77da2 to e2ec53b (t1, t3, d1, d2, o1, o2, e1, e2), judged by the
+       clock check's tree slew; o2 chose the buffer's pins south
+     - +1.05 to +1.82
+     - 0
+     - +0.057 to +0.100
+     - 34 to 344 after the tree
+     - 0 router
+     - (not signed off)
+   * - compact_signoff
+     - 830893a and ``eco/test_enable.patch``
+     - layout of e2ec53b; whole sign-off, SIGNOFF FAIL on the missing record row alone (30 passed); again with
+       ``--record`` at 7bd30a9, same layout, SIGNOFF PASS (record committed in af129db); every own check
+     - +1.768
+     - 0
+     - +0.063 fast, both modes
+     - 34 after the first placement, 40 after the tree
+     - 0 router, 0 KLayout
+     - 1,548,585 (74.9%)
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -241,3 +280,5 @@ Records
 * Timing study of release 1.2 at 6.667 ns
 * Layouts of the 150 MHz grade
 * Closure run of release 2.0
+* Layouts of the compact derivative
+* Closure run of release 3.0
