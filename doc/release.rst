@@ -17,7 +17,10 @@ and the 150 MHz grade stay as they were and are built and signed off from the sa
 Status
 ~~~~~~
 
-The closure run of release 3.0 is recorded in the run record Closure run of release 3.0.
+Release 3.0 is signed off. The closure run closure_3_0, ``make signoff`` from a clean checkout of commit af129db,
+gave SIGNOFF PASS for release 1.1, the ECO of release 1.2, the 150 MHz grade and the derivative, the earlier
+layouts with the hashes of their own closure runs, and every own check passed on the four layouts. ``make
+compact-release`` on the same build gave SIGNOFF PASS with nothing open (run record Closure run of release 3.0).
 
 Building
 ~~~~~~~~
@@ -53,9 +56,8 @@ Figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure below comes from the derivative's whole sign-off run compact_signoff, on the layout of commit
-e2ec53b, which commit 7bd30a9 leaves unchanged, and from ``make checks-compact`` on that layout. The run gave
-SIGNOFF FAIL only because the run table (``runs/signoff.csv``) held no row of the derivative yet, and the other
-30 checks passed. The limits are those of the specification and of ``signoff/mineola_dec_compact.limits.toml``.
+e2ec53b, which commit 7bd30a9 leaves unchanged, and from ``make checks-compact`` on that layout. Its run with
+``--record`` gave SIGNOFF PASS, and the closure run repeated the same layout and figures. The limits are those of the specification and of ``signoff/mineola_dec_compact.limits.toml``.
 
 .. list-table::
    :header-rows: 1

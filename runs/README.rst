@@ -257,6 +257,17 @@ test.
      - 34 after the first placement, 40 after the tree
      - 0 router, 0 KLayout
      - 1,548,585 (74.9%)
+   * - closure_3_0
+     - 830893a and ``eco/test_enable.patch``
+     - make signoff from a clean clone of af129db: releases 1.1 and 1.2 and the 150 MHz grade with the hashes of
+       their closure runs, the derivative with those of compact_signoff, SIGNOFF PASS for all four side by side
+       and every own check; then a release run of the derivative, SIGNOFF PASS
+     - +1.768 (derivative)
+     - 0
+     - +0.063 fast (derivative)
+     - 0
+     - 0 router, 0 KLayout
+     - 1,548,585 (74.9%, derivative)
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock

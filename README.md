@@ -27,11 +27,11 @@ smaller one (`doc/layout_compact.png`, `make compact-picture`).
 
 ## Targets and results
 
-The block is **signed off** at release 2.0. The closure run of release 2.0, `make signoff` from a clean checkout
-of commit db98735, rebuilds release 1.1 and the ECO of release 1.2 with the netlists and routed DEFs of their own
-closure runs and gives SIGNOFF PASS for both, builds the 150 MHz grade and gives SIGNOFF PASS for it, and the
-project's own checks pass on all three layouts. `signoff run --release` on the grade's configuration gives
-SIGNOFF PASS with nothing open. Release 1.1 (commit 8f5912e) brought the power on the workload from 46.2 mW
+The block is **signed off** at release 3.0. The closure run of release 3.0, `make signoff` from a clean checkout
+of commit af129db, rebuilds release 1.1, the ECO of release 1.2 and the 150 MHz grade with the netlists and routed
+DEFs of their own closure runs, builds the compact derivative, and gives SIGNOFF PASS for all four; the project's
+own checks pass on the four layouts (`runs/closure_3_0.rst`). `signoff run --release` on the derivative's
+configuration gives SIGNOFF PASS with nothing open, as it did for the grade at release 2.0. Release 1.1 (commit 8f5912e) brought the power on the workload from 46.2 mW
 (release 1.0, commit 0259ff6, not signed off because of one mutant) to 27.2 mW by clock gating. Release 1.2 holds
 every target of release 1.1, and a scan capture cycle tests the gate enables. The RTL of release 1.1 stays
 frozen; release 1.2's change and the grade's RTL are the patch in `eco/` (`doc/release.rst`).
