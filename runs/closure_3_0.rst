@@ -120,6 +120,7 @@ derivative from the log:
    SIGNOFF PASS mineola_dec_compact: 31 passed; not applicable: rebuilt, levels, faults
 
 Continuous integration (``.ci/run`` in a fresh clone with an empty HOME) passed at commit ca1023d, whose flow is
-that of af129db but for the settings that leave the layout unchanged: 15 passed, 0 failed, in 10 min 3 s.
+that of af129db but for the settings that leave the layout unchanged: 15 passed, 0 failed, in 10 min 3 s, and again
+at commit f630b93 in 10 min 22 s.
 
 Not run: glitch power, dynamic IR drop and the density rules, as in the earlier releases.
