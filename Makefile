@@ -339,10 +339,14 @@ CLOCK_LEAD_MIN_fast ?=
 CLOCK_LIBERTY_slow = $(SLOW_LIB_FILES)
 CLOCK_LIBERTY_fast = $(FAST_LIB_FILES)
 
-check-clock: check-clock-slow check-clock-fast check-clock-slow-shift check-clock-fast-shift
+# 1 to run the clock check on the views' SPEF (sign-off's extraction of each corner) as well
+CLOCK_VIEWS_CHECK ?=
+
+check-clock: check-clock-slow check-clock-fast check-clock-slow-shift check-clock-fast-shift \
+  $(if $(CLOCK_VIEWS_CHECK),check-clock-views)
 check-clock-slow check-clock-fast: check-clock-%: $(FINAL_DEF) $(FINAL_SPEF) scripts/check_clock.tcl
 	mkdir -p $(CHECKS_DIR)/clock
-	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$* CHECK_MODE=func \
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(SDC_FILE) CHECK_CORNER=$* CHECK_MODE=func \
 	  $(if $(CLOCK_SLEW_MAX),CHECK_CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX)) \
 	  $(if $(CLOCK_TREE_SLEW),CHECK_CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW)) \
 	  $(if $(CLOCK_LEAD_MIN_$*),CHECK_LEAD_MIN="$(CLOCK_LEAD_MIN_$*)") \
@@ -359,6 +363,29 @@ check-clock-slow-shift check-clock-fast-shift: check-clock-%-shift: $(FINAL_DEF)
 	  CHECK_LIBERTY="$(CLOCK_LIBERTY_$*)" CHECK_REPORT=$(CHECKS_DIR)/clock/latency_$*_shift.tsv \
 	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clock.tcl > $(CHECKS_DIR)/clock/$*_shift.log 2>&1; \
 	  status=$$?; grep -E '^clock \($*, shift\)|FAIL' $(CHECKS_DIR)/clock/$*_shift.log; test $$status -eq 0
+
+# the same four on the views' SPEF of each corner, which are not remade here
+.PHONY: check-clock-views check-clock-views-slow check-clock-views-fast check-clock-views-slow-shift \
+  check-clock-views-fast-shift
+check-clock-views: check-clock-views-slow check-clock-views-fast check-clock-views-slow-shift check-clock-views-fast-shift
+check-clock-views-slow check-clock-views-fast: check-clock-views-%: $(FINAL_DEF) scripts/check_clock.tcl
+	mkdir -p $(CHECKS_DIR)/clock
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef CHECK_SDC=$(SDC_FILE) CHECK_CORNER=$* \
+	  CHECK_MODE=func $(if $(CLOCK_SLEW_MAX),CHECK_CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX)) \
+	  $(if $(CLOCK_TREE_SLEW),CHECK_CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW)) \
+	  $(if $(CLOCK_LEAD_MIN_$*),CHECK_LEAD_MIN="$(CLOCK_LEAD_MIN_$*)") \
+	  CHECK_LIBERTY="$(CLOCK_LIBERTY_$*)" CHECK_REPORT=$(CHECKS_DIR)/clock/latency_views_$*.tsv \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clock.tcl > $(CHECKS_DIR)/clock/views_$*.log 2>&1; \
+	  status=$$?; grep -E '^(clock|core_clk|hclk)' $(CHECKS_DIR)/clock/views_$*.log; test $$status -eq 0
+
+check-clock-views-slow-shift check-clock-views-fast-shift: check-clock-views-%-shift: $(FINAL_DEF) scripts/check_clock.tcl
+	mkdir -p $(CHECKS_DIR)/clock
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef CHECK_SDC=$(SHIFT_SDC_FILE) CHECK_CORNER=$* \
+	  CHECK_MODE=shift $(if $(CLOCK_SLEW_MAX),CHECK_CLOCK_SLEW_MAX=$(CLOCK_SLEW_MAX)) \
+	  $(if $(CLOCK_TREE_SLEW),CHECK_CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW)) \
+	  CHECK_LIBERTY="$(CLOCK_LIBERTY_$*)" CHECK_REPORT=$(CHECKS_DIR)/clock/latency_views_$*_shift.tsv \
+	  openroad -exit -no_splash -threads $(NUM_CORES) scripts/check_clock.tcl > $(CHECKS_DIR)/clock/views_$*_shift.log 2>&1; \
+	  status=$$?; grep -E '^clock \($*, shift\)|FAIL' $(CHECKS_DIR)/clock/views_$*_shift.log; test $$status -eq 0
 
 check-tm2: $(FINAL_GDS) scripts/check_tm2.py
 	$(PYTHON_EXE) scripts/check_tm2.py --gds $(FINAL_GDS) --map $(PLATFORM_DIR)/sg13g2.map --top $(DESIGN_NAME)
@@ -651,6 +678,113 @@ $(COMPACT_DIR)/flow/1_floorplan.def: compact-floorplan
 # the release bars of the derivative, on the layout that make signoff built
 compact-release:
 	signoff run signoff/$(COMPACT_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-compact
+endif
+
+# Release 3.1: clock ECOs that hold every pin of the clock trees to the clock transition limit, on the routed
+# layout of release 1.2 (115 MHz) and on the routed layout of the 150 MHz grade. Each configuration reads the
+# limit in constraints/clock_transition.sdc after each mode's own constraints; its flow reads both from one file
+# of its own, which also gives the hand-off SDC. One stage script (flow/clock_eco.tcl) serves both, with the
+# settings of each. The other releases' stamps, folders and results are left as they were.
+CLOCK_TRANSITION_SDC := constraints/clock_transition.sdc
+CLOCK_ECO_STAGE := 5_clock_eco
+CLOCK_ECO_DIR := build/clock_eco
+CLOCK_ECO_NAME := $(DESIGN_NAME)_clock_eco
+G150_CLOCK_ECO_DIR := build/g150_clock_eco
+G150_CLOCK_ECO_NAME := $(DESIGN_NAME)_150_clock_eco
+
+# the variables of a clock ECO configuration: $(1) folder, $(2) name, $(3) folder of the release it starts from
+clock_eco_vars = RESULTS_DIR=$(1)/flow FINAL_STAGE=$(CLOCK_ECO_STAGE) VIEWS_DIR=$(1)/views CHECKS_DIR=$(1)/checks \
+  XPROP_BUILD=$(1)/checks/xprop SIGNOFF_DIR=build/signoff/$(2) SYNTH_DIR=$(3)/synth \
+  SYNTH_NETLIST_FILES=$(3)/synth/$(TOP).v SDC_FILE=$(1)/constraints/func.sdc \
+  SHIFT_SDC_FILE=$(1)/constraints/shift.sdc POWER_DIR=$(1)/power SIGNOFF_CONFIG=signoff/$(2).toml \
+  SIGNOFF_CI_DIR=$(SIGNOFF_CI_DIR)/$(notdir $(1)) CLOCK_TREE_SLEW=1 CLOCK_VIEWS_CHECK=1
+CLOCK_ECO_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 $(call clock_eco_vars,$(CLOCK_ECO_DIR),$(CLOCK_ECO_NAME),$(ECO_DIR)) \
+  RTL_FILES="$(ECO_RTL_FILES)" SCAN_REPORT=$(LOG_DIR)/2_place.log
+G150_CLOCK_ECO_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 CORE_PERIOD=$(G150_PERIOD) \
+  $(call clock_eco_vars,$(G150_CLOCK_ECO_DIR),$(G150_CLOCK_ECO_NAME),$(G150_DIR)) RTL_FILES="$(G150_RTL_FILES)" \
+  SCAN_REPORT=$(G150_DIR)/flow/logs/2_place.log \
+  POWER_PERIOD_NS=$(G150_PERIOD) CLOCK_LEAD_MIN_slow="$(G150_LEAD_MIN_slow)" CLOCK_LEAD_MIN_fast="$(G150_LEAD_MIN_fast)"
+
+ifndef GRADE_LEVEL
+# each mode's constraints followed by the clock transition limit
+$(CLOCK_ECO_DIR)/constraints/%.sdc $(G150_CLOCK_ECO_DIR)/constraints/%.sdc: constraints/%.sdc $(CLOCK_TRANSITION_SDC)
+	mkdir -p $(dir $@)
+	{ echo "# generated by make from $^"; cat $^; } > $@
+
+# $(1) folder, $(2) start folder, $(3) settings, $(4) period or empty
+define clock_eco_stage
+$$(eval $$(call stamp,$(notdir $(1))_layout,$(2)/flow/5_final.def flow/setup.tcl flow/settings.tcl flow/clock_eco.tcl \
+  $(3) $(1)/constraints/func.sdc $(1)/constraints/shift.sdc,$(RCX_RULES) $(4)))
+$(1)/flow/$(CLOCK_ECO_STAGE).def: $(STAMP_DIR)/$(notdir $(1))_layout.sha256
+	mkdir -p $(1)/flow/logs
+	FLOW_STAGE=$(CLOCK_ECO_STAGE) RESULTS_DIR=$(1)/flow REPORTS_DIR=$(1)/flow/reports CLOCK_ECO_BASE_DB=$(2)/flow/5_final.odb \
+	  CLOCK_ECO_SETTINGS=$(3) SDC_FILE=$(1)/constraints/func.sdc SHIFT_SDC_FILE=$(1)/constraints/shift.sdc \
+	  $(if $(4),CORE_PERIOD=$(4)) $$(PNR) $(1)/flow/logs/$(CLOCK_ECO_STAGE).log flow/clock_eco.tcl
+endef
+$(eval $(call clock_eco_stage,$(CLOCK_ECO_DIR),$(ECO_DIR),flow/clock_eco_115.tcl,))
+$(eval $(call clock_eco_stage,$(G150_CLOCK_ECO_DIR),$(G150_DIR),flow/clock_eco_150.tcl,$(G150_PERIOD)))
+
+# the start's layout first, then the stage
+.PHONY: clock-eco-layout g150-clock-eco-layout clock-eco-trial g150-clock-eco-trial
+clock-eco-layout: eco-final
+	$(MAKE) --no-print-directory $(CLOCK_ECO_DIR)/flow/$(CLOCK_ECO_STAGE).def
+
+g150-clock-eco-layout: g150-final
+	$(MAKE) --no-print-directory $(G150_CLOCK_ECO_DIR)/flow/$(CLOCK_ECO_STAGE).def
+
+# the changes and their legalization without routing, for the goals of the frozen check
+clock-eco-trial g150-clock-eco-trial: %clock-eco-trial:
+	$(MAKE) --no-print-directory $(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR))/constraints/func.sdc \
+	  $(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR))/constraints/shift.sdc
+	mkdir -p $(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR))/trial
+	CLOCK_ECO_TRIAL=1 FLOW_STAGE=$(CLOCK_ECO_STAGE) RESULTS_DIR=$(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR))/trial \
+	  REPORTS_DIR=$(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR))/trial \
+	  CLOCK_ECO_BASE_DB=$(if $*,$(G150_DIR),$(ECO_DIR))/flow/5_final.odb \
+	  CLOCK_ECO_SETTINGS=flow/clock_eco_$(if $*,150,115).tcl SDC_FILE=$(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR))/constraints/func.sdc \
+	  SHIFT_SDC_FILE=$(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR))/constraints/shift.sdc $(if $*,CORE_PERIOD=$(G150_PERIOD)) \
+	  $(PNR) $(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR))/trial/trial.log flow/clock_eco.tcl
+
+# Margins that the clock ECO touches, before (the start's layout) and after, at both corners in both modes, each
+# session with one corner loaded and the views' SPEF of that corner; the table compares them.
+# $(1) folder, $(2) start folder, $(3) period or empty
+MARGIN_RUNS := slow_func fast_func slow_shift fast_shift
+define clock_eco_margins
+	mkdir -p $(1)/margins
+	@status=0; pids=""; for side in before after; do \
+	  if test $$side = before; then def=$(2)/flow/5_final.def; views=$(2)/views; \
+	  else def=$(1)/flow/5_final.def; views=$(1)/views; fi; \
+	  for run in $(MARGIN_RUNS); do \
+	    corner=$${run%_*}; mode=$${run#*_}; \
+	    if test $$corner = slow; then liberty="$(SLOW_LIB_FILES)"; else liberty="$(FAST_LIB_FILES)"; fi; \
+	    $(if $(3),CORE_PERIOD=$(3)) MARGIN_LIBERTY="$$liberty" MARGIN_DEF=$$def \
+	      MARGIN_SPEF=$$views/$(DESIGN_NAME)_$$corner.spef MARGIN_SDC="constraints/$$mode.sdc" MARGIN_CORNER=$$corner \
+	      MARGIN_MODE=$$mode MARGIN_OUT=$(1)/margins/$${side}_$$run.tsv openroad -exit -no_splash -threads 2 \
+	      scripts/clock_margins.tcl > $(1)/margins/$${side}_$$run.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; pids=""; \
+	done; \
+	if test $$status -ne 0; then grep -h '^margins: FAIL' $(1)/margins/*.log; exit 1; fi
+	python3 scripts/clock_margins.py --before $(addprefix $(1)/margins/before_,$(addsuffix .tsv,$(MARGIN_RUNS))) \
+	  --after $(addprefix $(1)/margins/after_,$(addsuffix .tsv,$(MARGIN_RUNS))) > $(1)/margins/table.rst
+	python3 scripts/clock_margins.py --before $(addprefix $(1)/margins/before_,$(addsuffix .tsv,$(MARGIN_RUNS))) \
+	  --after $(addprefix $(1)/margins/after_,$(addsuffix .tsv,$(MARGIN_RUNS))) --text > $(1)/margins/table.txt
+	grep -E 'worst|hold/|sram_lead|hclk_minus|port_register_margin' $(1)/margins/table.txt | head -n 60
+endef
+
+.PHONY: clock-eco-margins g150-clock-eco-margins
+clock-eco-margins: clock-eco-views
+	$(call clock_eco_margins,$(CLOCK_ECO_DIR),$(ECO_DIR),)
+
+g150-clock-eco-margins: g150-clock-eco-views
+	$(call clock_eco_margins,$(G150_CLOCK_ECO_DIR),$(G150_DIR),$(G150_PERIOD))
+
+# any other target of the flow or the checks, for either configuration: clock-eco-final, clock-eco-views,
+# g150-clock-eco-check-clock, ...
+clock-eco-%: clock-eco-layout
+	$(MAKE) --no-print-directory $* $(CLOCK_ECO_VARS)
+
+g150-clock-eco-%: g150-clock-eco-layout
+	$(MAKE) --no-print-directory $* $(G150_CLOCK_ECO_VARS)
 endif
 
 # Sign-off of release 3.0 from a clean checkout: the layouts and views of release 1.1, the ECO of release 1.2, the

@@ -60,7 +60,9 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 # timing with propagated clocks and no derates, so that latency is the tree's own delay
 set clock_tree_built 1
 if {[catch {
-  read_sdc [readable [require CHECK_SDC]]
+  foreach sdc [require CHECK_SDC] {
+    read_sdc [readable $sdc]
+  }
   unset_timing_derate
   if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef [readable $::env(CHECK_SPEF)]
@@ -227,6 +229,17 @@ if {$tree_check eq "1"} {
     lappend tree_slews [list $slew $name]
   }
   set tree_slews [lsort -real -decreasing -index 0 $tree_slews]
+  foreach entry [lrange $tree_slews 0 9] {
+    puts [format "clock (%s, %s): tree pin %s %.1f ps" $corner $mode [lindex $entry 1] [expr {[lindex $entry 0] * 1000}]]
+  }
+  # with CHECK_TREE_LIST (ns), every tree pin over it
+  if {[info exists ::env(CHECK_TREE_LIST)] && $::env(CHECK_TREE_LIST) ne ""} {
+    foreach entry $tree_slews {
+      if {[lindex $entry 0] > $::env(CHECK_TREE_LIST)} {
+        puts [format "clock (%s, %s): tree pin over %s %.1f ps" $corner $mode [lindex $entry 1] [expr {[lindex $entry 0] * 1000}]]
+      }
+    }
+  }
   set over {}
   foreach entry $tree_slews {
     if {[lindex $entry 0] <= $limit} {
