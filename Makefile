@@ -293,7 +293,7 @@ $(POWER_DIR)/breakdown.txt: $(POWER_DIR)/instances.tsv scripts/power_breakdown.p
   check-clock-fast-shift check-tm2 check-current \
   check-views check-views-bad
 CHECKS := xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current check-views
-checks: checks-base checks-eco checks-g150 checks-compact check-clock-tree-bad
+checks: checks-base checks-eco checks-g150 checks-compact check-clock-tree-bad checks-clock-eco checks-g150-clock-eco
 checks-base: $(CHECKS)
 
 # the log of the stage that stitched the chains, which the ECO leaves as they are
@@ -778,6 +778,37 @@ clock-eco-margins: clock-eco-views
 g150-clock-eco-margins: g150-clock-eco-views
 	$(call clock_eco_margins,$(G150_CLOCK_ECO_DIR),$(G150_DIR),$(G150_PERIOD))
 
+# Own checks of each clock ECO's layout: those of release 1.2 (the clock check also on the views' SPEF, with every
+# tree pin held to the limit), scan capture, power, the before-and-after margins, and its LEF against release 1.2's.
+.PHONY: checks-clock-eco checks-g150-clock-eco clock-eco-lef g150-clock-eco-lef clock-eco-release g150-clock-eco-release
+checks-clock-eco: clock-eco-views
+	$(MAKE) --no-print-directory -k $(CHECKS) scan-capture power $(CLOCK_ECO_VARS)
+	$(MAKE) --no-print-directory clock-eco-margins clock-eco-lef
+
+checks-g150-clock-eco: g150-clock-eco-views
+	$(MAKE) --no-print-directory -k $(CHECKS) scan-capture power $(G150_CLOCK_ECO_VARS)
+	$(MAKE) --no-print-directory g150-clock-eco-margins g150-clock-eco-lef
+
+# A clock ECO's LEF must equal release 1.2's in all but the antenna data of its pins.
+clock-eco-lef g150-clock-eco-lef: %clock-eco-lef: eco-views
+	$(MAKE) --no-print-directory $*clock-eco-views
+	@views=$(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR)); mkdir -p $$views/checks; \
+	grep -v ANTENNA $(ECO_DIR)/views/$(DESIGN_NAME).lef > $$views/checks/lef_reference.txt; \
+	grep -v ANTENNA $$views/views/$(DESIGN_NAME).lef > $$views/checks/lef_clock_eco.txt; \
+	if cmp -s $$views/checks/lef_reference.txt $$views/checks/lef_clock_eco.txt; then \
+	  echo "LEF of $$views equals release 1.2's but for the pins' antenna data"; \
+	else \
+	  diff $$views/checks/lef_reference.txt $$views/checks/lef_clock_eco.txt | head -n 20; \
+	  echo "LEF of $$views differs from release 1.2's"; false; \
+	fi
+
+# the release bars of the two clock ECOs, on the layouts that make signoff built
+clock-eco-release:
+	signoff run signoff/$(CLOCK_ECO_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-clock-eco
+
+g150-clock-eco-release:
+	signoff run signoff/$(G150_CLOCK_ECO_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-g150-clock-eco
+
 # any other target of the flow or the checks, for either configuration: clock-eco-final, clock-eco-views,
 # g150-clock-eco-check-clock, ...
 clock-eco-%: clock-eco-layout
@@ -787,23 +818,29 @@ g150-clock-eco-%: g150-clock-eco-layout
 	$(MAKE) --no-print-directory $* $(G150_CLOCK_ECO_VARS)
 endif
 
-# Sign-off of release 3.0 from a clean checkout: the layouts and views of release 1.1, the ECO of release 1.2, the
-# 150 MHz grade and the compact derivative, built in turn; their four sign-off runs side by side, each with
-# SIGNOFF_JOBS threads and its output in build/signoff/NAME.log; then the own checks of the four layouts. Every
-# part runs; any one failing fails the target.
+# Sign-off of release 3.1 from a clean checkout: the layouts and views of release 1.1, the ECO of release 1.2, the
+# 150 MHz grade, the compact derivative and the two clock ECOs, built in turn; their six sign-off runs in batches of
+# SIGNOFF_BATCH side by side (four took 40 GB of the machine's 47 GB), each with SIGNOFF_JOBS threads and its
+# output in build/signoff/NAME.log; then the own checks of the six layouts. Every part runs; any one failing fails
+# the target.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_LEVELS := $(DESIGN_NAME) $(ECO_NAME) $(G150_NAME) $(COMPACT_NAME)
+SIGNOFF_BATCH ?= 3
+SIGNOFF_LEVELS := $(DESIGN_NAME) $(ECO_NAME) $(G150_NAME) $(COMPACT_NAME) $(CLOCK_ECO_NAME) $(G150_CLOCK_ECO_NAME)
 
 .PHONY: signoff-layouts
 signoff-layouts: final views eco-synth eco-views g150-synth g150-views compact-synth compact-views
+	$(MAKE) --no-print-directory clock-eco-views
+	$(MAKE) --no-print-directory g150-clock-eco-views
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layouts || status=1; \
 	mkdir -p build/signoff; \
-	pids=""; \
+	pids=""; count=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
+	  count=$$((count + 1)); \
+	  if test $$count -eq $(SIGNOFF_BATCH); then for pid in $$pids; do wait $$pid || status=1; done; pids=""; count=0; fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -n 1 build/signoff/$$level.log)"; done; \

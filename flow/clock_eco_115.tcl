@@ -1,7 +1,7 @@
 # Clock ECO settings of the 115 MHz configuration on the routed layout of release 1.2. Its hold into the macros
 # at the fast corner is thin (+0.060 ns into u_ct_buf at sign-off), so no SRAM clock lead may end more than 0.02 ns
 # shorter than at the start (at the slow corner), and a lead that the tree's changes shorten is cured by an
-# earlier tap. A longer lead costs only the macros' input setup, over 1.4 ns at 115 MHz, so only a lead over
+# earlier tap. A longer lead costs only the macros' input setup, 3.9 ns or more at 115 MHz, so only a lead over
 # 1.05 ns is trimmed by a tune buffer.
 set CLOCK_TUNE 1
 set SRAM_CLOCK_LEAD 1.0

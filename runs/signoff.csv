@@ -39,6 +39,44 @@ mineola_dec_150,setup_slack_ns,0.091332
 mineola_dec_150,synth_cells,28012
 mineola_dec_150,timed_endpoints,46941
 mineola_dec_150,wire_length_um,2.36633e+06
+mineola_dec_150_clock_eco,bench_cycles,73471
+mineola_dec_150_clock_eco,bench_decap_interval_cycles,14415
+mineola_dec_150_clock_eco,bench_latency_cycles,28229
+mineola_dec_150_clock_eco,bench_steady_end_ns,300751
+mineola_dec_150_clock_eco,bench_steady_start_ns,108512
+mineola_dec_150_clock_eco,cell_area_um2,847893
+mineola_dec_150_clock_eco,core_area_um2,2.62567e+06
+mineola_dec_150_clock_eco,decaps_per_s,10405.3
+mineola_dec_150_clock_eco,die_area_um2,2.73301e+06
+mineola_dec_150_clock_eco,excepted_endpoints,8340
+mineola_dec_150_clock_eco,exceptions,12
+mineola_dec_150_clock_eco,hold_slack_ns,0.058444
+mineola_dec_150_clock_eco,latency_spread_cycles,0
+mineola_dec_150_clock_eco,max_delays_ns,6.667
+mineola_dec_150_clock_eco,period_ns,6.667
+mineola_dec_150_clock_eco,power_mw,35.5162
+mineola_dec_150_clock_eco,setup_slack_ns,0.206203
+mineola_dec_150_clock_eco,synth_cells,28012
+mineola_dec_150_clock_eco,timed_endpoints,46941
+mineola_dec_clock_eco,bench_cycles,73440
+mineola_dec_clock_eco,bench_decap_interval_cycles,14415
+mineola_dec_clock_eco,bench_latency_cycles,28229
+mineola_dec_clock_eco,bench_steady_end_ns,392279
+mineola_dec_clock_eco,bench_steady_start_ns,141458
+mineola_dec_clock_eco,cell_area_um2,842488
+mineola_dec_clock_eco,core_area_um2,2.62567e+06
+mineola_dec_clock_eco,decaps_per_s,7973.81
+mineola_dec_clock_eco,die_area_um2,2.73301e+06
+mineola_dec_clock_eco,excepted_endpoints,8340
+mineola_dec_clock_eco,exceptions,12
+mineola_dec_clock_eco,hold_slack_ns,0.038797
+mineola_dec_clock_eco,latency_spread_cycles,0
+mineola_dec_clock_eco,max_delays_ns,8.7
+mineola_dec_clock_eco,period_ns,8.7
+mineola_dec_clock_eco,power_mw,27.4282
+mineola_dec_clock_eco,setup_slack_ns,2.07582
+mineola_dec_clock_eco,synth_cells,28015
+mineola_dec_clock_eco,timed_endpoints,46941
 mineola_dec_compact,bench_cycles,73440
 mineola_dec_compact,bench_decap_interval_cycles,14415
 mineola_dec_compact,bench_latency_cycles,28229
