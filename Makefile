@@ -782,12 +782,12 @@ g150-clock-eco-margins: g150-clock-eco-views
 # tree pin held to the limit), scan capture, power, the before-and-after margins, and its LEF against release 1.2's.
 .PHONY: checks-clock-eco checks-g150-clock-eco clock-eco-lef g150-clock-eco-lef clock-eco-release g150-clock-eco-release
 checks-clock-eco: clock-eco-views
-	$(MAKE) --no-print-directory -k $(CHECKS) scan-capture power $(CLOCK_ECO_VARS)
-	$(MAKE) --no-print-directory clock-eco-margins clock-eco-lef
+	@status=0; $(MAKE) --no-print-directory -k $(CHECKS) scan-capture power $(CLOCK_ECO_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k clock-eco-margins clock-eco-lef || status=1; exit $$status
 
 checks-g150-clock-eco: g150-clock-eco-views
-	$(MAKE) --no-print-directory -k $(CHECKS) scan-capture power $(G150_CLOCK_ECO_VARS)
-	$(MAKE) --no-print-directory g150-clock-eco-margins g150-clock-eco-lef
+	@status=0; $(MAKE) --no-print-directory -k $(CHECKS) scan-capture power $(G150_CLOCK_ECO_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k g150-clock-eco-margins g150-clock-eco-lef || status=1; exit $$status
 
 # A clock ECO's LEF must equal release 1.2's in all but the antenna data of its pins.
 clock-eco-lef g150-clock-eco-lef: %clock-eco-lef: eco-views
