@@ -43,11 +43,16 @@ parse. A missing file, section or report line is a failure, never a pass.
      - Final DEF and SPEF, Liberty at slow and fast
      - Clock slew of at most 150 ps at every register and macro clock pin, at the slow and fast corners in func
        and shift mode. For the 150 MHz grade, SRAM clock leads of at least 0.94 ns (key banks, slow) and
-       0.34 ns (every macro, fast). For the compact derivative, 150 ps at every pin of the clock tree as well
-   * - ``g150-lef``
-     - LEF of the 150 MHz grade
-     - The grade's and release 1.2's LEF views
+       0.34 ns (every macro, fast). For the compact derivative, 150 ps at every pin of the clock tree as well,
+       and for the clock ECO configurations also on the views' SPEF
+   * - ``g150-lef``, ``clock-eco-lef``, ``g150-clock-eco-lef``
+     - LEF of the 150 MHz grade and of the clock ECO configurations
+     - The configuration's and release 1.2's LEF views
      - Equal line for line, apart from the pins' antenna data
+   * - ``clock-eco-margins``, ``g150-clock-eco-margins``
+     - Margins of the clock ECO configurations
+     - The start and ECO layouts with their views' SPEF, Liberty at slow and fast, both modes' constraints
+     - None. A before-and-after table only
    * - ``check-current``
      - Grid current density
      - Segment currents of the sign-off run, final DEF, LEFs
@@ -382,6 +387,89 @@ a copy of release 1.2's LEF with the pin bist_done moved by 10 um::
     < RECT  1687.5 0 1687.7 0.72 ;
     > RECT  1677.5 0 1677.7 0.72 ;
     LEF of the 150 MHz grade differs from /tmp/lefbad/mineola_dec.lef
+
+Clock ECO configurations
+------------------------
+
+``make checks`` also runs the checks of the two clock ECO configurations of release 3.1 (``make
+checks-clock-eco`` and ``make checks-g150-clock-eco``), with their files in ``build/clock_eco/checks`` and
+``build/g150_clock_eco/checks``. These are the checks of release 1.2, scan capture included, with the power
+breakdown, on the ECO's layout, followed by the margins table and the LEF comparison below. The 150 MHz
+configuration keeps the grade's SRAM lead floors.
+
+The clock check holds every pin of both trees to the specification's clock transition limit of 150 ps
+(``CLOCK_TREE_SLEW=1``) at the slow and fast corners in func and shift mode, first on the flow's extraction, the
+SPEF of the ECO stage, and then on the views' SPEF of each corner, which is sign-off's extraction with the corner's
+capacitance unit (``CLOCK_VIEWS_CHECK=1``, targets ``check-clock-views-*``). That makes eight sessions. Every
+session with the tree slew prints its ten worst tree pins. Two more inputs serve the clock ECO stage, which runs
+the check at the slow corner in func mode to measure each round:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Input
+     - Use
+   * - ``CHECK_TREE_LIST``
+     - A slew in ns. Every tree pin over it is printed, whether the check passes or fails. The stage gives its
+       aim of 0.130 ns.
+   * - ``CHECK_SDC``
+     - One or more constraints files, read in order. make gives the file that it writes for each mode of a clock
+       ECO configuration, the mode's constraints followed by the limit.
+
+In runs clock_eco_115 and clock_eco_150 the 115 MHz configuration passed all eight sessions, worst 131.3 ps slow
+and 97.8 ps fast on the flow's extraction and 141.2 and 86.6 ps on the views' SPEF; the 150 MHz configuration failed
+the four slow-corner sessions on its open pin alone (162.7 ps flow, 158.1 ps views) and passed the fast ones
+(117.9 and 103.9 ps).
+
+``make clock-eco-margins`` and ``make g150-clock-eco-margins`` compare the margins that a clock ECO touches
+before and after it. ``scripts/clock_margins.tcl`` times the start layout with its views' SPEF and the ECO layout
+with its own, in one OpenROAD session for each corner and mode with that corner alone loaded, eight sessions in
+all, with the constraints and derates as sign-off applies them. Each session writes its figures to a TSV file that
+ends with a line counting them, and ``scripts/clock_margins.py`` sets them side by side in
+``build/clock_eco/margins/table.rst`` (and ``table.txt``), or in ``build/g150_clock_eco/margins``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Content
+   * - ``setup``, ``hold``
+     - Worst slack of each clock and of the block
+   * - ``macro_read_setup``, ``macro_input_setup``, ``macro_input_hold``
+     - Worst slack of the read into each macro's capture register, and into each macro's inputs
+   * - ``macro_pin_hold``
+     - Worst hold slack of each macro type and pin class
+   * - ``sram_lead``
+     - Lead of each macro clock pin over the core registers' mean arrival
+   * - ``latency_min``, ``latency_mean``, ``latency_max``, ``skew``, ``hclk_minus_core_clk``
+     - Clock arrivals at the register clock pins of each clock
+   * - ``port_register_offset``, ``port_register_spread``, ``port_register_margin``
+     - Largest distance of a port register from its clock's mean, the spread of the port registers, and the
+       margin left against sign-off's bound for a block with macros (the larger of 3% of the period and
+       500 ps from the mean)
+
+The table has no limit, since sign-off and the clock check judge the margins. It fails when a session cannot read
+the layout or constraints, finds a clock missing or ideal or a figure without a value, and when a TSV file lacks
+its header or its counting line, holds a line that is not a figure or a figure twice, or lacks a figure of the
+layout before. A floor can be set with ``--bound NAME[@CORNER]=FLOOR``, which make does not use. Its run on a bad
+input: given an after-file cut after 40 lines, the table script stopped with "margins: FAIL, ... is incomplete (no trailer that counts its figures)" and exit 1.
+
+``make clock-eco-lef`` and ``make g150-clock-eco-lef`` compare each configuration's LEF view with release 1.2's,
+line for line without the pins' antenna data, as ``make g150-lef`` does for the grade. The 115 MHz LEF passed in
+run clock_eco_115, and the 150 MHz LEF in run clock_eco_150. Both targets were seen to fail with one pin of the
+view (bist_done) moved by 10 um, printing the changed RECT line and "LEF of ... differs from release 1.2's"; the
+view was restored and its manifest written again afterwards.
+
+The tree slew check is seen to fail twice in release 3.1. ``make check-clock-tree-bad`` still runs the check on
+the final layout of the grade, which release 3.1 leaves as release 2.0 built it, with the grade's constraints and
+no limit file, and the check still fails there on the tree slew, so the target passes. In run g150_signoff it
+failed on 35 pins over 150 ps, the worst clkbuf_leaf_60_core_clk/A at 448.5 ps, and its figures in the closure run
+of release 3.1 are in the run record Closure run of release 3.1. The clock check of the 150 MHz clock ECO configuration fails on the pin that its
+settings list as open, sram_clock_buffer_4/A, at 162.7 ps on the flow's extraction at the slow corner in run
+clock_eco_150, so ``make checks`` and ``make signoff`` fail until that pin is closed (mineola-dec verification,
+section Known weaknesses).
 
 Grid current density
 --------------------

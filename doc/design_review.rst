@@ -383,3 +383,91 @@ fix. The last column gives the result in the derivative's whole sign-off run com
 
 The reviewer did not count IR drop as a fault: with the grid's pitches kept, the current per unit area rises by
 about a quarter. The derivative's drop is 0.054% on VSS and 0.052% on VDD at sign-off, against a limit of 2.5%.
+
+Review of the clock transition limit
+------------------------------------
+
+The clock ECOs of release 3.1, which hold every tree pin of release 1.2 and of the 150 MHz grade to 150 ps, were
+worked against the margins that they touch, at both corners and in both modes, from the kit's Liberty tables and
+the release records, by a reviewer who had no part in the plan (cases T1 to T5). The specification's section
+Clock transition limit states each fix. The last column gives the result in the stage and margin runs
+clock_eco_115 and clock_eco_150, and in the sign-off runs of the two configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - The grade's 448.5 ps pin hangs on an sg13g2_buf_2 at about 0.135 pF, and a buf_4 still gives 229 ps. As a
+       buf_8 the driver and the sharper edge take about 0.31 ns (slow) and 0.12 ns (fast) off every one of up to
+       eight leaves behind it, against the 0.15 and 0.05 ns of the plan. A key bank read then goes from +0.216 to
+       about -0.08 ns, or the +0.080 ns fast hold to about -0.03 ns.
+     - High
+     - Each change's shift is estimated at both corners at every register and macro clock pin behind it, the
+       driver takes the smallest size or copy that meets the aim, and a driver whose loads become more than
+       0.04 ns early gets a delay cell at its own input.
+     - Sign-off setup and hold at every corner on the two configurations; the before-and-after margins table.
+     - clock_eco_115: setup +2.008 to +2.076 ns (slow), hold +0.060 to +0.039 ns (fast). clock_eco_150: key
+       bank reads +0.216..+0.337 to +0.206..+0.315 ns, setup +0.091 to +0.206 ns, hold +0.080 to +0.058 ns.
+       Sign-off (clock_eco_115_signoff, clock_eco_150_signoff): passed, setup +2.076 / +0.206 ns, hold
+       +0.039 / +0.058 ns at the fast corner.
+   * - T2
+     - Clock gates, the fixed hclk and SRAM tune chains and a buf_16 above about 0.34 pF cannot be sized out, and
+       a split adds about 0.19 ns (slow) and 0.08 ns (fast). A grade key bank behind a split falls from a lead of
+       1.010 ns to about 0.82 ns, under its floor of 0.94 ns, and release 1.2's +0.060 ns fast input hold goes to
+       about -0.03 ns.
+     - High
+     - Each configuration budgets its SRAM clock leads (shortest and longest lead, later and earlier taps), a
+       late SRAM branch is cured by its tap or its tune buffers, and the grade's lead trim, hclk match and floors
+       run again in the ECO stage.
+     - The clock check's lead floors; sign-off hold and setup on the macro pins.
+     - clock_eco_115: leads 0.635-0.822 to 0.721-1.056 ns (slow), input hold of u_ct_buf +0.057 ns (fast).
+       clock_eco_150: key bank leads 0.976-1.070 ns (slow, floor 0.94), u_err_buf0 0.346 ns (fast, floor 0.34),
+       hold into u_err_buf0 +0.058 ns (fast). At the fast corner the clock check passed the lead floors; at the slow corner it stops on the open pin before it judges them, and the leads it prints (key banks 0.976 to 1.070 ns) lie over the floor of 0.94 ns. Sign-off's hold and setup on the macro pins passed in both configurations.
+   * - T3
+     - Sign-off's slow extraction gives about 12% more capacitance than the flow's. A pin repaired to 140 ps would
+       read about 157 ps at sign-off, and the compact derivative's 125.1 ps about 140 to 158 ps.
+     - Medium
+     - The ECO aims at 130 ps on the flow's extraction, and the clock check also runs on the views' SPEF,
+       sign-off's extraction.
+     - Sign-off's slew check with the new constraint; the clock check on both extractions.
+     - Flow's extraction at the end of the stage: clock_eco_115 one net over 130 ps (131.3 ps), none over
+       150 ps; clock_eco_150 two nets over 130 ps (up to 142.8 ps) and one pin open at 162.7 ps. On the views' SPEF
+       the worst pins read 141.2 ps (115 MHz) and 158.1 ps at the open pin, 144.4 ps at the next (150 MHz);
+       sign-off's slew check with the constraint passed in both sign-off runs.
+   * - T4
+     - Upsizing needs 8 to 20 more sites and a split 13, with every other cell locked. Moving data cells would
+       reroute all their nets, and a reroute count taken from the failing nets alone misses the input net of
+       every resized driver.
+     - Medium
+     - Data cells stay locked, a new or larger cell stays within 10 um along the rows and three rows across of
+       its place or is reported, and a trial legalization before the first routed run gives the counts.
+     - Sign-off's frozen check with those targets.
+     - Trial (cells added, removed, resized, moved, nets routed): 115 MHz 7, 1, 6, 0, 29; 150 MHz 7, 3, 9, 0,
+       32. Targets (three rounds the size of the first for added and removed cells, twice its resizes, moves
+       only for resized cells, four times its nets): 21, 3, 12, 6, 116 and 21, 9, 18, 9, 128. Sign-off's frozen
+       check: 16, 1, 6, 5, 103 and 14, 6, 10, 7, 91, within the targets (clock_eco_115_record,
+       clock_eco_150_record). The trial mode was written after the first routed runs of the stage's
+       development, so the targets were set from it after those runs, not before them.
+   * - T5
+     - Release 3.0 is signed off and released, and the plan added the constraint to its modes and hand-off SDC
+       under the same name and number, with a margin that T3 puts in doubt.
+     - Medium
+     - Release 3.0 keeps its configuration, and only the two new configurations read the constraint.
+     - ``make signoff`` rebuilding release 3.0 with the hashes of its closure run.
+     - Release 3.0's configuration and constraints are unchanged. In closure_3_1 the netlists, LEF and DEFs of
+       releases 1.1, 1.2 and 2.0 and the compact derivative's netlist and LEF equal release 3.0's closure run;
+       the derivative's routed DEF differs in the wiring of one data net (_0445_), and its sign-off run
+       stands in that run record.
+
+The reviewer also corrected the bound on the port registers' clock arrivals to sign-off's figure for a block with
+macros (the larger of 3% of the period and 500 ps from the mean), and asked that the nets from the clock ports,
+driven in the constraints by an sg13g2_buf_2, be among the checked pins. The margins table measures the first (runs
+clock_eco_115 and clock_eco_150, 0.134 ns from the mean and at least 0.408 ns of margin at the slow corner), and
+the clock check traces every clock net from its port.

@@ -289,6 +289,102 @@ model and layout was 0.2 ps at the slow corner and 0.1 ps at the fast corner.
 
 Every figure lies within the check's limits of 5 ps optimistic and 50 ps pessimistic.
 
+Clock ECO configurations
+------------------------
+
+Release 3.1 adds two configurations that change only the clock trees, so that every pin of both trees stays within
+the specification's clock transition limit of 150 ps at the slow and fast corners in both modes (mineola-dec
+specification, section Clock transition limit). ``mineola_dec_clock_eco`` is the routed ECO layout of release 1.2
+at 115 MHz with a clock ECO, and ``mineola_dec_150_clock_eco`` is the routed layout of the 150 MHz grade (release
+2.0) with one. ``make clock-eco-views`` and ``make g150-clock-eco-views`` write their views to
+``build/clock_eco/views`` and ``build/g150_clock_eco/views``, with the file names and manifest of section Hand-off
+views.
+
+Each configuration reads its mode's constraints and then the limit, ``set_max_transition 0.150 -clock_path`` on
+core_clk and hclk. The flow reads both from one file that make writes for each mode, and the hand-off SDC is
+written from that file, so it carries the limit. Data pins keep the kit's limits. The limit on the net from each
+clock port was met with the constraints' sg13g2_buf_2 driving the port, so a chip that drives a clock pin with a
+slower edge must check that net again.
+
+What stays and what changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Clock ECO configurations
+   * - Outline, pins, pin order, macros, grid
+     - Those of release 1.2, held by sign-off's frozen check against the start layout
+   * - LEF
+     - Release 1.2's, line for line, apart from the pins' antenna data (``make clock-eco-lef``, passed in run
+       clock_eco_115; ``make g150-clock-eco-lef``, passed in run clock_eco_150). A chip's antenna check must
+       read the LEF of the configuration that it places.
+   * - Data cells
+     - Unchanged and in their places. Only clock cells are sized, copied, added, removed or given other taps,
+       and the nets on their pins are routed again.
+   * - GDS, netlist, SPEF, Liberty, SDC
+     - The configuration's own, written from its layout. The SDC holds the limit.
+   * - Insertion delay and SRAM clock leads
+     - Changed, as below
+
+The figures below were timed on the views' SPEF, arrivals without derates and slacks with the constraints'
+derates as sign-off times them, in the margin runs clock_eco_115 and clock_eco_150, whose figures of the start layouts equal sign-off's (sections
+Insertion delay and 150 MHz grade). Sign-off's own runs of the ECO layouts (clock_eco_115_signoff,
+clock_eco_150_signoff) give the same worst slacks: setup +2.076 and +0.206 ns at slow, hold +0.165 / +0.099 /
++0.039 ns and +0.258 / +0.125 / +0.058 ns at slow / typical / fast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure (ns), slow / fast
+     - Release 1.2
+     - 115 MHz clock ECO
+     - Release 2.0
+     - 150 MHz clock ECO
+   * - Mean arrival at the core_clk registers
+     - 1.854 / 0.784
+     - 1.801 / 0.802
+     - 1.914 / 0.842
+     - 1.709 / 0.787
+   * - Mean arrival at the hclk registers
+     - 1.903 / 0.808
+     - 1.796 / 0.763
+     - 1.860 / 0.794
+     - 1.669 / 0.713
+   * - hclk mean less core_clk mean
+     - +0.049 / +0.024
+     - -0.005 / -0.039
+     - -0.054 / -0.047
+     - -0.040 / -0.075
+   * - Largest distance of a core_clk port register from the mean, slow
+     - 0.130
+     - 0.134
+     - 0.076
+     - 0.092
+   * - SRAM clock leads, slow
+     - 0.635 to 0.822
+     - 0.721 to 1.056
+     - 1.024 to 1.110
+     - 0.833 to 1.070
+   * - SRAM clock leads, fast
+     - 0.243 to 0.341
+     - 0.292 to 0.482
+     - 0.438 to 0.503
+     - 0.346 to 0.486
+
+At 115 MHz every SRAM clock lead grew, and at 150 MHz the error buffers' leads fell from 1.10 to 0.83 ns, within
+the specification's budgets. The worst hold of a shift path at the fast corner is +0.039 ns at 115 MHz and
++0.058 ns at 150 MHz (section Shift mode gives +0.060 ns for release 1.2). The chip must take all the views of
+one configuration together and time the block again, since the insertion delay in its Liberty models changed.
+
+At 115 MHz a chip should take ``mineola_dec_clock_eco`` once it is signed off (release notes, section Release 3.1), and release 1.2
+until then. At 150 MHz it should take release 2.0 until the one tree pin that ``mineola_dec_150_clock_eco`` leaves
+over the limit is closed (sram_clock_buffer_4/A, 162.7 ps on the flow's extraction in run clock_eco_150,
+mineola-dec verification, section Known weaknesses). Both configurations keep release 1.2's site, so a change of
+configuration needs no new floorplan of the chip.
+
 Hand-off views
 --------------
 

@@ -1,6 +1,119 @@
 mineola-dec releases
 ====================
 
+Release 3.1
+-----------
+
+Release 3.1 holds every pin of the clock trees, not only the register and macro clock pins, to the specification's
+clock transition limit of 150 ps at the slow and fast corners in both modes (mineola-dec specification, section
+Clock transition limit). It repairs the trees of two released layouts by clock ECOs on their routed databases, so
+that the chip keeps release 1.2's abstract:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Configuration
+     - Starts from
+     - Limits
+   * - ``mineola_dec_clock_eco`` (115 MHz)
+     - the routed ECO layout of release 1.2
+     - those of release 1.2 (``signoff/mineola_dec.limits.toml``)
+   * - ``mineola_dec_150_clock_eco`` (150 MHz)
+     - the routed layout of the 150 MHz grade (release 2.0)
+     - those of the grade (``signoff/mineola_dec_150.limits.toml``)
+
+Both read the constraint ``set_max_transition 0.150 -clock_path`` on core_clk and hclk
+(``constraints/clock_transition.sdc``) after each mode's constraints, and their hand-off SDC carries it. Releases
+1.1, 1.2, 2.0 and 3.0 keep their configurations and constraints as released, and are built and signed off from the
+same checkout.
+
+Status
+~~~~~~
+
+The closure run of release 3.1, ``make signoff`` from a clean checkout of commit d039976 (run record Closure run
+of release 3.1), rebuilt every layout and gave SIGNOFF PASS for releases 1.1, 1.2 and 2.0 in its first batch, with
+the files of release 3.0's closure run; its second batch (the compact derivative and the two clock ECOs) ran again
+on the same build after the disk had filled (its results stand in the run record). The compact derivative's routed DEF differs from
+release 3.0's in the wiring of one data net. In their own whole sign-off runs both clock ECO configurations passed
+every check of sign-off (clock_eco_115_signoff, clock_eco_150_signoff, then clock_eco_115_record and
+clock_eco_150_record for the figures and targets). Signed off in release 3.1: ``mineola_dec_clock_eco``, at
+115 MHz, whose closure is in the run record Closure run of release 3.1. The 150 MHz configuration's clock check
+fails on one open pin (mineola-dec verification, section Known weaknesses), and a chip at 150 MHz keeps release 2.0
+until it is closed (mineola-dec integration, section Clock ECO configurations).
+
+Building
+~~~~~~~~
+
+``make clock-eco-layout`` and ``make g150-clock-eco-layout`` run the clock ECO stage (``flow/clock_eco.tcl``, with
+``flow/clock_eco_115.tcl`` or ``flow/clock_eco_150.tcl``) on the start's routed database, in ``build/clock_eco``
+and ``build/g150_clock_eco``. ``make clock-eco-trial`` and ``make g150-clock-eco-trial`` give the first round's
+changes and their legalization without routing. Any other target of the flow or the checks runs on either
+configuration with the prefix ``clock-eco-`` or ``g150-clock-eco-`` (``make clock-eco-views``, for example).
+``make checks-clock-eco`` and ``make checks-g150-clock-eco`` run the own checks with the margins table and the
+LEF comparison, and ``make clock-eco-release`` and ``make g150-clock-eco-release`` apply the release bars. ``make
+signoff`` builds six layouts, runs their six sign-off runs in batches of three (``SIGNOFF_BATCH``) and then
+``make -k checks``.
+
+Figures of the clock ECOs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage's figures come from runs clock_eco_115 and clock_eco_150, on the flow's extraction at the slow corner.
+The margins are those of the same runs' before-and-after tables on the views' SPEF, and the sign-off figures those
+of the whole sign-off runs clock_eco_115_signoff and clock_eco_150_signoff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - 115 MHz clock ECO
+     - 150 MHz clock ECO
+   * - Clock nets over 130 ps at the start (over 150 ps)
+     - 13 (4), worst 227.9 ps
+     - 13 (5), worst 448.5 ps
+   * - Left at the end of the stage
+     - clknet_0_u_keyeq__00391_ at 131.3 ps
+     - sram_clock_buffer_4/A at 162.7 ps, open; two nets over 130 ps, up to 142.8 ps
+   * - Cells added, removed, resized, moved
+     - 16, 1, 6, 0 after three routed rounds
+     - 14, 6, 10, 0 after six routed rounds
+   * - Setup, slow, func
+     - +2.008 to +2.076 ns
+     - +0.091 to +0.206 ns
+   * - Hold, fast, func and shift
+     - +0.060 to +0.039 ns
+     - +0.080 to +0.058 ns
+   * - SRAM clock leads, slow
+     - 0.635-0.822 to 0.721-1.056 ns
+     - key banks 0.976-1.070 ns (floor 0.94), u_ct_buf 0.973 ns, error buffers 0.833 and 0.842 ns
+   * - Port register farthest from its clock's mean, slow
+     - 0.130 to 0.134 ns (bound 0.5 ns)
+     - 0.076 to 0.092 ns (bound 0.5 ns)
+   * - LEF against release 1.2's, but for antenna data
+     - Equal
+     - Equal
+   * - Tree slew, clock check on the flow's extraction and the views' SPEF, slow / fast
+     - 131.3 / 97.8 ps and 141.2 / 86.6 ps, passed
+     - 162.7 / 117.9 ps and 158.1 / 103.9 ps, failed at slow on the open pin alone
+   * - Sign-off (frozen figures, timing, slew, power, DRC, LVS)
+     - 30 checks passed and the record then written; frozen 16, 1, 6, 5, 103 within 21, 3, 12, 6, 116; hold
+       +0.165 / +0.099 / +0.039 ns; 27.43 mW; DRC 0, LVS clean
+     - 30 checks passed and the record then written; frozen 14, 6, 10, 7, 91 within 21, 9, 18, 9, 128; hold
+       +0.258 / +0.125 / +0.058 ns; 35.52 mW; DRC 0, LVS clean
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The 150 MHz configuration leaves sram_clock_buffer_4/A over the limit, and its clock check fails on it.
+* Clock-gated registers are timed up to 0.3 ns late in sessions with both corners and modes, in which the timing
+  ECO stage of release 2.0 trimmed its SRAM leads.
+* The core_clk insertion delay and skew changed, and hold at the fast corner is thinner (+0.039 ns at 115 MHz,
+  +0.058 ns at 150 MHz).
+* The stage judges its changes on scaled placement estimates, which its routed rounds correct.
+
+Each is described in mineola-dec verification (section Known weaknesses).
+
 Release 3.0
 -----------
 
@@ -13,6 +126,8 @@ and the 150 MHz grade stay as they were and are built and signed off from the sa
 
 .. image:: layout_compact.png
    :width: 100%
+
+The picture shows the derivative's placed cells by unit in its smaller outline (``make compact-picture``).
 
 Status
 ~~~~~~
@@ -135,6 +250,174 @@ e2ec53b, which commit 7bd30a9 leaves unchanged, and from ``make checks-compact``
 Continuous integration (``.ci/run`` in a fresh clone with an empty home folder) gave 15 steps passed and 0 failed
 in 10 min 3 s at commit ca1023d.
 
+Targets of the three configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At release 3.0 the block's targets stood as below for release 1.2, the derivative and the 150 MHz grade. Each
+figure names its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 16 12 14 14
+
+   * - Target (specification)
+     - Limit, 115 MHz
+     - Release 1.2
+     - Compact derivative
+     - Limit, 150 MHz grade
+     - 150 MHz grade
+     - Run (release 1.2 / derivative / grade)
+   * - Core clock, slow corner, 5% OCV, 0.26 ns uncertainty
+     - 8.70 ns
+     - setup slack +2.008 ns in func (+2.821 ns in shift at 40 ns)
+     - +1.768 ns in func (+2.682 ns in shift)
+     - 6.667 ns
+     - +0.091 ns in func (+1.175 ns in shift at 40 ns)
+     - closure 1.2 / compact_signoff / g150_signoff
+   * - Hold, 50 ps uncertainty, slow / typical / fast
+     - 0 ns
+     - +0.198 / +0.114 / +0.060 ns in func and shift
+     - +0.225 / +0.123 / +0.063 ns in func and shift
+     - 0 ns
+     - +0.297 / +0.168 / +0.080 ns in func and shift
+     - closure 1.2 / compact_signoff / g150_signoff
+   * - Fabric clock hclk, asynchronous
+     - 20.0 ns
+     - met, crossings bounded to 8.7 ns
+     - the same
+     - 20.0 ns, crossings at most 6.667 ns
+     - met, crossings bounded to 6.667 ns
+     - closure 1.2 / compact_signoff / g150_signoff
+   * - Latency, last ciphertext beat to last error beat
+     - at most 36,000 cycles, equal for all frames
+     - 28,229 cycles in every run, spread 0
+     - the same
+     - the same
+     - 28,229 cycles, spread 0 (bench at 6.667 ns)
+     - closure 1.2 (bench) / compact_signoff (bench) / g150_signoff (bench)
+   * - Decapsulation rate
+     - at least 7,600 per second
+     - 7,974 per second (interval 14,415 cycles)
+     - the same
+     - at least 10,000 per second
+     - 10,405 per second (interval 14,415 cycles)
+     - closure 1.2 (bench) / compact_signoff (bench) / g150_signoff (bench)
+   * - Power, typical corner, workload run (goal of the sign-off limits)
+     - at most 40.0 mW
+     - 27.2 mW at 8.70 ns
+     - 27.3 mW at 8.70 ns
+     - at most 40.0 mW
+     - 35.3 mW at 6.667 ns
+     - closure 1.2 / compact_signoff / g150_signoff
+   * - Port budgets
+     - 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite
+     - met, sign-off sdc and slack checks
+     - met
+     - the same, in ns
+     - met
+     - closure 1.2 / compact_signoff / g150_signoff
+   * - Modes
+     - func, and shift at 25 MHz with eight chains
+     - both timed; eight chains of 1,121 to 1,128 flops shift; in capture every flop behind a closed gate holds
+       and every other flop loads
+     - the same, on the derivative's own chains
+     - the same
+     - the same, on the grade's own chains (``make checks``)
+     - closure 1.2 and ``make checks`` / ``make checks-compact`` / g150_signoff and ``make checks-g150``
+   * - Outline and abstract
+     - near 2:1, long axis west to east
+     - 2,323.0 x 1,176.5 um (1.97:1), 59.0% routed
+     - 2,063.65 x 1,046.95 um (1.97:1), 65.0% at the floorplan, 74.9% routed; release 1.2's ports and pin order
+       (sign-off frozen check), its own LEF
+     - release 1.2's outline, pins, macros and grid
+     - the same outline and pins (sign-off frozen check); LEF equal to release 1.2's but for the pins' antenna
+       data; 59.2% routed
+     - closure 1.2 / compact_signoff and ``make checks-compact`` / g150_signoff, ``make g150-lef``
+   * - Die area (goal of the sign-off limits)
+     - at most 2,740,000 um2
+     - 2,733,010 um2
+     - 2,160,538 um2, against a goal of at most 2,200,000 um2
+     - at most 2,740,000 um2
+     - 2,733,010 um2
+     - closure 1.2 / compact_signoff / g150_signoff
+   * - Layers
+     - Metal1 to TopMetal1, nothing on TopMetal2
+     - as specified
+     - as specified
+     - the same
+     - as specified
+     - closure 1.2 and ``make checks`` / compact_signoff and ``make checks-compact`` / g150_signoff and ``make
+       checks-g150``
+   * - Static IR drop per rail
+     - 2.5%
+     - 0.05% (0.60 mV) with feeds at a modelled 300 um chip grid
+     - 0.054% (0.65 mV), the same model at 63 feeds a net
+     - 2.5%
+     - 0.06% (0.68 mV), the same model
+     - closure 1.2 / compact_signoff / g150_signoff
+   * - Grid current density
+     - technology LEF DC limits
+     - worst wire 15.6% of its limit, worst via 1.2%
+     - worst wire 15.6%, worst via 1.2%
+     - the same
+     - worst wire 17.7%, worst via 1.5%
+     - ``make checks`` / ``make checks-compact`` / ``make checks-g150``
+   * - Broadcast and phase-control fanout after routing
+     - 16 loads
+     - 15 loads at most
+     - 14 loads at most
+     - 16 loads
+     - 15 loads at most
+     - ``make checks`` / ``make checks-compact`` / ``make checks-g150``
+   * - Clock-tree slew
+     - 150 ps at every clock pin, at each corner and mode
+     - 83 ps at typical (sign-off), 128.0 ps at slow (clock check)
+     - 85 ps at typical, 123.2 ps at slow; every pin of the tree within 125.1 ps at slow and 81.7 ps at fast
+     - the same
+     - 82 ps at typical, 130.3 ps at slow
+     - closure 1.2 and ``make checks`` / compact_signoff and ``make checks-compact`` / g150_signoff and ``make
+       checks-g150``
+   * - Size
+     - about 32,000 cells (sign-off allows 1.5 times)
+     - 28,039 cells after synthesis of release 1.1
+     - 28,015 cells after synthesis, the netlist of release 1.2's ECO reference
+     - the same
+     - 28,012 cells after synthesis at 6.667 ns
+     - closure 1.2 / compact_signoff / g150_signoff
+   * - DRC, LVS, antennas, router
+     - clean
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+     - clean
+     - 0, clean, 0, 0
+     - closure 1.2 / compact_signoff / g150_signoff
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control logic
+     - 27 of 30, 15 of 20
+     - 27 of 30, 15 of 20
+     - the same
+     - 27 of 30, 15 of 20
+     - closure 1.2 / compact_signoff / g150_signoff
+   * - Coverage
+     - 90% of lines and branches
+     - 99.7% and 99.4%
+     - 99.7% and 99.4%
+     - the same
+     - 99.7% and 99.4%
+     - closure 1.2 / compact_signoff / g150_signoff
+
+The run "closure 1.2" is the closure run of release 1.2 (run record ECO of release 1.2), which the closure runs
+of releases 2.0 and 3.0 repeat with the same routed DEF. Run g150_signoff is the grade's whole sign-off run, with
+``make checks-g150`` on the same layout (run record Layouts of the 150 MHz grade), which the closure run of
+release 2.0 repeats with the same routed DEF. The grade's clock plan and its study of release 1.2 at 6.667 ns are
+in the run record Timing study of release 1.2 at 6.667 ns and in the specification (section Speed grade of
+150 MHz). Run compact_signoff is the derivative's whole sign-off run with ``--record``, with ``make
+checks-compact`` on the same layout (run record Layouts of the compact derivative, with its floorplan study and
+clock tree runs). Release 1.1 is recorded in the run record Closure run of release 1.1 and its power reduction in
+Power reduction of release 1.1. Release 1.0 is recorded in the run record Closure run and stays buildable from
+commit 0259ff6. Fewer than 8 Horner cells would have come nearer 32,000 cells but miss the rate (run record First
+full synthesis and the number of Horner cells).
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -161,6 +444,8 @@ from the same checkout.
 
 .. image:: layout_150.png
    :width: 100%
+
+The picture shows the grade's placed cells by unit, placed anew in release 1.2's outline (``make g150-picture``).
 
 Status
 ~~~~~~
@@ -246,7 +531,20 @@ Release 1.2 of ``mineola_dec`` is the routed layout of release 1.1 with one func
 69cfb9c. Every clock gate takes scan_en alone as its test enable, so that in a scan capture cycle each gate
 follows its own enable, and scan tests the gate enables and latches that release 1.1 left untested (design
 review case G6). The RTL of release 1.1 (commit 830893a) stays frozen, and the change is a patch in ``eco/``
-that make applies to a copy of it.
+that make applies to a copy of it. The 150 MHz grade and the compact derivative carry the same patch.
+
+.. image:: layout.png
+   :width: 100%
+
+The picture shows the placed block (2,323 x 1,176 um) with its standard cells coloured by unit. The four key
+banks lie along the north and south edges and the ciphertext buffer in the west of the band between them, with
+the Horner cells of the evaluation array north of it and the syndrome array south of it. The key-equation unit
+takes the east half of the band, with the locator store in its north and east parts, and the output stage lies
+around the two error buffers at the east end. It was drawn by ``scripts/unit_png`` (``make picture
+RESULTS_DIR=build/eco/flow FINAL_STAGE=5_eco ECO_LEVEL=1``) from the ECO layout of the closure run of release 1.2
+(commit 69cfb9c). The ECO moved no cell, so the picture equals that of release 1.1 bit for bit. The placement
+picture of the specification (section Floorplan) is a larger version that names the instance prefixes of each
+unit.
 
 Status
 ~~~~~~
@@ -423,8 +721,9 @@ rebuild bit for bit.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The README lists what is not checked or rests on a model, such as the IR-drop feed model, the density rules
-left to the chip and the few timing arcs that the models give more pessimistically than the sign-off timer.
+What is not checked or rests on a model, such as the IR-drop feed model, the density rules left to the chip and
+the few timing arcs that the models give more pessimistically than the sign-off timer, is listed in the README and
+described in mineola-dec verification (section Known weaknesses).
 
 Release 1.0
 -----------
@@ -530,5 +829,6 @@ and the sign-off command was version 1.6d.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The README lists what is not checked or rests on a model, such as the IR-drop feed model, the density rules
-left to the chip and the extraction that the views share with the router.
+What is not checked or rests on a model, such as the IR-drop feed model, the density rules left to the chip and
+the extraction that the views share with the router, is listed in the README and described in mineola-dec
+verification (section Known weaknesses).

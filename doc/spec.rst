@@ -8,7 +8,9 @@ about 32,000 standard cells. The key store lies to the west, the hash engine to 
 
 A second grade runs the same RTL at 150 MHz in the same outline (section Speed grade of 150 MHz). A compact
 derivative, ``mineola_dec_compact``, runs the RTL of release 1.2 at 115 MHz in a die about a fifth smaller
-(section Compact derivative).
+(section Compact derivative). Two clock ECO configurations, ``mineola_dec_clock_eco`` at 115 MHz and
+``mineola_dec_150_clock_eco`` at 150 MHz, repair the clock trees of release 1.2 and of the grade on their routed
+layouts to hold every tree pin to the clock transition limit (section Clock transition limit).
 
 Every decapsulation takes the same number of core cycles, whatever the ciphertext, to leave no timing side
 channel. Ports, registers and their timing are given in the interface description (mineola-dec interface).
@@ -574,6 +576,101 @@ gate whose net is slow, since the gate comes in one size. The routed wires give 
 estimates. In run compact_signoff the worst tree pin reads 125.1 ps at the slow corner and 81.7 ps at the fast
 one, the core_clk registers are 1.589 to 1.941 ns behind the port at the slow corner, and hclk's registers are
 0.115 ns later than core_clk's on average.
+
+Clock transition limit
+----------------------
+
+The clock transition limit keeps every pin of a clock tree within 150 ps of transition at the slow and fast
+corners, in func and in shift mode, in the configurations that the table below names. The pins of a tree are those
+of every net that its clock reaches from the port through buffers, inverters and clock gates: the net from the
+clock port (driven in the constraints by an sg13g2_buf_2), the tree buffers and inverters, the clock gates, the
+SRAM clock buffers and their tune buffers, the hclk delay chain, and the register and macro clock pins.
+
+The figure is sign-off's, which holds only the register clock pins to 150 ps, and only at the typical corner. This
+specification extends it to every pin of the tree at every corner and mode, because a slow edge inside the tree
+adds delay and spread to the stage behind it, and the skew and SRAM clock leads of section Clock trees rest on
+those delays. The slow corner binds, since the fast corner gives about two thirds of its slew.
+
+Sign-off reads the limit on its own extraction, whose slow corner carries 12% more capacitance than the flow's
+nominal one (mineola-dec integration, section Parasitics at each corner). A clock net's slew grows about in
+proportion to its load, so 150 ps at sign-off allows about 150 / 1.12 = 134 ps on the flow's extraction. The clock
+ECOs therefore aim at 130 ps there, and the clock check measures both extractions (Design review, case T3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Configuration
+     - How the limit is held
+   * - ``mineola_dec_clock_eco``, ``mineola_dec_150_clock_eco`` (release 3.1)
+     - By the constraint, and by the clock check on both extractions at both corners in both modes
+   * - ``mineola_dec_compact`` (release 3.0)
+     - By its clock check on the flow's extraction, without the constraint
+   * - ``mineola_dec``, ``mineola_dec_eco``, ``mineola_dec_150`` (releases 1.1, 1.2 and 2.0)
+     - Not held, and their constraints stay as released. At the slow corner 23 tree pins of releases 1.1 and 1.2
+       exceed 150 ps (worst 227.9 ps at sram_clock_buffer_0/A), and 35 of the grade's (worst 448.5 ps at
+       clkbuf_leaf_60_core_clk/A).
+
+The constraint is ``set_max_transition 0.150 -clock_path`` on core_clk and hclk, in
+``constraints/clock_transition.sdc``, which the two clock ECO configurations read after each mode's own file, so
+their hand-off SDC carries it. Data pins keep the kit's limits.
+
+The clock ECOs change the routed databases of release 1.2 (its ECO layout) and of release 2.0, so that the chip
+keeps release 1.2's abstract. Sign-off's frozen check holds the ports, pins, pin order, outline and logic to the
+start, and data cells keep their places. The stage (``flow/clock_eco.tcl``) repeats these steps up to eight times:
+
+#. It measures the routed layout as the clock check does, at the slow corner in func mode without derates, in a
+   session that loads that corner alone. With both corners and both modes loaded, the timer puts registers behind
+   clock gates up to 0.3 ns later (key bank 2 of the grade led by 1.034 ns there and by 0.809 ns in the clock
+   check), so the stage's own arrivals serve only to estimate changes, corrected by the offset of each round.
+#. It tunes the SRAM clock leads and the hclk match with tune buffers. A lead under its floor loses a tune buffer,
+   or, with none, its SRAM clock buffer moves to an earlier tap.
+#. For each net over the aim, root first, it tries a larger driver (buf_1 to buf_16, inv_1 to inv_16), copies of
+   the driver beside it that share its loads in two to four groups by place, a buffer that takes all the loads of
+   a clock gate or of a fixed delay or tune cell, and a move of up to eight of the farthest loads to a nearby net
+   of the same clock and parity that arrives within 0.1 ns of the old driver (within its budget for an SRAM clock
+   buffer). Each candidate is judged at both corners on placement estimates scaled by the net's ratio of extracted
+   to estimated slew (0.7 to 1.25), with the shift of arrival at every register and macro clock pin behind it. A
+   driver whose loads become more than 0.04 ns early on average gets a delay cell at its own input. The first
+   candidate that meets the aim and finds room is taken.
+#. A new or larger cell is legalized with every other cell locked, within 10 um along the rows and three rows
+   (11.34 um) across of its old place, or of its driver's. A cell with no room there is reported and dropped.
+#. The nets on the pins of every changed cell are routed again, with antenna repair, and extracted.
+
+The stage fails on any pin over 150 ps that its settings do not list as open (``CLOCK_ECO_OPEN``), and on a lead
+or an hclk match out of bounds. Sizing a driver up makes its loads up to 0.31 ns earlier at the slow corner and
+0.12 ns at the fast one, and a split makes them about 0.19 and 0.08 ns later (Design review, cases T1 and T2),
+which is more than the margins that they touch. Each configuration therefore budgets its SRAM clock leads, as the
+clock check reads them (slow corner, no derates), in its settings file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Budget
+     - 115 MHz (``flow/clock_eco_115.tcl``)
+     - 150 MHz (``flow/clock_eco_150.tcl``)
+   * - Shortest lead
+     - 0.02 ns under the start's, because hold into the macros at the fast corner is release 1.2's thinnest margin
+       (+0.060 ns into u_ct_buf)
+     - 0.96 ns for the key banks (the clock check's floor of 0.94 ns and 0.02 ns), 0.82 ns for the others, whose
+       fast floor of 0.34 ns goes with about 0.78 ns at the slow corner
+   * - Longest lead
+     - 1.05 ns, since a longer lead costs only the macros' input setup, which keeps more than 3.9 ns
+       (run clock_eco_115)
+     - 1.10 ns, the aim of 1.05 ns (1.1 ns with derates, section Speed grade of 150 MHz) and its tolerance
+   * - Later tap for an SRAM clock buffer
+     - 0.02 ns for the key banks, within their fast input hold of +0.070 ns
+     - 0.35 ns for the error buffers, which need only their fast floor
+   * - Earlier tap
+     - 0.25 ns for every macro
+     - 0.3 ns for every macro
+   * - hclk registers' mean
+     - within 0.05 ns of the core registers'
+     - within 0.05 ns of the core registers'
+
+The port registers get no budget in the stage. Their distance from the clock's mean, and every margin that the
+ECOs touch, are compared before and after on sign-off's extraction (Own checks, section Clock ECO configurations).
 
 Clock gating
 ------------

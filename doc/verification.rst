@@ -395,3 +395,155 @@ whole block under the testbench's runs, compared every output in every cycle fro
 found no difference with scan_en and test_mode low. A k-induction proof (SBY on smtbmc with z3, with invariants
 that tie the ring to the store and token) showed the locator store's outputs equal to those of the ring for 1, 2
 and 436 batches. These harnesses read the release 1.0 RTL from the repository's history and are not kept.
+
+Known weaknesses
+----------------
+
+What follows is not checked, rests on a model, or is a margin or behaviour that the chip should know of.
+
+Sign-off and its models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` exits with status 0 on SIGNOFF OPEN, as the sign-off command does. Only the last line of each
+configuration's sign-off log, which make prints once the sign-off runs have ended, says whether that configuration
+is signed off.
+
+The static IR-drop figure rests on a model of the chip's grid, with TopMetal2 straps every 300 um meeting the
+block's TopMetal1 straps, and on the typical-corner power of the bench's workload. A chip grid with a wider pitch,
+or one that leaves straps of the block unjoined, raises the block's share of the drop (mineola-dec integration,
+section Feed model and IR-drop budget).
+
+Power leaves out glitches, since the workload is simulated without cell delays, in sign-off and in ``make power``
+alike. No dynamic drop was analysed.
+
+The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the nearest that the kit provides.
+
+The kit's density rules were not run, since fill is the chip's (mineola-dec integration, section Fill, antennas
+and DRC).
+
+The hand-off SPEF is sign-off's extraction, but the timing models are written by the router's timer, which gives
+a few input setup values up to 10.5 ps more pessimistic than OpenSTA on the same parasitics (Own checks, section
+Views check). Wire and via resistance is nominal at both corners, in sign-off and in the views.
+
+Tests
+~~~~~
+
+The top-level testbench drives test_mode high only in one reset pulse, and never scan_en. Shift mode is exercised
+by the scan shift check and one capture cycle by the scan capture check, both without delays. Capture is not a
+timed mode, and the specification gives the tester's conditions for it (section Clocks, resets and modes).
+
+The scan capture check takes each gate's enable from the netlist and tests that the gate and its registers follow
+it. Whether each enable is the right function is tested by the top-level testbench in functional mode only (Own
+checks, section Scan capture).
+
+Sign-off's equivalence check holds scan_en and test_mode at 0 in the configurations of releases 1.1 and 1.2, so it
+does not see the change of release 1.2's ECO. The ECO stage's own trace of every gate's test enable and the scan
+capture check do.
+
+The clock gates that synthesis infers are not opened in reset, as the RTL's are, so in a simulation whose reset
+starts low their registers keep their start values until the enable rises. The gate-level runs of sign-off pass
+from three random starts and from all ones.
+
+The eight surviving mutants of release 1.2 are argued above (section Surviving mutants). Two of them (97 and 107)
+stand on an argument alone, with no run that shows them.
+
+The side-by-side runs of the new RTL against that of release 1.0, and the k-induction proof of the locator store,
+were run while the clock gating was written and are not kept in the repository (section Status). The locked
+top-level testbench, the unit testbenches and the equivalence check are what stand.
+
+The four-state checks run their bench at 8.70 ns for both grades. They run without delays, so the period does not
+change what they show.
+
+Layouts
+~~~~~~~
+
+The timing repair stage on a routed layout (``flow/eco.tcl``) is used by the 150 MHz grade, with its clock tuning,
+and by the compact derivative. Releases 1.1 and 1.2 end at routing. The functional ECO of release 1.2 is a stage
+of its own (``flow/eco_test_enable.tcl``).
+
+The grade's worst setup path, +0.091 ns, is scan_in[7] into the first flop of chain 7, an hclk synchronizer that
+is idle in func mode. Its 3.9 ns budget counts from the core registers' mean arrival, and it is bounded by the
+6.667 ns crossing limit, so its slack follows the core tree's latency.
+
+The grade's first layout was built from release 1.1's netlist through an inherited make variable, and sign-off's
+equivalence and RTL checks passed on it, since both hold scan_en and test_mode at 0, where the netlists of
+releases 1.1 and 1.2 agree. The grade's make variables now name its own netlist, and the scan capture check is
+what tells the two apart (run record Layouts of the 150 MHz grade, section First layout: the SRAM clock lead
+alone).
+
+The grade's LEF differs from release 1.2's in the antenna data of its pins, which follow each layout's own
+routing. A chip's antenna check must read the LEF of the grade that it places.
+
+The clock tuning of the grade's ECO stage matches hclk to the core registers at the slow corner. At the fast
+corner hclk is 0.048 ns early at sign-off and 0.100 ns in the clock check, which leaves out the derates.
+
+Inside the grade's clock tree, an sg13g2_buf_2 of the tree drives clkbuf_leaf_60_core_clk with 448.5 ps of slew at
+the slow corner (35 tree pins over 150 ps), and inside the tree of releases 1.1 and 1.2, 23 pins exceed 150 ps,
+the worst 227.9 ps at sram_clock_buffer_0/A. For these layouts only the clock pins are held to 150 ps, which they
+meet, and the compact derivative holds every pin of its tree (Own checks, section Utilization and clock latency).
+
+The derivative's clock tree stage sizes drivers up and buffers clock gates after the tree builder has balanced the
+tree, so nothing balances what they add. Its core_clk register skew is 0.351 ns at the slow corner, against 0.268
+to 0.327 ns in the trees that failed the slew check (run record Layouts of the compact derivative, section Clock
+tree).
+
+The derivative's timing ECO stage may end while its repairs still change one to three nets a round within the
+40% slew margin, provided no slew, load or fanout limit is broken on its own extraction (run record Layouts of the
+compact derivative, section ECO rounds).
+
+Hold into the macros is the thinnest margin of the compact derivative too, +0.063 ns at the fast corner, against
++0.060 ns in release 1.2.
+
+Clock ECOs of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 150 MHz clock ECO configuration leaves one pin over the specification's clock transition limit:
+sram_clock_buffer_4/A at 162.7 ps on the flow's extraction at the slow corner (run clock_eco_150). It is driven
+over about 1 mm by a buf_8 copy of the level-1 driver beside it, and it feeds key bank 1's clock buffer. Three
+remedies failed. The copy sized to buf_16 (estimated 116 ps) found no room within 10 um and three rows, the only
+other tap with room (clock_eco_clone_2_net) was estimated at 207 ps, and a later tap near the macro would cut key
+bank 1's lead of 1.013 ns under its floor of 0.96 ns. A wide routing rule (1.0 um width and spacing on Metal4 and
+Metal5) made such wires slower, a copy feeding an error buffer from 211.3 to 342.4 ps. The pin is listed as open in
+the configuration's settings, and the clock check fails on it. On sign-off's extraction it and the nets left over
+the aim read on sign-off's extraction (the views' SPEF, run clock_eco_150): the open pin 158.1 ps, the next pins
+144.4 ps (clock_eco_clone_1/A) and 143.5 ps (clkbuf_2_0__f_core_clk/A), all others lower; the estimate of about
+160 ps for clock_eco_clone_2_net from the 12% of sign-off's slow extraction did not come true.
+
+At 115 MHz one net stays over the aim of 130 ps, clknet_0_u_keyeq__00391_ at 131.3 ps on the flow's extraction
+(run clock_eco_115), under the limit. Its buf_8 drives six leaf buffers, and neither a buf_16 (nearest room 19 um
+away) nor a copy finds room within 10 um. On sign-off's extraction (the views' SPEF) it reads 141.2 ps, the worst tree pin of the configuration.
+
+In a session with both corners and both modes loaded, the timer puts registers behind clock gates up to 0.3 ns
+later than a session with one corner (found on the grade in run clock_eco_150: key bank 2's lead read 1.034 ns in
+the clock ECO stage and 0.809 ns in the clock check). The clock ECO stage therefore measures in a session of the
+slow corner alone. The timing ECO stage (``flow/eco.tcl``) of releases 2.0 and 3.0 times the layout in a session
+with both corners and modes. The grade's lead trim measured its leads there (1.065 to 1.149 ns, against 1.010 to
+1.092 ns in the clock check), and only the single-corner clock check and sign-off's timing checked what it left.
+
+The clock ECOs move the insertion delay, and nothing restores it. At 115 MHz the core_clk registers' mean fell
+from 1.826 to 1.777 ns in the clock check (flow's extraction, no derates) and from 1.854 to 1.801 ns on sign-off's
+extraction with derates (run clock_eco_115), and their skew at the slow corner grew from 0.266 to 0.307 ns. At
+150 MHz the mean fell from 1.914 to 1.709 ns and the skew from 0.555 to 0.227 ns (run clock_eco_150). Delay cells
+on the trunk to keep the mean were tried and dropped, since the smallest step of 0.15 ns was more than twice the
+tolerance and the 115 MHz trunk had no room. The stage keeps only the hclk match.
+
+Hold at the fast corner got thinner, in func and in shift mode: at 115 MHz from +0.060 to +0.039 ns (into the scan
+input of u_bist.din[38] from u_ctrl.key_pending), and at 150 MHz from +0.080 to +0.058 ns, into A_ADDR[1] of
+u_err_buf0, where hold into every macro was at least +0.170 ns before. The error buffer's lead at the fast corner
+is 0.346 ns against its floor of 0.34 ns (runs clock_eco_115 and clock_eco_150).
+
+The stage judges each change on placement estimates, scaled per net by the ratio of extracted to estimated slew
+(0.7 to 1.25), with estimated arrival shifts. The routed rounds settle what the estimates miss: three rounds at
+115 MHz and six at 150 MHz, in which the cells added grew from the trial's 7 and 6 to 16 and 14.
+
+The clock ECO stage holds a new or larger cell within 10 um along the rows and three rows (11.34 um) across of its
+old place, not within 10 um in every direction, so a cell can land about 15 um away diagonally. Held to 10 um in
+every direction, the first trials found no room at 115 MHz. Around clkbuf_leaf_0_core_clk no free site lies within
+10 um along the row over 14 um up and down, copies landed 23 um away, and a buf_2 sized to buf_4 landed 12.5 um
+away, three rows off.
+
+The compact derivative's detailed route did not repeat bit for bit in the closure run of release 3.1: its routed
+DEF differs from release 3.0's closure run in the wiring of one data net (_0445_, three segments and a via 0.48 um
+apart), with the same cells, places, netlist and LEF (run record Closure run of release 3.1). Releases 1.1, 1.2 and
+2.0 and both clock ECOs repeated bit for bit. The cause was not found; the derivative's sign-off run judges the
+layout as built.

@@ -268,6 +268,62 @@ test.
      - 0
      - 0 router, 0 KLayout
      - 1,548,585 (74.9%, derivative)
+   * - clock_eco_115_trial
+     - 4bedb3f (RTL 830893a and ``eco/test_enable.patch``)
+     - clock ECO of release 3.1 at 115 MHz on the routed layout of release 1.2, first round legalized without
+       routing: 7 cells added, 1 removed, 6 resized, 0 moved, 29 nets to route
+     -
+     -
+     -
+     -
+     -
+     -
+   * - clock_eco_115
+     - 4bedb3f (RTL 830893a and ``eco/test_enable.patch``)
+     - clock ECO stage in three routed rounds (16 cells added, 1 removed, 6 resized, 0 moved), views, clock check
+       on both extractions (worst tree pin 131.3 ps flow, 141.2 ps sign-off's) and margins; whole sign-off run
+       clock_eco_115_signoff: 30 checks passed, record missing, then written by clock_eco_115_record (frozen
+       and targets passed)
+     - +2.076
+     - 0
+     - +0.039 fast, both modes
+     - 9 tracks on 9 edges in round 2, all with free tracks (29, 16 and 8 nets routed again by the ECO)
+     - 0 router, 0 KLayout
+     - 1,549,641 (59%)
+   * - clock_eco_150_trial
+     - 4bedb3f (RTL 830893a and ``eco/test_enable.patch``)
+     - clock ECO of release 3.1 at 150 MHz on the routed layout of release 2.0, first round legalized without
+       routing: 7 cells added, 3 removed, 9 resized, 0 moved, 32 nets to route
+     -
+     -
+     -
+     -
+     -
+     -
+   * - clock_eco_150
+     - 4bedb3f (RTL 830893a and ``eco/test_enable.patch``)
+     - clock ECO stage in six routed rounds (14 cells added, 6 removed, 10 resized, 0 moved), views, clock check
+       and margins. sram_clock_buffer_4/A stays open at 162.7 ps flow, 158.1 ps sign-off's, and the clock check
+       fails on it; whole sign-off run clock_eco_150_signoff: 30 checks passed, record missing, then written by
+       clock_eco_150_record (frozen and targets passed)
+     - +0.206
+     - 0
+     - +0.058 fast, both modes
+     - 0 (32, 4, 9, 7, 4 and 6 nets routed again by the ECO)
+     - 0 router, 0 KLayout
+     - 1,555,046 (59%)
+   * - closure_3_1
+     - d039976 (RTL 830893a and ``eco/test_enable.patch``)
+     - make signoff from a clean clone of d039976: six layouts, releases 1.1, 1.2, 2.0 with the hashes of release
+       3.0's closure, the derivative's netlist and LEF too (its DEF differs in one data net's wiring), both clock
+       ECOs with the hashes of their sign-off runs; first batch SIGNOFF PASS for 1.1, 1.2 and 2.0; second batch
+       stopped by a full disk and run again on the same build (run record)
+     - +2.076 (115 MHz clock ECO)
+     - 0
+     - +0.039 fast (115 MHz clock ECO)
+     - 0
+     - 0 router
+     - as the configurations
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -293,3 +349,6 @@ Records
 * Closure run of release 2.0
 * Layouts of the compact derivative
 * Closure run of release 3.0
+* Closure run of release 3.1
+* Clock ECO of release 3.1 at 115 MHz
+* Clock ECO of release 3.1 at 150 MHz
