@@ -58,6 +58,7 @@ mineola_dec_150_clock_eco,power_mw,35.5162
 mineola_dec_150_clock_eco,setup_slack_ns,0.206203
 mineola_dec_150_clock_eco,synth_cells,28012
 mineola_dec_150_clock_eco,timed_endpoints,46941
+mineola_dec_150_clock_eco,wire_length_um,2.36784e+06
 mineola_dec_clock_eco,bench_cycles,73440
 mineola_dec_clock_eco,bench_decap_interval_cycles,14415
 mineola_dec_clock_eco,bench_latency_cycles,28229
@@ -77,6 +78,7 @@ mineola_dec_clock_eco,power_mw,27.4282
 mineola_dec_clock_eco,setup_slack_ns,2.07582
 mineola_dec_clock_eco,synth_cells,28015
 mineola_dec_clock_eco,timed_endpoints,46941
+mineola_dec_clock_eco,wire_length_um,2.41308e+06
 mineola_dec_compact,bench_cycles,73440
 mineola_dec_compact,bench_decap_interval_cycles,14415
 mineola_dec_compact,bench_latency_cycles,28229
