@@ -466,7 +466,7 @@ The tree slew check is seen to fail twice in release 3.1. ``make check-clock-tre
 the final layout of the grade, which release 3.1 leaves as release 2.0 built it, with the grade's constraints and
 no limit file, and the check still fails there on the tree slew, so the target passes. In run g150_signoff it
 failed on 35 pins over 150 ps, the worst clkbuf_leaf_60_core_clk/A at 448.5 ps, and its figures in the closure run
-of release 3.1 are in the run record Closure run of release 3.1. The clock check of the 150 MHz clock ECO configuration fails on the pin that its
+of release 3.1 are the same (35 pins, worst 448.5 ps). The clock check of the 150 MHz clock ECO configuration fails on the pin that its
 settings list as open, sram_clock_buffer_4/A, at 162.7 ps on the flow's extraction at the slow corner in run
 clock_eco_150, so ``make checks`` and ``make signoff`` fail until that pin is closed (mineola-dec verification,
 section Known weaknesses).

@@ -464,7 +464,7 @@ clock_eco_115 and clock_eco_150, and in the sign-off runs of the two configurati
      - Release 3.0's configuration and constraints are unchanged. In closure_3_1 the netlists, LEF and DEFs of
        releases 1.1, 1.2 and 2.0 and the compact derivative's netlist and LEF equal release 3.0's closure run;
        the derivative's routed DEF differs in the wiring of one data net (_0445_), and its sign-off run
-       stands in that run record.
+       passed (SIGNOFF PASS, 31 passed).
 
 The reviewer also corrected the bound on the port registers' clock arrivals to sign-off's figure for a block with
 macros (the larger of 3% of the period and 500 ps from the mean), and asked that the nets from the clock ports,

@@ -33,12 +33,11 @@ Status
 
 The closure run of release 3.1, ``make signoff`` from a clean checkout of commit d039976 (run record Closure run
 of release 3.1), rebuilt every layout and gave SIGNOFF PASS for releases 1.1, 1.2 and 2.0 in its first batch, with
-the files of release 3.0's closure run; its second batch (the compact derivative and the two clock ECOs) ran again
-on the same build after the disk had filled (its results stand in the run record). The compact derivative's routed DEF differs from
-release 3.0's in the wiring of one data net. In their own whole sign-off runs both clock ECO configurations passed
-every check of sign-off (clock_eco_115_signoff, clock_eco_150_signoff, then clock_eco_115_record and
-clock_eco_150_record for the figures and targets). Signed off in release 3.1: ``mineola_dec_clock_eco``, at
-115 MHz, whose closure is in the run record Closure run of release 3.1. The 150 MHz configuration's clock check
+the files of release 3.0's closure run; its second batch ran again on the same build after the disk had filled:
+SIGNOFF PASS for the compact derivative (31 passed), whose routed DEF differs from release 3.0's in the wiring of
+one data net, and, once the clock ECOs' wire length was recorded, SIGNOFF PASS for ``mineola_dec_clock_eco`` and
+``mineola_dec_150_clock_eco`` (31 passed each), both also with ``--release``. Signed off in release 3.1:
+``mineola_dec_clock_eco`` at 115 MHz. The 150 MHz configuration's clock check
 fails on one open pin (mineola-dec verification, section Known weaknesses), and a chip at 150 MHz keeps release 2.0
 until it is closed (mineola-dec integration, section Clock ECO configurations).
 

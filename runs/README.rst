@@ -317,12 +317,14 @@ test.
      - make signoff from a clean clone of d039976: six layouts, releases 1.1, 1.2, 2.0 with the hashes of release
        3.0's closure, the derivative's netlist and LEF too (its DEF differs in one data net's wiring), both clock
        ECOs with the hashes of their sign-off runs; first batch SIGNOFF PASS for 1.1, 1.2 and 2.0; second batch
-       stopped by a full disk and run again on the same build (run record)
+       stopped by a full disk and run again on the same build: SIGNOFF PASS for the derivative, and for both clock
+       ECOs once their wire length was recorded (345c7f9), with --release too; the 150 MHz clock ECO's clock
+       check fails on its one open pin
      - +2.076 (115 MHz clock ECO)
      - 0
      - +0.039 fast (115 MHz clock ECO)
      - 0
-     - 0 router
+     - 0 router, 0 KLayout
      - as the configurations
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came

@@ -22,8 +22,8 @@ Releases 1.1 (`mineola_dec`, closure run closure_1_1 at commit 8f5912e), 1.2 (`m
 69cfb9c), 2.0 (`mineola_dec_150`, closure_2_0 at db98735) and 3.0 (`mineola_dec_compact`, closure_3_0 at af129db)
 are **signed off**, and the closure run of release 3.0 gave SIGNOFF PASS for all four again. Release 1.0 (commit
 0259ff6) was not signed off, one mutant short of the bar. Release 3.1 (closure run closure_3_1 at d039976) adds
-the 115 MHz clock ECO (`mineola_dec_clock_eco`), whose closure is in the run record Closure run of release 3.1; the 150 MHz clock ECO passes sign-off but its clock
-check fails on one tree pin, so it is **not signed off**.
+the 115 MHz clock ECO (`mineola_dec_clock_eco`), **signed off** (SIGNOFF PASS, also with `--release`); the 150 MHz
+clock ECO passes sign-off but the project's clock check fails on one tree pin, so it is **not signed off**.
 
 | Target (specification) | Limit | 115 MHz, clock ECO | 150 MHz, clock ECO | compact | Run (115 / 150 / compact) |
 |---|---|---|---|---|---|
