@@ -93,7 +93,7 @@ the configuration's settings list it open; grid current 15.7% / 1.5%, views chec
 written. ``make signoff`` therefore ends with a failure while that pin stays over the limit.
 
 Continuous integration (``.ci/run`` in a fresh clone with an empty HOME) passed at commit d039976: 15 passed,
-0 failed, in 10 min 54 s. An earlier run at ffe1baa failed 6 of 15 steps on sign-off's lock check, which refused
+0 failed, in 10 min 54 s, and again at commit 8826618: 15 passed, 0 failed, in 11 min 43 s. An earlier run at ffe1baa failed 6 of 15 steps on sign-off's lock check, which refused
 the project row then in ``tb/pending``; that row was removed (release notes, section Release 3.1).
 
 Not run: glitch power, dynamic IR drop and the density rules, as in the earlier releases.
