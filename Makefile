@@ -744,6 +744,20 @@ clock-eco-trial g150-clock-eco-trial: %clock-eco-trial:
 	  SHIFT_SDC_FILE=$(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR))/constraints/shift.sdc $(if $*,CORE_PERIOD=$(G150_PERIOD)) \
 	  $(PNR) $(if $*,$(G150_CLOCK_ECO_DIR),$(CLOCK_ECO_DIR))/trial/trial.log flow/clock_eco.tcl
 
+# A further attempt on the 150 MHz configuration's open pin: its stage with repeaters (flow/clock_eco_150_repeater.tcl)
+# in a folder of its own, run clock_eco_150_repeater; its layout is not the configuration's.
+G150_CLOCK_ECO_REPEATER_DIR := build/g150_clock_eco_repeater
+G150_CLOCK_ECO_REPEATER_SETTINGS := flow/clock_eco_150_repeater.tcl
+.PHONY: g150-clock-eco-repeater
+g150-clock-eco-repeater: g150-final
+	$(MAKE) --no-print-directory $(G150_CLOCK_ECO_DIR)/constraints/func.sdc $(G150_CLOCK_ECO_DIR)/constraints/shift.sdc
+	mkdir -p $(G150_CLOCK_ECO_REPEATER_DIR)/flow/logs
+	FLOW_STAGE=$(CLOCK_ECO_STAGE) RESULTS_DIR=$(G150_CLOCK_ECO_REPEATER_DIR)/flow \
+	  REPORTS_DIR=$(G150_CLOCK_ECO_REPEATER_DIR)/flow/reports CLOCK_ECO_BASE_DB=$(G150_DIR)/flow/5_final.odb \
+	  CLOCK_ECO_SETTINGS=$(G150_CLOCK_ECO_REPEATER_SETTINGS) SDC_FILE=$(G150_CLOCK_ECO_DIR)/constraints/func.sdc \
+	  SHIFT_SDC_FILE=$(G150_CLOCK_ECO_DIR)/constraints/shift.sdc CORE_PERIOD=$(G150_PERIOD) \
+	  $(PNR) $(G150_CLOCK_ECO_REPEATER_DIR)/flow/logs/$(CLOCK_ECO_STAGE).log flow/clock_eco.tcl
+
 # Margins that the clock ECO touches, before (the start's layout) and after, at both corners in both modes, each
 # session with one corner loaded and the views' SPEF of that corner; the table compares them.
 # $(1) folder, $(2) start folder, $(3) period or empty

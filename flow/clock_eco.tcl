@@ -1,5 +1,6 @@
 # Clock ECO on a routed database: every pin of the clock trees under the slew aim on the flow's extraction, by
-# sizing up the drivers of the nets that are over, or by splitting a net beside its driver where no size can.
+# sizing up the drivers of the nets that are over, by copies, repeaters and retaps, or by splitting a net beside its
+# driver where no size can.
 # Data cells, registers, macros, pins, outline and grid stay; only the nets on changed cells are routed again.
 
 # aim at the slow corner on the flow's extraction, under the limit of 150 ps, which sign-off's own extraction
@@ -34,6 +35,19 @@ set CLOCK_SRAM_RETAP_LATE {}
 set CLOCK_SRAM_RETAP_EARLY {}
 set CLOCK_RETAP_WINDOW 0.1
 set CLOCK_FANOUT_MAX 8
+# A repeater part of the way along a wire with one load, at least CLOCK_REPEATER_LENGTH um from its driver (as the
+# crow flies in x plus y), tried after the driver's larger sizes: sizes smallest first, at each fraction of the way
+# from the driver to the load in turn. It may not put a macro's lead under its floor. None by default.
+set CLOCK_REPEATER_SIZES {}
+set CLOCK_REPEATER_FRACTIONS {0.5 0.4 0.6}
+set CLOCK_REPEATER_LENGTH 300
+# With CLOCK_REPEATER_LEAD_BACK, a repeater that would put a macro's lead under its floor may take that lead back
+# from the registers: the branches of the core_clk root net that clock no macro split off behind a buffer beside the
+# root's driver, the cell of CLOCK_LEAD_BACK_CELLS with the least delay that brings the lead over its floor with its
+# net under the aim.
+# The clock tuning then trims the leads that end over the aim and matches hclk to the later registers.
+set CLOCK_REPEATER_LEAD_BACK 0
+set CLOCK_LEAD_BACK_CELLS {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 # range of the ratio of extracted to estimated slew that a candidate's estimate is scaled by
 set CLOCK_SCALE_MAX 1.25
 set CLOCK_SCALE_MIN 0.7
@@ -276,8 +290,39 @@ proc split_net {net master loads} {
   return $buffer
 }
 
-proc unsplit {buffer} {
-  unbuffer [$buffer getName]
+# A buffer that insert_buffer -net put beside a driver taken out: that call leaves the net's name on the buffer's
+# output, so the driver's side joins the output net, which keeps its name.
+proc unbuffer_to_output {name} {
+  global block
+  set inst [$block findInst $name]
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {[llength [$input getBTerms]] > 0} {
+    eco_fail "$name is driven by a port, and cannot be taken out"
+  }
+  foreach iterm [$input getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set held [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $output
+    [$iterm getInst] setDoNotTouch $held
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $input
 }
 
 # A buffer taken out, its loads joined to its input net, which keeps its name, since the repairs find nets by
@@ -458,7 +503,8 @@ proc place_change {cells} {
 # Candidate changes of a net, in order. A buffer or inverter: each larger size; then copies of it beside it, on
 # its input net, that share its loads (2 to CLOCK_CLONES_MAX + 1 groups, each size of CLOCK_SPLIT_SIZES of its
 # kind), which add no stage. A clock gate or a fixed delay cell: a buffer beside it that takes all its loads, each
-# size of CLOCK_SPLIT_SIZES.
+# size of CLOCK_SPLIT_SIZES. With CLOCK_REPEATER_SIZES, a long wire with one load: a repeater part of the way along
+# it. Last, retaps of the farthest loads.
 proc candidates {net} {
   global CLOCK_SPLIT_SIZES CLOCK_CLONES_MAX
   set driver [[$net getFirstOutput] getInst]
@@ -484,6 +530,18 @@ proc candidates {net} {
   } else {
     foreach size [lsearch -all -inline -glob $CLOCK_SPLIT_SIZES sg13g2_buf_*] {
       lappend list [list split all $size]
+    }
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {$::CLOCK_REPEATER_SIZES ne "" && [llength $loads] == 1} {
+    lassign [[$net getFirstOutput] getAvgXY] found dx dy
+    lassign [[lindex $loads 0] getAvgXY] found lx ly
+    if {(abs($lx - $dx) + abs($ly - $dy)) / double($::dbu) >= $::CLOCK_REPEATER_LENGTH} {
+      foreach fraction $::CLOCK_REPEATER_FRACTIONS {
+        foreach size $::CLOCK_REPEATER_SIZES {
+          lappend list [list repeat $fraction $size]
+        }
+      }
     }
   }
   for {set count 1} {$count <= $::CLOCK_RETAP_MAX} {incr count} {
@@ -539,6 +597,24 @@ proc apply_change {net change} {
       set ::retap_moves $moves
       return [list {} $nets]
     }
+    repeat {
+      lassign $change kind fraction size
+      set load [lindex [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      lassign [[$net getFirstOutput] getAvgXY] found dx dy
+      lassign [$load getAvgXY] found lx ly
+      set location [list [expr {($dx + $fraction * ($lx - $dx)) / double($::dbu)}] \
+        [expr {($dy + $fraction * ($ly - $dy)) / double($::dbu)}]]
+      set name [new_name clock_eco_repeater]
+      set buffer [insert_buffer -buffer_cell $size -load_pins [list [pin_of $load]] -location $location \
+        -buffer_name $name -net_name ${name}_net]
+      set buffer [$block findInst [get_full_name $buffer]]
+      set output [[$buffer findITerm X] getNet]
+      $output setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $output setNonDefaultRule [$net getNonDefaultRule]
+      }
+      return [list [list [$buffer getName]] [list $net $output]]
+    }
     split {
       lassign $change kind share size
       set loads [expr {$share eq "all" ? {} : [lindex [load_groups $net 2] 1]}]
@@ -566,9 +642,13 @@ proc undo_change {net change cells master location} {
         unclone [$block findInst $name] $net
       }
     }
-    split {
+    split - repeat {
       foreach name $cells {
-        unbuffer $name
+        if {[[[[$block findInst $name] findITerm X] getNet] getName] eq [$net getName]} {
+          unbuffer_to_output $name
+        } else {
+          unbuffer $name
+        }
       }
     }
     retap {
@@ -782,6 +862,26 @@ proc repair_net {name scale now} {
       set slew [expr {$slew * $scale}]
       set change [expr {[lindex $candidate 0] eq "retap" ? [list retap $::retap_moves] : $candidate}]
       puts [format "clock eco: candidate for %s: %s, estimated %.1f ps" $name $change [expr {$slew * 1000}]]
+      # a repeater delays the macro behind it: its lead must stay over its floor, or take delay back from the
+      # registers
+      if {[lindex $candidate 0] eq "repeat" && ($pass eq "lowest" || $slew <= $CLOCK_SLEW_AIM)} {
+        set macro [sram_of [$block findInst [lindex $cells 0]]]
+        if {$macro ne "" && [set lead [lead_of $macro]] < [lead_floor $macro]} {
+          set back [expr {$::CLOCK_REPEATER_LEAD_BACK ? [lead_back $macro] : {}}]
+          if {$back eq ""} {
+            puts [format "clock eco: candidate for %s: %s would put the lead of %s at %.3f ns, under its floor of %.3f ns" \
+              $name $change $macro $lead [lead_floor $macro]]
+            undo_change $net $candidate $cells $master $location
+            set net [$block findNet $name]
+            continue
+          }
+          lassign $back delay_cell delay_names
+          puts [format "clock eco: candidate for %s: %s would put the lead of %s at %.3f ns, under its floor of %.3f ns; %s (%s) at the register branches bring it to %.3f ns" \
+            $name $change $macro $lead [lead_floor $macro] [join $delay_names { }] $delay_cell [lead_of $macro]]
+          lappend cells {*}$delay_names
+          set change [list {*}$change lead back $delay_cell]
+        }
+      }
       if {$pass eq "lowest" || $slew <= $CLOCK_SLEW_AIM} {
         set placed [expr {$cells eq "" ? {{none 0.0}} : [place_change $cells]}]
         if {$placed ne ""} {
@@ -797,6 +897,82 @@ proc repair_net {name scale now} {
   }
   estimated
   return {}
+}
+
+# the branches of the core_clk root net (the output of the cell that the port drives) below which no macro is
+# clocked, by their input pins
+proc register_branches {} {
+  set tree [tree_nets]
+  set root ""
+  foreach iterm [[[port_load core_clk] getInst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root [$iterm getNet]
+    }
+  }
+  if {$root eq "" || $root eq "NULL"} {
+    return {}
+  }
+  set branches {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set macro 0
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
+    }
+    foreach name [nets_below $iterm $tree] {
+      foreach load [[dict get $tree $name] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+          set macro 1
+        }
+      }
+    }
+    if {!$macro} {
+      lappend branches $iterm
+    }
+  }
+  return $branches
+}
+
+# A macro's lead taken back from the registers: the register branches of the root net split off behind a buffer
+# beside the root's driver, the cell of CLOCK_LEAD_BACK_CELLS with the least delay that brings the lead over its
+# floor, with its net under the aim and room within the legalization's bounds. Returns the cell and the new cell's
+# name, or nothing.
+proc lead_back {macro} {
+  global block CLOCK_LEAD_BACK_CELLS CLOCK_SLEW_AIM
+  set branches [register_branches]
+  if {$branches eq ""} {
+    return {}
+  }
+  set root [[port_load core_clk] getInst]
+  set best ""
+  foreach pass {try apply} {
+    foreach cell [expr {$pass eq "try" ? $CLOCK_LEAD_BACK_CELLS : [list [lindex $best 0]]}] {
+      set name [new_name clock_eco_lead_back]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $branches {pin_of $iterm}] \
+        -location [location_of $root] -buffer_name $name -net_name ${name}_net]
+      set name [get_full_name $buffer]
+      [[[$block findInst $name] findITerm X] getNet] setSigType CLOCK
+      estimated
+      if {$pass eq "apply"} {
+        return [list $cell [list $name]]
+      }
+      set slew [lindex [net_slew [[[$block findInst $name] findITerm X] getNet]] 0]
+      set lead [lead_of $macro]
+      set room [expr {[place_change [list $name]] ne ""}]
+      puts [format "clock eco: lead back for %s with %s: lead %.3f ns, slew %.1f ps%s" $macro $cell $lead \
+        [expr {$slew * 1000}] [expr {$room ? "" : ", no room"}]]
+      if {$room && $lead >= [lead_floor $macro] && $slew <= $CLOCK_SLEW_AIM && ($best eq "" || $lead < [lindex $best 1])} {
+        set best [list $cell $lead]
+      }
+      unbuffer $name
+    }
+    estimated
+    if {$best eq ""} {
+      return {}
+    }
+  }
 }
 
 # delay back at a driver's input where its change moved its sinks early: the cell among CLOCK_DELAY_CELLS whose
@@ -1395,11 +1571,15 @@ while {[llength $over] > 0 || (($CLOCK_TUNE || $CLOCK_TUNE_HCLK) && [tune_needed
       incr unwired
     }
   }
-  if {$changes == 0 && $unwired == 0 && [layout_state] eq $before} {
-    global_route -end_incremental
-    puts "clock eco: round $round changed nothing, and [llength $over] clock nets are over the aim"
-    set unchanged 1
-    break
+  if {$changes == 0 && [layout_state] eq $before} {
+    if {$unwired == 0} {
+      global_route -end_incremental
+      puts "clock eco: round $round changed nothing, and [llength $over] clock nets are over the aim"
+      set unchanged 1
+      break
+    }
+    # only the wires of candidates that were tried and undone to route again: this round is the last
+    set last_round 1
   }
   set moves [legalize $before]
   set touched [touched_nets $before]
@@ -1427,6 +1607,11 @@ while {[llength $over] > 0 || (($CLOCK_TUNE || $CLOCK_TUNE_HCLK) && [tune_needed
     puts [format "clock eco: still over %s %.1f ps at %s" {*}[lreplace $entry 1 1 [expr {[lindex $entry 1] * 1000}]]]
   }
   report_leads "round $round routed"
+  if {[info exists last_round]} {
+    puts "clock eco: round $round changed nothing but the wires of candidates tried and undone, and [llength $over] clock nets are over the aim"
+    set unchanged 1
+    break
+  }
 }
 
 filler_placement $FILL_CELLS

@@ -12,8 +12,11 @@ set CLOCK_SRAM_RETAP_LATE {u_err_buf* 0.35}
 set HCLK_MATCH_TOLERANCE 0.05
 # Any SRAM clock buffer may take a tap up to 0.3 ns earlier, whose longer lead the clock tuning trims.
 set CLOCK_SRAM_RETAP_EARLY {* 0.3}
-# Key bank 1's clock buffer takes its clock over about 1 mm from a copy of the level-1 driver beside it. A buf_16
-# there finds no room within 10 um and three rows, the nearest other tap with room under the fanout limit arrives
-# too early and gives more slew, a later tap would cut the lead under its floor, and a wide rule made such wires
-# slower. The pin stays over the limit, listed here, and the clock check fails on it.
-set CLOCK_ECO_OPEN {sram_clock_buffer_4/A}
+# Key bank 1's clock buffer takes its clock over about 1 mm of wire from a copy of the level-1 driver. A
+# buf_16 there finds no room within 10 um and three rows, the nearest other tap with room under the fanout limit
+# gives more slew, and a later tap or a repeater on that wire alone puts the key bank's lead under its floor. So
+# long wires with one load take a repeater part of the way along, and where that costs a macro its lead floor, the
+# registers give the lead back: their branches of the root net split off behind a buffer beside the root's driver,
+# and the clock tuning then trims the leads over the aim and matches hclk.
+set CLOCK_REPEATER_SIZES {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CLOCK_REPEATER_LEAD_BACK 1
