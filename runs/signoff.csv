@@ -44,21 +44,21 @@ mineola_dec_150_clock_eco,bench_decap_interval_cycles,14415
 mineola_dec_150_clock_eco,bench_latency_cycles,28229
 mineola_dec_150_clock_eco,bench_steady_end_ns,300751
 mineola_dec_150_clock_eco,bench_steady_start_ns,108512
-mineola_dec_150_clock_eco,cell_area_um2,847893
+mineola_dec_150_clock_eco,cell_area_um2,847989
 mineola_dec_150_clock_eco,core_area_um2,2.62567e+06
 mineola_dec_150_clock_eco,decaps_per_s,10405.3
 mineola_dec_150_clock_eco,die_area_um2,2.73301e+06
 mineola_dec_150_clock_eco,excepted_endpoints,8340
 mineola_dec_150_clock_eco,exceptions,12
-mineola_dec_150_clock_eco,hold_slack_ns,0.058444
+mineola_dec_150_clock_eco,hold_slack_ns,0.07961
 mineola_dec_150_clock_eco,latency_spread_cycles,0
 mineola_dec_150_clock_eco,max_delays_ns,6.667
 mineola_dec_150_clock_eco,period_ns,6.667
-mineola_dec_150_clock_eco,power_mw,35.5162
-mineola_dec_150_clock_eco,setup_slack_ns,0.206203
+mineola_dec_150_clock_eco,power_mw,35.6384
+mineola_dec_150_clock_eco,setup_slack_ns,0.180265
 mineola_dec_150_clock_eco,synth_cells,28012
 mineola_dec_150_clock_eco,timed_endpoints,46941
-mineola_dec_150_clock_eco,wire_length_um,2.36784e+06
+mineola_dec_150_clock_eco,wire_length_um,2.37077e+06
 mineola_dec_clock_eco,bench_cycles,73440
 mineola_dec_clock_eco,bench_decap_interval_cycles,14415
 mineola_dec_clock_eco,bench_latency_cycles,28229
