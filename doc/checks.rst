@@ -417,10 +417,11 @@ the check at the slow corner in func mode to measure each round:
      - One or more constraints files, read in order. make gives the file that it writes for each mode of a clock
        ECO configuration, the mode's constraints followed by the limit.
 
-In runs clock_eco_115 and clock_eco_150 the 115 MHz configuration passed all eight sessions, worst 131.3 ps slow
-and 97.8 ps fast on the flow's extraction and 141.2 and 86.6 ps on the views' SPEF; the 150 MHz configuration failed
-the four slow-corner sessions on its open pin alone (162.7 ps flow, 158.1 ps views) and passed the fast ones
-(117.9 and 103.9 ps).
+In run clock_eco_115 the 115 MHz configuration passed all eight sessions, worst 131.3 ps slow and 97.8 ps fast on
+the flow's extraction and 141.2 and 86.6 ps on the views' SPEF. In run clock_eco_150_closed_record the 150 MHz
+configuration passed all eight, worst 131.3 ps slow and 107.9 ps fast on the flow's extraction and 139.1 and
+95.5 ps on the views' SPEF, lead floors included. Its first layout (run clock_eco_150) had failed the four
+slow-corner sessions on one pin, sram_clock_buffer_4/A (162.7 ps flow, 158.1 ps views).
 
 ``make clock-eco-margins`` and ``make g150-clock-eco-margins`` compare the margins that a clock ECO touches
 before and after it. ``scripts/clock_margins.tcl`` times the start layout with its views' SPEF and the ECO layout
@@ -458,7 +459,7 @@ input: given an after-file cut after 40 lines, the table script stopped with "ma
 
 ``make clock-eco-lef`` and ``make g150-clock-eco-lef`` compare each configuration's LEF view with release 1.2's,
 line for line without the pins' antenna data, as ``make g150-lef`` does for the grade. The 115 MHz LEF passed in
-run clock_eco_115, and the 150 MHz LEF in run clock_eco_150. Both targets were seen to fail with one pin of the
+run clock_eco_115, and the 150 MHz LEF in runs clock_eco_150 and clock_eco_150_closed_record. Both targets were seen to fail with one pin of the
 view (bist_done) moved by 10 um, printing the changed RECT line and "LEF of ... differs from release 1.2's"; the
 view was restored and its manifest written again afterwards.
 
@@ -466,10 +467,11 @@ The tree slew check is seen to fail twice in release 3.1. ``make check-clock-tre
 the final layout of the grade, which release 3.1 leaves as release 2.0 built it, with the grade's constraints and
 no limit file, and the check still fails there on the tree slew, so the target passes. In run g150_signoff it
 failed on 35 pins over 150 ps, the worst clkbuf_leaf_60_core_clk/A at 448.5 ps, and its figures in the closure run
-of release 3.1 are the same (35 pins, worst 448.5 ps). The clock check of the 150 MHz clock ECO configuration fails on the pin that its
-settings list as open, sram_clock_buffer_4/A, at 162.7 ps on the flow's extraction at the slow corner in run
-clock_eco_150, so ``make checks`` and ``make signoff`` fail until that pin is closed (mineola-dec verification,
-section Known weaknesses).
+of release 3.1 are the same (35 pins, worst 448.5 ps). The clock check of the 150 MHz clock ECO configuration
+failed on the first layout of that configuration (run clock_eco_150), at sram_clock_buffer_4/A, 162.7 ps on the
+flow's extraction at the slow corner: "clock: FAIL, tree slew over 150.0 ps (slow, func) at 1 of 13162 pins of
+2067 clock nets, worst sram_clock_buffer_4/A 162.7 ps". The stage with repeaters and the lead given back closed
+that pin (run clock_eco_150_closed).
 
 Grid current density
 --------------------

@@ -159,8 +159,8 @@ closure run, ``make signoff`` from a clean checkout of commit 0259ff6 (run recor
 Review of the clock gating
 --------------------------
 
-The clock gating of release 1.1 was reviewed by a reviewer who had no part in it and saw only the requirements,
-the specification and the interface description, not the RTL. Each finding came with a failing case worked from
+The clock gating of release 1.1 was reviewed apart from its design, from the requirements, the specification
+and the interface description alone, not the RTL. Each finding came with a failing case worked from
 the plan's text. None of them showed a fault in the RTL, which already did what each fix asks, but each showed a
 rule that the plan did not state, and the specification now states it (section Clock gating). The last column
 gives the result of each covering test in the closure run of release 1.1 (commit 8f5912e).
@@ -230,9 +230,9 @@ Review of the 150 MHz grade
 ---------------------------
 
 The budgets of the 150 MHz grade (timing, power and latency) were worked from the Liberty tables and the records
-of release 1.2 by a reviewer who had no part in the plan, before the grade was laid out (cases S1 to S3). Once
-the grade's clock plan was written and its first layout signed off, a second reviewer who had no part in either
-took the plan, the clock tree and ECO stages and the sign-off reports of that layout, and worked each finding
+of release 1.2 in a review kept apart from the plan, before the grade was laid out (cases S1 to S3). Once the
+grade's clock plan was written and its first layout signed off, a second review, kept apart from both, took the
+plan, the clock tree and ECO stages and the sign-off reports of that layout, and worked each finding
 from the Liberty tables and those reports (cases G150-R1 to G150-R4). The specification's section Speed grade of
 150 MHz states each fix. The last column gives the result in the grade's whole sign-off run g150_signoff (run
 record Layouts of the 150 MHz grade).
@@ -318,7 +318,7 @@ Review of the compact derivative
 --------------------------------
 
 The budgets of the compact derivative (area, density and routing, hold, clock and grid) were worked from the
-macros' LEF files, the Liberty tables and the records of release 1.2 by a reviewer who had no part in the plan,
+macros' LEF files, the Liberty tables and the records of release 1.2 in a review kept apart from the plan,
 before the derivative was laid out (cases K1 to K4). The specification's section Compact derivative states each
 fix. The last column gives the result in the derivative's whole sign-off run compact_signoff and its own checks
 (run record Layouts of the compact derivative).
@@ -381,7 +381,7 @@ fix. The last column gives the result in the derivative's whole sign-off run com
      - The derivative's floorplan check in CI.
      - Passed. 65.0% (0.637 mm2 of cells and 0.707 mm2 of macros in a core of 2.067 mm2).
 
-The reviewer did not count IR drop as a fault: with the grid's pitches kept, the current per unit area rises by
+The review did not count IR drop as a fault: with the grid's pitches kept, the current per unit area rises by
 about a quarter. The derivative's drop is 0.054% on VSS and 0.052% on VDD at sign-off, against a limit of 2.5%.
 
 Review of the clock transition limit
@@ -389,9 +389,10 @@ Review of the clock transition limit
 
 The clock ECOs of release 3.1, which hold every tree pin of release 1.2 and of the 150 MHz grade to 150 ps, were
 worked against the margins that they touch, at both corners and in both modes, from the kit's Liberty tables and
-the release records, by a reviewer who had no part in the plan (cases T1 to T5). The specification's section
+the release records, in a review kept apart from the plan (cases T1 to T5). The specification's section
 Clock transition limit states each fix. The last column gives the result in the stage and margin runs
-clock_eco_115 and clock_eco_150, and in the sign-off runs of the two configurations.
+clock_eco_115 and clock_eco_150_closed (the 150 MHz configuration's first layout, run clock_eco_150, where
+named), and in the sign-off runs of the two configurations.
 
 .. list-table::
    :header-rows: 1
@@ -413,10 +414,10 @@ clock_eco_115 and clock_eco_150, and in the sign-off runs of the two configurati
        driver takes the smallest size or copy that meets the aim, and a driver whose loads become more than
        0.04 ns early gets a delay cell at its own input.
      - Sign-off setup and hold at every corner on the two configurations; the before-and-after margins table.
-     - clock_eco_115: setup +2.008 to +2.076 ns (slow), hold +0.060 to +0.039 ns (fast). clock_eco_150: key
-       bank reads +0.216..+0.337 to +0.206..+0.315 ns, setup +0.091 to +0.206 ns, hold +0.080 to +0.058 ns.
-       Sign-off (clock_eco_115_signoff, clock_eco_150_signoff): passed, setup +2.076 / +0.206 ns, hold
-       +0.039 / +0.058 ns at the fast corner.
+     - clock_eco_115: setup +2.008 to +2.076 ns (slow), hold +0.060 to +0.039 ns (fast). clock_eco_150_closed:
+       key bank reads +0.216..+0.337 to +0.254..+0.322 ns, setup +0.091 to +0.180 ns, hold +0.080 ns kept.
+       Sign-off (clock_eco_115_signoff, clock_eco_150_closed_record): passed, setup +2.076 / +0.180 ns, hold
+       +0.039 / +0.080 ns at the fast corner.
    * - T2
      - Clock gates, the fixed hclk and SRAM tune chains and a buf_16 above about 0.34 pF cannot be sized out, and
        a split adds about 0.19 ns (slow) and 0.08 ns (fast). A grade key bank behind a split falls from a lead of
@@ -428,8 +429,12 @@ clock_eco_115 and clock_eco_150, and in the sign-off runs of the two configurati
        run again in the ECO stage.
      - The clock check's lead floors; sign-off hold and setup on the macro pins.
      - clock_eco_115: leads 0.635-0.822 to 0.721-1.056 ns (slow), input hold of u_ct_buf +0.057 ns (fast).
-       clock_eco_150: key bank leads 0.976-1.070 ns (slow, floor 0.94), u_err_buf0 0.346 ns (fast, floor 0.34),
-       hold into u_err_buf0 +0.058 ns (fast). At the fast corner the clock check passed the lead floors; at the slow corner it stops on the open pin before it judges them, and the leads it prints (key banks 0.976 to 1.070 ns) lie over the floor of 0.94 ns. Sign-off's hold and setup on the macro pins passed in both configurations.
+       clock_eco_150_closed: key bank leads 1.049-1.098 ns in the clock check (slow, floor 0.94), the error
+       buffers 0.950 and 0.971 ns behind their repeaters, fast leads 0.410 ns at least (floor 0.34); hold into
+       u_err_buf0 +0.121 ns (fast). Key bank 1's repeater would have cut its lead to 0.918 ns, under the stage's
+       floor of 0.96 ns, and the registers gave 0.1 ns back behind one buf_16 at the root. The clock check passed
+       the lead floors at both corners, and sign-off's hold and setup on the macro pins passed in both
+       configurations. The grade's first clock ECO layout (clock_eco_150) had left one pin open instead.
    * - T3
      - Sign-off's slow extraction gives about 12% more capacitance than the flow's. A pin repaired to 140 ps would
        read about 157 ps at sign-off, and the compact derivative's 125.1 ps about 140 to 158 ps.
@@ -438,9 +443,9 @@ clock_eco_115 and clock_eco_150, and in the sign-off runs of the two configurati
        sign-off's extraction.
      - Sign-off's slew check with the new constraint; the clock check on both extractions.
      - Flow's extraction at the end of the stage: clock_eco_115 one net over 130 ps (131.3 ps), none over
-       150 ps; clock_eco_150 two nets over 130 ps (up to 142.8 ps) and one pin open at 162.7 ps. On the views' SPEF
-       the worst pins read 141.2 ps (115 MHz) and 158.1 ps at the open pin, 144.4 ps at the next (150 MHz);
-       sign-off's slew check with the constraint passed in both sign-off runs.
+       150 ps; clock_eco_150_closed one net over 130 ps (131.3 ps), none over 150 ps. On the views' SPEF the
+       worst pins read 141.2 ps (115 MHz) and 139.1 ps (150 MHz, a repeater's input whose net read under the
+       aim on the flow's extraction); sign-off's slew check with the constraint passed in both sign-off runs.
    * - T4
      - Upsizing needs 8 to 20 more sites and a split 13, with every other cell locked. Moving data cells would
        reroute all their nets, and a reroute count taken from the failing nets alone misses the input net of
@@ -452,8 +457,8 @@ clock_eco_115 and clock_eco_150, and in the sign-off runs of the two configurati
      - Trial (cells added, removed, resized, moved, nets routed): 115 MHz 7, 1, 6, 0, 29; 150 MHz 7, 3, 9, 0,
        32. Targets (three rounds the size of the first for added and removed cells, twice its resizes, moves
        only for resized cells, four times its nets): 21, 3, 12, 6, 116 and 21, 9, 18, 9, 128. Sign-off's frozen
-       check: 16, 1, 6, 5, 103 and 14, 6, 10, 7, 91, within the targets (clock_eco_115_record,
-       clock_eco_150_record). The trial mode was written after the first routed runs of the stage's
+       check: 16, 1, 6, 5, 103 and 19, 6, 10, 7, 96, within the targets (clock_eco_115_record,
+       clock_eco_150_closed_record). The trial mode was written after the first routed runs of the stage's
        development, so the targets were set from it after those runs, not before them.
    * - T5
      - Release 3.0 is signed off and released, and the plan added the constraint to its modes and hand-off SDC
@@ -466,8 +471,9 @@ clock_eco_115 and clock_eco_150, and in the sign-off runs of the two configurati
        the derivative's routed DEF differs in the wiring of one data net (_0445_), and its sign-off run
        passed (SIGNOFF PASS, 31 passed).
 
-The reviewer also corrected the bound on the port registers' clock arrivals to sign-off's figure for a block with
+The review also corrected the bound on the port registers' clock arrivals to sign-off's figure for a block with
 macros (the larger of 3% of the period and 500 ps from the mean), and asked that the nets from the clock ports,
 driven in the constraints by an sg13g2_buf_2, be among the checked pins. The margins table measures the first (runs
-clock_eco_115 and clock_eco_150, 0.134 ns from the mean and at least 0.408 ns of margin at the slow corner), and
+clock_eco_115 and clock_eco_150_closed_record: at most 0.134 ns from the mean, and at least 0.366 ns of margin at
+the slow corner), and
 the clock check traces every clock net from its port.

@@ -318,21 +318,23 @@ What stays and what changes for the chip:
      - Those of release 1.2, held by sign-off's frozen check against the start layout
    * - LEF
      - Release 1.2's, line for line, apart from the pins' antenna data (``make clock-eco-lef``, passed in run
-       clock_eco_115; ``make g150-clock-eco-lef``, passed in run clock_eco_150). A chip's antenna check must
+       clock_eco_115; ``make g150-clock-eco-lef``, passed in run clock_eco_150_closed_record). A chip's antenna check must
        read the LEF of the configuration that it places.
    * - Data cells
      - Unchanged and in their places. Only clock cells are sized, copied, added, removed or given other taps,
-       and the nets on their pins are routed again.
+       and the nets on their pins are routed again. At 150 MHz the added cells include three repeaters on the
+       wires to SRAM clock buffers and a buf_16 beside the root's driver that every core register now clocks
+       through.
    * - GDS, netlist, SPEF, Liberty, SDC
      - The configuration's own, written from its layout. The SDC holds the limit.
    * - Insertion delay and SRAM clock leads
      - Changed, as below
 
 The figures below were timed on the views' SPEF, arrivals without derates and slacks with the constraints'
-derates as sign-off times them, in the margin runs clock_eco_115 and clock_eco_150, whose figures of the start layouts equal sign-off's (sections
-Insertion delay and 150 MHz grade). Sign-off's own runs of the ECO layouts (clock_eco_115_signoff,
-clock_eco_150_signoff) give the same worst slacks: setup +2.076 and +0.206 ns at slow, hold +0.165 / +0.099 /
-+0.039 ns and +0.258 / +0.125 / +0.058 ns at slow / typical / fast.
+derates as sign-off times them, in the margin runs clock_eco_115 and clock_eco_150_closed_record, whose figures
+of the start layouts equal sign-off's (sections Insertion delay and 150 MHz grade). Sign-off's own runs of the
+ECO layouts (clock_eco_115_signoff, clock_eco_150_closed_record) give the same worst slacks: setup +2.076 and
++0.180 ns at slow, hold +0.165 / +0.099 / +0.039 ns and +0.307 / +0.167 / +0.080 ns at slow / typical / fast.
 
 .. list-table::
    :header-rows: 1
@@ -347,43 +349,45 @@ clock_eco_150_signoff) give the same worst slacks: setup +2.076 and +0.206 ns at
      - 1.854 / 0.784
      - 1.801 / 0.802
      - 1.914 / 0.842
-     - 1.709 / 0.787
+     - 1.829 / 0.818
    * - Mean arrival at the hclk registers
      - 1.903 / 0.808
      - 1.796 / 0.763
      - 1.860 / 0.794
-     - 1.669 / 0.713
+     - 1.764 / 0.753
    * - hclk mean less core_clk mean
      - +0.049 / +0.024
      - -0.005 / -0.039
      - -0.054 / -0.047
-     - -0.040 / -0.075
+     - -0.066 / -0.065
    * - Largest distance of a core_clk port register from the mean, slow
      - 0.130
      - 0.134
      - 0.076
-     - 0.092
+     - 0.076
    * - SRAM clock leads, slow
      - 0.635 to 0.822
      - 0.721 to 1.056
      - 1.024 to 1.110
-     - 0.833 to 1.070
+     - 0.958 to 1.095
    * - SRAM clock leads, fast
      - 0.243 to 0.341
      - 0.292 to 0.482
      - 0.438 to 0.503
-     - 0.346 to 0.486
+     - 0.396 to 0.477
 
-At 115 MHz every SRAM clock lead grew, and at 150 MHz the error buffers' leads fell from 1.10 to 0.83 ns, within
-the specification's budgets. The worst hold of a shift path at the fast corner is +0.039 ns at 115 MHz and
-+0.058 ns at 150 MHz (section Shift mode gives +0.060 ns for release 1.2). The chip must take all the views of
-one configuration together and time the block again, since the insertion delay in its Liberty models changed.
+At 115 MHz every SRAM clock lead grew. At 150 MHz the error buffers' leads fell from 1.10 to 0.96 ns behind
+their repeaters, and the core_clk registers clock about 0.1 ns later at the slow corner than the stage's other
+changes alone would leave them, behind the buffer that gives key bank 1 its lead back (specification, section
+Clock transition limit); every lead stays within the specification's budgets. The worst hold of a shift path at
+the fast corner is +0.039 ns at 115 MHz and +0.080 ns at 150 MHz, as in release 2.0 (section Shift mode gives
++0.060 ns for release 1.2). The chip must take all the views of one configuration together and time the block
+again, since the insertion delay in its Liberty models changed.
 
-At 115 MHz a chip should take ``mineola_dec_clock_eco`` once it is signed off (release notes, section Release 3.1), and release 1.2
-until then. At 150 MHz it should take release 2.0 until the one tree pin that ``mineola_dec_150_clock_eco`` leaves
-over the limit is closed (sram_clock_buffer_4/A, 162.7 ps on the flow's extraction in run clock_eco_150,
-mineola-dec verification, section Known weaknesses). Both configurations keep release 1.2's site, so a change of
-configuration needs no new floorplan of the chip.
+At 115 MHz a chip should take ``mineola_dec_clock_eco``, and at 150 MHz ``mineola_dec_150_clock_eco``, each once
+it is signed off (release notes, section Release 3.1, which names the closure run), and releases 1.2 and 2.0
+until then. Both configurations keep release 1.2's site, so a change of configuration needs no new floorplan of
+the chip.
 
 Hand-off views
 --------------

@@ -629,10 +629,19 @@ start, and data cells keep their places. The stage (``flow/clock_eco.tcl``) repe
    the driver beside it that share its loads in two to four groups by place, a buffer that takes all the loads of
    a clock gate or of a fixed delay or tune cell, and a move of up to eight of the farthest loads to a nearby net
    of the same clock and parity that arrives within 0.1 ns of the old driver (within its budget for an SRAM clock
-   buffer). Each candidate is judged at both corners on placement estimates scaled by the net's ratio of extracted
-   to estimated slew (0.7 to 1.25), with the shift of arrival at every register and macro clock pin behind it. A
-   driver whose loads become more than 0.04 ns early on average gets a delay cell at its own input. The first
-   candidate that meets the aim and finds room is taken.
+   buffer). Where the settings allow it, a wire of over 300 um with one load may take a repeater (buf_4, buf_8 or
+   buf_16) at 0.5, 0.4 or 0.6 of the way from its driver, tried after the driver's larger sizes. Each candidate is
+   judged at both corners on placement estimates scaled by the net's ratio of extracted to estimated slew (0.7 to
+   1.25), with the shift of arrival at every register and macro clock pin behind it. A driver whose loads become
+   more than 0.04 ns early on average gets a delay cell at its own input. The first candidate that meets the aim
+   and finds room is taken.
+#. A repeater delays the macro behind it, and may not put that macro's lead under its floor. Where the settings
+   allow it, the registers give the lead back instead: the branches of the core_clk root net (the output of the
+   cell behind the port) that clock no macro are split off behind one buffer beside the root's driver, buf_16 to
+   buf_1, the one with the least delay that brings the lead over its floor with its net under the aim and room to
+   stand. Every register then clocks later by that buffer's delay, every macro's lead grows by as much, and the
+   clock tuning, which runs again after the repairs, trims the leads that end over their aim and matches hclk to
+   the later registers.
 #. A new or larger cell is legalized with every other cell locked, within 10 um along the rows and three rows
    (11.34 um) across of its old place, or of its driver's. A cell with no room there is reported and dropped.
 #. The nets on the pins of every changed cell are routed again, with antenna repair, and extracted.
@@ -668,6 +677,10 @@ clock check reads them (slow corner, no derates), in its settings file:
    * - hclk registers' mean
      - within 0.05 ns of the core registers'
      - within 0.05 ns of the core registers'
+   * - Repeaters, and the lead given back by the registers
+     - neither
+     - both, since key bank 1's clock wire runs about 1 mm from the root's copies and no other remedy holds both
+       its slew and its lead (run record Clock ECO of release 3.1 at 150 MHz)
 
 The port registers get no budget in the stage. Their distance from the clock's mean, and every margin that the
 ECOs touch, are compared before and after on sign-off's extraction (Own checks, section Clock ECO configurations).

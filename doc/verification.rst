@@ -497,17 +497,23 @@ Hold into the macros is the thinnest margin of the compact derivative too, +0.06
 Clock ECOs of release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 150 MHz clock ECO configuration leaves one pin over the specification's clock transition limit:
-sram_clock_buffer_4/A at 162.7 ps on the flow's extraction at the slow corner (run clock_eco_150). It is driven
-over about 1 mm by a buf_8 copy of the level-1 driver beside it, and it feeds key bank 1's clock buffer. Three
-remedies failed. The copy sized to buf_16 (estimated 116 ps) found no room within 10 um and three rows, the only
-other tap with room (clock_eco_clone_2_net) was estimated at 207 ps, and a later tap near the macro would cut key
-bank 1's lead of 1.013 ns under its floor of 0.96 ns. A wide routing rule (1.0 um width and spacing on Metal4 and
-Metal5) made such wires slower, a copy feeding an error buffer from 211.3 to 342.4 ps. The pin is listed as open in
-the configuration's settings, and the clock check fails on it. On sign-off's extraction it and the nets left over
-the aim read on sign-off's extraction (the views' SPEF, run clock_eco_150): the open pin 158.1 ps, the next pins
-144.4 ps (clock_eco_clone_1/A) and 143.5 ps (clkbuf_2_0__f_core_clk/A), all others lower; the estimate of about
-160 ps for clock_eco_clone_2_net from the 12% of sign-off's slow extraction did not come true.
+The 150 MHz clock ECO configuration meets the clock transition limit only with two remedies that the 115 MHz one
+does not use (run record Clock ECO of release 3.1 at 150 MHz). Key bank 1's clock buffer takes its clock over
+about 1 mm of wire, now through a repeater, and the repeater's delay would have put the key bank's lead under its
+floor; the lead is given back by a buf_16 beside the root's driver, in front of the branch that clocks all 8,933
+core registers. The registers therefore clock about 0.1 ns later at the slow corner and 0.016 ns later at the
+fast corner than the stage's other changes would leave them, and three SRAM tune buffers and one hclk tune buffer
+followed. The whole tree below the root now hangs on two buf_16 stages in series, each driving a 680 um wire. The
+margins that this moves are positive and were compared before and after (setup +0.180 ns slow, hold +0.080 ns
+fast, hold into the macros +0.121 ns fast at least, key bank reads +0.254 ns slow at least); the error buffers'
+leads at the fast corner keep 0.056 ns over their floor. The first layout of the configuration (run
+clock_eco_150), without these remedies, left sram_clock_buffer_4/A at 162.7 ps on the flow's extraction and
+158.1 ps on sign-off's, and a repeater alone (run clock_eco_150_repeater) left it at 164.6 ps.
+
+On sign-off's extraction (the views' SPEF) the worst tree pin of the 150 MHz configuration reads 139.1 ps, at the
+input of the repeater that feeds u_err_buf1's clock buffer, on a net that read under the 130 ps aim on the flow's
+extraction. One net stays over the aim on the flow's extraction, clock_eco_clone_2_net at 131.3 ps: a copy of its
+buf_16 was estimated at 115.8 ps, and found room only 12.0 um away.
 
 At 115 MHz one net stays over the aim of 130 ps, clknet_0_u_keyeq__00391_ at 131.3 ps on the flow's extraction
 (run clock_eco_115), under the limit. Its buf_8 drives six leaf buffers, and neither a buf_16 (nearest room 19 um
@@ -523,18 +529,19 @@ with both corners and modes. The grade's lead trim measured its leads there (1.0
 The clock ECOs move the insertion delay, and nothing restores it. At 115 MHz the core_clk registers' mean fell
 from 1.826 to 1.777 ns in the clock check (flow's extraction, no derates) and from 1.854 to 1.801 ns on sign-off's
 extraction with derates (run clock_eco_115), and their skew at the slow corner grew from 0.266 to 0.307 ns. At
-150 MHz the mean fell from 1.914 to 1.709 ns and the skew from 0.555 to 0.227 ns (run clock_eco_150). Delay cells
-on the trunk to keep the mean were tried and dropped, since the smallest step of 0.15 ns was more than twice the
+150 MHz the mean fell from 1.914 to 1.829 ns, after the lead given back had raised it again by about 0.1 ns, and
+the skew from 0.555 to 0.227 ns (run clock_eco_150_closed_record, views' SPEF, no derates). Delay cells on the
+trunk to keep the mean were tried and dropped, since the smallest step of 0.15 ns was more than twice the
 tolerance and the 115 MHz trunk had no room. The stage keeps only the hclk match.
 
-Hold at the fast corner got thinner, in func and in shift mode: at 115 MHz from +0.060 to +0.039 ns (into the scan
-input of u_bist.din[38] from u_ctrl.key_pending), and at 150 MHz from +0.080 to +0.058 ns, into A_ADDR[1] of
-u_err_buf0, where hold into every macro was at least +0.170 ns before. The error buffer's lead at the fast corner
-is 0.346 ns against its floor of 0.34 ns (runs clock_eco_115 and clock_eco_150).
+Hold at the fast corner got thinner at 115 MHz, in func and in shift mode, from +0.060 to +0.039 ns (into the
+scan input of u_bist.din[38] from u_ctrl.key_pending, run clock_eco_115). At 150 MHz it kept +0.080 ns, while hold
+into the macros fell from +0.170 ns at least to +0.121 ns at least (into u_err_buf0), whose lead at the fast
+corner is 0.400 ns against its floor of 0.34 ns (run clock_eco_150_closed_record).
 
 The stage judges each change on placement estimates, scaled per net by the ratio of extracted to estimated slew
 (0.7 to 1.25), with estimated arrival shifts. The routed rounds settle what the estimates miss: three rounds at
-115 MHz and six at 150 MHz, in which the cells added grew from the trial's 7 and 6 to 16 and 14.
+115 MHz and five at 150 MHz, in which the cells added grew from the trial's 7 and 7 to 16 and 19.
 
 The clock ECO stage holds a new or larger cell within 10 um along the rows and three rows (11.34 um) across of its
 old place, not within 10 um in every direction, so a cell can land about 15 um away diagonally. Held to 10 um in
@@ -542,8 +549,10 @@ every direction, the first trials found no room at 115 MHz. Around clkbuf_leaf_0
 10 um along the row over 14 um up and down, copies landed 23 um away, and a buf_2 sized to buf_4 landed 12.5 um
 away, three rows off.
 
-The compact derivative's detailed route did not repeat bit for bit in the closure run of release 3.1: its routed
-DEF differs from release 3.0's closure run in the wiring of one data net (_0445_, three segments and a via 0.48 um
-apart), with the same cells, places, netlist and LEF (run record Closure run of release 3.1). Releases 1.1, 1.2 and
-2.0 and both clock ECOs repeated bit for bit. The cause was not found; the derivative's sign-off run judges the
-layout as built.
+The compact derivative's route stage does not repeat bit for bit. In the closure run of release 3.1 its routed DEF
+differed from release 3.0's closure run in the wiring of one data net (_0445_, three segments and a via 0.48 um
+apart), with the same cells, places, netlist and LEF. Run compact_route_repeat found every stage before routing
+equal, and seven repeats of the route stage from the same database with eight threads gave release 3.0's layout
+five times and the other twice (run record Repeats of the compact derivative's route stage). Both are clean and
+signed off. Releases 1.1, 1.2 and 2.0 and both clock ECOs repeated bit for bit in every closure run. The cause lies
+inside the router's threads, and the derivative keeps its released settings and thread count.

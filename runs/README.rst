@@ -305,7 +305,8 @@ test.
      - clock ECO stage in six routed rounds (14 cells added, 6 removed, 10 resized, 0 moved), views, clock check
        and margins. sram_clock_buffer_4/A stays open at 162.7 ps flow, 158.1 ps sign-off's, and the clock check
        fails on it; whole sign-off run clock_eco_150_signoff: 30 checks passed, record missing, then written by
-       clock_eco_150_record (frozen and targets passed)
+       clock_eco_150_record (frozen and targets passed); the configuration's first layout, replaced by
+       clock_eco_150_closed
      - +0.206
      - 0
      - +0.058 fast, both modes
@@ -326,6 +327,40 @@ test.
      - 0
      - 0 router, 0 KLayout
      - as the configurations
+   * - compact_route_repeat
+     - 830893a and ``eco/test_enable.patch``
+     - the derivative's stage outputs of release 3.0 and of closure_3_1 compared, and its route stage repeated
+       seven times from the same database with eight threads: five gave release 3.0's routed layout, two the
+       other
+     -
+     -
+     -
+     -
+     - 0 router
+     -
+   * - clock_eco_150_repeater
+     - 0bce801 (RTL 830893a and ``eco/test_enable.patch``)
+     - 150 MHz clock ECO with repeaters but without the lead given back, four threads: rounds 1 to 4 as
+       clock_eco_150_closed, then every repeater on key bank 1's clock wire under the lead floor;
+       sram_clock_buffer_4/A left at 164.6 ps, listed open in its settings
+     -
+     -
+     -
+     -
+     - 0 router
+     -
+   * - clock_eco_150_closed
+     - 0bce801 (RTL 830893a and ``eco/test_enable.patch``)
+     - 150 MHz clock ECO with repeaters and the lead given back, five routed rounds (19 cells added, 6 removed,
+       10 resized, 0 moved), no pin over 150 ps (131.3 ps flow, 139.1 ps sign-off's); run
+       clock_eco_150_closed_record: views, own checks, margins, LEF, and whole sign-off with ``--record``,
+       SIGNOFF PASS (30 passed, record written in 6ca5075)
+     - +0.180
+     - 0
+     - +0.080 fast, both modes
+     - 0 (32, 4, 9, 9 and 12 nets routed again by the ECO)
+     - 0 router, 0 KLayout
+     - 1,555,142 (59%)
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -354,3 +389,4 @@ Records
 * Closure run of release 3.1
 * Clock ECO of release 3.1 at 115 MHz
 * Clock ECO of release 3.1 at 150 MHz
+* Repeats of the compact derivative's route stage
