@@ -466,10 +466,11 @@ named), and in the sign-off runs of the two configurations.
      - Medium
      - Release 3.0 keeps its configuration, and only the two new configurations read the constraint.
      - ``make signoff`` rebuilding release 3.0 with the hashes of its closure run.
-     - Release 3.0's configuration and constraints are unchanged. In closure_3_1 the netlists, LEF and DEFs of
-       releases 1.1, 1.2 and 2.0 and the compact derivative's netlist and LEF equal release 3.0's closure run;
-       the derivative's routed DEF differs in the wiring of one data net (_0445_), and its sign-off run
-       passed (SIGNOFF PASS, 31 passed).
+     - Release 3.0's configuration and constraints are unchanged. In closure_3_1_clean the netlists, LEF and
+       DEFs of releases 1.1, 1.2, 2.0 and 3.0 equal release 3.0's closure run, and all four passed sign-off
+       (SIGNOFF PASS). In the earlier closure_3_1 the derivative's routed DEF had differed in the wiring of one
+       data net (_0445_); its route stage gives one of two layouts from the same database
+       (compact_route_repeat).
 
 The review also corrected the bound on the port registers' clock arrivals to sign-off's figure for a block with
 macros (the larger of 3% of the period and 500 ps from the mean), and asked that the nets from the clock ports,

@@ -384,10 +384,9 @@ the fast corner is +0.039 ns at 115 MHz and +0.080 ns at 150 MHz, as in release 
 +0.060 ns for release 1.2). The chip must take all the views of one configuration together and time the block
 again, since the insertion delay in its Liberty models changed.
 
-At 115 MHz a chip should take ``mineola_dec_clock_eco``, and at 150 MHz ``mineola_dec_150_clock_eco``, each once
-it is signed off (release notes, section Release 3.1, which names the closure run), and releases 1.2 and 2.0
-until then. Both configurations keep release 1.2's site, so a change of configuration needs no new floorplan of
-the chip.
+At 115 MHz a chip should take ``mineola_dec_clock_eco``, and at 150 MHz ``mineola_dec_150_clock_eco``; both are
+signed off (release notes, section Release 3.1, which names the closure run). Both keep release 1.2's site, so a
+chip that placed release 1.2 or 2.0 needs no new floorplan to take them.
 
 Hand-off views
 --------------
@@ -889,4 +888,4 @@ Limits of the models and analyses
 Open items
 ----------
 
-What is not signed off yet, with its figures, is listed in the README.
+Every configuration that these notes describe is signed off; the README names the closure run and commit of each.

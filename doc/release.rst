@@ -31,15 +31,19 @@ same checkout.
 Status
 ~~~~~~
 
-The closure run of release 3.1, ``make signoff`` from a clean checkout of commit d039976 (run record Closure run
-of release 3.1), rebuilt every layout and gave SIGNOFF PASS for releases 1.1, 1.2 and 2.0 in its first batch, with
-the files of release 3.0's closure run; its second batch ran again on the same build after the disk had filled:
-SIGNOFF PASS for the compact derivative (31 passed), whose routed DEF differs from release 3.0's in the wiring of
-one data net, and, once the clock ECOs' wire length was recorded, SIGNOFF PASS for ``mineola_dec_clock_eco`` and
-``mineola_dec_150_clock_eco`` (31 passed each), both also with ``--release``. Signed off in release 3.1:
-``mineola_dec_clock_eco`` at 115 MHz. The 150 MHz configuration's clock check
-fails on one open pin (mineola-dec verification, section Known weaknesses), and a chip at 150 MHz keeps release 2.0
-until it is closed (mineola-dec integration, section Clock ECO configurations).
+Release 3.1 is signed off: both clock ECO configurations, ``mineola_dec_clock_eco`` at 115 MHz and
+``mineola_dec_150_clock_eco`` at 150 MHz. The closure run closure_3_1_clean, ``make signoff`` from a clean
+checkout of commit 6ca5075 (run record Closure run of release 3.1), ran uninterrupted in 174 min 52 s: it rebuilt
+the six layouts, releases 1.1, 1.2, 2.0 and 3.0 with the hashes of release 3.0's closure run, gave SIGNOFF PASS
+for all six configurations in two batches of three, and every own check passed on the six layouts. ``make
+clock-eco-release`` and ``make g150-clock-eco-release`` on the same build gave SIGNOFF PASS with nothing open
+(31 passed each). A chip takes ``mineola_dec_clock_eco`` at 115 MHz and ``mineola_dec_150_clock_eco`` at 150 MHz
+(mineola-dec integration, section Clock ECO configurations).
+
+The 150 MHz configuration was first built without repeaters (run clock_eco_150, commit d039976), and the earlier
+closure run closure_3_1 at that commit, interrupted by a full disk and finished on the same build, left one of
+its tree pins over the limit, so that configuration was not signed off there. The stage's repeaters and the lead
+given back by the registers (commit 0bce801) closed that pin (run record Clock ECO of release 3.1 at 150 MHz).
 
 Building
 ~~~~~~~~
@@ -57,9 +61,10 @@ signoff`` builds six layouts, runs their six sign-off runs in batches of three (
 Figures of the clock ECOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage's figures come from runs clock_eco_115 and clock_eco_150, on the flow's extraction at the slow corner.
-The margins are those of the same runs' before-and-after tables on the views' SPEF, and the sign-off figures those
-of the whole sign-off runs clock_eco_115_signoff and clock_eco_150_signoff.
+The stage's figures come from runs clock_eco_115 and clock_eco_150_closed, on the flow's extraction at the slow
+corner. The margins are those of the before-and-after tables on the views' SPEF (runs clock_eco_115 and
+clock_eco_150_closed_record), and the sign-off figures those of the whole sign-off runs clock_eco_115_signoff and
+clock_eco_150_closed_record.
 
 .. list-table::
    :header-rows: 1
@@ -73,42 +78,46 @@ of the whole sign-off runs clock_eco_115_signoff and clock_eco_150_signoff.
      - 13 (5), worst 448.5 ps
    * - Left at the end of the stage
      - clknet_0_u_keyeq__00391_ at 131.3 ps
-     - sram_clock_buffer_4/A at 162.7 ps, open; two nets over 130 ps, up to 142.8 ps
+     - clock_eco_clone_2_net at 131.3 ps, under the limit
    * - Cells added, removed, resized, moved
      - 16, 1, 6, 0 after three routed rounds
-     - 14, 6, 10, 0 after six routed rounds
+     - 19, 6, 10, 0 after five routed rounds, among them three repeaters and the buf_16 that gives key bank 1
+       its lead back
    * - Setup, slow, func
      - +2.008 to +2.076 ns
-     - +0.091 to +0.206 ns
+     - +0.091 to +0.180 ns
    * - Hold, fast, func and shift
      - +0.060 to +0.039 ns
-     - +0.080 to +0.058 ns
+     - +0.080 ns, kept
    * - SRAM clock leads, slow
      - 0.635-0.822 to 0.721-1.056 ns
-     - key banks 0.976-1.070 ns (floor 0.94), u_ct_buf 0.973 ns, error buffers 0.833 and 0.842 ns
+     - key banks 1.073-1.095 ns (floor 0.94), u_ct_buf 1.092 ns, error buffers 0.958 and 0.965 ns
    * - Port register farthest from its clock's mean, slow
      - 0.130 to 0.134 ns (bound 0.5 ns)
-     - 0.076 to 0.092 ns (bound 0.5 ns)
+     - 0.076 ns, kept (bound 0.5 ns)
    * - LEF against release 1.2's, but for antenna data
      - Equal
      - Equal
    * - Tree slew, clock check on the flow's extraction and the views' SPEF, slow / fast
      - 131.3 / 97.8 ps and 141.2 / 86.6 ps, passed
-     - 162.7 / 117.9 ps and 158.1 / 103.9 ps, failed at slow on the open pin alone
+     - 131.3 / 107.9 ps and 139.1 / 95.5 ps, passed
    * - Sign-off (frozen figures, timing, slew, power, DRC, LVS)
      - 30 checks passed and the record then written; frozen 16, 1, 6, 5, 103 within 21, 3, 12, 6, 116; hold
        +0.165 / +0.099 / +0.039 ns; 27.43 mW; DRC 0, LVS clean
-     - 30 checks passed and the record then written; frozen 14, 6, 10, 7, 91 within 21, 9, 18, 9, 128; hold
-       +0.258 / +0.125 / +0.058 ns; 35.52 mW; DRC 0, LVS clean
+     - SIGNOFF PASS with the record written (30 passed); frozen 19, 6, 10, 7, 96 within 21, 9, 18, 9, 128;
+       hold +0.307 / +0.167 / +0.080 ns; 35.64 mW; DRC 0, LVS clean
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-* The 150 MHz configuration leaves sram_clock_buffer_4/A over the limit, and its clock check fails on it.
+* At 150 MHz every core register clocks through a buf_16 beside the root's driver that gives key bank 1 its
+  lead back (0.1 ns later at the slow corner), and the error buffers' fast leads keep 0.056 ns over their floor.
+* The compact derivative's route stage gives one of two routed layouts from the same database (five of seven
+  repeats gave release 3.0's).
 * Clock-gated registers are timed up to 0.3 ns late in sessions with both corners and modes, in which the timing
   ECO stage of release 2.0 trimmed its SRAM leads.
-* The core_clk insertion delay and skew changed, and hold at the fast corner is thinner (+0.039 ns at 115 MHz,
-  +0.058 ns at 150 MHz).
+* The core_clk insertion delay and skew changed, and hold at the fast corner is thinner at 115 MHz (+0.039 ns);
+  at 150 MHz hold into the macros is thinner (+0.121 ns at the fast corner, from +0.170 ns).
 * The stage judges its changes on scaled placement estimates, which its routed rounds correct.
 
 Each is described in mineola-dec verification (section Known weaknesses).

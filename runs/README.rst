@@ -361,6 +361,18 @@ test.
      - 0 (32, 4, 9, 9 and 12 nets routed again by the ECO)
      - 0 router, 0 KLayout
      - 1,555,142 (59%)
+   * - closure_3_1_clean
+     - 6ca5075 (RTL 830893a and ``eco/test_enable.patch``)
+     - make signoff from a clean clone of 6ca5075, uninterrupted, 174 min 52 s: six layouts, releases 1.1, 1.2,
+       2.0 and 3.0 with the hashes of release 3.0's closure, both clock ECOs with those of their record runs;
+       SIGNOFF PASS for all six in two batches of three; every own check passed; release bars of both clock
+       ECOs SIGNOFF PASS
+     - +0.180 (150 MHz clock ECO)
+     - 0
+     - +0.039 fast (115 MHz clock ECO)
+     - 0
+     - 0 router, 0 KLayout
+     - as the configurations
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock

@@ -21,36 +21,38 @@ A chip takes one of three configurations. The clock ECOs of release 3.1 change o
 Releases 1.1 (`mineola_dec`, closure run closure_1_1 at commit 8f5912e), 1.2 (`mineola_dec_eco`, closure_1_2 at
 69cfb9c), 2.0 (`mineola_dec_150`, closure_2_0 at db98735) and 3.0 (`mineola_dec_compact`, closure_3_0 at af129db)
 are **signed off**, and the closure run of release 3.0 gave SIGNOFF PASS for all four again. Release 1.0 (commit
-0259ff6) was not signed off, one mutant short of the bar. Release 3.1 (closure run closure_3_1 at d039976) adds
-the 115 MHz clock ECO (`mineola_dec_clock_eco`), **signed off** (SIGNOFF PASS, also with `--release`); the 150 MHz
-clock ECO passes sign-off but the project's clock check fails on one tree pin, so it is **not signed off**.
+0259ff6) was not signed off, one mutant short of the bar. Release 3.1 adds the two clock ECOs,
+`mineola_dec_clock_eco` and `mineola_dec_150_clock_eco`, both **signed off** at commit 6ca5075 (closure run
+closure_3_1_clean: `make signoff` from a clean clone, SIGNOFF PASS for all six configurations, every own check
+passed, and SIGNOFF PASS with `--release` for both clock ECOs).
 
 | Target (specification) | Limit | 115 MHz, clock ECO | 150 MHz, clock ECO | compact | Run (115 / 150 / compact) |
 |---|---|---|---|---|---|
-| Core clock, setup at the slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns (150 MHz: 6.667 ns) | +2.076 ns in func (+2.798 ns in shift) | +0.206 ns in func (+1.175 ns in shift) | +1.768 ns in func (+2.682 ns in shift) | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
-| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.165 / +0.099 / +0.039 ns in func and shift | +0.258 / +0.125 / +0.058 ns in func and shift | +0.225 / +0.123 / +0.063 ns in func and shift | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
-| Fabric clock hclk, asynchronous | 20.0 ns, crossings at most one core period | met, crossings bounded to 8.7 ns | met, crossings bounded to 6.667 ns | met, crossings bounded to 8.7 ns | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
-| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | 28,229 cycles in every run, spread 0 | 28,229 cycles in every run, spread 0 | clock_eco_115_signoff / clock_eco_150_signoff (bench) / compact_signoff (bench) |
-| Decapsulation rate | at least 7,600 per second (150 MHz: 10,000) | 7,974 per second | 10,405 per second | 7,974 per second (interval 14,415 cycles) | clock_eco_115_signoff / clock_eco_150_signoff (bench) / compact_signoff (bench) |
-| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.4 mW at 8.70 ns | 35.5 mW at 6.667 ns | 27.3 mW at 8.70 ns | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
-| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, port register skew 0.134 ns | met, port register skew 0.092 ns | met | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
-| Modes | func, and shift at 25 MHz with eight chains | both timed, scan shift and scan capture pass | both timed, scan shift and scan capture pass | both timed, scan shift and scan capture pass on its own chains | clock_eco_115_signoff and `make checks-clock-eco` / clock_eco_150_signoff and `make checks-g150-clock-eco` / `make checks-compact` |
-| Outline and abstract | near 2:1, long axis west to east | release 1.2's: 2,323 x 1,176.5 um, LEF equal to release 1.2's but for the pins' antenna data, ports, pins, order and outline frozen | release 1.2's, as the 115 MHz clock ECO | 2,063.65 x 1,046.95 um (1.97:1), 65.0% at the floorplan, 74.9% routed, release 1.2's ports and pin order (sign-off frozen check), its own LEF | clock_eco_115_signoff and `make clock-eco-lef` / clock_eco_150_signoff and `make g150-clock-eco-lef` / compact_signoff and `make checks-compact` |
-| Die area (goal of the sign-off limits) | at most 2,740,000 um2 (compact: 2,200,000 um2) | 2,733,010 um2 | 2,733,010 um2 | 2,160,538 um2 | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | as specified | as specified | as specified | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff and `make checks-compact` |
-| Static IR drop per rail | 2.5% | 0.052% (0.62 mV) | 0.057% (0.68 mV) | 0.054% (0.65 mV) with feeds at a modelled 300 um chip grid, 63 feeds a net | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
-| Grid current density | technology LEF DC limits | worst wire 12.6%, worst via 1.0% | worst wire 15.7%, worst via 1.5% | worst wire 15.6%, worst via 1.2% | `make checks-clock-eco` / `make checks-g150-clock-eco` / `make checks-compact` |
+| Core clock, setup at the slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns (150 MHz: 6.667 ns) | +2.076 ns in func (+2.798 ns in shift) | +0.180 ns in func (+1.175 ns in shift) | +1.768 ns in func (+2.682 ns in shift) | closure_3_1_clean |
+| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.165 / +0.099 / +0.039 ns in func and shift | +0.307 / +0.167 / +0.080 ns in func and shift | +0.225 / +0.123 / +0.063 ns in func and shift | closure_3_1_clean |
+| Fabric clock hclk, asynchronous | 20.0 ns, crossings at most one core period | met, crossings bounded to 8.7 ns | met, crossings bounded to 6.667 ns | met, crossings bounded to 8.7 ns | closure_3_1_clean |
+| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | 28,229 cycles in every run, spread 0 | 28,229 cycles in every run, spread 0 | closure_3_1_clean (bench) |
+| Decapsulation rate | at least 7,600 per second (150 MHz: 10,000) | 7,974 per second | 10,405 per second | 7,974 per second (interval 14,415 cycles) | closure_3_1_clean (bench) |
+| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.4 mW at 8.70 ns | 35.6 mW at 6.667 ns | 27.3 mW at 8.70 ns | closure_3_1_clean |
+| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, port register skew 0.134 ns | met, port register skew 0.076 ns | met | closure_3_1_clean |
+| Modes | func, and shift at 25 MHz with eight chains | both timed, scan shift and scan capture pass | both timed, scan shift and scan capture pass | both timed, scan shift and scan capture pass on its own chains | closure_3_1_clean and `make checks-clock-eco` / closure_3_1_clean and `make checks-g150-clock-eco` / `make checks-compact` |
+| Outline and abstract | near 2:1, long axis west to east | release 1.2's: 2,323 x 1,176.5 um, LEF equal to release 1.2's but for the pins' antenna data, ports, pins, order and outline frozen | release 1.2's, as the 115 MHz clock ECO | 2,063.65 x 1,046.95 um (1.97:1), 65.0% at the floorplan, 74.9% routed, release 1.2's ports and pin order (sign-off frozen check), its own LEF | closure_3_1_clean and `make clock-eco-lef` / closure_3_1_clean and `make g150-clock-eco-lef` / closure_3_1_clean and `make checks-compact` |
+| Die area (goal of the sign-off limits) | at most 2,740,000 um2 (compact: 2,200,000 um2) | 2,733,010 um2 | 2,733,010 um2 | 2,160,538 um2 | closure_3_1_clean |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | as specified | as specified | as specified | closure_3_1_clean / closure_3_1_clean / closure_3_1_clean and `make checks-compact` |
+| Static IR drop per rail | 2.5% | 0.052% (0.62 mV) | 0.063% (0.76 mV) | 0.054% (0.65 mV) with feeds at a modelled 300 um chip grid, 63 feeds a net | closure_3_1_clean |
+| Grid current density | technology LEF DC limits | worst wire 12.6%, worst via 1.0% | worst wire 21.9%, worst via 1.7% | worst wire 15.6%, worst via 1.2% | `make checks-clock-eco` / `make checks-g150-clock-eco` / `make checks-compact` |
 | Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most | 15 loads at most | 14 loads at most | `make checks-clock-eco` / `make checks-g150-clock-eco` / `make checks-compact` |
-| Clock slew at register and macro clock pins | 150 ps at each corner and mode | 83 ps at typical (sign-off) | 82 ps at typical (sign-off) | 85 ps at typical (sign-off), 123.2 ps at slow (clock check) | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff and `make checks-compact` |
-| Clock transition at every clock-tree pin | 150 ps at slow and fast, in func and shift | 131.3 ps at slow, 97.8 ps at fast on the flow's extraction; 141.2 and 86.6 ps on sign-off's | **missed**: 162.7 ps at sram_clock_buffer_4/A at slow (158.1 ps on sign-off's extraction), open; every other pin within 131.1 ps slow, 117.9 ps fast | 125.1 ps at slow, 81.7 ps at fast | clock_eco_115 (`make checks-clock-eco`) / clock_eco_150 (`make checks-g150-clock-eco`) / compact_signoff (`make checks-compact`) |
-| Size | about 32,000 cells (sign-off allows 1.5 times) | 28,015 cells after synthesis (release 1.2's netlist, 16 clock cells added) | 28,012 cells after synthesis (the grade's netlist, 14 clock cells added) | 28,015 cells after synthesis | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
-| Coverage | 90% of lines and branches | 99.7% and 99.4% | 99.7% and 99.4% | 99.7% and 99.4% | clock_eco_115_signoff / clock_eco_150_signoff / compact_signoff |
+| Clock slew at register and macro clock pins | 150 ps at each corner and mode | 83 ps at typical (sign-off) | 82 ps at typical (sign-off) | 85 ps at typical (sign-off), 123.2 ps at slow (clock check) | closure_3_1_clean / closure_3_1_clean / closure_3_1_clean and `make checks-compact` |
+| Clock transition at every clock-tree pin | 150 ps at slow and fast, in func and shift | 131.3 ps at slow, 97.8 ps at fast on the flow's extraction; 141.2 and 86.6 ps on sign-off's | 131.3 ps at slow, 107.9 ps at fast on the flow's extraction; 139.1 and 95.5 ps on sign-off's | 125.1 ps at slow, 81.7 ps at fast | closure_3_1_clean (`make checks-clock-eco`) / closure_3_1_clean (`make checks-g150-clock-eco`) / closure_3_1_clean (`make checks-compact`) |
+| Size | about 32,000 cells (sign-off allows 1.5 times) | 28,015 cells after synthesis (release 1.2's netlist, 16 clock cells added) | 28,012 cells after synthesis (the grade's netlist, 19 clock cells added) | 28,015 cells after synthesis | closure_3_1_clean |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | closure_3_1_clean |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | closure_3_1_clean |
+| Coverage | 90% of lines and branches | 99.7% and 99.4% | 99.7% and 99.4% | 99.7% and 99.4% | closure_3_1_clean |
 
-Run compact_signoff is the derivative's whole sign-off run with `--record` and `make checks-compact` on its layout
-(run record Layouts of the compact derivative), which the closure run of release 3.0 repeated. The release notes
-hold the figures of every earlier release.
+Run closure_3_1_clean is the closure run of release 3.1 (run record Closure run of release 3.1). Its whole
+sign-off runs compared every main figure with those recorded by each configuration's own record run
+(clock_eco_115_signoff, clock_eco_150_closed_record and compact_signoff) and found each within 2%, and the `make
+checks-*` targets ran on its layouts. The release notes hold the figures of every earlier release.
 
 ## Building and testing
 
@@ -83,8 +85,7 @@ command and option of theirs stands in `tools/`. OpenROAD, Verilator, KLayout, M
 * Own checks (`doc/checks.rst`): the project's own checks of the layouts
 * mineola-dec releases (`doc/release.rst`): the release notes, status and figures of every release
 * Runs (`runs/README.rst`): the run table and the records of the runs that decided something
-* `tb/pending`: the open items that sign-off's lock allows, empty; sign-off refuses a project row there, so the one
-  miss of release 3.1 stands in the known weaknesses below and in the verification notes
+* `tb/pending`: the open items that sign-off's lock allows, empty
 
 ## Known weaknesses
 
@@ -113,11 +114,13 @@ Each is described in mineola-dec verification, section Known weaknesses.
 * Nothing balances the derivative's tree after its drivers are sized, and its core_clk skew is 0.351 ns.
 * The derivative's timing ECO stage may end while it still repairs nets within its slew margin.
 * Hold into the macros is the derivative's thinnest margin, +0.063 ns at the fast corner.
-* The 150 MHz clock ECO leaves sram_clock_buffer_4/A at 162.7 ps (158.1 ps on sign-off's extraction), over the
-  clock transition limit; its clock check fails and the configuration is not signed off.
+* At 150 MHz every core register clocks through a buf_16 that gives key bank 1 its lead back, 0.1 ns later at the
+  slow corner, and the error buffers' fast leads keep 0.056 ns over their floor.
+* The compact derivative's route stage gives one of two clean routed layouts from the same database (five of seven
+  repeats gave release 3.0's), so a closure run matches release 3.0's routed DEF only by chance.
 * Sessions with both corners and modes time clock-gated registers up to 0.3 ns late; the clock ECO measures with
   the clock check instead, but the grade's timing ECO of release 2.0 trimmed its leads in such a session.
-* The clock ECOs shortened the core_clk insertion delay and thinned hold at the fast corner (+0.039 ns at 115 MHz,
-  +0.058 ns at 150 MHz); the stage gives port registers no budget of their own, and judges its changes on scaled
-  placement estimates that its routed rounds correct.
+* The clock ECOs shortened the core_clk insertion delay and thinned hold at the fast corner (+0.039 ns at 115 MHz;
+  into the macros +0.121 ns at 150 MHz); the stage gives port registers no budget of their own, and judges its
+  changes on scaled placement estimates that its routed rounds correct.
 * The clock ECOs' frozen targets come from a trial of the first round, written after the stage's first routed runs.
