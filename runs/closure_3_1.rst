@@ -145,7 +145,8 @@ The clock ECOs' own checks, from the same log:
      - pass, table written
      - pass, table written, equal to run clock_eco_150_closed_record's
 
-CI_PARAGRAPH
+Continuous integration (``.ci/run`` in a fresh clone with an empty HOME) passed at commit 6e2c77e, whose flow
+and checks equal 6ca5075's: 15 passed, 0 failed, in 10 min 48 s.
 
 Not run: glitch power, dynamic IR drop and the density rules, as in the earlier releases.
 
