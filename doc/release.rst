@@ -53,8 +53,9 @@ Building
 and ``build/g150_clock_eco``. ``make clock-eco-trial`` and ``make g150-clock-eco-trial`` give the first round's
 changes and their legalization without routing. Any other target of the flow or the checks runs on either
 configuration with the prefix ``clock-eco-`` or ``g150-clock-eco-`` (``make clock-eco-views``, for example).
-``make checks-clock-eco`` and ``make checks-g150-clock-eco`` run the own checks with the margins table and the
-LEF comparison, and ``make clock-eco-release`` and ``make g150-clock-eco-release`` apply the release bars. ``make
+``make g150-clock-eco-repeater`` repeats the recorded attempt with repeaters alone in
+``build/g150_clock_eco_repeater`` (not the configuration's layout). ``make checks-clock-eco`` and ``make
+checks-g150-clock-eco`` run the own checks with the margins table and the LEF comparison, and ``make clock-eco-release`` and ``make g150-clock-eco-release`` apply the release bars. ``make
 signoff`` builds six layouts, runs their six sign-off runs in batches of three (``SIGNOFF_BATCH``) and then
 ``make -k checks``.
 
