@@ -74,11 +74,12 @@ set SRAM_CLOCK_LEAD_KEEP ""
 # check still fails on them
 set CLOCK_ECO_OPEN {}
 
+source [file dirname [info script]]/decap_fill.tcl
 set results $::env(RESULTS_DIR)
 file mkdir $results
 if {[info exists ::env(CLOCK_ECO_SETTINGS)]} {
   source $::env(CLOCK_ECO_SETTINGS)
-  foreach name [lsort [info vars CLOCK_*]] {
+  foreach name [lsort [concat [info vars CLOCK_*] [info vars DECAP_FILL]]] {
     puts "clock eco: $name = [set $name]"
   }
 }
@@ -1418,13 +1419,18 @@ proc touched_nets {before} {
   return [dict keys $touched]
 }
 
+# fill and decap cells, which the fill step places anew, are no change
+proc is_spacer {master} {
+  return [expr {[[[ord::get_db] findMaster $master] getType] eq "CORE_SPACER"}]
+}
+
 proc count_changes {before} {
   set after [layout_state]
   set added 0
   set resized 0
   set moved 0
   dict for {name place} [dict get $after inst] {
-    if {[string match *fill* [lindex $place 0]]} {
+    if {[is_spacer [lindex $place 0]]} {
       continue
     }
     if {![dict exists $before inst $name]} {
@@ -1440,7 +1446,7 @@ proc count_changes {before} {
   }
   set removed 0
   dict for {name place} [dict get $before inst] {
-    if {![string match *fill* [lindex $place 0]] && ![dict exists $after inst $name]} {
+    if {![is_spacer [lindex $place 0]] && ![dict exists $after inst $name]} {
       incr removed
     }
   }
@@ -1614,7 +1620,7 @@ while {[llength $over] > 0 || (($CLOCK_TUNE || $CLOCK_TUNE_HCLK) && [tune_needed
   }
 }
 
-filler_placement $FILL_CELLS
+fill_free_sites $reports/${stage}_decap.txt
 global_connect
 check_placement -verbose
 lassign [count_changes $start] added removed resized moved

@@ -20,6 +20,7 @@ set SRAM_CLOCK_LEAD 0.8
 set SRAM_CLOCK_LEAD_TOLERANCE 0.05
 set SRAM_CLOCK_LEAD_MIN 0.0
 
+source [file dirname [info script]]/decap_fill.tcl
 set input_db $::env(RESULTS_DIR)/4_route.odb
 set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
@@ -232,7 +233,7 @@ if {$round > $ECO_ROUNDS} {
   puts "eco: after $ECO_ROUNDS rounds the repairs stay within the slew margin, and no limit is broken"
 }
 
-filler_placement $FILL_CELLS
+fill_free_sites $reports/4_eco_decap.txt
 global_connect
 check_placement
 
