@@ -71,7 +71,7 @@ $(eval $(call stamp,1_floorplan,$(SYNTH_NETLIST_FILES) $(FLOW_SETUP) flow/floorp
 $(eval $(call stamp,2_place,$(RESULTS_DIR)/1_floorplan.def $(FLOW_SETUP) flow/place.tcl flow/scan.tcl flow/route_study.tcl))
 $(eval $(call stamp,3_cts,$(RESULTS_DIR)/2_place.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/cts.tcl,$(CTS_ARGS)))
 $(eval $(call stamp,4_route,$(RESULTS_DIR)/3_cts.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/route.tcl,$(RCX_RULES)))
-$(eval $(call stamp,4_eco,$(RESULTS_DIR)/4_route.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/eco.tcl \
+$(eval $(call stamp,4_eco,$(RESULTS_DIR)/4_route.def $(FLOW_SETUP) $(SHIFT_SDC_FILE) flow/eco.tcl flow/decap_fill.tcl \
   $(wildcard $(SIGNOFF_DIR)/layout/final.def $(SIGNOFF_DIR)/parasitics/*.spef),$(RCX_RULES)))
 $(eval $(call stamp,5_final,$(RESULTS_DIR)/$(FINAL_STAGE).def))
 $(foreach stage,4_route 4_eco 5_final,$(eval $(call stamp,$(stage)_gds,$(RESULTS_DIR)/$(stage).def scripts/def2gds.py,$(GDS_MAP) $(GDS_VIEWS))))
@@ -293,7 +293,8 @@ $(POWER_DIR)/breakdown.txt: $(POWER_DIR)/instances.tsv scripts/power_breakdown.p
   check-clock-fast-shift check-tm2 check-current \
   check-views check-views-bad
 CHECKS := xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current check-views
-checks: checks-base checks-eco checks-g150 checks-compact check-clock-tree-bad checks-clock-eco checks-g150-clock-eco
+checks: checks-base checks-eco checks-g150 checks-compact check-clock-tree-bad checks-clock-eco checks-g150-clock-eco \
+  checks-decap checks-g150-decap checks-compact-decap check-decap-bad decap-capacitance
 checks-base: $(CHECKS)
 
 # the log of the stage that stitched the chains, which the ECO leaves as they are
@@ -417,10 +418,50 @@ check-views-bad: scripts/check_views.py scripts/check_views.tcl
 	  grep -q '^FAIL LEF: pin shapes' $(VIEWS_BAD).log && grep -q '^FAIL Liberty slow func: input setup' $(VIEWS_BAD).log && \
 	  grep -q '^FAIL SPEF slow: .* nets against OpenRCX' $(VIEWS_BAD).log
 
-# reads the segment currents of the last whole sign-off run
+# Capacitance and leakage of the decap cells from the kit's models at the typical and slow corners. The capacitance
+# check takes the typical figures in DECAP_CAPACITANCE (fF), which this run must reproduce to 0.1 fF.
+DECAP_MODEL_DIR := build/decap_model
+DECAP_CAPACITANCE := sg13g2_decap_8=35.5 sg13g2_decap_4=17.9
+
+.PHONY: decap-capacitance check-decap
+decap-capacitance: scripts/decap_capacitance.sp
+	mkdir -p $(DECAP_MODEL_DIR)
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(DECAP_MODEL_DIR)/
+	cd $(DECAP_MODEL_DIR) && PDK=ihp-sg13g2 ngspice -b $(CURDIR)/scripts/decap_capacitance.sp > capacitance.log 2>&1
+	@grep '^decap capacitance:' $(DECAP_MODEL_DIR)/capacitance.log
+	@! grep -i 'error' $(DECAP_MODEL_DIR)/capacitance.log
+	@for cap in $(DECAP_CAPACITANCE); do \
+	  found=$$(awk -v master=$${cap%=*} '$$3 == master && $$4 == "typical" { printf "%.1f", $$9 }' \
+	    $(DECAP_MODEL_DIR)/capacitance.log); \
+	  if test "$$found" != "$${cap#*=}"; then \
+	    echo "decap capacitance: FAIL, $${cap%=*} gives $${found:-no figure} fF at typical, the check takes $${cap#*=}"; \
+	    exit 1; \
+	  fi; \
+	done
+
+# Decap capacitance of the final layout against the charge that the workload switches in one cycle, in total and
+# per tile of 100 um. $(1) layout, $(2) power folder
+CHECK_DECAP = python3 scripts/check_decap.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --def $(1) \
+  --instances $(2)/instances.tsv --power-log $(2)/power.log --period-ns $(POWER_PERIOD_NS) --volts 1.2 \
+  $(addprefix --cap ,$(DECAP_CAPACITANCE)) --target 5 --tile-um 100 --tile-target 2
+
+check-decap: $(FINAL_DEF) $(POWER_DIR)/breakdown.txt scripts/check_decap.py
+	mkdir -p $(CHECKS_DIR)/decap
+	$(call CHECK_DECAP,$(FINAL_DEF),$(POWER_DIR)) --tiles $(CHECKS_DIR)/decap/tiles.tsv \
+	  --png $(CHECKS_DIR)/decap/tiles.png > $(CHECKS_DIR)/decap/summary.txt; \
+	  status=$$?; cat $(CHECKS_DIR)/decap/summary.txt; test $$status -eq 0
+
+# Reads the segment currents of the last whole sign-off run. make signoff does not run the sign-off of an earlier
+# configuration whose inputs equal its closure run's (SIGNOFF_REUSED), so this check is not run for it there; it
+# says so, and make signoff-all runs it.
+SIGNOFF_REUSED ?=
 check-current: $(FINAL_DEF) scripts/check_current.py
+ifneq ($(filter $(notdir $(SIGNOFF_DIR)),$(SIGNOFF_REUSED)),)
+	@echo "check-current: NOT RUN for $(notdir $(SIGNOFF_DIR)), whose sign-off this run did not repeat; its grid current stands from release 3.1's closure run"
+else
 	python3 scripts/check_current.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --def $(FINAL_DEF) \
 	  $(SIGNOFF_IR)/VDD.current.csv $(SIGNOFF_IR)/VSS.current.csv
+endif
 
 # sign-off from a clean checkout: every stage to GDS, the views and the whole sign-off run of release 1.1, the
 # same for the ECO of release 1.2, then the own checks of both
@@ -714,7 +755,7 @@ $(CLOCK_ECO_DIR)/constraints/%.sdc $(G150_CLOCK_ECO_DIR)/constraints/%.sdc: cons
 # $(1) folder, $(2) start folder, $(3) settings, $(4) period or empty
 define clock_eco_stage
 $$(eval $$(call stamp,$(notdir $(1))_layout,$(2)/flow/5_final.def flow/setup.tcl flow/settings.tcl flow/clock_eco.tcl \
-  $(3) $(1)/constraints/func.sdc $(1)/constraints/shift.sdc,$(RCX_RULES) $(4)))
+  flow/decap_fill.tcl $(3) $(1)/constraints/func.sdc $(1)/constraints/shift.sdc,$(RCX_RULES) $(4)))
 $(1)/flow/$(CLOCK_ECO_STAGE).def: $(STAMP_DIR)/$(notdir $(1))_layout.sha256
 	mkdir -p $(1)/flow/logs
 	FLOW_STAGE=$(CLOCK_ECO_STAGE) RESULTS_DIR=$(1)/flow REPORTS_DIR=$(1)/flow/reports CLOCK_ECO_BASE_DB=$(2)/flow/5_final.odb \
@@ -832,32 +873,228 @@ g150-clock-eco-%: g150-clock-eco-layout
 	$(MAKE) --no-print-directory $* $(G150_CLOCK_ECO_VARS)
 endif
 
-# Sign-off of release 3.1 from a clean checkout: the layouts and views of release 1.1, the ECO of release 1.2, the
-# 150 MHz grade, the compact derivative and the two clock ECOs, built in turn; their six sign-off runs in batches of
-# SIGNOFF_BATCH side by side (four took 40 GB of the machine's 47 GB), each with SIGNOFF_JOBS threads and its
-# output in build/signoff/NAME.log; then the own checks of the six layouts. Every part runs; any one failing fails
-# the target.
+# Release 3.2: decap cells in place of fill on the routed layouts that a chip takes, those of the two clock ECOs and
+# of the compact derivative. One stage script (flow/decap.tcl) places them through the fill step of the ECO stages
+# (flow/decap_fill.tcl) and changes nothing else. Each configuration reads the clock transition limit after each
+# mode's own constraints, the compact one too. The other releases' stamps, folders and results are left as they were.
+DECAP_STAGE := 5_decap
+DECAP_DIR := build/decap
+DECAP_NAME := $(DESIGN_NAME)_decap
+G150_DECAP_DIR := build/g150_decap
+G150_DECAP_NAME := $(DESIGN_NAME)_150_decap
+COMPACT_DECAP_DIR := build/compact_decap
+COMPACT_DECAP_NAME := $(DESIGN_NAME)_compact_decap
+
+DECAP_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 $(call clock_eco_vars,$(DECAP_DIR),$(DECAP_NAME),$(ECO_DIR)) \
+  FINAL_STAGE=$(DECAP_STAGE) RTL_FILES="$(ECO_RTL_FILES)" SCAN_REPORT=$(LOG_DIR)/2_place.log
+G150_DECAP_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 CORE_PERIOD=$(G150_PERIOD) \
+  $(call clock_eco_vars,$(G150_DECAP_DIR),$(G150_DECAP_NAME),$(G150_DIR)) FINAL_STAGE=$(DECAP_STAGE) \
+  RTL_FILES="$(G150_RTL_FILES)" SCAN_REPORT=$(G150_DIR)/flow/logs/2_place.log POWER_PERIOD_NS=$(G150_PERIOD) \
+  CLOCK_LEAD_MIN_slow="$(G150_LEAD_MIN_slow)" CLOCK_LEAD_MIN_fast="$(G150_LEAD_MIN_fast)"
+COMPACT_DECAP_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 \
+  $(call clock_eco_vars,$(COMPACT_DECAP_DIR),$(COMPACT_DECAP_NAME),$(COMPACT_DIR)) FINAL_STAGE=$(DECAP_STAGE) \
+  RTL_FILES="$(COMPACT_RTL_FILES)" SCAN_REPORT=$(COMPACT_DIR)/flow/logs/2_place.log \
+  CHECK_FLOORPLAN_EXTRA="--overrides $(COMPACT_SETTINGS) --synth-netlist $(COMPACT_DIR)/synth/$(TOP).v \
+  --start-utilization $(COMPACT_START_UTILIZATION) --place-density $(COMPACT_PLACE_DENSITY) --place-padding '' \
+  --pin-order-def $(RESULTS_DIR)/1_floorplan.def"
+
+ifndef GRADE_LEVEL
+$(DECAP_DIR)/constraints/%.sdc $(G150_DECAP_DIR)/constraints/%.sdc $(COMPACT_DECAP_DIR)/constraints/%.sdc: \
+  constraints/%.sdc $(CLOCK_TRANSITION_SDC)
+	mkdir -p $(dir $@)
+	{ echo "# generated by make from $^"; cat $^; } > $@
+
+# $(1) folder, $(2) start folder, $(3) period or empty
+define decap_stage
+$$(eval $$(call stamp,$(notdir $(1))_layout,$(2)/flow/5_final.def flow/setup.tcl flow/settings.tcl flow/decap.tcl \
+  flow/decap_fill.tcl $(1)/constraints/func.sdc $(1)/constraints/shift.sdc,$(3)))
+$(1)/flow/$(DECAP_STAGE).def: $(STAMP_DIR)/$(notdir $(1))_layout.sha256
+	mkdir -p $(1)/flow/logs
+	FLOW_STAGE=$(DECAP_STAGE) RESULTS_DIR=$(1)/flow REPORTS_DIR=$(1)/flow/reports DECAP_BASE_DB=$(2)/flow/5_final.odb \
+	  SDC_FILE=$(1)/constraints/func.sdc SHIFT_SDC_FILE=$(1)/constraints/shift.sdc \
+	  $(if $(3),CORE_PERIOD=$(3)) $$(PNR) $(1)/flow/logs/$(DECAP_STAGE).log flow/decap.tcl
+	@grep '^decap: ' $(1)/flow/logs/$(DECAP_STAGE).log
+endef
+$(eval $(call decap_stage,$(DECAP_DIR),$(CLOCK_ECO_DIR),))
+$(eval $(call decap_stage,$(G150_DECAP_DIR),$(G150_CLOCK_ECO_DIR),$(G150_PERIOD)))
+$(eval $(call decap_stage,$(COMPACT_DECAP_DIR),$(COMPACT_DIR),))
+
+# the start's layout first, then the stage
+.PHONY: decap-layout g150-decap-layout compact-decap-layout
+decap-layout: clock-eco-final
+	$(MAKE) --no-print-directory $(DECAP_DIR)/flow/$(DECAP_STAGE).def
+
+g150-decap-layout: g150-clock-eco-final
+	$(MAKE) --no-print-directory $(G150_DECAP_DIR)/flow/$(DECAP_STAGE).def
+
+compact-decap-layout: compact-final
+	$(MAKE) --no-print-directory $(COMPACT_DECAP_DIR)/flow/$(DECAP_STAGE).def
+
+.PHONY: decap-margins g150-decap-margins compact-decap-margins
+decap-margins: decap-views
+	$(call clock_eco_margins,$(DECAP_DIR),$(CLOCK_ECO_DIR),)
+
+g150-decap-margins: g150-decap-views
+	$(call clock_eco_margins,$(G150_DECAP_DIR),$(G150_CLOCK_ECO_DIR),$(G150_PERIOD))
+
+compact-decap-margins: compact-decap-views
+	$(call clock_eco_margins,$(COMPACT_DECAP_DIR),$(COMPACT_DIR),)
+
+# Own checks of each decap layout: those of its start, the floorplan check of the routed layout, the capacitance
+# check, the before-and-after margins, and its LEF against its start's, antenna data included.
+.PHONY: checks-decap checks-g150-decap checks-compact-decap decap-lef g150-decap-lef compact-decap-lef \
+  decap-release g150-decap-release compact-decap-release check-decap-bad
+checks-decap: decap-views
+	@status=0; $(MAKE) --no-print-directory -k $(CHECKS) scan-capture power check-route check-decap $(DECAP_VARS) \
+	  || status=1; $(MAKE) --no-print-directory -k decap-margins decap-lef || status=1; exit $$status
+
+checks-g150-decap: g150-decap-views
+	@status=0; $(MAKE) --no-print-directory -k $(CHECKS) scan-capture power check-route check-decap $(G150_DECAP_VARS) \
+	  || status=1; $(MAKE) --no-print-directory -k g150-decap-margins g150-decap-lef || status=1; exit $$status
+
+checks-compact-decap: compact-decap-views
+	@status=0; $(MAKE) --no-print-directory -k $(CHECKS) scan-capture power check-route check-decap \
+	  $(COMPACT_DECAP_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k compact-decap-margins compact-decap-lef || status=1; exit $$status
+
+# $(1) folder, $(2) start folder
+define decap_lef
+	@mkdir -p $(1)/checks
+	@if cmp -s $(2)/views/$(DESIGN_NAME).lef $(1)/views/$(DESIGN_NAME).lef; then \
+	  echo "LEF of $(1) equals its start's ($(2))"; \
+	else \
+	  diff $(2)/views/$(DESIGN_NAME).lef $(1)/views/$(DESIGN_NAME).lef | head -n 20; \
+	  echo "LEF of $(1) differs from its start's ($(2))"; false; \
+	fi
+endef
+
+decap-lef: decap-views clock-eco-views
+	$(call decap_lef,$(DECAP_DIR),$(CLOCK_ECO_DIR))
+
+g150-decap-lef: g150-decap-views g150-clock-eco-views
+	$(call decap_lef,$(G150_DECAP_DIR),$(G150_CLOCK_ECO_DIR))
+
+compact-decap-lef: compact-decap-views compact-views
+	$(call decap_lef,$(COMPACT_DECAP_DIR),$(COMPACT_DIR))
+
+# The capacitance check must fail on the 115 MHz clock ECO's layout of release 3.1, which holds no decaps.
+check-decap-bad: clock-eco-power
+	mkdir -p $(DECAP_DIR)/checks/decap-bad
+	@$(call CHECK_DECAP,$(CLOCK_ECO_DIR)/flow/5_final.def,$(CLOCK_ECO_DIR)/power) \
+	  > $(DECAP_DIR)/checks/decap-bad/summary.txt; status=$$?; tail -n 1 $(DECAP_DIR)/checks/decap-bad/summary.txt; \
+	if test $$status -eq 1 && grep -q '^decap: FAIL' $(DECAP_DIR)/checks/decap-bad/summary.txt; then \
+	  echo "decap bad: pass, the check failed on release 3.1's layout, which holds no decaps"; \
+	else \
+	  echo "decap bad: FAIL, the check did not fail on release 3.1's layout (status $$status)"; false; \
+	fi
+
+# the release bars of the three decap configurations, on the layouts that make signoff built
+decap-release:
+	signoff run signoff/$(DECAP_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-decap
+
+g150-decap-release:
+	signoff run signoff/$(G150_DECAP_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-g150-decap
+
+compact-decap-release:
+	signoff run signoff/$(COMPACT_DECAP_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-compact-decap
+
+# any other target of the flow or the checks, for each configuration: decap-views, g150-decap-check-clock, ...
+decap-%: decap-layout
+	$(MAKE) --no-print-directory $* $(DECAP_VARS)
+
+g150-decap-%: g150-decap-layout
+	$(MAKE) --no-print-directory $* $(G150_DECAP_VARS)
+
+compact-decap-%: compact-decap-layout
+	$(MAKE) --no-print-directory $* $(COMPACT_DECAP_VARS)
+endif
+
+# Sign-off from a clean checkout. make signoff builds the layouts and views of every configuration in turn: release
+# 1.1, the ECO of release 1.2, the 150 MHz grade, the compact derivative, the two clock ECOs and the three decap
+# configurations. It runs the sign-off of the three decap configurations, and of every earlier one whose rebuilt
+# layout or sign-off input differs from release 3.1's closure run (runs/closure_3_1.sha256), side by side in
+# batches of SIGNOFF_BATCH (four took 40 GB of the machine's 47 GB), each with SIGNOFF_JOBS threads and its output in
+# build/signoff/NAME.log; then the own checks of all nine layouts. All nine sign-off runs take about four hours more
+# than that: make signoff-all runs them. Every part runs; any one failing fails the target.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_BATCH ?= 3
-SIGNOFF_LEVELS := $(DESIGN_NAME) $(ECO_NAME) $(G150_NAME) $(COMPACT_NAME) $(CLOCK_ECO_NAME) $(G150_CLOCK_ECO_NAME)
+SIGNOFF_EARLIER := $(DESIGN_NAME) $(ECO_NAME) $(G150_NAME) $(COMPACT_NAME) $(CLOCK_ECO_NAME) $(G150_CLOCK_ECO_NAME)
+SIGNOFF_NEW := $(DECAP_NAME) $(G150_DECAP_NAME) $(COMPACT_DECAP_NAME)
+SIGNOFF_LEVELS := $(SIGNOFF_EARLIER) $(SIGNOFF_NEW)
 
-.PHONY: signoff-layouts
+# Files that an earlier configuration's sign-off reads and that a rebuild may change: its layout, its synthesized
+# netlist, its configuration with what it includes, and the constraints.
+CLOSURE_HASHES := runs/closure_3_1.sha256
+SIGNOFF_INPUTS = signoff/$(1).toml signoff/mineola_dec.common.toml $(wildcard signoff/*.limits.toml signoff/*.sources.toml) \
+  constraints/func.sdc constraints/shift.sdc $(CLOCK_TRANSITION_SDC)
+SIGNOFF_INPUTS_$(DESIGN_NAME) = $(RESULTS_DIR)/5_final.def build/synth/$(TOP).v
+SIGNOFF_INPUTS_$(ECO_NAME) = $(ECO_RESULTS)/5_final.def $(ECO_DIR)/synth/$(TOP).v
+SIGNOFF_INPUTS_$(G150_NAME) = $(G150_DIR)/flow/5_final.def $(G150_DIR)/synth/$(TOP).v
+SIGNOFF_INPUTS_$(COMPACT_NAME) = $(COMPACT_DIR)/flow/5_final.def $(COMPACT_DIR)/synth/$(TOP).v
+SIGNOFF_INPUTS_$(CLOCK_ECO_NAME) = $(CLOCK_ECO_DIR)/flow/5_final.def $(ECO_DIR)/synth/$(TOP).v
+SIGNOFF_INPUTS_$(G150_CLOCK_ECO_NAME) = $(G150_CLOCK_ECO_DIR)/flow/5_final.def $(G150_DIR)/synth/$(TOP).v
+
+# the hashes of a finished closure run, as "NAME HASH FILE" lines; generated and committed
+.PHONY: closure-hashes
+closure-hashes:
+	@{ echo "# generated by make closure-hashes at commit $$(git rev-parse --short HEAD): the files that each earlier"; \
+	  echo "# configuration's sign-off reads, from a closure run's build"; \
+	  $(foreach level,$(SIGNOFF_EARLIER),sha256sum $(call SIGNOFF_INPUTS,$(level)) $(SIGNOFF_INPUTS_$(level)) \
+	    | awk '{print "$(level)", $$1, $$2}';) } > $(CLOSURE_HASHES)
+	@grep -vc '^#' $(CLOSURE_HASHES)
+
+.PHONY: signoff-layouts signoff signoff-all
 signoff-layouts: final views eco-synth eco-views g150-synth g150-views compact-synth compact-views
 	$(MAKE) --no-print-directory clock-eco-views
 	$(MAKE) --no-print-directory g150-clock-eco-views
+	$(MAKE) --no-print-directory decap-views
+	$(MAKE) --no-print-directory g150-decap-views
+	$(MAKE) --no-print-directory compact-decap-views
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+# the earlier configurations whose sign-off inputs equal the closure run's
+signoff_unchanged = $(foreach level,$(SIGNOFF_EARLIER),$(if $(shell awk -v level=$(level) \
+  '$$1 == level {print $$2 "  " $$3}' $(CLOSURE_HASHES) 2>/dev/null | sha256sum --check --status - 2>/dev/null \
+  && echo same),$(level)))
+
+# $(1) configurations
+define signoff_runs
 	mkdir -p build/signoff; \
 	pids=""; count=0; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(1); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
 	  count=$$((count + 1)); \
 	  if test $$count -eq $(SIGNOFF_BATCH); then for pid in $$pids; do wait $$pid || status=1; done; pids=""; count=0; fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(SIGNOFF_LEVELS); do echo "$$level: $$(tail -n 1 build/signoff/$$level.log)"; done; \
+	for level in $(1); do echo "$$level: $$(tail -n 1 build/signoff/$$level.log)"; done
+endef
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory signoff-selected || status=1; \
+	$(MAKE) --no-print-directory -k checks SIGNOFF_REUSED="$$($(MAKE) --no-print-directory -s signoff-reused)" || status=1; \
+	exit $$status
+
+.PHONY: signoff-reused
+signoff-reused:
+	@echo $(signoff_unchanged)
+
+# evaluated after the layouts are built, since the choice reads them
+.PHONY: signoff-selected
+signoff-selected:
+	@status=0; unchanged="$(signoff_unchanged)"; \
+	for level in $(SIGNOFF_EARLIER); do \
+	  case " $$unchanged " in *" $$level "*) echo "$$level: layout and sign-off inputs equal release 3.1's closure run, not run again";; \
+	  *) echo "$$level: differs from release 3.1's closure run, signed off again";; esac; \
+	done; \
+	$(call signoff_runs,$(SIGNOFF_NEW) $(filter-out $(signoff_unchanged),$(SIGNOFF_EARLIER))); \
+	exit $$status
+
+signoff-all:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+	$(call signoff_runs,$(SIGNOFF_LEVELS)); \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
