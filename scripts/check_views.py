@@ -278,7 +278,8 @@ def read_netlist(path, design):
     end = body.find("endmodule")
     if end < 0:
         raise InputError(f"{path}: module {design} has no endmodule")
-    instances = len(re.findall(r"^\s*[A-Za-z_]\w*\s+\S+\s*\(\s*\.", body[:end], re.M))
+    # decap cells have no signal pins, so their port list is empty
+    instances = len(re.findall(r"^\s*[A-Za-z_]\w*\s+\S+\s*\(\s*[.)]", body[:end], re.M))
     return ports, instances
 
 
