@@ -907,7 +907,7 @@ $(DECAP_DIR)/constraints/%.sdc $(G150_DECAP_DIR)/constraints/%.sdc $(COMPACT_DEC
 # $(1) folder, $(2) start folder, $(3) period or empty
 define decap_stage
 $$(eval $$(call stamp,$(notdir $(1))_layout,$(2)/flow/5_final.def flow/setup.tcl flow/settings.tcl flow/decap.tcl \
-  flow/decap_fill.tcl $(1)/constraints/func.sdc $(1)/constraints/shift.sdc,$(3)))
+  flow/decap_fill.tcl $(1)/constraints/func.sdc $(1)/constraints/shift.sdc,$(RCX_RULES) $(3)))
 $(1)/flow/$(DECAP_STAGE).def: $(STAMP_DIR)/$(notdir $(1))_layout.sha256
 	mkdir -p $(1)/flow/logs
 	FLOW_STAGE=$(DECAP_STAGE) RESULTS_DIR=$(1)/flow REPORTS_DIR=$(1)/flow/reports DECAP_BASE_DB=$(2)/flow/5_final.odb \

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/decap_fill.tcl
 set input_db $::env(DECAP_BASE_DB)
+set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 set DECAP_FILL 1
 if {[info exists ::env(DECAP_SETTINGS)]} {
@@ -46,3 +47,11 @@ check_power_grid -net VSS
 write_db $results/${stage}.odb
 write_def $results/${stage}.def
 write_verilog $results/${stage}.v
+
+# the flow's extraction, which the clock check reads; it sees routed wires only, so it equals the start's
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/${stage}.spef
+foreach corner {slow fast} {
+  read_corner_spef $corner $results/${stage}.spef
+}
+report_stage $stage
