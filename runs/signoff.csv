@@ -59,6 +59,26 @@ mineola_dec_150_clock_eco,setup_slack_ns,0.180265
 mineola_dec_150_clock_eco,synth_cells,28012
 mineola_dec_150_clock_eco,timed_endpoints,46941
 mineola_dec_150_clock_eco,wire_length_um,2.37077e+06
+mineola_dec_150_decap,bench_cycles,73471
+mineola_dec_150_decap,bench_decap_interval_cycles,14415
+mineola_dec_150_decap,bench_latency_cycles,28229
+mineola_dec_150_decap,bench_steady_end_ns,300751
+mineola_dec_150_decap,bench_steady_start_ns,108512
+mineola_dec_150_decap,cell_area_um2,847989
+mineola_dec_150_decap,core_area_um2,2.62567e+06
+mineola_dec_150_decap,decaps_per_s,10405.3
+mineola_dec_150_decap,die_area_um2,2.73301e+06
+mineola_dec_150_decap,excepted_endpoints,8340
+mineola_dec_150_decap,exceptions,12
+mineola_dec_150_decap,hold_slack_ns,0.07961
+mineola_dec_150_decap,latency_spread_cycles,0
+mineola_dec_150_decap,max_delays_ns,6.667
+mineola_dec_150_decap,period_ns,6.667
+mineola_dec_150_decap,power_mw,35.6866
+mineola_dec_150_decap,setup_slack_ns,0.180265
+mineola_dec_150_decap,synth_cells,28012
+mineola_dec_150_decap,timed_endpoints,46941
+mineola_dec_150_decap,wire_length_um,2.37077e+06
 mineola_dec_clock_eco,bench_cycles,73440
 mineola_dec_clock_eco,bench_decap_interval_cycles,14415
 mineola_dec_clock_eco,bench_latency_cycles,28229
@@ -99,6 +119,46 @@ mineola_dec_compact,setup_slack_ns,1.76771
 mineola_dec_compact,synth_cells,28015
 mineola_dec_compact,timed_endpoints,46941
 mineola_dec_compact,wire_length_um,2.3196e+06
+mineola_dec_compact_decap,bench_cycles,73440
+mineola_dec_compact_decap,bench_decap_interval_cycles,14415
+mineola_dec_compact_decap,bench_latency_cycles,28229
+mineola_dec_compact_decap,bench_steady_end_ns,392279
+mineola_dec_compact_decap,bench_steady_start_ns,141458
+mineola_dec_compact_decap,cell_area_um2,841432
+mineola_dec_compact_decap,core_area_um2,2.06748e+06
+mineola_dec_compact_decap,decaps_per_s,7973.81
+mineola_dec_compact_decap,die_area_um2,2.16054e+06
+mineola_dec_compact_decap,excepted_endpoints,8340
+mineola_dec_compact_decap,exceptions,12
+mineola_dec_compact_decap,hold_slack_ns,0.06326
+mineola_dec_compact_decap,latency_spread_cycles,0
+mineola_dec_compact_decap,max_delays_ns,8.7
+mineola_dec_compact_decap,period_ns,8.7
+mineola_dec_compact_decap,power_mw,27.2707
+mineola_dec_compact_decap,setup_slack_ns,1.76771
+mineola_dec_compact_decap,synth_cells,28015
+mineola_dec_compact_decap,timed_endpoints,46941
+mineola_dec_compact_decap,wire_length_um,2.3196e+06
+mineola_dec_decap,bench_cycles,73440
+mineola_dec_decap,bench_decap_interval_cycles,14415
+mineola_dec_decap,bench_latency_cycles,28229
+mineola_dec_decap,bench_steady_end_ns,392279
+mineola_dec_decap,bench_steady_start_ns,141458
+mineola_dec_decap,cell_area_um2,842488
+mineola_dec_decap,core_area_um2,2.62567e+06
+mineola_dec_decap,decaps_per_s,7973.81
+mineola_dec_decap,die_area_um2,2.73301e+06
+mineola_dec_decap,excepted_endpoints,8340
+mineola_dec_decap,exceptions,12
+mineola_dec_decap,hold_slack_ns,0.038797
+mineola_dec_decap,latency_spread_cycles,0
+mineola_dec_decap,max_delays_ns,8.7
+mineola_dec_decap,period_ns,8.7
+mineola_dec_decap,power_mw,27.4772
+mineola_dec_decap,setup_slack_ns,2.07582
+mineola_dec_decap,synth_cells,28015
+mineola_dec_decap,timed_endpoints,46941
+mineola_dec_decap,wire_length_um,2.41308e+06
 mineola_dec_eco,bench_cycles,73440
 mineola_dec_eco,bench_decap_interval_cycles,14415
 mineola_dec_eco,bench_latency_cycles,28229
