@@ -10,7 +10,8 @@ breakdown at 6.667 ns and the comparison of its LEF with release 1.2's, and thei
 ``build/g150/checks``. On the layout of the compact derivative (``make checks-compact``) they run with the scan
 capture check, the power breakdown, the floorplan check of the placed and routed layouts with the derivative's
 own figures and its bad input, and the slew limit on the whole clock tree, with their files in
-``build/compact/checks``. ``make checks`` also runs the clock tree's bad input once, on the grade's layout. Each
+``build/compact/checks``. ``make checks`` also runs the clock tree's bad input once, on the grade's layout, and the checks of the clock
+ECO and decap configurations (sections Clock ECO configurations and Decap configurations). Each
 prints one summary line with its figure, and exits non-zero on a miss and on any input that it cannot read or
 parse. A missing file, section or report line is a failure, never a pass.
 
@@ -53,6 +54,10 @@ parse. A missing file, section or report line is a failure, never a pass.
      - Margins of the clock ECO configurations
      - The start and ECO layouts with their views' SPEF, Liberty at slow and fast, both modes' constraints
      - None. A before-and-after table only
+   * - ``check-decap``
+     - Decap capacitance (decap configurations)
+     - Final DEF, LEFs, per-instance power of ``make power``
+     - Decap capacitance at least 5 times the switched capacitance of one cycle
    * - ``check-current``
      - Grid current density
      - Segment currents of the sign-off run, final DEF, LEFs
@@ -472,6 +477,77 @@ failed on the first layout of that configuration (run clock_eco_150), at sram_cl
 flow's extraction at the slow corner: "clock: FAIL, tree slew over 150.0 ps (slow, func) at 1 of 13162 pins of
 2067 clock nets, worst sram_clock_buffer_4/A 162.7 ps". The stage with repeaters and the lead given back closed
 that pin (run clock_eco_150_closed).
+
+Decap configurations
+--------------------
+
+``make checks`` also runs the checks of the three decap configurations of release 3.2 (``make checks-decap``,
+``make checks-g150-decap`` and ``make checks-compact-decap``), with their files in ``build/decap/checks``,
+``build/g150_decap/checks`` and ``build/compact_decap/checks``. They are the checks of the clock ECO
+configurations, the clock check on both extractions and the power breakdown included, with the floorplan check of
+the routed layout, the capacitance check, the margins table against the start (``make decap-margins`` and the
+others) and the LEF comparison below. The compact configuration's floorplan check takes the derivative's own
+figures.
+
+``scripts/check_decap.py`` (target ``check-decap``) reads the final DEF, the LEFs and the per-instance power of
+``make power`` (internal, switching and leakage power of every cell at the typical corner on the workload run).
+It counts the decaps of each master, multiplies them by the capacitance that make gives it
+(``DECAP_CAPACITANCE``: 35.5 fF per sg13g2_decap_8 and 17.9 fF per sg13g2_decap_4), and sets the total against
+the switched capacitance of one cycle, P / (V^2 f) with P the internal and switching power, V 1.2 V and f the
+workload's clock. It fails under 5 times. It then gives the decap capacitance of every tile of 100 x 100 um,
+each decap split over the tiles by area, beside the switched capacitance of the cells whose centre lies in that
+tile, with a macro's power spread over its area. It lists the tiles under twice their own, those more than half
+under a macro apart, and writes all tiles to ``tiles.tsv`` and a picture to ``tiles.png``. The listed tiles do
+not fail the check. Every figure is marked as an estimate from charge, not a dynamic drop analysis. The check also
+fails when a file cannot be read, a DEF has no components or an unplaced one, an instance of the power file is
+missing from the DEF or has another master, a value does not parse, the power is zero, its total differs from
+the power run's printed total, or a decap master has no capacitance.
+
+``make check-decap-bad`` runs the check on the 115 MHz clock ECO's layout of release 3.1, which holds no decaps,
+and passes only when the check fails there. In run decap_stage it failed with 0 nF against 165.6 pF ("decap: FAIL,
+decap capacitance 0.000 nF is 0.00 times the switched capacitance of 165.6 pF, target 5 (charge estimate)").
+``make
+decap-capacitance`` runs the AC simulation of the two cells (``scripts/decap_capacitance.sp``) and fails unless
+it gives the figures of ``DECAP_CAPACITANCE`` to 0.1 fF at the typical corner; with 34.3 fF set for decap_8 it
+failed, printing "decap capacitance: FAIL, sg13g2_decap_8 gives 35.5 fF at typical, the check takes 34.3".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Capacitance check (run decap_stage)
+     - 115 MHz
+     - 150 MHz
+     - compact
+   * - Decap capacitance, switched capacitance
+     - 2.203 nF, 165.6 pF
+     - 2.165 nF, 164.9 pF
+     - 0.865 nF, 164.5 pF
+   * - Ratio (at least 5)
+     - 13.31, passed
+     - 13.13, passed
+     - 5.26, passed
+   * - Tiles in the rows under twice their own
+     - 1
+     - 0
+     - 26
+
+``make decap-margins``, ``make g150-decap-margins`` and ``make compact-decap-margins`` write the margins table of
+section Clock ECO configurations twice: on the views' SPEF of the start and of the decap layout, in
+``build/*/margins``, and on the router's extraction written by each stage, in ``build/*/margins_flow``. The
+router's extraction reads the Metal1 of the cells beside a wire and so sees the decaps' plates, where the views'
+SPEF does not. In run decap_stage no figure moved on the views' SPEF, and on the router's extraction none moved by
+more than 0.027 ns.
+
+``make decap-lef``, ``make g150-decap-lef`` and ``make compact-decap-lef`` compare each configuration's LEF view
+with its start's byte for byte, antenna data included, since no wire changes. All three passed in run
+decap_stage.
+
+The views check counts the instances of the hand-off netlist against the DEF's cells without fill. It first
+counted only instances with a connected pin, so it failed on the 115 MHz decap layout (36,265 instances against
+108,996); it now counts instances with an empty port list too, and on a copy of that layout's views with one
+decap removed from the netlist it failed with "FAIL netlist: 320 ports, 108995 instances, DEF 108996 without
+fill".
 
 Grid current density
 --------------------

@@ -478,3 +478,54 @@ driven in the constraints by an sg13g2_buf_2, be among the checked pins. The mar
 clock_eco_115 and clock_eco_150_closed_record: at most 0.134 ns from the mean, and at least 0.366 ns of margin at
 the slow corner), and
 the clock check traces every clock net from its port.
+
+Review of the decoupling capacitance
+------------------------------------
+
+The plan of release 3.2, which puts decap cells into the free sites of the three configurations that a chip
+takes, was worked against the ECO stages that can run on those layouts and against the capacitance that fits, in
+a review kept apart from the plan (cases D1 and D2). The specification's section Decoupling capacitance states
+each fix. The last column gives the result in the decap stage runs and the sign-off runs of run record Decap cells
+of release 3.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - Both decap cells are CLASS CORE SPACER, so remove_fillers in the timing and clock ECO stages removes all
+       of them (about 26,600 in the compact layout and 66,700 at 115 MHz), and the stages' fill step places only
+       sg13g2_fill_1 to fill_8. An ECO on a decap layout would end with no decap at all and nothing would report
+       it, while the clock ECO's change count, which skipped only masters named like fill, would report every
+       decap as a cell removed (the 3.1 clock ECO allowed 3). Locking the decaps is no remedy, since in the
+       compact layout they take about 0.318 of the 0.421 mm2 of free area.
+     - Medium
+     - The decap placement becomes the fill step of every ECO stage on these layouts, with the capacitance
+       target checked again, and the change counts treat spacer cells as fill.
+     - The decap configurations, which build through the same fill step that the ECO stages call; the
+       capacitance check on every layout that ``make signoff`` builds.
+     - The three decap configurations build through the fill step that ``flow/eco.tcl`` and
+       ``flow/clock_eco.tcl`` now call (run decap_stage), and with ``DECAP_FILL`` off that step gave the released
+       layouts again (a development rebuild gave the compact derivative's 09bc9524, the grade's d9834107 and the
+       clock ECOs' 8f545776 and c94de798; the closure run of release 3.2 rebuilt all of them). The clock ECO counts
+       spacer cells as fill. The capacitance check passed on the three layouts (13.31, 13.13 and 5.26 times) and
+       failed on release 3.1's 115 MHz layout, which holds no decaps. No ECO stage has yet run on a decap layout.
+   * - D2
+     - Packed run by run with decap_8 then decap_4, the plates 0.18 um clear of the 176,293 routed Metal1 shapes
+       of the compact layout, decaps take 0.318 mm2 (75.5% of the free area). At 35.5 fF per decap_8 and 17.9 fF
+       per decap_4 the compact holds about 0.88 nF against 164.5 pF switched per cycle, 5.3 times, not the
+       plan's 6 times at 2.9 fF/um2.
+     - Low
+     - The figures are stated from the models and the packing, the packing uses every site that the spacing
+       rules allow, and the capacitance check fails under 5 times.
+     - The capacitance check and its figures per configuration in the run record.
+     - The stage packs each run for the most sites against the exact spacing table: in the compact layout 17,625
+       decap_8 and 13,363 decap_4 cells on 0.321 mm2 (76.2% of the free area), 0.865 nF or 5.26 times 164.5 pF;
+       at 115 MHz 82.5% and 2.203 nF (13.31 times); at 150 MHz 81.5% and 2.165 nF (13.13 times), in run
+       decap_stage. The AC run gives 35.47 and 17.92 fF at the typical corner. The check fails under 5 times.

@@ -384,9 +384,54 @@ the fast corner is +0.039 ns at 115 MHz and +0.080 ns at 150 MHz, as in release 
 +0.060 ns for release 1.2). The chip must take all the views of one configuration together and time the block
 again, since the insertion delay in its Liberty models changed.
 
-At 115 MHz a chip should take ``mineola_dec_clock_eco``, and at 150 MHz ``mineola_dec_150_clock_eco``; both are
-signed off (release notes, section Release 3.1, which names the closure run). Both keep release 1.2's site, so a
-chip that placed release 1.2 or 2.0 needs no new floorplan to take them.
+Both clock ECOs are signed off (release notes, section Release 3.1, which names the closure run), and the decap
+configurations of section Decap configurations are built on them.
+
+Decap configurations
+--------------------
+
+Release 3.2 adds three configurations that hold decap cells (sg13g2_decap_8 and sg13g2_decap_4) in the free sites
+of the rows, and change nothing else: ``mineola_dec_decap`` on the routed layout of the 115 MHz clock ECO,
+``mineola_dec_150_decap`` on that of the 150 MHz clock ECO, and ``mineola_dec_compact_decap`` on that of the
+compact derivative (mineola-dec specification, section Decoupling capacitance). ``make decap-views``, ``make
+g150-decap-views`` and ``make compact-decap-views`` write their views to ``build/decap/views``,
+``build/g150_decap/views`` and ``build/compact_decap/views``, with the file names and manifest of section Hand-off
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Decap configurations
+   * - Outline, pins, pin order, macros, grid, wiring, cells and clock tree
+     - Those of the start, held by sign-off's frozen check against the start's routed DEF on every routing and
+       via layer, with no net routed again and no cell moved or resized
+   * - LEF
+     - The start's, byte for byte, antenna data included (``make decap-lef``, ``make g150-decap-lef``, ``make
+       compact-decap-lef``)
+   * - Netlist
+     - Holds the decap instances, which hold devices, so that a chip-level LVS that flattens the block matches,
+       and leaves out the fill, which holds none
+   * - GDS
+     - Holds the decap cells and the fill cells
+   * - SPEF, Liberty
+     - Equal in every net's parasitics to the start's, since sign-off's extraction reads routed wires and not
+       the inside of cells, so the timing models carry the start's figures
+   * - SDC
+     - The mode's constraints and the clock transition limit, in all three (the compact derivative's tree meets
+       it)
+
+The decaps' Metal1 plates add capacitance to the routed Metal1 beside them, which the hand-off SPEF and models
+leave out. The router's extraction, which reads the Metal1 of the cells beside a wire, finds up to 6.3 fF more on
+a data net and 2.4 fF on a clock net at 115 MHz (7.4 and 1.7 fF at 150 MHz, 4.3 and 1.0 fF in the compact
+layout), and on it every margin moves by 0.027 ns at most and the worst hold not at all (run record Decap cells
+of release 3.2). A chip that extracts the block flat with the cells' Metal1 sees these.
+
+At 115 MHz a chip should take ``mineola_dec_decap``, at 150 MHz ``mineola_dec_150_decap``, and where it needs the
+smaller die ``mineola_dec_compact_decap`` (release notes, section Release 3.2, which names the closure run and
+states what is signed off). The first two keep release 1.2's site and the third the compact derivative's, so a
+chip that placed one of those needs no new floorplan.
 
 Hand-off views
 --------------
@@ -838,9 +883,12 @@ both, so a new request should wait for bist_done (mineola-dec interface, section
 Fill, antennas and DRC
 ----------------------
 
-The rows hold filler cells (sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4 and sg13g2_fill_8) in every free site and
-no decoupling cells, because the kit's decap cells break its Metal1 spacing rule M1.b. The GDS holds no fill
-shapes on any layer. The kit's density rules were not run on the block, and sign-off's DRC notes that density
+In the three decap configurations the free sites hold decap cells wherever their Metal1 keeps the kit's spacing
+to the routed Metal1, and fill cells (sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4 and sg13g2_fill_8) in the rest.
+The earlier configurations hold fill cells alone. The Metal1 markers that once kept decaps out came from decaps
+placed over or beside the routed signal Metal1, not from the cells (mineola-dec specification, section Decoupling
+capacitance). The GDS holds no metal fill shapes on any layer, and the decaps raise the Metal1 density of the core
+(a scratch fill of the 115 MHz layout took it from 27.5% to 37.3%, over the kit's minimum of 35%). The kit's density rules were not run on the block, and sign-off's DRC notes that density
 was not checked. Fill is therefore left to the chip, which must do the following.
 
 * Run the kit's density rules on the merged GDS and fill the block's area on every layer that needs it. A fill
@@ -883,7 +931,8 @@ Limits of the models and analyses
 * Neither sign-off nor the models include crosstalk. The coupling between the chip's TopMetal2 and the block's
   TopMetal1 wiring is in neither the SPEF nor the models.
 * The IR-drop figure is static, at the typical corner, with activity from a simulation without cell delays, so
-  glitch power is left out. No dynamic drop was analysed, and the block has no decoupling cells.
+  glitch power is left out. No dynamic drop was analysed. The decap capacitance of the decap configurations is
+  an estimate from charge (mineola-dec specification, section Decoupling capacitance).
 
 Open items
 ----------

@@ -1,6 +1,76 @@
 mineola-dec releases
 ====================
 
+Release 3.2
+-----------
+
+Release 3.2 puts decap cells (sg13g2_decap_8 and sg13g2_decap_4) into the free sites of the three configurations
+that a chip takes, on their routed layouts, wherever their Metal1 keeps the kit's spacing to the routed Metal1, and
+changes nothing else (mineola-dec specification, section Decoupling capacitance):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Configuration
+     - Starts from
+     - Limits
+   * - ``mineola_dec_decap`` (115 MHz)
+     - the routed layout of ``mineola_dec_clock_eco`` (release 3.1)
+     - those of release 1.2 (``signoff/mineola_dec.limits.toml``)
+   * - ``mineola_dec_150_decap`` (150 MHz)
+     - the routed layout of ``mineola_dec_150_clock_eco`` (release 3.1)
+     - those of the grade (``signoff/mineola_dec_150.limits.toml``)
+   * - ``mineola_dec_compact_decap`` (115 MHz, compact)
+     - the routed layout of ``mineola_dec_compact`` (release 3.0)
+     - those of the derivative (``signoff/mineola_dec_compact.limits.toml``)
+
+Each reads its modes' constraints and then the clock transition limit, the compact one too, so all three hand-off
+SDCs carry it. Sign-off's frozen check holds each to its start's routed DEF on every routing and via layer, with
+its ports, pins, pin order, outline, logic and clock tree, and with no net routed again and no cell moved or
+resized. Releases 1.1 to 3.1 keep their configurations, settings and constraints as released, and their fill
+step, now shared with the decap stage, gives their released layouts.
+
+Status
+~~~~~~
+
+STATUS_32
+
+Building
+~~~~~~~~
+
+``make decap-layout``, ``make g150-decap-layout`` and ``make compact-decap-layout`` run the decap stage
+(``flow/decap.tcl`` with the fill step of ``flow/decap_fill.tcl``) on the start's routed database, in
+``build/decap``, ``build/g150_decap`` and ``build/compact_decap``. Any other target runs on each with the prefix
+``decap-``, ``g150-decap-`` or ``compact-decap-`` (``make decap-views``, for example). ``make checks-decap``,
+``make checks-g150-decap`` and ``make checks-compact-decap`` run the own checks with the capacitance check, the
+margins table and the LEF comparison, ``make decap-capacitance`` the AC run of the two cells, and ``make
+decap-release``, ``make g150-decap-release`` and ``make compact-decap-release`` the release bars. ``make signoff``
+builds all nine layouts, runs the sign-off of the three decap configurations and of every earlier configuration
+whose layout, netlist, sign-off configuration or constraints differ from release 3.1's closure run
+(``runs/closure_3_1.sha256``), and then ``make -k checks``. ``make signoff-all`` runs all nine sign-off runs,
+which take about two hours more.
+
+Figures of the decap configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FIGURES_32
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The decap capacitance is an estimate from charge; no dynamic drop analysis was run.
+* The compact derivative meets the target of 5 times with 5.26 times, and 26 of its tiles hold less than twice
+  their own switched capacitance.
+* The decaps' Metal1 plates add capacitance to the routed Metal1 beside them (up to 6.3 fF on a data net and
+  2.4 fF on a clock net at 115 MHz on the router's extraction), which sign-off's extraction and the hand-off SPEF
+  leave out; on the router's extraction the margins move by 0.027 ns at most.
+* No ECO stage has yet run on a decap layout.
+* ``make signoff`` does not repeat the sign-off of an earlier configuration whose inputs equal release 3.1's
+  closure run, nor that configuration's grid current check.
+
+Each is described in mineola-dec verification (section Known weaknesses).
+
 Release 3.1
 -----------
 

@@ -918,3 +918,145 @@ Current does not set the widths, so they follow the via arrays instead. A Metal5
 TopVia1 cuts (1.4 mA each) where it crosses TopMetal1, and two rows of six Via4 cuts on each 2.81 um SRAM pin.
 The Metal5 pitch is set by the SRAM pins. Straps of one net four rows apart (15.12 um) cross each 38.8 um
 VDD! segment of a macro twice, and the ciphertext buffer's 18.9 um VDDARRAY! segment once.
+
+Decoupling capacitance
+----------------------
+
+The three configurations that a chip takes hold decap cells (sg13g2_decap_8 and sg13g2_decap_4) in the free
+sites of their rows, wherever the routed Metal1 leaves room for them, and fill cells in the rest. The decap
+capacitance must be at least five times the charge that the block switches in one cycle. Each decap
+configuration is the routed layout of its start with fill replaced, and nothing else changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Configuration
+     - Starts from
+     - Limits
+   * - ``mineola_dec_decap``
+     - the routed layout of ``mineola_dec_clock_eco`` (release 3.1)
+     - those of the 115 MHz block
+   * - ``mineola_dec_150_decap``
+     - the routed layout of ``mineola_dec_150_clock_eco`` (release 3.1)
+     - those of the 150 MHz grade
+   * - ``mineola_dec_compact_decap``
+     - the routed layout of ``mineola_dec_compact`` (release 3.0)
+     - those of the compact derivative
+
+Releases 1.1 to 3.1 hold fill cells only, because an early flow reported Metal1 space markers (rule M1.b) with
+the kit's decap cells in its fill list. Made again on the routed layout of the 115 MHz clock ECO by a fill that
+packs every free run with decaps, those markers (12,711 of M1.b and 202 of M1.a) all lie between a decap's Metal1
+plate and a routed signal shape on Metal1, a wire segment or the enclosure of a Via1, and 13,131 of the 76,536
+decaps overlap such a shape (run record Decap cells of release 3.2). The flow routes signals on Metal1, whose wires
+cross the free sites. None lies on the grid, a cell's own Metal1 or a macro, so the cells themselves keep the
+rules, and decaps that keep their space from the routed Metal1 are clean.
+
+The stage (``flow/decap.tcl``) reads the routed database, removes the fill and places the decaps through the fill
+step of the routed stages (``flow/decap_fill.tcl``), then checks that decap and fill cells take exactly the sites
+that the start's fill took. The fill step works as follows.
+
+#. The free runs of sites are found in each row from the placed cells and macros.
+#. Every Metal1 shape of the routed layout is collected by query: signal wire segments, the Metal1 enclosures of
+   Via1, the router's patches, pins on Metal1, the macros (whose Metal1 obstruction is taken to fill the outline)
+   and supply shapes other than the rails. The grid's Via1 arrays lie inside the 0.44 um rails and count as part
+   of them.
+#. For each shape and each decap master, the cell origins in the nearby rows at which one of the master's Metal1
+   rectangles would break a spacing rule are marked. The parts of the rectangles that lie inside the row's own
+   rails are left out, since the rails are drawn already.
+#. Each free run is packed for the most sites, with the fewest cells on a tie, so decap_8 goes wherever it fits
+   and decap_4 into the rest.
+#. Fill cells take every site left. Nothing is routed.
+
+The spacing rules are the kit's Metal1 spacing table, applied as its DRC deck applies them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Rule
+     - Applies to
+     - Space
+   * - M1.b
+     - any two Metal1 shapes, measured as the crow flies
+     - 0.18 um
+   * - M1.e
+     - a shape wider than 0.3 um and any shape beside it, over a parallel run of more than 1.0 um
+     - 0.22 um
+   * - M1.f
+     - a shape wider than 10 um and any shape beside it, over a parallel run of more than 10 um
+     - 0.6 um
+
+A cell's own Metal1 needs no check against its neighbours. The kit keeps the Metal1 of its core cells at least
+0.105 um from their left and right edges, and the decaps' plates 0.13 to 0.175 um, so every abutment leaves at
+least 0.235 um.
+
+The capacitance per cell comes from an AC run of the kit's SPICE view of each cell with its MOS models
+(``scripts/decap_capacitance.sp``, ``make decap-capacitance``): 1 V of AC on the supply at 1 MHz to 100 MHz, with
+C = Im(I) / (2 pi f). The figure is the same over that span.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 20 20
+
+   * - Cell
+     - Gate area (thin oxide)
+     - Typical, 1.2 V, 25 C
+     - Slow, 1.08 V, 125 C
+     - Leakage, typical
+   * - sg13g2_decap_8 (7 sites, 12.70 um2)
+     - 2.84 um2
+     - 35.47 fF
+     - 33.77 fF
+     - 0.80 nW
+   * - sg13g2_decap_4 (4 sites, 7.26 um2)
+     - 1.42 um2
+     - 17.92 fF
+     - 17.07 fF
+     - 0.40 nW
+
+The capacitance check takes 35.5 fF and 17.9 fF, which the AC run must reproduce to 0.1 fF. The switched
+capacitance of one cycle is P / (V^2 f), with P the internal and switching power of the workload at the typical
+corner and 1.2 V. Leakage draws no charge per cycle and is left out. The figures below come from run decap_stage
+(run record Decap cells of release 3.2), whose stage placed 51,198 decap_8 and 21,533 decap_4 cells at 115 MHz,
+50,221 and 21,339 at 150 MHz, and 17,625 and 13,363 in the compact derivative (82.5%, 81.5% and 76.2% of the free
+area).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Configuration
+     - Power, switched
+     - Switched capacitance
+     - Decap capacitance
+     - Ratio
+   * - ``mineola_dec_decap`` (8.70 ns)
+     - 27.40 mW
+     - 165.6 pF
+     - 2.203 nF
+     - 13.3
+   * - ``mineola_dec_150_decap`` (6.667 ns)
+     - 35.61 mW
+     - 164.9 pF
+     - 2.165 nF
+     - 13.1
+   * - ``mineola_dec_compact_decap`` (8.70 ns)
+     - 27.23 mW
+     - 164.5 pF
+     - 0.865 nF
+     - 5.26
+
+The target is five times. By charge sharing alone, with no help from the grid or from the cells' own
+capacitance, the charge of one cycle taken from five times its capacitance drops the supply by at most 1/6 of
+VDD, and the cells' own capacitance and the grid lower that. The capacitance check (``scripts/check_decap.py``)
+fails under five times. It also gives the figure for each tile of 100 x 100 um beside the switched capacitance of
+the cells in that tile, and lists the tiles under twice their own. Every figure is an estimate from charge, not a
+dynamic drop analysis, which no tool of the flow runs.
+
+A later ECO stage on these layouts removes the decaps with the fill, since both are CLASS CORE SPACER in the
+kit's LEF, and its legalization then finds the room that it found before. The timing and clock ECO stages
+therefore fill through the same step, which places decaps first where the settings of the configuration set
+``DECAP_FILL``, and the clock ECO counts spacer cells as fill, not as cells added or removed. The capacitance
+check runs on every layout that ``make signoff`` builds. Releases 1.1 to 3.1 leave ``DECAP_FILL`` off, so their
+fill step places fill alone and gives their released layouts.

@@ -556,3 +556,35 @@ equal, and seven repeats of the route stage from the same database with eight th
 five times and the other twice (run record Repeats of the compact derivative's route stage). Both are clean and
 signed off. Releases 1.1, 1.2 and 2.0 and both clock ECOs repeated bit for bit in every closure run. The cause lies
 inside the router's threads, and the derivative keeps its released settings and thread count.
+
+Decap configurations of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decap capacitance is an estimate from charge: the cells' capacitance from an AC run of the kit's models at
+the typical corner, against the charge that the workload switches in one cycle at the typical corner. No dynamic
+drop analysis was run, and no tool of the flow runs one. At the slow corner and 125 C the cells give 4.8% less
+(33.77 fF per decap_8 against 35.47 fF), which would put the compact derivative at about 5.0 times rather than
+5.26 times of its typical switched capacitance. The per-tile figures count decaps by area and switched
+capacitance by cell centre, with the grid's own capacitance and the macros' supply capacitance left out.
+
+The compact derivative meets the target with 5.26 times, and 26 of its tiles in the rows hold less than twice
+their own switched capacitance, six of them less than 1.2 times, most at its east end (run decap_stage). The
+115 MHz layout has one such tile (1.92 times) and the 150 MHz layout none.
+
+Sign-off's extraction and the views' SPEF read routed wires and not the inside of cells, so they leave out the
+capacitance that the decaps' Metal1 plates add to the routed Metal1 beside them, and sign-off times each decap
+layout exactly as its start. The router's extraction sees the plates: up to 6.3 fF more on a data net and 2.4 fF
+on a clock net at 115 MHz, 2.9 pF in all. On it the margins move by 0.027 ns at most, the worst setup by 0.005 ns
+and the worst hold not at all (run record Decap cells of release 3.2), but no sign-off run times that extraction.
+
+No ECO stage has yet run on a decap layout. The fill step that such a stage would call has run only inside the
+decap stage, and with ``DECAP_FILL`` off in the stages of the earlier releases, which gave their released layouts.
+
+The stage places each decap in its row's orientation, never mirrored, and packs each run for the most sites by
+the Metal1 shapes alone. The Metal1 density of the decap layouts was not measured, and sign-off's DRC did not
+check density.
+
+``make signoff`` signs off the three decap configurations and only those earlier configurations whose layout,
+netlist, sign-off configuration or constraints differ from release 3.1's closure run; for an earlier one that
+equals it, the grid current check (which reads that configuration's sign-off run) is reported as not run, and
+``make signoff-all`` runs both.

@@ -373,6 +373,49 @@ test.
      - 0
      - 0 router, 0 KLayout
      - as the configurations
+   * - decap_markers
+     - 6ca5075 (the 115 MHz clock ECO's layout of release 3.1)
+     - scratch fill of the 115 MHz clock ECO's routed layout with the stock fill list (decaps included), the kit's
+       Metal1 rules on it: OpenROAD's greedy fill 12,711 M1.b and 202 M1.a markers, every one between a decap
+       plate and a routed signal wire or Via1 enclosure; the place-and-route tool's fill none
+     -
+     -
+     -
+     -
+     - 12,913 KLayout (greedy fill)
+     -
+   * - decap_stage
+     - 192e5d9 (RTL 830893a and ``eco/test_enable.patch``)
+     - decap stage, views and own checks of the three decap configurations: 72,731, 71,560 and 30,988 decaps,
+       82.5%, 81.5% and 76.2% of the free area, 13.31, 13.13 and 5.26 times the switched capacitance; LEF and every
+       net's parasitics equal to the start's
+     - as the starts
+     - 0
+     - as the starts
+     - 0 (no net routed again)
+     - 0 KLayout Metal1 (115 MHz)
+     - as the starts
+   * - decap_signoff
+     - 09a44dd (RTL 830893a and ``eco/test_enable.patch``)
+     - whole sign-off runs of the three decap configurations side by side: 30 checks passed in each, record
+       missing; frozen on every routing and via layer, 0 cells added, removed, resized or moved, 0 nets routed
+       again
+     - +2.076, +0.180, +1.768
+     - 0
+     - +0.039, +0.080, +0.063 fast
+     - 0
+     - 0 router, 0 KLayout
+     - as the starts
+   * - decap_record
+     - c480633 (RTL 830893a and ``eco/test_enable.patch``)
+     - the same three with ``--record``, which wrote their rows of ``runs/signoff.csv``: SIGNOFF PASS for all three (30 passed,
+       record written), 27.48, 35.69 and 27.27 mW
+     - +2.076, +0.180, +1.768
+     - 0
+     - +0.039, +0.080, +0.063 fast
+     - 0
+     - 0 router, 0 KLayout
+     - as the starts
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -402,3 +445,4 @@ Records
 * Clock ECO of release 3.1 at 115 MHz
 * Clock ECO of release 3.1 at 150 MHz
 * Repeats of the compact derivative's route stage
+* Decap cells of release 3.2
