@@ -34,7 +34,17 @@ step, now shared with the decap stage, gives their released layouts.
 Status
 ~~~~~~
 
-STATUS_32
+Release 3.2 is signed off: the three decap configurations ``mineola_dec_decap``, ``mineola_dec_150_decap`` and
+``mineola_dec_compact_decap``. The closure run closure_3_2, ``make signoff`` from a clean checkout of commit f07b074
+(run record Closure run of release 3.2), ran uninterrupted in 143 min 21 s: it rebuilt the nine layouts, releases 1.1
+to 3.1 with the hashes of release 3.1's closure run and the three decap layouts with those of their record runs,
+gave SIGNOFF PASS for the three decap configurations (31 passed each), and every own check passed on the nine
+layouts. The six earlier configurations were not signed off again, since their layouts, netlists, sign-off
+configurations and constraints equal release 3.1's closure run, where each passed; for the same reason their grid
+current check was not run again. ``make decap-release``, ``make g150-decap-release`` and ``make
+compact-decap-release`` on the same build gave SIGNOFF PASS with nothing open (31 passed each). A chip takes
+``mineola_dec_decap`` at 115 MHz, ``mineola_dec_150_decap`` at 150 MHz and ``mineola_dec_compact_decap`` for the
+smaller die (mineola-dec integration, section Decap configurations).
 
 Building
 ~~~~~~~~
@@ -54,7 +64,54 @@ which take about two hours more.
 Figures of the decap configurations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-FIGURES_32
+The stage's figures come from run decap_stage, the capacitance from its capacitance check (estimates from
+charge), and the sign-off figures from the closure run closure_3_2, which equal those of the record runs
+decap_record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - 115 MHz
+     - 150 MHz
+     - compact
+   * - decap_8 and decap_4 cells placed
+     - 51,198 and 21,533
+     - 50,221 and 21,339
+     - 17,625 and 13,363
+   * - Share of the free area
+     - 82.5% of 0.978 mm2
+     - 81.5% of 0.973 mm2
+     - 76.2% of 0.421 mm2
+   * - Decap capacitance, switched capacitance, ratio (target 5)
+     - 2.203 nF, 165.6 pF, 13.31
+     - 2.165 nF, 164.9 pF, 13.13
+     - 0.865 nF, 164.5 pF, 5.26
+   * - Frozen changes; cells added, removed, resized, moved; nets routed again
+     - none; 0, 0, 0, 0; 0
+     - none; 0, 0, 0, 0; 0
+     - none; 0, 0, 0, 0; 0
+   * - Setup slow, hold fast (sign-off, as the start)
+     - +2.076, +0.039 ns
+     - +0.180, +0.080 ns
+     - +1.768, +0.063 ns
+   * - Power, typical, workload
+     - 27.48 mW
+     - 35.69 mW
+     - 27.27 mW
+   * - Static IR drop, worst grid wire
+     - 0.048%, 15.7% of its limit
+     - 0.059%, 36.0% of its limit
+     - 0.054%, 16.4% of its limit
+   * - LEF against the start's
+     - Equal byte for byte
+     - Equal byte for byte
+     - Equal byte for byte
+   * - DRC (862 rules), LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

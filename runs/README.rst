@@ -416,6 +416,19 @@ test.
      - 0
      - 0 router, 0 KLayout
      - as the starts
+   * - closure_3_2
+     - f07b074 (RTL 830893a and ``eco/test_enable.patch``)
+     - make signoff from a clean clone of f07b074, uninterrupted, 143 min 21 s: nine layouts, releases 1.1 to 3.1
+       with the hashes of release 3.1's closure, the decap layouts with those of their record runs; SIGNOFF PASS
+       for the three decap configurations (31 passed each), the six earlier ones not signed off again since their
+       inputs equal release 3.1's closure; every own check passed; release bars of the three SIGNOFF PASS; CI at
+       f07b074 15 passed in 10 min 27 s
+     - +0.180 (150 MHz decap)
+     - 0
+     - +0.039 fast (115 MHz decap)
+     - 0
+     - 0 router, 0 KLayout
+     - as the starts
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -446,3 +459,4 @@ Records
 * Clock ECO of release 3.1 at 150 MHz
 * Repeats of the compact derivative's route stage
 * Decap cells of release 3.2
+* Closure run of release 3.2
