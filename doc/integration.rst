@@ -848,8 +848,9 @@ core_clk with the budgets of the stream ports (3.9 ns in, 3.5 ns out). A BIST ru
 
 1. A rising edge on bist_start requests it. bist_done and bist_fail clear and STATUS.BIST_RUNNING rises. A level
    that is still high when core_rst_n is released also counts as a rising edge.
-2. The BIST waits until no ciphertext frame is in flight and a key frame that has started has ended, and then
-   for three more cycles with key_tready and ct_tready low.
+2. The BIST waits until no ciphertext frame is in flight and a key frame that has started has ended, with
+   key_tready and ct_tready low, and then starts at the cycle that the interface description gives (mineola-dec
+   interface, section SRAM BIST).
 3. It clears KEY_VALID and tests the macros one at a time through their BIST ports with March C-, on a solid and
    a checkerboard background. One run takes 52,484 core cycles, as measured by the BIST unit testbench at commit
    3df7731.
@@ -876,9 +877,10 @@ core_clk with the budgets of the stream ports (3.9 ns in, 3.5 ns out). A BIST ru
      - 5, 6
      - Error buffers 0 and 1 (u_err_buf0, u_err_buf1) failed
 
-The key banks then hold test patterns and the key is invalid, so a key frame must follow. A second request while
-a BIST is pending or running starts another run after the first, and bist_fail then collects the failures of
-both, so a new request should wait for bist_done (mineola-dec interface, section SRAM BIST).
+The key banks then hold test patterns and the key is invalid, so a key frame must follow. A request first
+sampled 2 or more cycles before the BIST starts joins it. A later one starts another run 5 cycles after the first
+ends, and bist_fail then collects the failures of both, so a new request should wait for bist_done (mineola-dec
+interface, section SRAM BIST).
 
 Fill, antennas and DRC
 ----------------------

@@ -216,10 +216,10 @@ the error vector is not 64, when the error locator does not have degree exactly 
 frame was malformed. Error frames leave in the order of their ciphertext frames, at about one beat every four
 cycles.
 
-The figures below hold for every frame, valid, invalid or malformed, with err_tready held high. They were
-measured at commit 3df7731 by the top-level testbench, and the first error beat and the BIST run by the unit
-testbenches of the output stage and of the BIST. A stall on err_tready can add to the latency of the frame
-being sent.
+The figures below hold at 8 Horner cells for every frame, valid, invalid or malformed, with err_tready held
+high. Other cell counts follow the specification's schedule. The figures were measured at commit 3df7731 by the
+top-level testbench, and the rise of err_tvalid and the BIST run by the unit testbenches of the output stage and
+of the BIST. A stall on err_tready can add to the latency of the frame being sent.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ being sent.
      - Core cycles
    * - Latency from the accepted ct_tlast beat to the accepted err_tlast beat
      - 28,229
-   * - From the accepted ct_tlast beat to the first error beat
+   * - From the accepted ct_tlast beat to the edge at which err_tvalid rises
      - 28,012
    * - Initiation interval II, from an accepted ct_tlast beat to the earliest next first beat
      - 14,404
@@ -254,10 +254,11 @@ rises for the first beat of a frame only when all of these hold:
 * The frame admitted two frames earlier has sent its last error beat, because the new frame will fill its
   error buffer.
 
-ct_tready then stays high until the beat with ct_tlast has been taken, and the fixed schedule starts on that
-beat. ct_tready can fall again before a first beat has been taken when one of the conditions stops holding.
-With err_tready held high the last condition never binds. A stalled sink holds back admission through it, so no
-error data is overwritten.
+Once they all hold and ct_tvalid is high, the first beat is taken within 2 cycles. ct_tready then stays high
+until the beat with ct_tlast has been taken, and the fixed schedule starts on that beat. ct_tready can fall again
+before a first beat has been taken when one of the conditions stops holding. With err_tready held high the last
+condition binds only above 8 cells. A stalled sink holds back admission through it, so no error data is
+overwritten.
 
 The control sees the stream inputs through a port register and bist_start through two sampling flops, so a
 key frame or a BIST request closes admission a few cycles after it appears. A first ciphertext beat can still be
@@ -275,8 +276,8 @@ a key frame is taken.
 
 A key frame is offered when key_tvalid is high while KEY_LOAD_EN is set and no key frame is in progress. From
 then on KEY_VALID is 0 and admission is closed. key_tready rises once no ciphertext frame is in flight and no
-BIST is pending or running, and only after a cycle in which ct_tready was low. It stays high until the beat with
-key_tlast has been taken.
+BIST is pending or running, and only after a cycle in which ct_tready was low, within 3 cycles. It stays high
+until the beat with key_tlast has been taken.
 
 The first 1,776 beats are written to the key banks, and any further beats are taken and dropped. A frame of
 exactly 1,776 beats sets KEY_VALID and raises KEY_LOADED. A frame of any other length raises KEY_ERROR,
@@ -298,13 +299,16 @@ A BIST is requested by a rising edge on bist_start. The port is sampled by two f
 clears, so a level that is still high when core_rst_n is released also counts as a rising edge. At the request
 bist_done and bist_fail clear and STATUS.BIST_RUNNING rises.
 
-The BIST waits until no ciphertext frame is in flight, until a key frame that has started has ended, and then
-for three more cycles with key_tready and ct_tready low. It then clears KEY_VALID and tests the seven macros one
-at a time through their BIST ports with March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0). Each
-macro is tested on a solid and on a checkerboard background. The functional ports and the bit masks are not tested.
+The BIST waits until no ciphertext frame is in flight and a key frame that has started has ended, with key_tready
+and ct_tready low. It starts 6 cycles after the first core_clk edge that samples bist_start high on a drained
+block, 5 cycles after the accepted err_tlast or key_tlast beat that it waits for, or 5 cycles after the end of the
+run before it. It then clears KEY_VALID and tests the seven macros one at a time through their BIST ports with
+March C- (w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0). Each macro is tested on a solid and on a
+checkerboard background. The functional ports and the bit masks are not tested.
 
-At the end bist_done rises with bist_fail valid, and both hold until the next request. The BIST_DONE event is
-raised. The key banks then hold test patterns and the key is invalid, so a key frame must follow.
+bist_done rises 52,484 cycles after the start with bist_fail valid, and both hold until the next request. The
+BIST_DONE event is raised. The key banks then hold test patterns and the key is invalid, so a key frame must
+follow.
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +322,10 @@ raised. The key banks then hold test patterns and the key is invalid, so a key f
    * - 5, 6
      - Error buffers 0 and 1 (u_err_buf0, u_err_buf1)
 
-A second rising edge while a BIST is pending or running is kept. It clears bist_done and bist_fail when it is
-seen, and another run starts after the first one ends. bist_done then rises at the end of the first run, and
-bist_fail collects the failures of both runs, so a new request should wait for bist_done.
+A rising edge first sampled 2 or more cycles before the BIST starts joins it. A later one is kept. It clears
+bist_done and bist_fail when it is seen, and another run starts 5 cycles after the first one ends. bist_done
+then rises at the end of the first run, and bist_fail collects the failures of both runs, so a new request
+should wait for bist_done.
 
 Registers
 ---------
@@ -440,13 +445,13 @@ key while a frame is in flight waits for that frame, and STATUS then reads 0x7.
      - A key frame of any other length ends
    * - 4
      - BIST_DONE
-     - A BIST ends and bist_done rises
+     - A BIST run ends
 
-The DECAP_DONE event and the DECAP_COUNT increment happen together at the accepted err_tlast beat, and the
-REJECT event and the REJECT_COUNT increment with them for a rejected frame. irq is the OR of IRQ_STATUS and
-IRQ_MASK bit by bit. It is formed in the core domain and crosses to hclk as a level, so it follows a change of
-either within three core_clk edges and three hclk edges. irq is low one hclk cycle after the OKAY of a W1C that
-clears the last enabled bit.
+The DECAP_DONE event and the DECAP_COUNT increment happen together at the accepted err_tlast beat, and the REJECT
+event and the REJECT_COUNT increment with them for a rejected frame. irq is high while any IRQ_STATUS bit is set
+whose IRQ_MASK bit is set. It is formed in the core domain and crosses to hclk as a level, so it follows a change
+of either within three core_clk edges and three hclk edges. irq is low in the hclk cycle after the OKAY of a W1C
+that clears the last enabled bit.
 
 Register access
 ---------------
@@ -462,10 +467,12 @@ counters and the unused words, which are ignored with OKAY, even during a core r
 end of its data phase, and a read in the next transfer returns the new value. KEY_LOAD_EN acts in the core
 within three core_clk edges.
 
-Reads of IRQ_STATUS and of the counters, and writes of IRQ_STATUS, are core accesses. They cross to core_clk
-over a four-phase handshake and take 4 to 7 wait states (measured by the register-interface unit testbench at
-commit 3df7731). The table gives the outcome wherever a core access meets another access, an event or a reset.
-All of these were checked by that testbench.
+Reads of IRQ_STATUS and of the counters, and writes of IRQ_STATUS, are core accesses. They cross to core_clk over a
+four-phase handshake and take 4 to 7 wait states in every case, a wait for the previous acknowledge to fall
+included, when the handshake's crossings add no delay (measured by the register-interface unit testbench at commit
+3df7731). Each crossing may take up to one core period, and a delay there can add one wait state (4 to 8 in that
+testbench's runs with its crossing model). The table gives the outcome wherever a core access meets another
+access, an event or a reset. All of these were checked by that testbench.
 
 .. list-table::
    :header-rows: 1
@@ -487,8 +494,9 @@ All of these were checked by that testbench.
      - ERROR, and the request is withdrawn. If the core already did the access, the reset clears its effect.
    * - A core access while STATUS.CORE_IN_RESET is 1
      - ERROR without reaching the core
-   * - A core access within about 2 hclk cycles after core_rst_n rises
-     - ERROR without reaching the core
+   * - A core access whose address phase is at the first or second hclk edge after core_rst_n rises
+     - ERROR without reaching the core. At the third edge it may end either way (the synchronizer), and a later
+       one is taken normally.
    * - hresetn during a core access
      - The transfer is dropped. The core does the access once or not at all, and never applies part of a W1C.
    * - Any access in the first hclk cycle after hresetn rises
@@ -523,7 +531,8 @@ A core reset alone does the following.
 * Every core register takes its reset value. The key becomes invalid, frames in flight are lost, the counters
   and IRQ_STATUS return to 0, and a BIST stops with bist_done and bist_fail at 0.
 * ct_tready, key_tready and err_tvalid are low, so an error frame that was being sent ends without its
-  err_tlast. No stream beat is taken while the reset lasts or at the first 3 core_clk edges after its release.
+  err_tlast. No stream beat is taken while the reset lasts or, with test_mode low, at the first 3 core_clk edges
+  after its release.
 * The register interface keeps running. CTRL and IRQ_MASK keep their values and can be written. Core accesses
   end with ERROR as the table above gives. STATUS reads 0x10 during a long core reset, and irq falls.
 * A bist_start level held high through the reset starts a BIST after the release.
@@ -534,8 +543,8 @@ An hclk reset alone does the following.
 * hreadyout is 1, hresp and hrdata are 0, and no transfer is taken while hresetn is low.
 * The core keeps decoding and sending. Events during the reset are counted and kept in IRQ_STATUS, so no count
   is lost or added.
-* STATUS and BIST_RESULT pass synchronizers that hresetn clears, so they read 0 for the first two hclk cycles
-  after the release. CORE_IN_RESET reads 0 then even if the core is in reset.
+* STATUS and BIST_RESULT pass synchronizers that hresetn clears, so reads whose address phase is at the first
+  or second hclk edge after hresetn rises return 0. CORE_IN_RESET reads 0 then even if the core is in reset.
 
 With both resets asserted, each does what it does alone, and they can be released in either order. The key
 is then invalid and KEY_LOAD_EN is 0, so KEY_LOAD_EN must be set and a key frame loaded before the first
