@@ -243,7 +243,8 @@ equivalence-placed: $(RESULTS_DIR)/2_place.def
 ci-early: $(RESULTS_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_CI_DIR)/early
 
-CI_STEPS := tools-present model-test unit bench-check eco-bench-check ci-flow equivalence-placed ci-early \
+CI_STEPS := tools-present model-test unit bench-check eco-bench-check status-unit status-unit-bad status-bench-check \
+  ci-flow equivalence-placed ci-early \
   g150-bench-check g150-ci-flow g150-equivalence-placed g150-early compact-ci-flow compact-equivalence-placed \
   compact-early
 
@@ -294,7 +295,8 @@ $(POWER_DIR)/breakdown.txt: $(POWER_DIR)/instances.tsv scripts/power_breakdown.p
   check-views check-views-bad
 CHECKS := xprop xprop-final scan-shift check-fanout check-clock check-tm2 check-current check-views
 checks: checks-base checks-eco checks-g150 checks-compact check-clock-tree-bad checks-clock-eco checks-g150-clock-eco \
-  checks-decap checks-g150-decap checks-compact-decap check-decap-bad decap-capacitance
+  checks-decap checks-g150-decap checks-compact-decap check-decap-bad decap-capacitance checks-status checks-g150-status \
+  checks-compact-status
 checks-base: $(CHECKS)
 
 # the log of the stage that stitched the chains, which the ECO leaves as they are
@@ -457,7 +459,7 @@ check-decap: $(FINAL_DEF) $(POWER_DIR)/breakdown.txt scripts/check_decap.py
 SIGNOFF_REUSED ?=
 check-current: $(FINAL_DEF) scripts/check_current.py
 ifneq ($(filter $(notdir $(SIGNOFF_DIR)),$(SIGNOFF_REUSED)),)
-	@echo "check-current: NOT RUN for $(notdir $(SIGNOFF_DIR)), whose sign-off this run did not repeat; its grid current stands from release 3.1's closure run"
+	@echo "check-current: NOT RUN for $(notdir $(SIGNOFF_DIR)), whose sign-off this run did not repeat; its grid current stands from release 3.2's closure run"
 else
 	python3 scripts/check_current.py --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --def $(FINAL_DEF) \
 	  $(SIGNOFF_IR)/VDD.current.csv $(SIGNOFF_IR)/VSS.current.csv
@@ -1038,22 +1040,199 @@ compact-decap-%: compact-decap-layout
 	$(MAKE) --no-print-directory $* $(COMPACT_DECAP_VARS)
 endif
 
+# Release 3.3: a functional ECO of the three decap configurations, in which the register interface shows the BIST's
+# levels only as a whole. The patches of eco/ of release 1.2, then eco/bist_status.patch (RTL) and
+# eco/bist_status_bench.patch (unit benches), go onto a copy of the RTL and the unit benches, at 115 MHz in
+# build/status/source and at the 150 MHz grade's period in build/g150_status/source. Each copy's synthesis is the
+# reference of its ECOs, the 115 MHz one for the compact layout too. One stage script (flow/eco_bist_status.tcl)
+# adds the logic to each decap layout. The other releases' stamps, folders and results are left as they were.
+STATUS_STAGE := 5_status
+STATUS_PATCHES := $(ECO_PATCHES) eco/bist_status.patch eco/bist_status_bench.patch
+STATUS_DIR := build/status
+STATUS_NAME := $(DESIGN_NAME)_status
+G150_STATUS_DIR := build/g150_status
+G150_STATUS_NAME := $(DESIGN_NAME)_150_status
+COMPACT_STATUS_DIR := build/compact_status
+COMPACT_STATUS_NAME := $(DESIGN_NAME)_compact_status
+STATUS_SOURCE := $(STATUS_DIR)/source
+G150_STATUS_SOURCE := $(G150_STATUS_DIR)/source
+STATUS_RTL_FILES := $(addprefix $(STATUS_SOURCE)/,$(RTL_FILES))
+G150_STATUS_RTL_FILES := $(addprefix $(G150_STATUS_SOURCE)/,$(RTL_FILES))
+
+STATUS_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 $(call clock_eco_vars,$(STATUS_DIR),$(STATUS_NAME),$(STATUS_DIR)) \
+  FINAL_STAGE=$(STATUS_STAGE) RTL_FILES="$(STATUS_RTL_FILES)" SCAN_REPORT=$(STATUS_DIR)/flow/logs/$(STATUS_STAGE).log
+G150_STATUS_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 CORE_PERIOD=$(G150_PERIOD) \
+  $(call clock_eco_vars,$(G150_STATUS_DIR),$(G150_STATUS_NAME),$(G150_STATUS_DIR)) FINAL_STAGE=$(STATUS_STAGE) \
+  RTL_FILES="$(G150_STATUS_RTL_FILES)" SCAN_REPORT=$(G150_STATUS_DIR)/flow/logs/$(STATUS_STAGE).log \
+  POWER_PERIOD_NS=$(G150_PERIOD) CLOCK_LEAD_MIN_slow="$(G150_LEAD_MIN_slow)" \
+  CLOCK_LEAD_MIN_fast="$(G150_LEAD_MIN_fast)"
+COMPACT_STATUS_VARS = GRADE_LEVEL=1 ECO_LEVEL=1 \
+  $(call clock_eco_vars,$(COMPACT_STATUS_DIR),$(COMPACT_STATUS_NAME),$(STATUS_DIR)) FINAL_STAGE=$(STATUS_STAGE) \
+  RTL_FILES="$(STATUS_RTL_FILES)" SCAN_REPORT=$(COMPACT_STATUS_DIR)/flow/logs/$(STATUS_STAGE).log \
+  CHECK_FLOORPLAN_EXTRA="--overrides $(COMPACT_SETTINGS) --synth-netlist $(COMPACT_DIR)/synth/$(TOP).v \
+  --start-utilization $(COMPACT_START_UTILIZATION) --place-density $(COMPACT_PLACE_DENSITY) --place-padding '' \
+  --pin-order-def $(RESULTS_DIR)/1_floorplan.def"
+
+ifndef GRADE_LEVEL
+$(eval $(call stamp,status_source,$(RTL_FILES) $(wildcard tests/unit/*) design.json scripts/grade_design.py \
+  $(STATUS_PATCHES)))
+
+# $(1) folder of the copy
+define status_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tests $(1)/
+	for patch in $(STATUS_PATCHES); do patch --no-backup-if-mismatch -p1 -d $(1) < $$patch || exit 1; done
+endef
+
+$(STATUS_RTL_FILES) $(STATUS_SOURCE)/design.json &: $(STAMP_DIR)/status_source.sha256
+	$(call status_copy,$(STATUS_SOURCE))
+	sed 's|"rtl/|"$(STATUS_SOURCE)/rtl/|' design.json > $(STATUS_SOURCE)/design.json
+
+$(G150_STATUS_RTL_FILES) $(G150_STATUS_SOURCE)/design.json &: $(STAMP_DIR)/status_source.sha256
+	$(call status_copy,$(G150_STATUS_SOURCE))
+	python3 scripts/grade_design.py design.json --period $(G150_PERIOD) --rtl-root $(G150_STATUS_SOURCE) \
+	  > $(G150_STATUS_SOURCE)/design.json
+
+$(STATUS_DIR)/constraints/%.sdc $(G150_STATUS_DIR)/constraints/%.sdc $(COMPACT_STATUS_DIR)/constraints/%.sdc: \
+  constraints/%.sdc $(CLOCK_TRANSITION_SDC)
+	mkdir -p $(dir $@)
+	{ echo "# generated by make from $^"; cat $^; } > $@
+
+# $(1) folder, $(2) start folder, $(3) period or empty
+define status_stage
+$$(eval $$(call stamp,$(notdir $(1))_layout,$(2)/flow/5_final.def flow/setup.tcl flow/settings.tcl \
+  flow/eco_bist_status.tcl flow/decap_fill.tcl $(1)/constraints/func.sdc $(1)/constraints/shift.sdc,$(RCX_RULES) $(3)))
+$(1)/flow/$(STATUS_STAGE).def: $(STAMP_DIR)/$(notdir $(1))_layout.sha256
+	mkdir -p $(1)/flow/logs
+	FLOW_STAGE=$(STATUS_STAGE) RESULTS_DIR=$(1)/flow REPORTS_DIR=$(1)/flow/reports STATUS_BASE_DB=$(2)/flow/5_final.odb \
+	  SDC_FILE=$(1)/constraints/func.sdc SHIFT_SDC_FILE=$(1)/constraints/shift.sdc \
+	  $(if $(3),CORE_PERIOD=$(3)) $$(PNR) $(1)/flow/logs/$(STATUS_STAGE).log flow/eco_bist_status.tcl
+	@grep -E '^(eco|scan): ' $(1)/flow/logs/$(STATUS_STAGE).log | grep -v ' um$$$$'
+endef
+$(eval $(call status_stage,$(STATUS_DIR),$(DECAP_DIR),))
+$(eval $(call status_stage,$(G150_STATUS_DIR),$(G150_DECAP_DIR),$(G150_PERIOD)))
+$(eval $(call status_stage,$(COMPACT_STATUS_DIR),$(COMPACT_DECAP_DIR),))
+
+.PHONY: status-source status-synth g150-status-synth status-layout g150-status-layout compact-status-layout \
+  status-unit status-unit-bad status-bench-check
+status-source: $(STATUS_RTL_FILES) $(STATUS_SOURCE)/design.json $(G150_STATUS_RTL_FILES) $(G150_STATUS_SOURCE)/design.json
+
+# the register-interface bench of the patched copy, with the crossing model runs
+status-unit: status-source
+	BUILD_DIR=$(CURDIR)/$(STATUS_DIR)/unit UNIT_JOBS=$(UNIT_JOBS) sh $(STATUS_SOURCE)/tests/unit/run_reg_if_tb.sh
+
+# The same bench must fail on the RTL without eco/bist_status.patch, at its BIST status check.
+STATUS_UNIT_BAD := $(STATUS_DIR)/unit-bad
+status-unit-bad: $(STATUS_PATCHES)
+	rm -rf $(STATUS_UNIT_BAD)
+	mkdir -p $(STATUS_UNIT_BAD)
+	cp -r rtl tests $(STATUS_UNIT_BAD)/
+	for patch in $(filter-out eco/bist_status.patch,$(STATUS_PATCHES)); do \
+	  patch --no-backup-if-mismatch -p1 -d $(STATUS_UNIT_BAD) < $$patch || exit 1; done
+	@BUILD_DIR=$(CURDIR)/$(STATUS_UNIT_BAD)/build UNIT_JOBS=$(UNIT_JOBS) sh $(STATUS_UNIT_BAD)/tests/unit/run_reg_if_tb.sh \
+	  > $(STATUS_UNIT_BAD)/run.log 2>&1; status=$$?; \
+	if test $$status -ne 0 && grep -q -E '^ERROR .*BIST_RESULT' $(STATUS_UNIT_BAD)/build/*crossing*.log; then \
+	  echo "status unit bad: pass, the bench failed on the register interface without the patch"; \
+	  grep -h -m1 -E '^ERROR .*BIST_RESULT' $(STATUS_UNIT_BAD)/build/*crossing*.log; \
+	else \
+	  echo "status unit bad: FAIL, the bench did not fail on a torn BIST_RESULT (status $$status)"; false; \
+	fi
+
+status-bench-check: status-source
+	signoff run signoff/$(STATUS_NAME).toml --only lock,design,bench --out $(SIGNOFF_CI_DIR)/status-bench
+
+status-synth: status-source
+	$(MAKE) --no-print-directory synth $(STATUS_VARS)
+
+g150-status-synth: status-source
+	$(MAKE) --no-print-directory synth $(G150_STATUS_VARS)
+
+# the start's layout first, then the stage
+status-layout: decap-layout
+	$(MAKE) --no-print-directory $(STATUS_DIR)/flow/$(STATUS_STAGE).def
+
+g150-status-layout: g150-decap-layout
+	$(MAKE) --no-print-directory $(G150_STATUS_DIR)/flow/$(STATUS_STAGE).def
+
+compact-status-layout: compact-decap-layout
+	$(MAKE) --no-print-directory $(COMPACT_STATUS_DIR)/flow/$(STATUS_STAGE).def
+
+# Own checks of each ECO layout: those of its decap start, the floorplan check of the routed layout, the capacitance
+# check, the before-and-after margins, and its LEF against its start's, antenna data included.
+.PHONY: checks-status checks-g150-status checks-compact-status status-margins g150-status-margins \
+  compact-status-margins status-lef g150-status-lef compact-status-lef status-release g150-status-release \
+  compact-status-release
+checks-status: status-views
+	@status=0; $(MAKE) --no-print-directory -k $(CHECKS) scan-capture power check-route check-decap $(STATUS_VARS) \
+	  || status=1; $(MAKE) --no-print-directory -k status-margins status-lef || status=1; exit $$status
+
+checks-g150-status: g150-status-views
+	@status=0; $(MAKE) --no-print-directory -k $(CHECKS) scan-capture power check-route check-decap $(G150_STATUS_VARS) \
+	  || status=1; $(MAKE) --no-print-directory -k g150-status-margins g150-status-lef || status=1; exit $$status
+
+checks-compact-status: compact-status-views
+	@status=0; $(MAKE) --no-print-directory -k $(CHECKS) scan-capture power check-route check-decap \
+	  $(COMPACT_STATUS_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k compact-status-margins compact-status-lef || status=1; exit $$status
+
+status-margins: status-views decap-views
+	$(call clock_eco_margins,$(STATUS_DIR),$(DECAP_DIR),)
+
+g150-status-margins: g150-status-views g150-decap-views
+	$(call clock_eco_margins,$(G150_STATUS_DIR),$(G150_DECAP_DIR),$(G150_PERIOD))
+
+compact-status-margins: compact-status-views compact-decap-views
+	$(call clock_eco_margins,$(COMPACT_STATUS_DIR),$(COMPACT_DECAP_DIR),)
+
+status-lef: status-views decap-views
+	$(call decap_lef,$(STATUS_DIR),$(DECAP_DIR))
+
+g150-status-lef: g150-status-views g150-decap-views
+	$(call decap_lef,$(G150_STATUS_DIR),$(G150_DECAP_DIR))
+
+compact-status-lef: compact-status-views compact-decap-views
+	$(call decap_lef,$(COMPACT_STATUS_DIR),$(COMPACT_DECAP_DIR))
+
+# the release bars of the three ECO configurations, on the layouts that make signoff built
+status-release:
+	signoff run signoff/$(STATUS_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-status
+
+g150-status-release:
+	signoff run signoff/$(G150_STATUS_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-g150-status
+
+compact-status-release:
+	signoff run signoff/$(COMPACT_STATUS_NAME).toml --release -j $(NUM_CORES) --out build/signoff-release-compact-status
+
+# any other target of the flow or the checks, for each configuration: status-views, g150-status-check-clock, ...
+status-%: status-layout
+	$(MAKE) --no-print-directory $* $(STATUS_VARS)
+
+g150-status-%: g150-status-layout
+	$(MAKE) --no-print-directory $* $(G150_STATUS_VARS)
+
+compact-status-%: compact-status-layout
+	$(MAKE) --no-print-directory $* $(COMPACT_STATUS_VARS)
+endif
+
 # Sign-off from a clean checkout. make signoff builds the layouts and views of every configuration in turn: release
-# 1.1, the ECO of release 1.2, the 150 MHz grade, the compact derivative, the two clock ECOs and the three decap
-# configurations. It runs the sign-off of the three decap configurations, and of every earlier one whose rebuilt
-# layout or sign-off input differs from release 3.1's closure run (runs/closure_3_1.sha256), side by side in
-# batches of SIGNOFF_BATCH (four took 40 GB of the machine's 47 GB), each with SIGNOFF_JOBS threads and its output in
-# build/signoff/NAME.log; then the own checks of all nine layouts. All nine sign-off runs take about four hours more
-# than that: make signoff-all runs them. Every part runs; any one failing fails the target.
+# 1.1, the ECO of release 1.2, the 150 MHz grade, the compact derivative, the two clock ECOs, the three decap
+# configurations and their three ECOs of release 3.3. It runs the sign-off of the three ECOs, and of every earlier
+# configuration whose rebuilt layout or sign-off input differs from release 3.2's closure run
+# (runs/closure_3_2.sha256), side by side in batches of SIGNOFF_BATCH (four took 40 GB of the machine's 47 GB), each
+# with SIGNOFF_JOBS threads and its output in build/signoff/NAME.log; then the own checks of all twelve layouts.
+# All twelve sign-off runs take about five hours more than that: make signoff-all runs them. Every part runs; any
+# one failing fails the target.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_BATCH ?= 3
-SIGNOFF_EARLIER := $(DESIGN_NAME) $(ECO_NAME) $(G150_NAME) $(COMPACT_NAME) $(CLOCK_ECO_NAME) $(G150_CLOCK_ECO_NAME)
-SIGNOFF_NEW := $(DECAP_NAME) $(G150_DECAP_NAME) $(COMPACT_DECAP_NAME)
+SIGNOFF_EARLIER := $(DESIGN_NAME) $(ECO_NAME) $(G150_NAME) $(COMPACT_NAME) $(CLOCK_ECO_NAME) $(G150_CLOCK_ECO_NAME) \
+  $(DECAP_NAME) $(G150_DECAP_NAME) $(COMPACT_DECAP_NAME)
+SIGNOFF_NEW := $(STATUS_NAME) $(G150_STATUS_NAME) $(COMPACT_STATUS_NAME)
 SIGNOFF_LEVELS := $(SIGNOFF_EARLIER) $(SIGNOFF_NEW)
 
 # Files that an earlier configuration's sign-off reads and that a rebuild may change: its layout, its synthesized
 # netlist, its configuration with what it includes, and the constraints.
-CLOSURE_HASHES := runs/closure_3_1.sha256
+CLOSURE_HASHES := runs/closure_3_2.sha256
 SIGNOFF_INPUTS = signoff/$(1).toml signoff/mineola_dec.common.toml $(wildcard signoff/*.limits.toml signoff/*.sources.toml) \
   constraints/func.sdc constraints/shift.sdc $(CLOCK_TRANSITION_SDC)
 SIGNOFF_INPUTS_$(DESIGN_NAME) = $(RESULTS_DIR)/5_final.def build/synth/$(TOP).v
@@ -1062,6 +1241,9 @@ SIGNOFF_INPUTS_$(G150_NAME) = $(G150_DIR)/flow/5_final.def $(G150_DIR)/synth/$(T
 SIGNOFF_INPUTS_$(COMPACT_NAME) = $(COMPACT_DIR)/flow/5_final.def $(COMPACT_DIR)/synth/$(TOP).v
 SIGNOFF_INPUTS_$(CLOCK_ECO_NAME) = $(CLOCK_ECO_DIR)/flow/5_final.def $(ECO_DIR)/synth/$(TOP).v
 SIGNOFF_INPUTS_$(G150_CLOCK_ECO_NAME) = $(G150_CLOCK_ECO_DIR)/flow/5_final.def $(G150_DIR)/synth/$(TOP).v
+SIGNOFF_INPUTS_$(DECAP_NAME) = $(DECAP_DIR)/flow/5_final.def $(ECO_DIR)/synth/$(TOP).v
+SIGNOFF_INPUTS_$(G150_DECAP_NAME) = $(G150_DECAP_DIR)/flow/5_final.def $(G150_DIR)/synth/$(TOP).v
+SIGNOFF_INPUTS_$(COMPACT_DECAP_NAME) = $(COMPACT_DECAP_DIR)/flow/5_final.def $(COMPACT_DIR)/synth/$(TOP).v
 
 # the hashes of a finished closure run's build, as "NAME HASH FILE" lines; generated and committed
 CLOSURE_RUN ?= unnamed
@@ -1080,6 +1262,11 @@ signoff-layouts: final views eco-synth eco-views g150-synth g150-views compact-s
 	$(MAKE) --no-print-directory decap-views
 	$(MAKE) --no-print-directory g150-decap-views
 	$(MAKE) --no-print-directory compact-decap-views
+	$(MAKE) --no-print-directory status-synth
+	$(MAKE) --no-print-directory g150-status-synth
+	$(MAKE) --no-print-directory status-views
+	$(MAKE) --no-print-directory g150-status-views
+	$(MAKE) --no-print-directory compact-status-views
 
 # the earlier configurations whose sign-off inputs equal the closure run's
 signoff_unchanged = $(foreach level,$(SIGNOFF_EARLIER),$(if $(shell awk -v level=$(level) \
@@ -1115,8 +1302,8 @@ signoff-reused:
 signoff-selected:
 	@status=0; unchanged="$(signoff_unchanged)"; \
 	for level in $(SIGNOFF_EARLIER); do \
-	  case " $$unchanged " in *" $$level "*) echo "$$level: layout and sign-off inputs equal release 3.1's closure run, not run again";; \
-	  *) echo "$$level: differs from release 3.1's closure run, signed off again";; esac; \
+	  case " $$unchanged " in *" $$level "*) echo "$$level: layout and sign-off inputs equal release 3.2's closure run, not run again";; \
+	  *) echo "$$level: differs from release 3.2's closure run, signed off again";; esac; \
 	done; \
 	$(call signoff_runs,$(SIGNOFF_NEW) $(filter-out $(signoff_unchanged),$(SIGNOFF_EARLIER))); \
 	exit $$status
