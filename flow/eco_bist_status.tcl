@@ -116,6 +116,11 @@ proc attach {pin candidates_name} {
   return $best
 }
 
+# a bus bit's name as the database holds the netlist's, with its brackets escaped
+proc bit_name {base index {suffix ""}} {
+  return "$base\\\[$index\\\]$suffix"
+}
+
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
@@ -208,7 +213,7 @@ proc chain_cells {index} {
 # the synchronized levels: bit 2 running, bit 3 done, bits 4 to 10 fail
 set sync {}
 foreach bit {2 3 4 5 6 7 8 9 10} {
-  set inst [$block findInst "u_reg_if.u_sync_status.q\[$bit\]\$_DFF_PN0_"]
+  set inst [$block findInst [bit_name u_reg_if.u_sync_status.q $bit \$_DFF_PN0_]]
   if {$inst eq "NULL"} {
     eco_fail "no second stage of the status synchronizer for bit $bit"
   }
@@ -332,10 +337,10 @@ set flops {}
 foreach bit [dict keys $sync] {
   set index [expr {$bit - 2}]
   set source [[[dict get $sync $bit] findITerm Q] getNet]
-  set sample [new_cell $flop_cell "u_reg_if.bist_status_q\[$index\]\$_DFF_PN0_" $x $y]
-  set view [new_cell $flop_cell "u_reg_if.bist_status_seen\[$index\]\$_DFFE_PN0P_" $x $y]
-  set sample_net [new_net "u_reg_if.bist_status_q\[$index\]"]
-  set view_net [new_net "u_reg_if.bist_status_seen\[$index\]"]
+  set sample [new_cell $flop_cell [bit_name u_reg_if.bist_status_q $index \$_DFF_PN0_] $x $y]
+  set view [new_cell $flop_cell [bit_name u_reg_if.bist_status_seen $index \$_DFFE_PN0P_] $x $y]
+  set sample_net [new_net [bit_name u_reg_if.bist_status_q $index]]
+  set view_net [new_net [bit_name u_reg_if.bist_status_seen $index]]
   wire $sample D $source
   wire $sample Q $sample_net
   wire $view Q $view_net
@@ -348,8 +353,8 @@ foreach bit [dict keys $sync] {
 set same {}
 foreach bit [dict keys $sync] {
   set index [expr {$bit - 2}]
-  set gate [new_cell sg13g2_xnor2_1 "u_reg_if.bist_status_same_cell\[$index\]" $x $y]
-  set net [new_net "u_reg_if.bist_status_same\[$index\]"]
+  set gate [new_cell sg13g2_xnor2_1 [bit_name u_reg_if.bist_status_same_cell $index] $x $y]
+  set net [new_net [bit_name u_reg_if.bist_status_same $index]]
   wire $gate A [[[dict get $sync $bit] findITerm Q] getNet]
   wire $gate B [dict get $samples $bit]
   wire $gate Y $net
@@ -369,8 +374,8 @@ foreach gate [list $low $high] net [list $low_net $high_net] first {0 4} {
 }
 set agree {}
 foreach copy {0 1} {
-  set gate [new_cell sg13g2_and3_1 "u_reg_if.bist_status_steady_cell\[$copy\]" $x $y]
-  set net [new_net "u_reg_if.bist_status_steady\[$copy\]"]
+  set gate [new_cell sg13g2_and3_1 [bit_name u_reg_if.bist_status_steady_cell $copy] $x $y]
+  set net [new_net [bit_name u_reg_if.bist_status_steady $copy]]
   wire $gate A $low_net
   wire $gate B $high_net
   wire $gate C [lindex $same 8]
@@ -381,8 +386,8 @@ foreach copy {0 1} {
 # the view takes the samples when they agree
 foreach bit [dict keys $sync] {
   set index [expr {$bit - 2}]
-  set next [new_cell sg13g2_mux2_1 "u_reg_if.bist_status_next_cell\[$index\]" $x $y]
-  set next_net [new_net "u_reg_if.bist_status_next\[$index\]"]
+  set next [new_cell sg13g2_mux2_1 [bit_name u_reg_if.bist_status_next_cell $index] $x $y]
+  set next_net [new_net [bit_name u_reg_if.bist_status_next $index]]
   wire $next A0 [dict get $views $bit]
   wire $next A1 [[[dict get $sync $bit] findITerm Q] getNet]
   wire $next S [lindex $agree [expr {$index < 5 ? 0 : 1}]]
