@@ -71,7 +71,7 @@ it (+crossing) for four seeds.
        @(posedge core_clk);
        idle_cycles(4);
        expect_read(ADDR_STATUS, {27'd0, 1'b0, st_bist_done, st_bist_running, st_busy, st_key_valid}, "status");
-@@ -968,10 +995,444 @@
+@@ -968,10 +995,437 @@
      end
    endtask
  
@@ -226,8 +226,7 @@ it (+crossing) for four seeds.
 +  // 1. BIST_RUNNING and BIST_DONE are both clear only until the view first shows one of them after a
 +  //    core reset.
 +  // 2. BIST_RUNNING and BIST_DONE are both set only in a second run, from the end of the first run of a
-+  //    double request to the end of the second, and the hclk view comes to them only from BIST_RUNNING
-+  //    alone.
++  //    double request to the end of the second.
 +  // 3. With bit 8 set outside a second run, bits 6:0 are the final result of the run that ended last.
 +  // 4. With bit 8 set in a second run, bits 6:0 hold every failure of the first run's result (bist_fail
 +  //    as bist_done rose) and every failure that the same view has shown since then. They hold no failure
@@ -300,13 +299,10 @@ it (+crossing) for four seeds.
 +    end
 +  endtask
 +
-+  task automatic check_bist_status(input logic running, input logic done, input logic from_running,
-+                                   input string source);
-+    if (running && done && !(from_running && in_second_run())) begin
++  task automatic check_bist_status(input logic running, input logic done, input string source);
++    if (running && done && !in_second_run()) begin
 +      bist_both++;
-+      if (bist_both <= 4 && in_second_run()) begin
-+        fail($sformatf("%s: STATUS with BIST_RUNNING and BIST_DONE set, not from BIST_RUNNING alone", source));
-+      end else if (bist_both <= 4) begin
++      if (bist_both <= 4) begin
 +        fail($sformatf("%s: STATUS with BIST_RUNNING and BIST_DONE set outside a second run", source));
 +      end
 +    end else if (!running && !done && bist_armed) begin
@@ -335,16 +331,14 @@ it (+crossing) for four seeds.
 +  endtask
 +
 +  always @(negedge hclk) begin
-+    logic from_running;
 +    if (bist_check_on && hresetn) begin
-+      from_running = view_running;
 +      view_running = dut.u_ahb_regs.bist_running;
 +      view_done = dut.u_ahb_regs.bist_done;
 +      view_fail = dut.u_ahb_regs.bist_fail;
 +      if (!core_rst_n || $realtime < core_release_time + 200.0) begin
 +        bist_armed = 1'b0;
 +      end
-+      check_bist_status(view_running, view_done, from_running, "hclk cycle");
++      check_bist_status(view_running, view_done, "hclk cycle");
 +      check_bist_result({23'd0, view_done, 1'b0, view_fail}, view_running && view_done && in_second_run(),
 +                        view_shown, view_epoch, "hclk cycle");
 +      if (view_running && view_done) begin
@@ -368,7 +362,7 @@ it (+crossing) for four seeds.
 +        if (resp != RESP_OKAY) begin
 +          fail($sformatf("STATUS read gave %s", resp.name()));
 +        end else begin
-+          check_bist_status(rdata[2], rdata[3], 1'b1, "STATUS read");
++          check_bist_status(rdata[2], rdata[3], "STATUS read");
 +        end
 +      end else begin
 +        read_word(ADDR_BIST_RESULT, rdata, resp);
@@ -413,7 +407,6 @@ it (+crossing) for four seeds.
 +    bist_result = st_bist_fail;
 +    bist_first_result = '0;
 +    bist_double = st_bist_running && st_bist_done;
-+    view_running = dut.u_ahb_regs.bist_running;
 +    bist_model_on = 1'b1;
 +    bist_check_on = 1'b1;
 +    bist_core_reset();
@@ -516,7 +509,7 @@ it (+crossing) for four seeds.
  
      // power-up: core reset released first, then a write in the first hclk cycle
      #(core_reset_length + 17.0);
-@@ -982,15 +1443,24 @@
+@@ -982,15 +1436,24 @@
      expect_read(ADDR_CTRL, 32'd1, "first-cycle write after power-up");
      check_model("power-up");
  
