@@ -79,6 +79,26 @@ mineola_dec_150_decap,setup_slack_ns,0.180265
 mineola_dec_150_decap,synth_cells,28012
 mineola_dec_150_decap,timed_endpoints,46941
 mineola_dec_150_decap,wire_length_um,2.37077e+06
+mineola_dec_150_status,bench_cycles,73471
+mineola_dec_150_status,bench_decap_interval_cycles,14415
+mineola_dec_150_status,bench_latency_cycles,28229
+mineola_dec_150_status,bench_steady_end_ns,300751
+mineola_dec_150_status,bench_steady_start_ns,108512
+mineola_dec_150_status,cell_area_um2,849569
+mineola_dec_150_status,core_area_um2,2.62567e+06
+mineola_dec_150_status,decaps_per_s,10405.3
+mineola_dec_150_status,die_area_um2,2.73301e+06
+mineola_dec_150_status,excepted_endpoints,8340
+mineola_dec_150_status,exceptions,12
+mineola_dec_150_status,hold_slack_ns,0.079625
+mineola_dec_150_status,latency_spread_cycles,0
+mineola_dec_150_status,max_delays_ns,6.667
+mineola_dec_150_status,period_ns,6.667
+mineola_dec_150_status,power_mw,35.7432
+mineola_dec_150_status,setup_slack_ns,0.180357
+mineola_dec_150_status,synth_cells,28081
+mineola_dec_150_status,timed_endpoints,47049
+mineola_dec_150_status,wire_length_um,2.37569e+06
 mineola_dec_clock_eco,bench_cycles,73440
 mineola_dec_clock_eco,bench_decap_interval_cycles,14415
 mineola_dec_clock_eco,bench_latency_cycles,28229
@@ -139,6 +159,26 @@ mineola_dec_compact_decap,setup_slack_ns,1.76771
 mineola_dec_compact_decap,synth_cells,28015
 mineola_dec_compact_decap,timed_endpoints,46941
 mineola_dec_compact_decap,wire_length_um,2.3196e+06
+mineola_dec_compact_status,bench_cycles,73440
+mineola_dec_compact_status,bench_decap_interval_cycles,14415
+mineola_dec_compact_status,bench_latency_cycles,28229
+mineola_dec_compact_status,bench_steady_end_ns,392279
+mineola_dec_compact_status,bench_steady_start_ns,141458
+mineola_dec_compact_status,cell_area_um2,842968
+mineola_dec_compact_status,core_area_um2,2.06748e+06
+mineola_dec_compact_status,decaps_per_s,7973.81
+mineola_dec_compact_status,die_area_um2,2.16054e+06
+mineola_dec_compact_status,excepted_endpoints,8340
+mineola_dec_compact_status,exceptions,12
+mineola_dec_compact_status,hold_slack_ns,0.06326
+mineola_dec_compact_status,latency_spread_cycles,0
+mineola_dec_compact_status,max_delays_ns,8.7
+mineola_dec_compact_status,period_ns,8.7
+mineola_dec_compact_status,power_mw,27.3189
+mineola_dec_compact_status,setup_slack_ns,1.76771
+mineola_dec_compact_status,synth_cells,28046
+mineola_dec_compact_status,timed_endpoints,47049
+mineola_dec_compact_status,wire_length_um,2.32436e+06
 mineola_dec_decap,bench_cycles,73440
 mineola_dec_decap,bench_decap_interval_cycles,14415
 mineola_dec_decap,bench_latency_cycles,28229
@@ -179,3 +219,23 @@ mineola_dec_eco,setup_slack_ns,2.00763
 mineola_dec_eco,synth_cells,28015
 mineola_dec_eco,timed_endpoints,46941
 mineola_dec_eco,wire_length_um,2.41047e+06
+mineola_dec_status,bench_cycles,73440
+mineola_dec_status,bench_decap_interval_cycles,14415
+mineola_dec_status,bench_latency_cycles,28229
+mineola_dec_status,bench_steady_end_ns,392279
+mineola_dec_status,bench_steady_start_ns,141458
+mineola_dec_status,cell_area_um2,844039
+mineola_dec_status,core_area_um2,2.62567e+06
+mineola_dec_status,decaps_per_s,7973.81
+mineola_dec_status,die_area_um2,2.73301e+06
+mineola_dec_status,excepted_endpoints,8340
+mineola_dec_status,exceptions,12
+mineola_dec_status,hold_slack_ns,0.038797
+mineola_dec_status,latency_spread_cycles,0
+mineola_dec_status,max_delays_ns,8.7
+mineola_dec_status,period_ns,8.7
+mineola_dec_status,power_mw,27.5297
+mineola_dec_status,setup_slack_ns,2.07582
+mineola_dec_status,synth_cells,28046
+mineola_dec_status,timed_endpoints,47049
+mineola_dec_status,wire_length_um,2.41855e+06
