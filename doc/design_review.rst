@@ -515,7 +515,8 @@ of release 3.2.
        layouts again (a development rebuild gave the compact derivative's 09bc9524, the grade's d9834107 and the
        clock ECOs' 8f545776 and c94de798; the closure run of release 3.2 rebuilt all of them). The clock ECO counts
        spacer cells as fill. The capacitance check passed on the three layouts (13.31, 13.13 and 5.26 times) and
-       failed on release 3.1's 115 MHz layout, which holds no decaps. No ECO stage has yet run on a decap layout.
+       failed on release 3.1's 115 MHz layout, which holds no decaps. The ECO stage of release 3.3, the first on a
+       decap layout, places the decaps again through that step (run status_eco).
    * - D2
      - Packed run by run with decap_8 then decap_4, the plates 0.18 um clear of the 176,293 routed Metal1 shapes
        of the compact layout, decaps take 0.318 mm2 (75.5% of the free area). At 35.5 fF per decap_8 and 17.9 fF
@@ -529,3 +530,44 @@ of release 3.2.
        decap_8 and 13,363 decap_4 cells on 0.321 mm2 (76.2% of the free area), 0.865 nF or 5.26 times 164.5 pF;
        at 115 MHz 82.5% and 2.203 nF (13.31 times); at 150 MHz 81.5% and 2.165 nF (13.13 times), in run
        decap_stage. The AC run gives 35.47 and 17.92 fF at the typical corner. The check fails under 5 times.
+
+Review of the BIST status crossing
+----------------------------------
+
+The first mend of release 3.3 compared only BIST_RUNNING and BIST_DONE over two hclk samples, took bist_fail when
+BIST_DONE was first shown, and held it while BIST_DONE was shown. It was worked against the register-interface
+bench's BIST status test, written apart from the mend from the interface description, with each synchronized bit
+delayed on its own within one core period (cases S1 and S2). The specification's section BIST status crossing
+states the mend that followed. The last column gives the result in run status_eco.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 24 18 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S1
+     - A run ends with the last read failing in u_err_buf1, and a request (or a core reset) follows 3 to 4 core
+       cycles later. In hclk two samples agree on BIST_RUNNING low and BIST_DONE high while the second already
+       holds the request's clear of bist_fail, so BIST_DONE is first shown with bist_fail clear, and BIST_RESULT
+       reads 0x100 for a failing run.
+     - High
+     - All nine levels are compared over two samples and taken together, so a view holds only values that the
+       core held.
+     - The BIST status test, with requests 0 to 4 cycles after the end in half the runs and core resets.
+     - The test failed on the first mend in every crossing run and passes on the mend (9 of 9 runs); it fails on
+       the unpatched register interface in 9 of 9 (``make status-unit-bad``).
+   * - S2
+     - A second request during a run gives a second run that starts 5 cycles after the first ends, with
+       bist_done high, and its failures set while bist_done is high. Holding bist_fail while BIST_DONE is shown
+       keeps them from BIST_RESULT, which the interface description says collects the failures of both runs.
+     - Medium
+     - bist_fail is not held apart from the other levels. The view takes each new failure once two samples agree.
+     - The BIST status test's double requests, in a quarter of its runs.
+     - The test failed on the first mend ("end of a second run: STATUS 11 BIST_RESULT 0x146, expected 11 at least
+       0x14e") and passes on the mend.
+

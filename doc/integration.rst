@@ -428,10 +428,42 @@ a data net and 2.4 fF on a clock net at 115 MHz (7.4 and 1.7 fF at 150 MHz, 4.3 
 layout), and on it every margin moves by 0.027 ns at most and the worst hold not at all (run record Decap cells
 of release 3.2). A chip that extracts the block flat with the cells' Metal1 sees these.
 
-At 115 MHz a chip should take ``mineola_dec_decap``, at 150 MHz ``mineola_dec_150_decap``, and where it needs the
-smaller die ``mineola_dec_compact_decap`` (release notes, section Release 3.2, which names the closure run and
+The decap configurations are built on in section BIST status configurations.
+
+BIST status configurations
+--------------------------
+
+Release 3.3 adds three configurations that change how the register interface takes the BIST's levels, by a
+functional ECO of each decap layout: ``mineola_dec_status`` on ``mineola_dec_decap``, ``mineola_dec_150_status`` on
+``mineola_dec_150_decap`` and ``mineola_dec_compact_status`` on ``mineola_dec_compact_decap`` (mineola-dec
+specification, section BIST status crossing). ``make status-views``, ``make g150-status-views`` and ``make
+compact-status-views`` write their views to ``build/status/views``, ``build/g150_status/views`` and
+``build/compact_status/views``, with the file names and manifest of section Hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - BIST status configurations
+   * - Ports, pins, pin order, outline, macros and grid
+     - Those of the decap start, held by sign-off's frozen check, which also holds every cell of the start in its
+       place and size and the clock tree apart from the new flops and leaf buffers
+   * - LEF
+     - The decap start's, byte for byte, antenna data included (``make status-lef``, ``make g150-status-lef``,
+       ``make compact-status-lef``)
+   * - Netlist, GDS, SPEF, Liberty
+     - The start's with the new cells and the nets that the ECO routed again
+   * - Scan
+     - Chain 7 is 18 flops longer (1,140 cells), and the other seven are unchanged
+   * - Registers
+     - STATUS bits 2 and 3 and BIST_RESULT take the BIST's levels as a whole, two hclk cycles after the
+       synchronizers (mineola-dec interface, section Registers). The ports are unchanged.
+
+At 115 MHz a chip should take ``mineola_dec_status``, at 150 MHz ``mineola_dec_150_status``, and where it needs the
+smaller die ``mineola_dec_compact_status`` (release notes, section Release 3.3, which names the closure run and
 states what is signed off). The first two keep release 1.2's site and the third the compact derivative's, so a
-chip that placed one of those needs no new floorplan.
+chip that placed one of those, or a decap configuration, needs no new floorplan.
 
 Hand-off views
 --------------
@@ -877,6 +909,9 @@ core_clk with the budgets of the stream ports (3.9 ns in, 3.5 ns out). A BIST ru
      - 5, 6
      - Error buffers 0 and 1 (u_err_buf0, u_err_buf1) failed
 
+A BIST_RESULT read that shows bit 8 set also shows the failures of the run that ended, because the register
+interface takes the BIST's levels only as a whole (mineola-dec interface, section Registers).
+
 The key banks then hold test patterns and the key is invalid, so a key frame must follow. A request first
 sampled 2 or more cycles before the BIST starts joins it. A later one starts another run 5 cycles after the first
 ends, and bist_fail then collects the failures of both, so a new request should wait for bist_done (mineola-dec
@@ -885,13 +920,14 @@ interface, section SRAM BIST).
 Fill, antennas and DRC
 ----------------------
 
-In the three decap configurations the free sites hold decap cells wherever their Metal1 keeps the kit's spacing
-to the routed Metal1, and fill cells (sg13g2_fill_1, sg13g2_fill_2, sg13g2_fill_4 and sg13g2_fill_8) in the rest.
-The earlier configurations hold fill cells alone. The Metal1 markers that once kept decaps out came from decaps
-placed over or beside the routed signal Metal1, not from the cells (mineola-dec specification, section Decoupling
-capacitance). The GDS holds no metal fill shapes on any layer, and the decaps raise the Metal1 density of the core
-(a scratch fill of the 115 MHz layout took it from 27.5% to 37.3%, over the kit's minimum of 35%). The kit's density rules were not run on the block, and sign-off's DRC notes that density
-was not checked. Fill is therefore left to the chip, which must do the following.
+In the three decap configurations and the three BIST status configurations the free sites hold decap cells wherever
+their Metal1 keeps the kit's spacing to the routed Metal1, and fill cells (sg13g2_fill_1, sg13g2_fill_2,
+sg13g2_fill_4 and sg13g2_fill_8) in the rest. The earlier configurations hold fill cells alone. The Metal1 markers
+that once kept decaps out came from decaps placed over or beside the routed signal Metal1, not from the cells
+(mineola-dec specification, section Decoupling capacitance). The GDS holds no metal fill shapes on any layer, and
+the decaps raise the Metal1 density of the core (a scratch fill of the 115 MHz layout took it from 27.5% to 37.3%,
+over the kit's minimum of 35%). The kit's density rules were not run on the block, and sign-off's DRC notes that
+density was not checked. Fill is therefore left to the chip, which must do the following.
 
 * Run the kit's density rules on the merged GDS and fill the block's area on every layer that needs it. A fill
   tool that reads only the LEF sees Metal1 to TopMetal1 obstructed over the whole outline and leaves the block

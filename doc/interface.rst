@@ -422,7 +422,11 @@ register reads key material.
      - core_rst_n is low, seen through two hclk flops.
 
 Bits 0 to 3 are core_clk levels seen through two-flop synchronizers. For example, a BIST requested with a valid
-key while a frame is in flight waits for that frame, and STATUS then reads 0x7.
+key while a frame is in flight waits for that frame, and STATUS then reads 0x7. The BIST's levels (BIST_RUNNING,
+BIST_DONE and the bist_fail bits of BIST_RESULT) change together, so the register interface takes all nine only
+when two hclk samples in a row agree. A read never shows part of a change, such as bist_done set without the
+failure of the run's last read, and it shows a change of these bits two hclk cycles after bits 0 and 1 would show
+it.
 
 .. list-table:: IRQ_STATUS
    :header-rows: 1
@@ -544,7 +548,8 @@ An hclk reset alone does the following.
 * The core keeps decoding and sending. Events during the reset are counted and kept in IRQ_STATUS, so no count
   is lost or added.
 * STATUS and BIST_RESULT pass synchronizers that hresetn clears, so reads whose address phase is at the first
-  or second hclk edge after hresetn rises return 0. CORE_IN_RESET reads 0 then even if the core is in reset.
+  or second hclk edge after hresetn rises return 0, and those at the third or fourth edge also return 0 in STATUS
+  bits 2 and 3 and in BIST_RESULT. CORE_IN_RESET reads 0 then even if the core is in reset.
 
 With both resets asserted, each does what it does alone, and they can be released in either order. The key
 is then invalid and KEY_LOAD_EN is 0, so KEY_LOAD_EN must be set and a key frame loaded before the first
@@ -558,7 +563,7 @@ eight chains shifts from scan_in[i] to scan_out[i] by one register per clock edg
 gate is open, and with test_mode high core_rst_n clears the core registers without its synchronizer, so core_rst_n
 must stay high during the shift. A chain stays in one clock domain, except the last, which starts in the hclk
 domain and changes to core_clk once through a lockup latch. Chain lengths follow from the layout and are written
-to the placement log. In functional operation scan_out follows the last register of its chain.
+to the placement log, and to the log of the ECO stage of release 3.3, which adds 18 flops to the last chain. In functional operation scan_out follows the last register of its chain.
 
 A capture cycle keeps test_mode high and brings scan_en low at least 20 ns before the capture edge, and raises it
 no sooner than 10 ns after. At that edge each register behind a clock gate loads from its functional input if

@@ -272,7 +272,8 @@ synchronously to hclk by the fabric, as AHB requires, and the register interface
 recovery and removal timed against hclk. A reset of one domain alone leaves the other running. Counters and
 sticky status bits live in the core domain and are read and cleared over four-phase request and acknowledge
 handshakes, idle low on both sides after either reset. Static control levels cross through two-flop
-synchronizers. Every synchronizer, clock gate and SRAM sits behind a wrapper module, except the clock gates
+synchronizers, and the BIST's levels, which change together, are taken in hclk as a whole (section BIST status
+crossing). Every synchronizer, clock gate and SRAM sits behind a wrapper module, except the clock gates
 that synthesis infers for shared register enables (section Clock gating). What a reset of each domain
 does alone, and each reset's minimum length, are given in the interface description (mineola-dec interface,
 section Resets).
@@ -1060,3 +1061,63 @@ therefore fill through the same step, which places decaps first where the settin
 ``DECAP_FILL``, and the clock ECO counts spacer cells as fill, not as cells added or removed. The capacitance
 check runs on every layout that ``make signoff`` builds. Releases 1.1 to 3.1 leave ``DECAP_FILL`` off, so their
 fill step places fill alone and gives their released layouts.
+
+BIST status crossing
+--------------------
+
+Release 3.3 is a functional ECO of the three decap configurations, which changes how the register interface
+takes the BIST's levels. The ports, the core and every cycle count of the interface stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Configuration
+     - Starts from
+     - Limits
+   * - ``mineola_dec_status``
+     - the routed layout of ``mineola_dec_decap`` (release 3.2)
+     - those of the 115 MHz block
+   * - ``mineola_dec_150_status``
+     - the routed layout of ``mineola_dec_150_decap`` (release 3.2)
+     - those of the 150 MHz grade
+   * - ``mineola_dec_compact_status``
+     - the routed layout of ``mineola_dec_compact_decap`` (release 3.2)
+     - those of the compact derivative
+
+bist_fail (seven bits), bist_done and bist_running cross from core_clk to hclk through a two-flop synchronizer
+each. They change together. At the end of a run bist_done and the fail bit of the run's last read change at one
+core edge and bist_running one core cycle later, and a request clears bist_done and bist_fail at one edge and
+raises bist_running one cycle later. Through the synchronizers alone one hclk sample could hold part of such a
+change. BIST_RESULT could then read 0x100 for a run whose last read failed (the closing r0 of the checkerboard
+background at address 255 of u_err_buf1), and STATUS could read BIST_RUNNING and BIST_DONE both low or both high
+between two runs.
+
+Each crossing path is bounded to one core period, so the bits of one change reach the synchronizers within two
+core periods of each other (17.4 ns at 115 MHz, 13.3 ns at 150 MHz). That is less than one hclk period of 20 ns,
+so the first stages take them at two consecutive hclk edges at most, and a sample that holds part of a change is
+followed by one that holds all of it. The register interface therefore keeps each sample of the nine levels for
+one hclk cycle and takes all nine into the registers' view only when two samples in a row agree. The view holds
+only values that the core held. It follows a change of the levels two hclk cycles later than the synchronizers do,
+and in a second run, whose failures are set while bist_done is high, it shows each new failure once it has been
+seen twice. STATUS bits 2 and 3 and BIST_RESULT read the view. STATUS bits 0 and 1 read their synchronizers as
+before, since each means one thing alone.
+
+The ECO stage (``flow/eco_bist_status.tcl``) changes each decap layout as follows.
+
+#. Nine sample flops and nine view flops (the scan flop of the design), nine XNOR gates, two AND4 and two AND3
+   gates (two copies, so that each drives at most 8 of the nine multiplexers) and nine multiplexers are placed on
+   free sites near the synchronizer, whose register names and logic equal the synthesized RTL with the patches of
+   eco/. The 10 pins of the read mux that took the synchronizer's outputs move to the view.
+#. Each new flop takes the nearest hclk leaf with a load to spare within 100 um, or else a new leaf buffer, a copy
+   of the synchronizer's done bit's leaf buffer on the same parent, so that the tree's depth is kept. Reset and
+   scan enable come from the nearest net of their trees with a load to spare, through a new buffer where that net
+   is over 100 um away.
+#. The new flops join chain 7, the chain of the hclk domain, behind the synchronizer's done bit, leaf by leaf
+   with the deepest leaves first, so that no link goes from a leaf to a later one. The last link, into the flop
+   that followed the done bit, passes a delay cell, since that flop may be clocked later than any new one. Chain 7
+   grows from 1,122 to 1,140 cells. The stage traces every chain from scan_in to scan_out before and after.
+#. Only the nets whose pins change are routed again, and decaps and fill then take the free sites through the
+   fill step of the decap stage. The stage checks that decap and fill take the start's fill sites less the new
+   cells'.
+

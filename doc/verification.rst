@@ -101,8 +101,33 @@ figures are those printed by the testbenches at commit 3df7731.
        hclk reset with transfers in the first cycle after it, and reset sweeps. A sweep starts the reset every
        0.9 ns over 240 ns of a counter read and of a W1C, for each reset alone and both together.
      - 4 to 7 wait states. About 9,680 core accesses with about 400 collisions per seed.
+   * - ``reg_if_tb`` with the patches of release 3.3
+     - ``status-unit``
+     - The same, on the register interface of release 3.3, with the BIST's levels driven as the BIST and the
+       control change them, and a BIST status test (below), also run under a crossing model
+       (``tests/unit/sync_2ff_skew.sv``) for four seeds
+     - 4 to 8 wait states under the crossing model. 400 runs, 97 of them second runs, per seed.
 
-``make unit`` runs them all, and continuous integration runs it on every landing. Every testbench runs once
+The BIST status test drives runs of 40 to 90 core cycles. At a run's end bist_done and, in about half the runs,
+the fail bit of the last read rise at one core edge, and bist_running falls one core cycle later. A request
+clears bist_done and bist_fail at one edge and raises bist_running one cycle later, 0 to 40 cycles after the end
+(0 to 4 in half the runs). A quarter of the runs take a second request during the run, whose failures are set
+while bist_done is high, and one run in eight takes a core reset. The crossing model, which the patched script
+compiles in place of the two-flop synchronizer, delays each synchronized bit on its own by a time drawn up to one
+core period (8.7 ns) and lets a change within 50 ps of an edge resolve either way. Every hclk cycle of the values
+that reach the register block and every read of STATUS and BIST_RESULT must be coherent: BIST_RUNNING and
+BIST_DONE are both clear only before the view first shows one of them after a core reset, and both set only
+during a second run; with bit 8 set outside a second run, bits 6:0 equal the final result of the run that ended
+last, and during a second run they only grow, from the first run's result up to the failures the core holds. The
+view must also show each end and each final result within a bound. ``make status-unit-bad`` runs the patched
+bench on the register interface without eco/bist_status.patch and passes only when it fails there; it failed in
+all 9 runs, with lines such as "hclk cycle: BIST_RESULT 0x100, final result 0x40 of the single run that ended
+last" (run status_eco). A first mend, which compared BIST_RUNNING and BIST_DONE alone and held bist_fail while
+BIST_DONE was shown, failed this test too: a request or a core reset 3 to 4 core cycles after a run's end gave
+0x100 for a failing run, and a second run's failures never reached BIST_RESULT.
+
+``make unit`` runs them all, and continuous integration runs it on every landing, with ``make status-unit`` and
+``make status-unit-bad``. Every testbench runs once
 from zeros and once from random start values for each seed (1 and 2 by default, ``UNIT_SEEDS``). The
 key-equation and register-interface testbenches keep their own four seeds, tied to vector sets and clock
 phases. The testbenches drive reset from high to low after time zero, because a reset that is low from the
@@ -577,14 +602,42 @@ layout exactly as its start. The router's extraction sees the plates: up to 6.3 
 on a clock net at 115 MHz, 2.9 pF in all. On it the margins move by 0.027 ns at most, the worst setup by 0.005 ns
 and the worst hold not at all (run record Decap cells of release 3.2), but no sign-off run times that extraction.
 
-No ECO stage has yet run on a decap layout. The fill step that such a stage would call has run only inside the
-decap stage, and with ``DECAP_FILL`` off in the stages of the earlier releases, which gave their released layouts.
+The ECO stage of release 3.3 is the first to run on a decap layout, and it places the decaps again through the
+same fill step (section BIST status configurations of release 3.3).
 
 The stage places each decap in its row's orientation, never mirrored, and packs each run for the most sites by
 the Metal1 shapes alone. The Metal1 density of the decap layouts was not measured, and sign-off's DRC did not
 check density.
 
-``make signoff`` signs off the three decap configurations and only those earlier configurations whose layout,
-netlist, sign-off configuration or constraints differ from release 3.1's closure run; for an earlier one that
-equals it, the grid current check (which reads that configuration's sign-off run) is reported as not run, and
-``make signoff-all`` runs both.
+``make signoff`` signs off the three configurations of the latest release and only those earlier configurations
+whose layout, netlist, sign-off configuration or constraints differ from release 3.2's closure run. For an earlier
+one that equals it, the grid current check (which reads that configuration's sign-off run) is reported as not
+run, and ``make signoff-all`` runs both. The hashes of release 3.2's closure run (``runs/closure_3_2.sha256``) were
+written from a rebuild of its commit, whose layouts and netlists equalled that run's (run record BIST status ECO of
+release 3.3), not from that run's own build.
+
+BIST status configurations of release 3.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coherence of the BIST's levels in hclk rests on two bounds: each crossing path within one core period, which
+sign-off's crossing and timing checks hold, and hclk's period of 20 ns against the two core periods (17.4 ns at 115
+MHz) over which one change of the levels spreads. An hclk faster than about 57 MHz (75 MHz in the 150 MHz grade)
+would break the argument. The crossing model of the register-interface bench is a model of that bound, not of the
+layout's delays, and no gate-level run shows the tear or its absence.
+
+The releases before 3.3 keep the fault: BIST_RESULT can read bit 8 set without the failure of the run's last read,
+and STATUS can read BIST_RUNNING and BIST_DONE torn, each for one hclk cycle. Their sign-off configurations keep the
+crossing row that calls the BIST's levels static.
+
+STATUS bits 0 and 1 (KEY_VALID and BUSY) still cross on their own and can change in different hclk cycles from
+bits 2 and 3. Each means one thing alone.
+
+The ECO hangs the 18 new flops on the hclk leaves with loads to spare, on up to eight leaves of two depths, and
+one new leaf buffer. Their clock arrivals therefore differ by up to about 0.2 ns, which the chain's order and a
+delay cell on its last link absorb. Sign-off times every path, but the tree is no longer balanced as the tree
+builder left it.
+
+The top-level testbench and sign-off's gate-level runs do not exercise a tear, since their synchronizers have no
+delay. Sign-off's equivalence check compares the functional mode only, so the scan splice is checked by the
+stage's own trace of every chain and by the scan shift check.
+

@@ -429,6 +429,28 @@ test.
      - 0
      - 0 router, 0 KLayout
      - as the starts
+   * - status_eco
+     - 62746d0 to 377e55f (RTL 830893a with ``eco/test_enable.patch`` and ``eco/bist_status.patch``)
+     - register-interface bench with the crossing model on the first mend (failed, cases S1 and S2) and on the
+       mend (passed 9 of 9, failed 9 of 9 without it); ECO stage development on the three decap layouts with
+       sign-off's frozen, equivalence, crossing, slack, electrical, clock and corner checks; first record runs
+       stopped on 76 nets without parasitics (names with unescaped brackets)
+     - +2.076, +0.180, +1.768
+     - 0
+     - +0.036 fast (chain link), then +0.039, +0.080, +0.063
+     - 0
+     - 0 router
+     - 45, 46 and 45 cells added
+   * - status_record
+     - 377e55f (RTL 830893a with ``eco/test_enable.patch`` and ``eco/bist_status.patch``)
+     - whole sign-off runs of the three ECO configurations with ``--record``, side by side: SIGNOFF PASS for all
+       three (30 passed, record written), 27.53, 35.74 and 27.32 mW, 0 cells moved, resized or removed
+     - +2.076, +0.180, +1.768
+     - 0
+     - +0.039, +0.080, +0.063 fast
+     - 0
+     - 0 router, 0 KLayout
+     - cell area 844,039, 849,569 and 842,968
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -460,3 +482,4 @@ Records
 * Repeats of the compact derivative's route stage
 * Decap cells of release 3.2
 * Closure run of release 3.2
+* BIST status ECO of release 3.3
