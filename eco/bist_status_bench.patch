@@ -15,6 +15,14 @@ stated in the bench. run_reg_if_tb.sh also builds the bench with the crossing mo
 tests/unit/sync_2ff_skew.sv in place of rtl/sync_2ff.sv, and runs the wait-state and BIST status tests in
 it (+crossing) for four seeds.
 
+Two directed tests in the normal build hold the timing of the BIST's levels through the RTL synchronizers.
+With the core levels held through an hclk reset, STATUS and BIST_RESULT are read at each of the first five
+hclk edges after hresetn rises, one reset for each read. Both read 0 at the first and second edge, STATUS
+shows only bits 0 and 1 at the third and fourth, and the fifth returns every level. In the other test the
+core changes st_key_valid, st_busy and the BIST's levels at one edge while STATUS is read in every hclk
+cycle, and the BIST's levels must show in STATUS bits 2 and 3, or in BIST_RESULT, exactly two hclk cycles
+after bits 0 and 1.
+
 --- a/tests/unit/reg_if_tb.sv
 +++ b/tests/unit/reg_if_tb.sv
 @@ -421,6 +421,7 @@
@@ -71,7 +79,193 @@ it (+crossing) for four seeds.
        @(posedge core_clk);
        idle_cycles(4);
        expect_read(ADDR_STATUS, {27'd0, 1'b0, st_bist_done, st_bist_running, st_busy, st_key_valid}, "status");
-@@ -968,10 +995,437 @@
+@@ -786,6 +813,185 @@
+     end
+   endtask
+ 
++  // status levels in the order of the synchronizer input
++  function automatic logic [31:0] status_word(input logic [10:0] levels);
++    return {27'd0, 1'b0, levels[3:0]};
++  endfunction
++
++  function automatic logic [31:0] bist_result_word(input logic [10:0] levels);
++    return {23'd0, levels[3], 1'b0, levels[10:4]};
++  endfunction
++
++  task automatic set_status_levels(input logic [10:0] levels);
++    {st_bist_fail, st_bist_done, st_bist_running, st_busy, st_key_valid} = levels;
++  endtask
++
++  // Two sets of core levels that differ in every STATUS bit from 0 to 3 and in BIST_RESULT. The first is a
++  // finished run with a valid key, the second a run under way during a frame.
++  logic [10:0] status_sets[2] = '{{7'h45, 1'b1, 1'b0, 1'b0, 1'b1}, {7'h12, 1'b0, 1'b1, 1'b1, 1'b0}};
++
++  // STATUS and BIST_RESULT read at the first five hclk edges after hresetn rises, one reset for each read,
++  // with the core levels held through the reset
++  task automatic test_status_after_hclk_reset();
++    logic [10:0] kept;
++    logic [31:0] rdata;
++    resp_t       resp;
++    logic [31:0] expected;
++    string       status_reads;
++    string       result_reads;
++    $display("test: STATUS and BIST_RESULT after hresetn rises");
++    kept = {st_bist_fail, st_bist_done, st_bist_running, st_busy, st_key_valid};
++    foreach (status_sets[set_index]) begin
++      @(posedge core_clk);
++      set_status_levels(status_sets[set_index]);
++      status_reads = "";
++      result_reads = "";
++      for (int edge_number = 1; edge_number <= 5; edge_number++) begin
++        hclk_reset_pulse();
++        idle_cycles(edge_number - 1);
++        read_word(ADDR_STATUS, rdata, resp);
++        expected = (edge_number < 3) ? 32'd0 : status_word(status_sets[set_index]);
++        if (edge_number < 5) begin
++          expected[3:2] = 2'b00;
++        end
++        status_reads = {status_reads, $sformatf(" 0x%02h", rdata)};
++        if (resp != RESP_OKAY || rdata !== expected) begin
++          fail($sformatf("STATUS read at hclk edge %0d after hresetn rises: %s 0x%08h, expected 0x%08h",
++                         edge_number, resp.name(), rdata, expected));
++        end
++
++        hclk_reset_pulse();
++        idle_cycles(edge_number - 1);
++        read_word(ADDR_BIST_RESULT, rdata, resp);
++        expected = (edge_number < 5) ? 32'd0 : bist_result_word(status_sets[set_index]);
++        result_reads = {result_reads, $sformatf(" 0x%03h", rdata)};
++        if (resp != RESP_OKAY || rdata !== expected) begin
++          fail($sformatf("BIST_RESULT read at hclk edge %0d after hresetn rises: %s 0x%08h, expected 0x%08h",
++                         edge_number, resp.name(), rdata, expected));
++        end
++      end
++      $display("FIGURE status_after_hresetn fail 0x%02h done %b running %b busy %b key_valid %b, edges 1 to 5 STATUS%s BIST_RESULT%s",
++               st_bist_fail, st_bist_done, st_bist_running, st_busy, st_key_valid, status_reads, result_reads);
++    end
++    set_status_levels(kept);
++    idle_cycles(6);
++  endtask
++
++  // lag of the BIST's levels behind bits 0 and 1
++  // The core switches between the two level sets at one edge, a random number of core cycles into 16 reads in
++  // back-to-back hclk cycles. Half of the trials, in both directions, read STATUS throughout. The others turn
++  // to BIST_RESULT from the read after the first that shows the new bits 0 and 1.
++  task automatic test_status_lag();
++    int lag_least;
++    int lag_most;
++    int turn_least;
++    int turn_most;
++    int result_trials;
++    $display("test: lag of the BIST levels behind STATUS bits 0 and 1");
++    lag_least = 1000;
++    lag_most = -1000;
++    turn_least = 1000;
++    turn_most = -1000;
++    result_trials = 0;
++    @(posedge core_clk);
++    set_status_levels(status_sets[0]);
++    idle_cycles(6);
++    for (int trial = 0; trial < 16; trial++) begin
++      logic [10:0] old_levels;
++      logic [10:0] new_levels;
++      logic        to_result;
++      int          shown_low;
++      int          shown_bist;
++      logic [31:0] new_status;
++      logic [31:0] old_status;
++      logic [31:0] values[16];
++      logic        result_read[16];
++      realtime     start;
++      old_levels = status_sets[trial % 2];
++      new_levels = status_sets[(trial + 1) % 2];
++      new_status = status_word(new_levels);
++      old_status = status_word(old_levels);
++      to_result = (trial / 2) % 2 == 1;
++      shown_low = -1;
++      shown_bist = -1;
++      start = $realtime;
++      fork
++        begin
++          repeat ($urandom_range(1, 5)) @(posedge core_clk);
++          set_status_levels(new_levels);
++        end
++        for (int index = 0; index < 16; index++) begin
++          resp_t resp;
++          result_read[index] = to_result && shown_low >= 0;
++          read_word(result_read[index] ? ADDR_BIST_RESULT : ADDR_STATUS, values[index], resp);
++          if (resp != RESP_OKAY) begin
++            fail($sformatf("lag trial %0d: read %0d gave %s", trial, index, resp.name()));
++          end
++          if (!result_read[index] && shown_low < 0 && values[index][1:0] == new_levels[1:0]) begin
++            shown_low = index;
++          end
++        end
++      join
++      if ($realtime - start != 32.0 * HCLK_HALF) begin
++        fail($sformatf("lag trial %0d: 16 reads took %0.1f ns", trial, $realtime - start));
++      end
++
++      // every read shows the old or the new levels, and the new ones from a read on
++      for (int index = 0; index < 16; index++) begin
++        logic  low_new;
++        logic  bist_new;
++        logic  bist_old;
++        string register_name;
++        register_name = "STATUS";
++        if (result_read[index]) begin
++          register_name = "BIST_RESULT";
++          bist_new = values[index] === bist_result_word(new_levels);
++          bist_old = values[index] === bist_result_word(old_levels);
++          low_new = 1'b1;
++        end else begin
++          bist_new = values[index][31:2] === new_status[31:2];
++          bist_old = values[index][31:2] === old_status[31:2];
++          low_new = values[index][1:0] === new_levels[1:0];
++          if (!low_new && values[index][1:0] !== old_levels[1:0]) begin
++            fail($sformatf("lag trial %0d: STATUS 0x%08h in read %0d, bits 1:0 neither %02b nor %02b", trial,
++                           values[index], index, old_levels[1:0], new_levels[1:0]));
++          end
++        end
++        if (!bist_new && !bist_old) begin
++          fail($sformatf("lag trial %0d: %s 0x%08h in read %0d, neither the old nor the new BIST levels", trial,
++                         register_name, values[index], index));
++        end
++        if (shown_bist < 0 && bist_new) begin
++          shown_bist = index;
++        end
++        if ((shown_low >= 0 && index > shown_low && !low_new) || (shown_bist >= 0 && !bist_new)) begin
++          fail($sformatf("lag trial %0d: read %0d went back to the old levels", trial, index));
++        end
++      end
++
++      if (shown_low < 1 || shown_bist < 0) begin
++        fail($sformatf("lag trial %0d: new levels not seen (bits 1:0 at read %0d, BIST levels at read %0d)",
++                       trial, shown_low, shown_bist));
++      end else begin
++        if (shown_bist - shown_low != 2) begin
++          fail($sformatf("lag trial %0d: BIST levels from read %0d, bits 1:0 from read %0d, lag %0d hclk cycles, expected 2",
++                         trial, shown_bist, shown_low, shown_bist - shown_low));
++        end
++        lag_least = (shown_bist - shown_low < lag_least) ? shown_bist - shown_low : lag_least;
++        lag_most = (shown_bist - shown_low > lag_most) ? shown_bist - shown_low : lag_most;
++        turn_least = (shown_low < turn_least) ? shown_low : turn_least;
++        turn_most = (shown_low > turn_most) ? shown_low : turn_most;
++        if (result_read[shown_bist]) begin
++          result_trials++;
++        end
++      end
++      idle_cycles($urandom_range(3));
++    end
++    $display("FIGURE status_lag trials 16 (%0d through BIST_RESULT) bits_1_0_from_read min %0d max %0d bist_lag_cycles min %0d max %0d",
++             result_trials, turn_least, turn_most, lag_least, lag_most);
++    tick();
++  endtask
++
+   // reset sweep over one core access
+   // The reset starts at an offset from the address phase that steps through every phase of both
+   // clocks and every step of the handshake. The model checks the counts afterwards.
+@@ -968,10 +1174,437 @@
      end
    endtask
  
@@ -509,7 +703,7 @@ it (+crossing) for four seeds.
  
      // power-up: core reset released first, then a write in the first hclk cycle
      #(core_reset_length + 17.0);
-@@ -982,15 +1436,24 @@
+@@ -982,15 +1615,26 @@
      expect_read(ADDR_CTRL, 32'd1, "first-cycle write after power-up");
      check_model("power-up");
  
@@ -534,6 +728,8 @@ it (+crossing) for four seeds.
 +      test_irq();
 +      test_core_reset();
 +      test_hclk_reset();
++      test_status_after_hclk_reset();
++      test_status_lag();
 +      test_sweeps();
 +    end
 +    if (!$value$plusargs("bist_runs=%d", bist_runs)) begin
