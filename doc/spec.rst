@@ -1109,11 +1109,12 @@ The ECO stage (``flow/eco_bist_status.tcl``) changes each decap layout as follow
    gates (two copies, so that each drives at most 8 of the nine multiplexers) and nine multiplexers are placed on
    free sites near the synchronizer, whose register names and logic equal the synthesized RTL with the patches of
    eco/. The 10 pins of the read mux that took the synchronizer's outputs move to the view.
-#. Each new flop takes the nearest hclk leaf with a load to spare within 100 um, or else a new leaf buffer, a copy
-   of the synchronizer's done bit's leaf buffer on the same parent, so that the tree's depth is kept. Reset and
-   scan enable come from the nearest net of their trees with a load to spare, through a new buffer where that net
-   is over 100 um away.
-#. The new flops join chain 7, the chain of the hclk domain, behind the synchronizer's done bit, leaf by leaf
+#. Each new flop takes the nearest hclk leaf with a load to spare within 100 um, on a buffer as strong as the
+   leaf buffer of the synchronizer's done bit (drive 8 suffices). Where there is none, it takes a new leaf buffer,
+   a copy of that one on the same parent, which keeps the tree's depth, and once the parent is full a leaf
+   within 200 um. Reset and scan enable come from the nearest net of their trees with a load to spare, through a
+   new buffer where that net is over 100 um away.
+#. The new flops join chain 7, which starts in the hclk domain, behind the synchronizer's done bit, leaf by leaf
    with the deepest leaves first, so that no link goes from a leaf to a later one. The last link, into the flop
    that followed the done bit, passes a delay cell, since that flop may be clocked later than any new one. Chain 7
    grows from 1,122 to 1,140 cells. The stage traces every chain from scan_in to scan_out before and after.

@@ -108,23 +108,24 @@ figures are those printed by the testbenches at commit 3df7731.
        (``tests/unit/sync_2ff_skew.sv``) for four seeds
      - 4 to 8 wait states under the crossing model. 400 runs, 97 of them second runs, per seed.
 
-The BIST status test drives runs of 40 to 90 core cycles. At a run's end bist_done and, in about half the runs,
-the fail bit of the last read rise at one core edge, and bist_running falls one core cycle later. A request
-clears bist_done and bist_fail at one edge and raises bist_running one cycle later, 0 to 40 cycles after the end
-(0 to 4 in half the runs). A quarter of the runs take a second request during the run, whose failures are set
-while bist_done is high, and one run in eight takes a core reset. The crossing model, which the patched script
-compiles in place of the two-flop synchronizer, delays each synchronized bit on its own by a time drawn up to one
-core period (8.7 ns) and lets a change within 50 ps of an edge resolve either way. Every hclk cycle of the values
-that reach the register block and every read of STATUS and BIST_RESULT must be coherent: BIST_RUNNING and
-BIST_DONE are both clear only before the view first shows one of them after a core reset, and both set only
-during a second run; with bit 8 set outside a second run, bits 6:0 equal the final result of the run that ended
-last, and during a second run they only grow, from the first run's result up to the failures the core holds. The
-view must also show each end and each final result within a bound. ``make status-unit-bad`` runs the patched
-bench on the register interface without eco/bist_status.patch and passes only when it fails there; it failed in
-all 9 runs, with lines such as "hclk cycle: BIST_RESULT 0x100, final result 0x40 of the single run that ended
-last" (run status_eco). A first mend, which compared BIST_RUNNING and BIST_DONE alone and held bist_fail while
-BIST_DONE was shown, failed this test too: a request or a core reset 3 to 4 core cycles after a run's end gave
-0x100 for a failing run, and a second run's failures never reached BIST_RESULT.
+The BIST status test drives runs of 40 to 90 core cycles. At a run's end bist_done and, in about half the runs, the
+fail bit of the last read rise at one core edge, and bist_running falls one core cycle later. A request clears
+bist_done and bist_fail at one edge and raises bist_running one cycle later, 0 to 40 cycles after the end (0 to 4
+in half the runs). A quarter of the runs take a second request during the run, whose failures are set while
+bist_done is high, and one run in eight takes a core reset. The crossing model, which the patched script compiles
+in place of the two-flop synchronizer, delays each synchronized bit on its own by a time drawn up to one core
+period (8.7 ns) and lets a change within 50 ps of an edge resolve either way. Every hclk cycle of the values that
+reach the register block, and every read of STATUS and BIST_RESULT, is held to these rules. BIST_RUNNING and
+BIST_DONE are both clear only before the view first shows one of them after a core reset, and both set only during
+a second run. With bit 8 set outside a second run, bits 6:0 equal the final result of the run that ended last.
+During a second run they only grow, from the first run's result up to the failures that the core holds. The view
+must also show each end and each final result within a bound. Directed checks hold the reads at the first five hclk
+edges after hresetn rises, and the lag of two hclk cycles behind KEY_VALID and BUSY. ``make status-unit-bad`` runs
+the patched bench on the register interface without eco/bist_status.patch and passes only when it fails there. It
+failed in all 9 runs, with lines such as "hclk cycle: BIST_RESULT 0x100, final result 0x40 of the single run that
+ended last" (run status_eco). A first mend, which compared BIST_RUNNING and BIST_DONE alone and held bist_fail
+while BIST_DONE was shown, failed this test too: a request or a core reset 3 to 4 core cycles after a run's end
+gave 0x100 for a failing run, and a second run's failures never reached BIST_RESULT.
 
 ``make unit`` runs them all, and continuous integration runs it on every landing, with ``make status-unit`` and
 ``make status-unit-bad``. Every testbench runs once
@@ -636,6 +637,13 @@ The ECO hangs the 18 new flops on the hclk leaves with loads to spare, on up to 
 one new leaf buffer. Their clock arrivals therefore differ by up to about 0.2 ns, which the chain's order and a
 delay cell on its last link absorb. Sign-off times every path, but the tree is no longer balanced as the tree
 builder left it.
+
+The new cells took the sites of some decaps, so the decap capacitance fell by 3 to 5 pF in each layout, and at
+115 MHz the tile of the ECO (x 1,700 to 1,800 um, y 1,000 to 1,100 um) now holds 1.53 times its own switched
+capacitance, the second tile in the rows under twice (run status_record).
+
+The ECO stage tries a new leaf buffer only when some leaf with a load to spare exists, however far, so on a tree
+whose leaves were all full it would stop rather than add one. The three decap layouts had leaves to spare.
 
 The top-level testbench and sign-off's gate-level runs do not exercise a tear, since their synchronizers have no
 delay. Sign-off's equivalence check compares the functional mode only, so the scan splice is checked by the

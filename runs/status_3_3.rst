@@ -177,6 +177,33 @@ Sign-off's whole runs give +1.175 ns of setup in shift at the slow corner for th
 layouts (mineola_dec_150_clock_eco, mineola_dec_150_decap and mineola_dec_150_status), the figure that the README
 gave for mineola_dec_150_decap; the path is the same in both (core_rst_n to the ciphertext buffer's write gate).
 
-Not run here: the own checks of the 115 MHz and 150 MHz ECO layouts apart from their clock checks (the closure run
-of release 3.3 runs them all), and no run on silicon or with the layout's own crossing delays shows the tear or
-its absence.
+The own checks of the three ECO layouts (``make checks-status``, ``make checks-g150-status`` and ``make
+checks-compact-status``) passed in the same build: scan shift through chains of 1,128 to 1,139 flops (1,140
+cells with the lockup latch), scan capture, four-state start-up, fanout (15, 15 and 14 loads), the floorplan and
+views checks, TopMetal2, grid current (worst wire 15.7%, 36.0% and 16.4% of its limit), the LEF equal to the decap
+start's byte for byte, and the capacitance check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Capacitance check
+     - 115 MHz
+     - 150 MHz
+     - compact
+   * - Decap capacitance, switched capacitance (decap start)
+     - 2.200 nF, 165.9 pF (2.203 nF, 165.6 pF)
+     - 2.160 nF, 165.1 pF (2.165 nF, 164.9 pF)
+     - 0.861 nF, 164.8 pF (0.865 nF, 164.5 pF)
+   * - Ratio (at least 5)
+     - 13.26 (13.31)
+     - 13.08 (13.13)
+     - 5.22 (5.26)
+   * - Tiles in the rows under twice their own
+     - 2 (1)
+     - 0 (0)
+     - 26 (26)
+
+At 115 MHz the new tile under twice its own is the ECO's, x 1,700 to 1,800 um and y 1,000 to 1,100 um, with 1.53
+times its switched capacitance, since the new cells took sites of its decaps. No run on silicon or with the
+layout's own crossing delays shows the tear or its absence.
