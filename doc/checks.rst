@@ -549,6 +549,48 @@ counted only instances with a connected pin, so it failed on the 115 MHz decap l
 decap removed from the netlist it failed with "FAIL netlist: 320 ports, 108995 instances, DEF 108996 without
 fill".
 
+BIST status configurations
+--------------------------
+
+``make checks`` also runs the checks of the three ECO configurations of release 3.3 (``make checks-status``,
+``make checks-g150-status`` and ``make checks-compact-status``), with their files in ``build/status/checks``,
+``build/g150_status/checks`` and ``build/compact_status/checks``. They are the checks of the decap configurations:
+the scan shift check reads the chain lengths that the ECO stage's log gives (seven of 1,128 cells and chain 7 of
+1,140), the margins table sets each layout against its decap start (``make status-margins`` and the others), and
+``make status-lef`` and the others compare each LEF with the decap start's byte for byte. The ECO stage checks its
+own work as it runs and stops on the first fault: it traces every chain from scan_in to scan_out before and after
+the change and requires the chains to grow by the new flops alone, requires every moved read-mux pin on the view,
+and requires decap and fill to take the start's fill sites less the new cells'.
+
+``make status-unit`` runs the register-interface bench of the patched copy, and ``make status-unit-bad`` runs the
+same bench on the register interface without ``eco/bist_status.patch`` and passes only when the bench fails there
+on a torn BIST_RESULT (mineola-dec verification, section Unit testbenches). Continuous integration runs both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check (run closure_3_3)
+     - 115 MHz
+     - 150 MHz
+     - compact
+   * - Scan shift
+     - 8 chains of 1,128 to 1,139 flops, passed
+     - 8 chains of 1,128 to 1,139 flops, passed
+     - 8 chains of 1,128 to 1,139 flops, passed
+   * - Decap capacitance, ratio
+     - 2.200 nF, 13.26
+     - 2.160 nF, 13.08
+     - 0.861 nF, 5.22, passed
+   * - Worst clock-tree pin, slow, flow's extraction and views' SPEF
+     - 131.4 and 141.2 ps
+     - 131.4 and 139.1 ps
+     - 144.3 and 145.7 ps
+   * - LEF against the decap start's
+     - equal
+     - equal
+     - equal
+
 Grid current density
 --------------------
 

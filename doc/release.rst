@@ -1,6 +1,136 @@
 mineola-dec releases
 ====================
 
+Release 3.3
+-----------
+
+Release 3.3 mends the register interface's view of the BIST's levels by a functional ECO of each configuration that
+a chip takes (mineola-dec specification, section BIST status crossing). Before it, bist_done and the fail bit of a
+run's last read crossed to hclk on their own and could be sampled one hclk cycle apart, so a BIST_RESULT read could
+return 0x100 for a failing run, and STATUS could show BIST_RUNNING and BIST_DONE torn. The register interface now
+takes all nine levels only when two hclk samples in a row agree. The ports, the core and every cycle count stay as
+they are, and STATUS bits 2 and 3 and BIST_RESULT follow a change two hclk cycles later than before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Configuration
+     - Starts from
+     - Limits
+   * - ``mineola_dec_status`` (115 MHz)
+     - the routed layout of ``mineola_dec_decap`` (release 3.2)
+     - those of release 1.2 (``signoff/mineola_dec.limits.toml``)
+   * - ``mineola_dec_150_status`` (150 MHz)
+     - the routed layout of ``mineola_dec_150_decap`` (release 3.2)
+     - those of the grade (``signoff/mineola_dec_150.limits.toml``)
+   * - ``mineola_dec_compact_status`` (115 MHz, compact)
+     - the routed layout of ``mineola_dec_compact_decap`` (release 3.2)
+     - those of the derivative (``signoff/mineola_dec_compact.limits.toml``)
+
+The RTL change is ``eco/bist_status.patch`` and the bench change ``eco/bist_status_bench.patch``, applied after the
+patch of release 1.2 to a copy in ``build/status/source`` (and ``build/g150_status/source`` at the grade's
+period), whose synthesis is the reference of the ECOs. The three configurations share a common sign-off part
+(``signoff/mineola_dec_status.common.toml``) whose crossing row for the BIST's levels says which bits qualify which;
+the earlier releases keep theirs. Sign-off's frozen check holds each to its decap start's ports, pins, pin order,
+outline and placement, and its clock tree apart from the new flops and leaf buffers, with goals of no cell moved,
+resized or removed, at most 50 cells added and at most 150 nets routed again. Releases 1.1 to 3.2 keep their
+configurations, layouts and constraints as released.
+
+Status
+~~~~~~
+
+Release 3.3 is signed off: the three ECO configurations ``mineola_dec_status``, ``mineola_dec_150_status`` and
+``mineola_dec_compact_status``. The closure run closure_3_3, ``make signoff`` from a clean checkout of commit
+85e3dc5 (run record Closure run of release 3.3), rebuilt the twelve layouts, releases 1.1 to 3.2 with the hashes of
+release 3.2's closure run, gave SIGNOFF PASS for the three ECO configurations, and every own check passed on the
+twelve layouts. The nine earlier configurations were not signed off again, since their layouts, netlists, sign-off
+configurations and constraints equal release 3.2's closure run, where each passed. ``make status-release``, ``make
+g150-status-release`` and ``make compact-status-release`` on the same build gave SIGNOFF PASS with nothing open (31
+passed each). A chip takes ``mineola_dec_status`` at 115 MHz, ``mineola_dec_150_status`` at 150 MHz and
+``mineola_dec_compact_status`` for the smaller die (mineola-dec integration, section BIST status configurations).
+
+Building
+~~~~~~~~
+
+``make status-layout``, ``make g150-status-layout`` and ``make compact-status-layout`` run the ECO stage
+(``flow/eco_bist_status.tcl``, stage 5_status) on the decap start's routed database, in ``build/status``,
+``build/g150_status`` and ``build/compact_status``. Any other target runs on each with the prefix ``status-``,
+``g150-status-`` or ``compact-status-``. ``make status-synth`` and ``make g150-status-synth`` synthesize the patched
+RTL, ``make status-unit`` runs the patched register-interface bench and ``make status-unit-bad`` its failure on the
+unpatched RTL, ``make checks-status``, ``make checks-g150-status`` and ``make checks-compact-status`` the own checks
+with the capacitance check, the margins table and the LEF comparison against the decap start, and ``make
+status-release``, ``make g150-status-release`` and ``make compact-status-release`` the release bars. ``make
+signoff`` builds all twelve layouts, runs the sign-off of the three ECO configurations and of every earlier
+configuration whose inputs differ from release 3.2's closure run (``runs/closure_3_2.sha256``), and then ``make -k
+checks``.
+
+Figures of the ECO configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage's figures come from its logs in run status_record's build, and the sign-off figures from the closure run
+closure_3_3, which equal those of the record runs status_record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - 115 MHz
+     - 150 MHz
+     - compact
+   * - Cells added (flops, gates, delay, leaf buffer, reset and scan enable buffers)
+     - 45 (18, 22, 1, 1, 3)
+     - 46 (18, 22, 1, 1, 4)
+     - 45 (18, 22, 1, 1, 3)
+   * - Cells removed, resized, moved; nets routed again
+     - 0, 0, 0; 121
+     - 0, 0, 0; 85
+     - 0, 0, 0; 91
+   * - Scan chains
+     - seven of 1,128 cells, chain 7 of 1,140
+     - the same
+     - the same
+   * - Setup slow func and shift, hold fast (sign-off, as the start)
+     - +2.076, +2.798, +0.039 ns
+     - +0.180, +1.175, +0.080 ns
+     - +1.768, +2.682, +0.063 ns
+   * - Power, typical, workload
+     - 27.53 mW
+     - 35.74 mW
+     - 27.32 mW
+   * - Decap capacitance, ratio (target 5)
+     - 2.200 nF, 13.26
+     - 2.160 nF, 13.08
+     - 0.861 nF, 5.22
+   * - Static IR drop
+     - 0.048%
+     - 0.059%
+     - 0.054%
+   * - LEF against the decap start's
+     - Equal byte for byte
+     - Equal byte for byte
+     - Equal byte for byte
+   * - DRC (862 rules), LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The coherence of the BIST's levels rests on each crossing within one core period and on hclk at 20 ns. The
+  bench's crossing model stands for that bound, and no gate-level run shows a tear or its absence.
+* The releases before 3.3 keep the torn read, and STATUS bits 0 and 1 still cross on their own.
+* The new flops hang on hclk leaves of two depths, so the hclk registers spread by up to 0.285 ns at the slow
+  corner (limit 0.6 ns), and in the compact layout the worst clock-tree pin is at 145.7 ps of the 150 ps limit, on
+  the done bit's leaf.
+* Core accesses take up to 8 wait states when both crossings of the handshake are delayed near their bound.
+* ``make signoff`` does not repeat the sign-off of an earlier configuration whose inputs equal release 3.2's
+  closure run, whose hashes were written from a bit-for-bit rebuild of that run's commit.
+
+Each is described in mineola-dec verification (section Known weaknesses).
+
 Release 3.2
 -----------
 
@@ -35,16 +165,16 @@ Status
 ~~~~~~
 
 Release 3.2 is signed off: the three decap configurations ``mineola_dec_decap``, ``mineola_dec_150_decap`` and
-``mineola_dec_compact_decap``. The closure run closure_3_2, ``make signoff`` from a clean checkout of commit f07b074
-(run record Closure run of release 3.2), ran uninterrupted in 143 min 21 s: it rebuilt the nine layouts, releases 1.1
-to 3.1 with the hashes of release 3.1's closure run and the three decap layouts with those of their record runs,
-gave SIGNOFF PASS for the three decap configurations (31 passed each), and every own check passed on the nine
-layouts. The six earlier configurations were not signed off again, since their layouts, netlists, sign-off
+``mineola_dec_compact_decap``. The closure run closure_3_2, ``make signoff`` from a clean checkout of commit
+f07b074 (run record Closure run of release 3.2), ran uninterrupted in 143 min 21 s: it rebuilt the nine layouts,
+releases 1.1 to 3.1 with the hashes of release 3.1's closure run and the three decap layouts with those of their
+record runs, gave SIGNOFF PASS for the three decap configurations (31 passed each), and every own check passed on
+the nine layouts. The six earlier configurations were not signed off again, since their layouts, netlists, sign-off
 configurations and constraints equal release 3.1's closure run, where each passed; for the same reason their grid
 current check was not run again. ``make decap-release``, ``make g150-decap-release`` and ``make
 compact-decap-release`` on the same build gave SIGNOFF PASS with nothing open (31 passed each). A chip takes
 ``mineola_dec_decap`` at 115 MHz, ``mineola_dec_150_decap`` at 150 MHz and ``mineola_dec_compact_decap`` for the
-smaller die (mineola-dec integration, section Decap configurations).
+smaller die (mineola-dec integration, section Decap configurations), until release 3.3 replaced them.
 
 Building
 ~~~~~~~~
@@ -159,13 +289,13 @@ Status
 ~~~~~~
 
 Release 3.1 is signed off: both clock ECO configurations, ``mineola_dec_clock_eco`` at 115 MHz and
-``mineola_dec_150_clock_eco`` at 150 MHz. The closure run closure_3_1_clean, ``make signoff`` from a clean
-checkout of commit 6ca5075 (run record Closure run of release 3.1), ran uninterrupted in 174 min 52 s: it rebuilt
-the six layouts, releases 1.1, 1.2, 2.0 and 3.0 with the hashes of release 3.0's closure run, gave SIGNOFF PASS
-for all six configurations in two batches of three, and every own check passed on the six layouts. ``make
-clock-eco-release`` and ``make g150-clock-eco-release`` on the same build gave SIGNOFF PASS with nothing open
-(31 passed each). A chip takes ``mineola_dec_clock_eco`` at 115 MHz and ``mineola_dec_150_clock_eco`` at 150 MHz
-(mineola-dec integration, section Clock ECO configurations).
+``mineola_dec_150_clock_eco`` at 150 MHz. The closure run closure_3_1_clean, ``make signoff`` from a clean checkout
+of commit 6ca5075 (run record Closure run of release 3.1), ran uninterrupted in 174 min 52 s: it rebuilt the six
+layouts, releases 1.1, 1.2, 2.0 and 3.0 with the hashes of release 3.0's closure run, gave SIGNOFF PASS for all six
+configurations in two batches of three, and every own check passed on the six layouts. ``make clock-eco-release``
+and ``make g150-clock-eco-release`` on the same build gave SIGNOFF PASS with nothing open (31 passed each). A chip
+takes ``mineola_dec_clock_eco`` at 115 MHz and ``mineola_dec_150_clock_eco`` at 150 MHz (mineola-dec integration,
+section Clock ECO configurations).
 
 The 150 MHz configuration was first built without repeaters (run clock_eco_150, commit d039976), and the earlier
 closure run closure_3_1 at that commit, interrupted by a full disk and finished on the same build, left one of

@@ -635,8 +635,11 @@ bits 2 and 3. Each means one thing alone.
 
 The ECO hangs the 18 new flops on the hclk leaves with loads to spare, on up to eight leaves of two depths, and
 one new leaf buffer. Their clock arrivals therefore differ by up to about 0.2 ns, which the chain's order and a
-delay cell on its last link absorb. Sign-off times every path, but the tree is no longer balanced as the tree
-builder left it.
+delay cell on its last link absorb, and sign-off finds the hclk registers up to 0.285 ns from their mean at the
+slow corner (limit 0.6 ns). Sign-off times every path, but the tree is no longer balanced as the tree builder left
+it. In the compact layout the done bit's leaf, an sg13g2_buf_2, now drives 8 registers, and the clock check finds
+its pins at 144.3 ps on the flow's extraction and 145.7 ps on the views' SPEF, of the 150 ps limit (135.9 ps in
+the decap layout).
 
 The new cells took the sites of some decaps, so the decap capacitance fell by 3 to 5 pF in each layout, and at
 115 MHz the tile of the ECO (x 1,700 to 1,800 um, y 1,000 to 1,100 um) now holds 1.53 times its own switched

@@ -451,6 +451,19 @@ test.
      - 0
      - 0 router, 0 KLayout
      - cell area 844,039, 849,569 and 842,968
+   * - closure_3_3
+     - 85e3dc5 (RTL 830893a with ``eco/test_enable.patch`` and ``eco/bist_status.patch``)
+     - make signoff from a clean clone of 85e3dc5, uninterrupted, 2 h 37 min: twelve layouts, releases 1.1 to 3.2
+       with the hashes of release 3.2's closure, the ECO layouts with those of their record runs; SIGNOFF PASS for
+       the three ECO configurations (31 passed each), the nine earlier ones not signed off again since their inputs
+       equal release 3.2's closure; every own check passed; release bars of the three SIGNOFF PASS; CI at 6a88e71
+       18 passed in 13 min 11 s
+     - +0.180 (150 MHz ECO)
+     - 0
+     - +0.039 fast (115 MHz ECO)
+     - 0
+     - 0 router, 0 KLayout
+     - as the record runs
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -483,3 +496,4 @@ Records
 * Decap cells of release 3.2
 * Closure run of release 3.2
 * BIST status ECO of release 3.3
+* Closure run of release 3.3
