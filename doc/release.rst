@@ -29,13 +29,14 @@ they are, and STATUS bits 2 and 3 and BIST_RESULT follow a change two hclk cycle
      - those of the derivative (``signoff/mineola_dec_compact.limits.toml``)
 
 The RTL change is ``eco/bist_status.patch`` and the bench change ``eco/bist_status_bench.patch``, applied after the
-patch of release 1.2 to a copy in ``build/status/source`` (and ``build/g150_status/source`` at the grade's
-period), whose synthesis is the reference of the ECOs. The three configurations share a common sign-off part
-(``signoff/mineola_dec_status.common.toml``) whose crossing row for the BIST's levels says which bits qualify which;
-the earlier releases keep theirs. Sign-off's frozen check holds each to its decap start's ports, pins, pin order,
-outline and placement, and its clock tree apart from the new flops and leaf buffers, with goals of no cell moved,
-resized or removed, at most 50 cells added and at most 150 nets routed again. Releases 1.1 to 3.2 keep their
-configurations, layouts and constraints as released.
+patch of release 1.2 to a copy in ``build/status/source`` (and ``build/g150_status/source`` at the grade's period),
+whose synthesis is the reference of the ECOs. The three configurations share a common sign-off part
+(``signoff/mineola_dec_status.common.toml``) whose crossing row for the BIST's levels gives as its reason the
+register interface's rule of section BIST status crossing of the specification; the earlier releases keep theirs.
+Sign-off's frozen check holds each to its decap start's ports, pins, pin order, outline and placement, and its
+clock tree apart from the new flops and leaf buffers, with goals of no cell moved, resized or removed, at most 50
+cells added and at most 150 nets routed again. Releases 1.1 to 3.2 keep their configurations, layouts and
+constraints as released.
 
 Status
 ~~~~~~

@@ -26,7 +26,7 @@ reason = "the lockup latch where a scan chain passes from one clock domain to th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist.done", "u_bist.fail", "u_ctrl.st_bist_running"]
-reason = "the BIST's levels, each bit through a two-flop synchronizer. bist_done and bist_fail change at one core edge and bist_running one core cycle later, and each path is bounded to one core period, so a change reaches hclk within two consecutive samples. The register interface takes bist_running and bist_done only when two samples in a row agree, and bist_fail only while the bist_done so taken is low or falls, holding it while that is high"
+reason = "the BIST's levels, each bit through a two-flop synchronizer. bist_done and bist_fail change at one core edge and bist_running one core cycle later, and each path is bounded to one core period, so a change reaches hclk within two consecutive samples. The register interface keeps one hclk sample of all nine levels and takes all nine into its view only when two samples in a row agree, so a read shows only values that the core held"
 
 [[crossing]]
 scheme = "synchroniser"
