@@ -464,6 +464,17 @@ test.
      - 0
      - 0 router, 0 KLayout
      - as the record runs
+   * - status_resign
+     - 60dabe8 (RTL 830893a with ``eco/test_enable.patch`` and ``eco/bist_status.patch``)
+     - whole sign-off runs of the three ECO configurations after the crossing row of the BIST's levels was given
+       the register interface's rule, on status_record's layouts, side by side: SIGNOFF PASS for all three (31
+       passed, record 22 of 22)
+     - +2.076, +0.180, +1.768
+     - 0
+     - +0.039, +0.080, +0.063 fast
+     - 0
+     - 0 router, 0 KLayout
+     - as status_record
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock

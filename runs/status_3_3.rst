@@ -3,7 +3,8 @@ BIST status ECO of release 3.3
 
 Release 3.3 mends the register interface's view of the BIST's levels by a functional ECO of the three decap
 layouts (mineola-dec specification, section BIST status crossing). The runs below took it from the first mend to
-the record runs, in ``build/`` of the working checkout at commits 62746d0 to 85e3dc5.
+the record runs, and the sign-off runs after the crossing row's reason was corrected, in ``build/`` of the working
+checkout at commits 62746d0 to 60dabe8.
 
 Fault
 -----
@@ -207,3 +208,28 @@ start's byte for byte, and the capacitance check:
 At 115 MHz the new tile under twice its own is the ECO's, x 1,700 to 1,800 um and y 1,000 to 1,100 um, with 1.53
 times its switched capacitance, since the new cells took sites of its decaps. No run on silicon or with the
 layout's own crossing delays shows the tear or its absence.
+
+Sign-off after the crossing row's reason
+----------------------------------------
+
+The record runs read a crossing row for the BIST's levels whose reason ended with the first mend's rule (bist_fail
+taken only while the view's bist_done is low or falls, and held while it is high), which the RTL and the layouts do
+not have. Commit 60dabe8 gives the row the register interface's rule (one hclk sample of all nine levels, taken
+into the view only when two samples in a row agree) and changes nothing else that sign-off reads; the common
+sign-off part's SHA-256 begins fe1eacae1adf7a4a.
+
+Run status_resign: whole sign-off runs of the three configurations, without ``--record``, side by side with 4
+threads each, on the files of commit 60dabe8, in 40, 40 and 30 minutes. The routed DEFs that sign-off read are
+those of the record runs (62a0c0ee8733418a, 4825d4518fde8d67 and 392dc2053598dd21 in each report's input list).
+Each gave SIGNOFF PASS with 31 checks passed, and the record check found every main figure within 2% of the rows
+of run status_record::
+
+   SIGNOFF PASS mineola_dec_status: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS mineola_dec_150_status: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS mineola_dec_compact_status: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  crossings    8 of 8 items passed, 85 s        (mineola_dec_status; 147 crossings, 9 of the BIST's levels)
+   PASS  record       22 of 22 items passed, 0 s
+
+Every figure of the table above is the same in these runs: setup +2.076, +0.180 and +1.768 ns in func (+2.798,
++1.175 and +2.682 ns in shift), hold +0.039, +0.080 and +0.063 ns at the fast corner, 27.53, 35.74 and 27.32 mW,
+IR drop 0.048%, 0.059% and 0.054%, 45, 46 and 45 cells added with none removed, resized or moved.
