@@ -570,7 +570,7 @@ on a torn BIST_RESULT (mineola-dec verification, section Unit testbenches). Cont
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Check (run closure_3_3)
+   * - Check (run closure_3_3b)
      - 115 MHz
      - 150 MHz
      - compact

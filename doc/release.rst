@@ -42,14 +42,15 @@ Status
 ~~~~~~
 
 Release 3.3 is signed off: the three ECO configurations ``mineola_dec_status``, ``mineola_dec_150_status`` and
-``mineola_dec_compact_status``. The closure run closure_3_3, ``make signoff`` from a clean checkout of commit
-85e3dc5 (run record Closure run of release 3.3), rebuilt the twelve layouts, releases 1.1 to 3.2 with the hashes of
-release 3.2's closure run, gave SIGNOFF PASS for the three ECO configurations, and every own check passed on the
-twelve layouts. The nine earlier configurations were not signed off again, since their layouts, netlists, sign-off
-configurations and constraints equal release 3.2's closure run, where each passed. ``make status-release``, ``make
-g150-status-release`` and ``make compact-status-release`` on the same build gave SIGNOFF PASS with nothing open (31
-passed each). A chip takes ``mineola_dec_status`` at 115 MHz, ``mineola_dec_150_status`` at 150 MHz and
-``mineola_dec_compact_status`` for the smaller die (mineola-dec integration, section BIST status configurations).
+``mineola_dec_compact_status``. The closure run closure_3_3b, ``make signoff`` from a clean checkout of commit
+60dabe8 (run record Second closure run of release 3.3), rebuilt the twelve layouts, releases 1.1 to 3.2 with the
+hashes of release 3.2's closure run, gave SIGNOFF PASS for the three ECO configurations, and every own check passed
+on the twelve layouts. The nine earlier configurations were not signed off again, since their layouts, netlists,
+sign-off configurations and constraints equal release 3.2's closure run, where each passed. ``make
+status-release``, ``make g150-status-release`` and ``make compact-status-release`` on the same build gave SIGNOFF
+PASS with nothing open (31 passed each). A chip takes ``mineola_dec_status`` at 115 MHz, ``mineola_dec_150_status``
+at 150 MHz and ``mineola_dec_compact_status`` for the smaller die (mineola-dec integration, section BIST status
+configurations).
 
 Building
 ~~~~~~~~
@@ -70,7 +71,7 @@ Figures of the ECO configurations
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage's figures come from its logs in run status_record's build, and the sign-off figures from the closure run
-closure_3_3, which equal those of the record runs status_record.
+closure_3_3b, which equal those of the record runs status_record.
 
 .. list-table::
    :header-rows: 1

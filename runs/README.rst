@@ -475,6 +475,18 @@ test.
      - 0
      - 0 router, 0 KLayout
      - as status_record
+   * - closure_3_3b
+     - 60dabe8 (RTL 830893a with ``eco/test_enable.patch`` and ``eco/bist_status.patch``)
+     - make signoff from a clean clone of 60dabe8, uninterrupted, 2 h 45 min: twelve layouts with the hashes of
+       closure_3_3; SIGNOFF PASS for the three ECO configurations with the corrected crossing row (31 passed
+       each), the nine earlier ones not signed off again since their inputs equal release 3.2's closure; every own
+       check passed; release bars of the three SIGNOFF PASS; CI at 60dabe8 18 passed in 15 min 26 s
+     - +0.180 (150 MHz ECO)
+     - 0
+     - +0.039 fast (115 MHz ECO)
+     - 0
+     - 0 router, 0 KLayout
+     - as the record runs
 
 The control unit bench's failure from random starts, recorded as a weakness after the second whole run, came
 from the bench. Its reset was low from time zero, so in simulation the asynchronous resets acted only at clock
@@ -508,3 +520,4 @@ Records
 * Closure run of release 3.2
 * BIST status ECO of release 3.3
 * Closure run of release 3.3
+* Second closure run of release 3.3

@@ -27,39 +27,39 @@ Releases 1.1 (`mineola_dec`, closure run closure_1_1 at commit 8f5912e), 1.2 (`m
 3.1 (`mineola_dec_clock_eco` and `mineola_dec_150_clock_eco`, closure_3_1_clean at 6ca5075) and 3.2
 (`mineola_dec_decap`, `mineola_dec_150_decap` and `mineola_dec_compact_decap`, closure_3_2 at f07b074) are
 **signed off**; release 1.0 (commit 0259ff6) was not, one mutant short of the bar. The releases before 3.3 keep the
-torn BIST_RESULT read. Release 3.3 is **signed off** at commit 85e3dc5 (closure run closure_3_3: `make signoff`
-from a clean clone in 2 h 37 min, SIGNOFF PASS for the three ECO configurations, every own check passed on all
+torn BIST_RESULT read. Release 3.3 is **signed off** at commit 60dabe8 (closure run closure_3_3b: `make signoff`
+from a clean clone in 2 h 45 min, SIGNOFF PASS for the three ECO configurations, every own check passed on all
 twelve layouts, and SIGNOFF PASS with `--release` for the three). In that run the layouts, netlists, sign-off configurations and constraints of releases 1.1 to 3.2
 equalled release 3.2's closure run, so `make signoff` did not repeat their sign-off; `make signoff-all` runs all
 twelve.
 
 | Target (specification) | Limit | 115 MHz | 150 MHz | compact | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at the slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns (150 MHz: 6.667 ns) | +2.076 ns in func (+2.798 ns in shift) | +0.180 ns in func (+1.175 ns in shift) | +1.768 ns in func (+2.682 ns in shift) | closure_3_3 |
-| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.165 / +0.099 / +0.039 ns in func and shift | +0.307 / +0.167 / +0.080 ns in func and shift | +0.225 / +0.123 / +0.063 ns in func and shift | closure_3_3 |
-| Fabric clock hclk, asynchronous | 20.0 ns, crossings at most one core period | met, crossings bounded to 8.7 ns | met, crossings bounded to 6.667 ns | met, crossings bounded to 8.7 ns | closure_3_3 |
-| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | 28,229 cycles in every run, spread 0 | 28,229 cycles in every run, spread 0 | closure_3_3 (bench) |
-| Decapsulation rate | at least 7,600 per second (150 MHz: 10,000) | 7,974 per second | 10,405 per second | 7,974 per second (interval 14,415 cycles) | closure_3_3 (bench) |
-| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.5 mW at 8.70 ns | 35.7 mW at 6.667 ns | 27.3 mW at 8.70 ns | closure_3_3 |
-| Decap capacitance against the charge switched in one cycle (estimate from charge) | at least 5 times | 2.200 nF, 13.26 times 165.9 pF | 2.160 nF, 13.08 times 165.1 pF | 0.861 nF, 5.22 times 164.8 pF | closure_3_3 (`make checks-*status`) |
-| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, port register skew 0.130 ns (core_clk), 0.285 ns (hclk) | met, port register skew 0.076 ns (core_clk), 0.277 ns (hclk) | met, port register skew 0.134 ns (core_clk), 0.079 ns (hclk) | closure_3_3 |
-| Modes | func, and shift at 25 MHz with eight chains | both timed, scan shift and scan capture pass | both timed, scan shift and scan capture pass | both timed, scan shift and scan capture pass on its own chains | closure_3_3 |
-| Outline and abstract | near 2:1, long axis west to east | release 1.2's: 2,323 x 1,176.5 um, LEF byte for byte the 115 MHz decap configuration's; ports, pins, order, outline, placement and clock tree frozen but for the new cells | release 1.2's, LEF byte for byte the 150 MHz decap configuration's, frozen as at 115 MHz | 2,063.65 x 1,046.95 um (1.97:1), LEF byte for byte the compact decap configuration's, frozen as at 115 MHz | closure_3_3 |
-| Die area (goal of the sign-off limits) | at most 2,740,000 um2 (compact: 2,200,000 um2) | 2,733,010 um2 | 2,733,010 um2 | 2,160,538 um2 | closure_3_3 |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | as specified | as specified | as specified | closure_3_3 |
-| Static IR drop per rail | 2.5% | 0.048% (0.57 mV) | 0.059% (0.70 mV) | 0.054% (0.65 mV) with feeds at a modelled 300 um chip grid, 63 feeds a net | closure_3_3 |
-| Grid current density | technology LEF DC limits | worst wire 15.7%, worst via 1.3% | worst wire 36.0%, worst via 1.6% | worst wire 16.4%, worst via 1.2% | closure_3_3 |
-| Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most | 15 loads at most | 14 loads at most | closure_3_3 |
-| Clock slew at register and macro clock pins | 150 ps at each corner and mode | 83 ps at typical (sign-off) | 82 ps at typical (sign-off) | 94 ps at typical (sign-off) | closure_3_3 |
-| Clock transition at every clock-tree pin | 150 ps at slow and fast, in func and shift | 131.4 ps at slow, 97.8 ps at fast on the flow's extraction; 141.2 and 86.6 ps on sign-off's | 131.4 ps at slow, 107.9 ps at fast on the flow's extraction; 139.1 and 95.5 ps on sign-off's | 144.3 ps at slow, 81.7 ps at fast on the flow's extraction; 145.7 and 76.6 ps on sign-off's | closure_3_3 |
-| Size | about 32,000 cells (sign-off allows 1.5 times) | 28,046 cells after synthesis of the patched RTL | 28,081 cells after synthesis of the patched RTL at 6.667 ns | 28,046 cells after synthesis | closure_3_3 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | closure_3_3 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | closure_3_3 |
-| Coverage | 90% of lines and branches | 99.7% and 99.4% | 99.7% and 99.4% | 99.7% and 99.4% | closure_3_3 |
+| Core clock, setup at the slow corner, 5% OCV, 0.26 ns uncertainty | 8.70 ns (150 MHz: 6.667 ns) | +2.076 ns in func (+2.798 ns in shift) | +0.180 ns in func (+1.175 ns in shift) | +1.768 ns in func (+2.682 ns in shift) | closure_3_3b |
+| Hold, 50 ps uncertainty, slow / typical / fast | 0 ns | +0.165 / +0.099 / +0.039 ns in func and shift | +0.307 / +0.167 / +0.080 ns in func and shift | +0.225 / +0.123 / +0.063 ns in func and shift | closure_3_3b |
+| Fabric clock hclk, asynchronous | 20.0 ns, crossings at most one core period | met, crossings bounded to 8.7 ns | met, crossings bounded to 6.667 ns | met, crossings bounded to 8.7 ns | closure_3_3b |
+| Latency, last ciphertext beat to last error beat | at most 36,000 cycles, equal for all frames | 28,229 cycles in every run, spread 0 | 28,229 cycles in every run, spread 0 | 28,229 cycles in every run, spread 0 | closure_3_3b (bench) |
+| Decapsulation rate | at least 7,600 per second (150 MHz: 10,000) | 7,974 per second | 10,405 per second | 7,974 per second (interval 14,415 cycles) | closure_3_3b (bench) |
+| Power, typical corner, workload run (goal of the sign-off limits) | at most 40.0 mW | 27.5 mW at 8.70 ns | 35.7 mW at 6.667 ns | 27.3 mW at 8.70 ns | closure_3_3b |
+| Decap capacitance against the charge switched in one cycle (estimate from charge) | at least 5 times | 2.200 nF, 13.26 times 165.9 pF | 2.160 nF, 13.08 times 165.1 pF | 0.861 nF, 5.22 times 164.8 pF | closure_3_3b (`make checks-*status`) |
+| Port budgets | 3.9 ns in (west), 3.5 ns out (east), 10 ns AHB-Lite | met, port register skew 0.130 ns (core_clk), 0.285 ns (hclk) | met, port register skew 0.076 ns (core_clk), 0.277 ns (hclk) | met, port register skew 0.134 ns (core_clk), 0.079 ns (hclk) | closure_3_3b |
+| Modes | func, and shift at 25 MHz with eight chains | both timed, scan shift and scan capture pass | both timed, scan shift and scan capture pass | both timed, scan shift and scan capture pass on its own chains | closure_3_3b |
+| Outline and abstract | near 2:1, long axis west to east | release 1.2's: 2,323 x 1,176.5 um, LEF byte for byte the 115 MHz decap configuration's; ports, pins, order, outline, placement and clock tree frozen but for the new cells | release 1.2's, LEF byte for byte the 150 MHz decap configuration's, frozen as at 115 MHz | 2,063.65 x 1,046.95 um (1.97:1), LEF byte for byte the compact decap configuration's, frozen as at 115 MHz | closure_3_3b |
+| Die area (goal of the sign-off limits) | at most 2,740,000 um2 (compact: 2,200,000 um2) | 2,733,010 um2 | 2,733,010 um2 | 2,160,538 um2 | closure_3_3b |
+| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | as specified | as specified | as specified | closure_3_3b |
+| Static IR drop per rail | 2.5% | 0.048% (0.57 mV) | 0.059% (0.70 mV) | 0.054% (0.65 mV) with feeds at a modelled 300 um chip grid, 63 feeds a net | closure_3_3b |
+| Grid current density | technology LEF DC limits | worst wire 15.7%, worst via 1.3% | worst wire 36.0%, worst via 1.6% | worst wire 16.4%, worst via 1.2% | closure_3_3b |
+| Broadcast and phase-control fanout after routing | 16 loads | 15 loads at most | 15 loads at most | 14 loads at most | closure_3_3b |
+| Clock slew at register and macro clock pins | 150 ps at each corner and mode | 83 ps at typical (sign-off) | 82 ps at typical (sign-off) | 94 ps at typical (sign-off) | closure_3_3b |
+| Clock transition at every clock-tree pin | 150 ps at slow and fast, in func and shift | 131.4 ps at slow, 97.8 ps at fast on the flow's extraction; 141.2 and 86.6 ps on sign-off's | 131.4 ps at slow, 107.9 ps at fast on the flow's extraction; 139.1 and 95.5 ps on sign-off's | 144.3 ps at slow, 81.7 ps at fast on the flow's extraction; 145.7 and 76.6 ps on sign-off's | closure_3_3b |
+| Size | about 32,000 cells (sign-off allows 1.5 times) | 28,046 cells after synthesis of the patched RTL | 28,081 cells after synthesis of the patched RTL at 6.667 ns | 28,046 cells after synthesis | closure_3_3b |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | closure_3_3b |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | closure_3_3b |
+| Coverage | 90% of lines and branches | 99.7% and 99.4% | 99.7% and 99.4% | 99.7% and 99.4% | closure_3_3b |
 
-Run closure_3_3 is the closure run of release 3.3 (run record Closure run of release 3.3). Its sign-off runs of
-the three ECO configurations compared every main figure with those of their record runs (status_record) and found
-each within 2%. The release notes hold the figures of every earlier release, the decap configurations included.
+Run closure_3_3b is the closure run of release 3.3 (run record Second closure run of release 3.3). Its sign-off
+runs of the three ECO configurations read the crossing row of the BIST's levels as the register interface has it,
+compared every main figure with those of their record runs (status_record) and found each within 2%. The release notes hold the figures of every earlier release, the decap configurations included.
 
 ## Building and testing
 
